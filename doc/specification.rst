@@ -120,10 +120,11 @@ With the window disabled, W = 1 and a PE takes only its own lane's item.
 **Retire and intake.** After the picks, the leading slots in which nothing is
 pending (at most w) retire at edge t+1. The window then holds w - r slots,
 and takes ``min(W - (w - r), a, b)`` new positions, where a and b are the
-positions each operand can offer in cycle t: its queue entries followed by
-the positions it unpacks in cycle t. They enter in order behind the remaining
-slots at edge t+1, the queue entries first. Positions that a stream unpacked
-and the window did not take join its queue.
+entries in the two position queues after edge t. They leave the queues and
+enter in order behind the remaining slots at edge t+1. Positions unpacked in
+cycle t join their queue at edge t+1, so a position spends at least one cycle
+in its queue. The intake therefore depends only on registered queue counts,
+which keeps the stream's unpack logic out of the scheduler's one-cycle loop.
 
 **Products.** The PE that picks item (l, c, s) at edge t+1 multiplies
 A-value (l, s) by W-value (c, s). The PE's operand registers load at edge
@@ -142,14 +143,14 @@ shadow set and the active set clears. The drain then shifts the shadow set
 east one column per edge, from T+5 to T+4+C, and at each of these edges the
 eastmost column's eight sums are written into four result rows, one in each
 result bank. The shadow set is clear after edge T+4+C. A following COMPUTE
-makes its first pick no earlier than edge T+6 and accumulates no earlier than
-T+9, so it never meets the swap, and the drain always finishes before the
-next swap: a swap never waits.
+makes its first pick no earlier than edge T+7 and accumulates no earlier than
+T+10, so it never meets the swap, and the drain always finishes before the
+next swap. A swap therefore never waits.
 
 **Latency.** Without contention (a position picked in its first cycle in the
 window), the latency from the edge at which the bank samples a value row's
-address (E0) to the edge at which the accumulator adds its product (E6) is
-six edges:
+address (E0) to the edge at which the accumulator adds its product (E7) is
+seven edges, the most that the requirements allow:
 
 .. list-table::
    :header-rows: 1
@@ -161,18 +162,20 @@ six edges:
    * - E1
      - read data register
    * - E2
-     - unpacked position enters the window (or the queue)
+     - unpacked position enters the position queue
    * - E3
-     - pick registered, position retires
+     - position enters the window
    * - E4
-     - operand registers
+     - pick registered, position retires
    * - E5
-     - product register
+     - operand registers
    * - E6
+     - product register
+   * - E7
      - accumulator
 
 A position that waits in the queue or the window adds one edge for each cycle
-of waiting. Pick to accumulate (E3 to E6) is always three edges. In a dense
+of waiting. Pick to accumulate (E4 to E7) is always three edges. In a dense
 tile each position enters the window one cycle after the previous one and
 retires one edge after entering, so K=256 counts 256 cycles.
 
@@ -199,7 +202,7 @@ flip-flops, so that the logic behind it sees assertion and release as timed,
 synchronous signals. Flip-flops use synchronous reset, since the kit's scan
 flip-flops have no asynchronous pins. The outputs ``fill_ready``,
 ``drain_valid``, ``cmd_credit``, ``apb_pready`` and ``apb_pslverr`` are gated
-by the synchronizer's first output, so that they fall as soon as the reset is
+by the synchronizer's output, so that they fall as soon as the reset is
 asserted.
 
 The APB bridge carries a request toggle from ``pclk`` to ``clk`` through a
@@ -219,8 +222,32 @@ two-stage synchronizer. A core-ready signal (the core out of reset) crosses to
   not the request toggle and the held address, data and direction. These are
   reset only while the core is also in reset (core-ready low). The core
   therefore never sees a toggle change that no access caused.
+* The APB side's view of core-ready returns to ``clk`` through a two-stage
+  synchronizer and two more flip-flops. The core performs an access only
+  while that echo is high, and otherwise lets the acknowledge toggle follow.
+  A request toggle that ``presetn`` clears while the APB side still sees the
+  core in reset (after a short ``rst_n`` pulse) arrives at most one cycle
+  after the view changes, so the two extra flip-flops keep the core following
+  until it has passed.
 * The APB side starts an access only when the acknowledge toggle equals its
   request toggle.
+
+Both resets must be held for at least five cycles of ``pclk`` at power-up, so
+that the bridge's toggles start equal.
+
+Memories
+--------
+
+The operand banks are fakeregfile_128x64 (values) and fakeregfile_64x64
+(bitmaps) macros, 1R1W with one clock for each port, both on ``clk``. The
+result banks are fakeram7_128x64 macros, single-port. The kit ships no
+simulation model that fits them, so the project has its own (tb/macros/). A
+read and a write of the same row at one edge return the old row, and the
+read output holds its last value while the read is disabled (``ren_in`` low,
+or for the result banks ``ce_in`` low or ``we_in`` high). A register file
+writes the bits whose ``wmask_in`` bit is 1 while ``wen_in`` is high, and the
+tile writes whole rows. A result bank writes the whole row when ``ce_in`` and
+``we_in`` are high and reads when ``ce_in`` is high and ``we_in`` low.
 
 Test modes
 ----------
