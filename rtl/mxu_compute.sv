@@ -46,11 +46,13 @@ module mxu_compute #(
   logic                                        wt_row_range;
   logic [3:0]                                  act_offer_ready;
   logic [3:0][7:0]                             act_offer_mask;
-  logic [3:0][7:0][7:0]                        act_offer_value;
+  logic [7:0]                                  queue_first;
+  logic [7:0][7:0][7:0]                        act_queue_value;
   logic [3:0]                                  wt_offer_ready;
   logic [3:0][COLUMNS-1:0]                     wt_offer_mask;
-  logic [3:0][COLUMNS-1:0][7:0]                wt_offer_value;
-  logic [2:0]                                  take;
+  logic [7:0]                                  wt_queue_first;
+  logic [7:0][COLUMNS-1:0][7:0]                wt_queue_value;
+  logic [4:0]                                  take;
 
   mxu_stream #(
     .LANES (8)
@@ -74,7 +76,8 @@ module mxu_compute #(
     .bitmap_data       (act_bitmap_data),
     .offer_ready       (act_offer_ready),
     .offer_mask        (act_offer_mask),
-    .offer_value       (act_offer_value),
+    .queue_first       (queue_first),
+    .queue_value       (act_queue_value),
     .take              (take)
   );
 
@@ -100,17 +103,21 @@ module mxu_compute #(
     .bitmap_data       (wt_bitmap_data),
     .offer_ready       (wt_offer_ready),
     .offer_mask        (wt_offer_mask),
-    .offer_value       (wt_offer_value),
+    .queue_first       (wt_queue_first),
+    .queue_value       (wt_queue_value),
     .take              (take)
   );
 
   assign row_range = act_row_range | wt_row_range;
 
+  // Both queues hold position n in entry n mod 8, so one head pointer serves
+  logic unused_first;
+
+  assign unused_first = ^wt_queue_first;
+
   // Scheduler
-  logic                                        stage_enable;
-  logic                                        value_update;
-  logic [2:0]                                  value_retire;
-  logic [2:0]                                  value_held;
+  logic [4:0]                                  value_take;
+  logic [1:0]                                  pick_base;
   logic [7:0][COLUMNS-1:0]                     pick_valid;
   logic [7:0][COLUMNS-1:0][1:0]                pick_slot;
   logic [7:0][COLUMNS-1:0]                     pick_below;
@@ -132,10 +139,8 @@ module mxu_compute #(
     .wt_offer_ready  (wt_offer_ready),
     .wt_offer_mask   (wt_offer_mask),
     .take            (take),
-    .stage_enable    (stage_enable),
-    .value_update    (value_update),
-    .value_retire    (value_retire),
-    .value_held      (value_held),
+    .value_take      (value_take),
+    .pick_base       (pick_base),
     .pick_valid      (pick_valid),
     .pick_slot       (pick_slot),
     .pick_below      (pick_below),
@@ -160,12 +165,11 @@ module mxu_compute #(
     .clk             (clk),
     .reset           (reset),
     .scan_en         (scan_en),
-    .stage_enable    (stage_enable),
-    .act_offer_value (act_offer_value),
-    .wt_offer_value  (wt_offer_value),
-    .value_update    (value_update),
-    .value_retire    (value_retire),
-    .value_held      (value_held),
+    .queue_first     (queue_first),
+    .act_queue_value (act_queue_value),
+    .wt_queue_value  (wt_queue_value),
+    .value_take      (value_take),
+    .pick_base       (pick_base),
     .pick_valid      (pick_valid),
     .pick_slot       (pick_slot),
     .pick_below      (pick_below),

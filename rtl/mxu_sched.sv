@@ -13,11 +13,9 @@ module mxu_sched #(
   input  logic [3:0][7:0]                      act_offer_mask,
   input  logic [3:0]                           wt_offer_ready,
   input  logic [3:0][COLUMNS-1:0]              wt_offer_mask,
-  output logic [2:0]                           take,
-  output logic                                 stage_enable,
-  output logic                                 value_update,
-  output logic [2:0]                           value_retire,
-  output logic [2:0]                           value_held,
+  output logic [4:0]                           take,
+  output logic [4:0]                           value_take,
+  output logic [1:0]                           pick_base,
   output logic [7:0][COLUMNS-1:0]              pick_valid,
   output logic [7:0][COLUMNS-1:0][1:0]         pick_slot,
   output logic [7:0][COLUMNS-1:0]              pick_below,
@@ -37,8 +35,8 @@ module mxu_sched #(
   typedef logic [LANES-1:0][ORDER-1:0] choice_t;
 
   // Order the candidates of PE r
-  // Candidate k = 3s + 0 is the PE's own lane in slot s, 3s + 1 the lane
-  // below and 3s + 2 the lane above.
+  // Candidate 3s is the PE's own lane in slot s, 3s + 1 the lane below and
+  // 3s + 2 the lane above.
   function automatic logic [ORDER-1:0] candidates(input items_t open, input int r);
     logic [ORDER-1:0] list;
     list = '0;
@@ -55,8 +53,6 @@ module mxu_sched #(
   endfunction
 
   // Find the n-th set bit, counting from 0
-  // The counts of lower set bits are kept as at-least flags, which
-  // synthesis turns into OR trees rather than adders.
   function automatic logic [ORDER-1:0] nth_first(input logic [ORDER-1:0] list, input int n);
     logic [ORDER-1:0] found;
     logic             one;
@@ -78,153 +74,22 @@ module mxu_sched #(
     return found;
   endfunction
 
-  function automatic logic [SLOTS-1:0] nth_slot(input logic [SLOTS-1:0] list, input int n);
+  function automatic logic [SLOTS-1:0] first_slot(input logic [SLOTS-1:0] list);
     logic [SLOTS-1:0] found;
-    logic             one;
-    logic             two;
-    logic             three;
-    one = 1'b0;
-    two = 1'b0;
-    three = 1'b0;
+    logic             seen;
+    seen = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      case (n)
-        0:       found[s] = list[s] & ~one;
-        1:       found[s] = list[s] & one & ~two;
-        default: found[s] = list[s] & two & ~three;
-      endcase
-      three = three | (two & list[s]);
-      two = two | (one & list[s]);
-      one = one | list[s];
+      found[s] = list[s] & ~seen;
+      seen = seen | list[s];
     end
     return found;
-  endfunction
-
-  // Spread a slot choice onto the own-lane candidates
-  function automatic logic [ORDER-1:0] own_only(input logic [SLOTS-1:0] slot);
-    logic [ORDER-1:0] list;
-    list = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      list[3*s] = slot[s];
-    end
-    return list;
-  endfunction
-
-  // Pick for the even PEs
-  function automatic choice_t even_pick(input items_t open);
-    choice_t          first;
-    choice_t          result;
-    logic [SLOTS-1:0] own;
-    logic             lose;
-    first = '0;
-    result = '0;
-    for (int r = 0; r < LANES; r += 2) begin
-      first[r] = nth_first(candidates(open, r), 0);
-    end
-    for (int r = 0; r < LANES; r += 2) begin
-      lose = 1'b0;
-      if (r >= 2) begin
-        for (int s = 0; s < SLOTS; s++) begin
-          lose = lose | (first[r][3*s+1] & first[r-2][3*s+2]);
-        end
-      end
-      for (int s = 0; s < SLOTS; s++) begin
-        own[s] = open[s][r];
-      end
-      result[r] = lose ? own_only(nth_slot(own, 0)) : first[r];
-    end
-    return result;
-  endfunction
-
-  // Pick for the odd PEs among the items that the even PEs left
-  // An odd PE loses at most two of its candidates to its even neighbours,
-  // so its choice is its first, second or third candidate. These are found
-  // from the window alone, in parallel with the even phase, and the even
-  // picks only select among them.
-  function automatic choice_t odd_pick(input items_t open, input choice_t even);
-    choice_t          first;
-    choice_t          result;
-    logic [ORDER-1:0] list;
-    logic [ORDER-1:0] removed;
-    logic [ORDER-1:0] pick0;
-    logic [ORDER-1:0] pick1;
-    logic [ORDER-1:0] pick2;
-    logic [SLOTS-1:0] own;
-    logic [SLOTS-1:0] own_removed;
-    logic [SLOTS-1:0] own_left;
-    logic             lose;
-    first = '0;
-    result = '0;
-    for (int r = 1; r < LANES; r += 2) begin
-      list = candidates(open, r);
-      pick0 = nth_first(list, 0);
-      pick1 = nth_first(list, 1);
-      pick2 = nth_first(list, 2);
-      removed = '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        removed[3*s] = even[r-1][3*s+2];
-        removed[3*s+1] = even[r-1][3*s];
-        if (r < LANES - 1) begin
-          removed[3*s] = removed[3*s] | even[r+1][3*s+1];
-          removed[3*s+2] = even[r+1][3*s];
-        end
-      end
-      if ((pick0 & removed) == '0) begin
-        first[r] = pick0;
-      end else if ((pick1 & removed) == '0) begin
-        first[r] = pick1;
-      end else begin
-        first[r] = pick2;
-      end
-    end
-    for (int r = 1; r < LANES; r += 2) begin
-      lose = 1'b0;
-      if (r >= 3) begin
-        for (int s = 0; s < SLOTS; s++) begin
-          lose = lose | (first[r][3*s+1] & first[r-2][3*s+2]);
-        end
-      end
-      for (int s = 0; s < SLOTS; s++) begin
-        own[s] = open[s][r];
-        own_removed[s] = even[r-1][3*s+2];
-        if (r < LANES - 1) begin
-          own_removed[s] = own_removed[s] | even[r+1][3*s+1];
-        end
-      end
-      if ((nth_slot(own, 0) & own_removed) == '0) begin
-        own_left = nth_slot(own, 0);
-      end else if ((nth_slot(own, 1) & own_removed) == '0) begin
-        own_left = nth_slot(own, 1);
-      end else begin
-        own_left = nth_slot(own, 2);
-      end
-      result[r] = lose ? own_only(own_left) : first[r];
-    end
-    return result;
-  endfunction
-
-  // Mark the items that a set of choices takes
-  function automatic items_t taken_items(input choice_t choice);
-    items_t items;
-    items = '0;
-    for (int r = 0; r < LANES; r++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        items[s][r] = items[s][r] | choice[r][3*s];
-        if (r > 0) begin
-          items[s][r-1] = items[s][r-1] | choice[r][3*s+1];
-        end
-        if (r < LANES - 1) begin
-          items[s][r+1] = items[s][r+1] | choice[r][3*s+2];
-        end
-      end
-    end
-    return items;
   endfunction
 
   // Tile state
   logic                                        running;
   logic                                        wide;
   logic [9:0]                                  remaining;
-  logic [2:0]                                  filled;
+  logic [SLOTS-1:0]                            occupied;
   logic [SLOTS-1:0][LANES-1:0][COLUMNS-1:0]    pending;
   logic                                        entered;
   logic [15:0]                                 elapsed;
@@ -233,38 +98,124 @@ module mxu_sched #(
   logic                                        finish_last;
   logic [6:0]                                  finish_block;
   logic [2:0]                                  finish_stage;
+  logic [4:0]                                  value_retire;
+  logic [1:0]                                  base;
 
-  // Picks, per column
-  choice_t [COLUMNS-1:0]                       even_choice;
-  choice_t [COLUMNS-1:0]                       odd_choice;
+  // Pick, one column at a time
+  // Whether an item is taken is found from the first candidates directly.
+  // A tie moves an odd lane's item from one even PE to the other, so only
+  // the fallback of the losing PE needs the tie itself.
+  choice_t [COLUMNS-1:0]                       final_choice;
   logic [SLOTS-1:0][LANES-1:0][COLUMNS-1:0]    left;
 
-  // With the window disabled every PE takes its own lane in slot 0, so
-  // nothing is left. The mode is applied after the picks to keep it off the
-  // loop.
   always_comb begin
-    items_t open;
-    items_t taken_even;
-    items_t taken_odd;
+    items_t           open;
+    choice_t          first;
+    choice_t          even_choice;
+    logic [ORDER-1:0] list;
+    logic [ORDER-1:0] removed;
+    logic [ORDER-1:0] pick0;
+    logic [ORDER-1:0] pick1;
+    logic [ORDER-1:0] pick2;
+    logic             lose0;
+    logic             lose1;
+    logic [LANES-1:0][SLOTS-1:0] own_first;
+    logic [LANES-1:0] tie;
+    items_t           taken;
     for (int c = 0; c < COLUMNS; c++) begin
       for (int s = 0; s < SLOTS; s++) begin
         for (int l = 0; l < LANES; l++) begin
           open[s][l] = pending[s][l][c];
         end
       end
-      even_choice[c] = even_pick(open);
-      taken_even = taken_items(even_choice[c]);
-      odd_choice[c] = odd_pick(open, even_choice[c]);
-      taken_odd = taken_items(odd_choice[c]);
+
+      // Resolve the even PEs
+      first = '0;
+      even_choice = '0;
+      own_first = '0;
+      tie = '0;
+      for (int r = 0; r < LANES; r += 2) begin
+        first[r] = nth_first(candidates(open, r), 0);
+        own_first[r] = first_slot({open[3][r], open[2][r], open[1][r], open[0][r]});
+      end
+      for (int r = 2; r < LANES; r += 2) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          tie[r] = tie[r] | (first[r-2][3*s+2] & first[r][3*s+1]);
+        end
+      end
+      for (int r = 0; r < LANES; r += 2) begin
+        even_choice[r] = first[r];
+        if (tie[r]) begin
+          even_choice[r] = '0;
+          for (int s = 0; s < SLOTS; s++) begin
+            even_choice[r][3*s] = own_first[r][s];
+          end
+        end
+      end
+
+      // Resolve the odd PEs among what the even PEs left
+      // An odd PE loses at most two of its candidates, so its choice is one
+      // of its first three, found from the window alone.
+      for (int r = 1; r < LANES; r += 2) begin
+        list = candidates(open, r);
+        pick0 = nth_first(list, 0);
+        pick1 = nth_first(list, 1);
+        pick2 = nth_first(list, 2);
+        removed = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+          removed[3*s] = first[r-1][3*s+2];
+          removed[3*s+1] = even_choice[r-1][3*s];
+          if (r < LANES - 1) begin
+            removed[3*s] = removed[3*s] | first[r+1][3*s+1];
+            removed[3*s+2] = even_choice[r+1][3*s];
+          end
+        end
+        lose0 = |(pick0 & removed);
+        lose1 = |(pick1 & removed);
+        first[r] = lose0 ? (lose1 ? pick2 : pick1) : pick0;
+        list = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+          list[s] = open[s][r] & ~removed[3*s];
+        end
+        own_first[r] = first_slot(list[SLOTS-1:0]);
+      end
+      for (int r = 3; r < LANES; r += 2) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          tie[r] = tie[r] | (first[r-2][3*s+2] & first[r][3*s+1]);
+        end
+      end
+
+      // Mark the taken items
+      taken = '0;
       for (int s = 0; s < SLOTS; s++) begin
         for (int l = 0; l < LANES; l++) begin
-          left[s][l][c] = open[s][l] & ~taken_even[s][l] & ~taken_odd[s][l] & wide;
+          taken[s][l] = first[l][3*s];
+          if (l > 0) begin
+            taken[s][l] = taken[s][l] | first[l-1][3*s+2];
+          end
+          if (l < LANES - 1) begin
+            taken[s][l] = taken[s][l] | first[l+1][3*s+1];
+          end
+          taken[s][l] = taken[s][l] | (tie[l] & own_first[l][s]);
+          left[s][l][c] = open[s][l] & ~taken[s][l];
+        end
+      end
+
+      // Keep the final choices for the picks
+      for (int r = 0; r < LANES; r++) begin
+        final_choice[c][r] = first[r];
+        if (tie[r]) begin
+          final_choice[c][r] = '0;
+          for (int s = 0; s < SLOTS; s++) begin
+            final_choice[c][r][3*s] = own_first[r][s];
+          end
         end
       end
     end
   end
 
   // Encode picks for the steering
+  // With the window disabled every PE takes its own lane in slot 0.
   logic [LANES-1:0][COLUMNS-1:0]               next_valid;
   logic [LANES-1:0][COLUMNS-1:0][1:0]          next_slot;
   logic [LANES-1:0][COLUMNS-1:0]               next_below;
@@ -274,7 +225,7 @@ module mxu_sched #(
     logic [ORDER-1:0] one;
     for (int l = 0; l < LANES; l++) begin
       for (int c = 0; c < COLUMNS; c++) begin
-        one = even_choice[c][l] | odd_choice[c][l];
+        one = final_choice[c][l];
         if (!wide) begin
           one = ORDER'(pending[0][l][c]);
         end
@@ -288,62 +239,82 @@ module mxu_sched #(
   end
 
   // Find leading empty slots
+  // Every item of slot 0 is the first candidate of its own PE, or is taken
+  // by an even neighbour before that, so slot 0 always retires. Every window
+  // slot gets its own copy of the retire decode to keep the fan-out of the
+  // final select low.
   logic [SLOTS-1:0]                            empty;
-  logic [SLOTS:0]                              retire_onehot;
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      empty[s] = (s < filled) && (left[s] == '0);
+    empty[0] = occupied[0];
+    for (int s = 1; s < SLOTS; s++) begin
+      empty[s] = occupied[s] & (~wide | (left[s] == '0));
     end
-    retire_onehot[0] = ~empty[0];
-    retire_onehot[1] = empty[0] & ~empty[1];
-    retire_onehot[2] = &empty[1:0] & ~empty[2];
-    retire_onehot[3] = &empty[2:0] & ~empty[3];
-    retire_onehot[4] = &empty[3:0];
   end
 
-  // Prepare one next window per retire count
-  // Everything here depends on registers and on the offers only, so that
-  // the retire count selects among finished candidates at the end of the
-  // cycle.
-  logic [SLOTS-1:0]                            offer_both;
+  function automatic logic [SLOTS:0] retire_decode(input logic [SLOTS-1:0] flags);
+    logic [SLOTS:0] onehot;
+    onehot[0] = ~flags[0];
+    onehot[1] = flags[0] & ~flags[1];
+    onehot[2] = &flags[1:0] & ~flags[2];
+    onehot[3] = &flags[2:0] & ~flags[3];
+    onehot[4] = &flags[3:0];
+    return onehot;
+  endfunction
+
+  // Prepare the next window for every retire count
+  // Only registers feed this, so the retire count selects among finished
+  // candidates at the end of the cycle.
+  logic [SLOTS-1:0]                            both_ready;
   logic [SLOTS-1:0][LANES-1:0][COLUMNS-1:0]    intake;
-  logic [SLOTS:0][2:0]                         take_by;
-  logic [SLOTS:0][2:0]                         filled_by;
-  logic [SLOTS:0][2:0]                         held_by;
+  logic [SLOTS:0][4:0]                         take_by;
+  logic [SLOTS:0][SLOTS-1:0]                   occupied_by;
   logic [SLOTS:0][SLOTS-1:0][LANES-1:0][COLUMNS-1:0] arriving_by;
   logic [SLOTS:0]                              finish_by;
 
-  assign offer_both = act_offer_ready & wt_offer_ready & {SLOTS{running}};
+  assign both_ready = act_offer_ready & wt_offer_ready & {SLOTS{running}};
 
   always_comb begin
-    int room;
-    int slot_limit;
+    logic [SLOTS:0]   filled_is;
+    logic [SLOTS-1:0] flow;
     for (int i = 0; i < SLOTS; i++) begin
       for (int l = 0; l < LANES; l++) begin
         for (int c = 0; c < COLUMNS; c++) begin
-          intake[i][l][c] = act_offer_mask[i][l] & wt_offer_mask[i][c] & offer_both[i];
+          intake[i][l][c] = act_offer_mask[i][l] & wt_offer_mask[i][c];
         end
       end
     end
-    slot_limit = wide ? SLOTS : 1;
+    filled_is[0] = ~occupied[0];
+    for (int f = 1; f < SLOTS; f++) begin
+      filled_is[f] = occupied[f-1] & ~occupied[f];
+    end
+    filled_is[SLOTS] = occupied[SLOTS-1];
+    take_by = '0;
+    occupied_by = '0;
+    arriving_by = '0;
     for (int r = 0; r <= SLOTS; r++) begin
-      room = slot_limit - int'(filled) + r;
-      take_by[r] = '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        if (i < room) begin
-          take_by[r] = take_by[r] + 3'(offer_both[i]);
+      for (int f = r; f <= SLOTS; f++) begin
+        for (int i = 0; i < SLOTS; i++) begin
+          flow[i] = both_ready[i] && (f - r + i < SLOTS) && (wide || f - r + i < 1);
+        end
+        take_by[r][0] = take_by[r][0] | (filled_is[f] & ~flow[0]);
+        for (int k = 1; k < SLOTS; k++) begin
+          take_by[r][k] = take_by[r][k] | (filled_is[f] & flow[k-1] & ~flow[k]);
+        end
+        take_by[r][SLOTS] = take_by[r][SLOTS] | (filled_is[f] & flow[SLOTS-1]);
+        for (int j = 0; j < SLOTS; j++) begin
+          if (j < f - r) begin
+            occupied_by[r][j] = occupied_by[r][j] | filled_is[f];
+          end else begin
+            occupied_by[r][j] = occupied_by[r][j] | (filled_is[f] & flow[j-f+r]);
+            arriving_by[r][j] = arriving_by[r][j] | ({LANES*COLUMNS{filled_is[f] & flow[j-f+r]}} & intake[j-f+r]);
+          end
         end
       end
-      held_by[r] = 3'(int'(filled) - r);
-      filled_by[r] = 3'(int'(filled) - r + int'(take_by[r]));
-      finish_by[r] = (r > 0) && (remaining == 10'(r));
-      for (int j = 0; j < SLOTS; j++) begin
-        arriving_by[r][j] = '0;
-        for (int i = 0; i < SLOTS; i++) begin
-          if (j + r - int'(filled) == i && j < slot_limit) begin
-            arriving_by[r][j] = intake[i];
-          end
+      finish_by[r] = 1'b0;
+      for (int p = 0; p <= SLOTS; p++) begin
+        if (r > 0) begin
+          finish_by[r] = finish_by[r] | (value_retire[p] & (remaining == 10'(r + p)));
         end
       end
     end
@@ -351,35 +322,51 @@ module mxu_sched #(
 
   // Select the next window
   logic [SLOTS-1:0][LANES-1:0][COLUMNS-1:0]    next_pending;
-  logic [2:0]                                  next_filled;
-  logic [2:0]                                  retire;
-  logic [2:0]                                  held;
-  logic                                        finish;
+  logic [SLOTS:0]                              retire;
 
-  always_comb begin
-    next_pending = '0;
-    next_filled = '0;
-    take = '0;
-    retire = '0;
-    held = '0;
-    finish = 1'b0;
-    for (int r = 0; r <= SLOTS; r++) begin
-      if (retire_onehot[r]) begin
-        next_filled = next_filled | filled_by[r];
-        take = take | take_by[r];
-        retire = retire | 3'(r);
-        held = held | held_by[r];
-        finish = finish | finish_by[r];
-      end
-      for (int j = 0; j < SLOTS; j++) begin
-        if (j + r < SLOTS) begin
-          next_pending[j] = next_pending[j] | ({LANES*COLUMNS{retire_onehot[r]}} & (left[j+r] | arriving_by[r][j]));
-        end else begin
-          next_pending[j] = next_pending[j] | ({LANES*COLUMNS{retire_onehot[r]}} & arriving_by[r][j]);
+  assign retire = retire_decode(empty);
+
+  for (genvar j = 0; j < SLOTS; j++) begin : g_slot
+    for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+      (* keep *) logic [SLOTS:0] slot_retire;
+
+      assign slot_retire = retire_decode(empty);
+
+      always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+          next_pending[j][l][c] = 1'b0;
+          for (int r = 0; r <= SLOTS; r++) begin
+            if (j + r < SLOTS && r > 0) begin
+              next_pending[j][l][c] = next_pending[j][l][c] | (slot_retire[r] & (left[j+r][l][c] | arriving_by[r][j][l][c]));
+            end else begin
+              next_pending[j][l][c] = next_pending[j][l][c] | (slot_retire[r] & arriving_by[r][j][l][c]);
+            end
+          end
         end
       end
     end
   end
+
+  logic [SLOTS-1:0]                            next_occupied;
+  logic                                        finish;
+
+  always_comb begin
+    next_occupied = '0;
+    take = '0;
+    finish = 1'b0;
+    for (int r = 0; r <= SLOTS; r++) begin
+      if (retire[r]) begin
+        next_occupied = next_occupied | occupied_by[r];
+        take = take | take_by[r];
+        finish = finish | finish_by[r];
+      end
+    end
+  end
+
+  // Count cycles from the first entry
+  // The high half counts on a registered carry, set while the low half is
+  // one short of all ones, to keep the increment short.
+  logic elapsed_carry;
 
   // Update the window
   always_ff @(posedge clk) begin
@@ -387,36 +374,40 @@ module mxu_sched #(
       running <= 1'b0;
       wide <= 1'b1;
       remaining <= '0;
-      filled <= '0;
+      occupied <= '0;
       pending <= '0;
       entered <= 1'b0;
       elapsed <= '0;
+      elapsed_carry <= 1'b0;
       tile_last <= 1'b0;
       tile_block <= '0;
     end else if (start) begin
       running <= 1'b1;
       wide <= window_enable;
       remaining <= {blocks, 3'b000};
-      filled <= '0;
-      pending <= '0;
+      occupied <= '0;
       entered <= 1'b0;
       elapsed <= '0;
+      elapsed_carry <= 1'b0;
       tile_last <= last;
       tile_block <= result_block;
     end else begin
-      filled <= next_filled;
+      occupied <= next_occupied;
       pending <= next_pending;
-      remaining <= remaining - 10'(retire);
+      remaining <= remaining - 10'(value_retire[1]) - 10'(2 * value_retire[2]) - 10'(3 * value_retire[3]) - 10'(4 * value_retire[4]);
       if (finish) begin
         running <= 1'b0;
       end
-      if (take != 3'd0) begin
+      if (!take[0]) begin
         entered <= 1'b1;
       end
       if (entered) begin
-        elapsed <= elapsed + 16'd1;
+        elapsed[7:0] <= elapsed[7:0] + 8'd1;
+        elapsed[15:8] <= elapsed[15:8] + 8'(elapsed_carry);
+        elapsed_carry <= elapsed[7:0] == 8'hFE;
       end else begin
         elapsed <= 16'd1;
+        elapsed_carry <= 1'b0;
       end
     end
   end
@@ -436,20 +427,30 @@ module mxu_sched #(
     end
   end
 
-  // Tell the value window how it moved
+  // Tell the value window what entered and where the window starts
+  // Position n always sits in physical value slot n mod 4, so only the
+  // oldest slot's place is needed to turn the picks' slots into places.
   always_ff @(posedge clk) begin
     if (reset) begin
-      value_update <= 1'b0;
-      value_retire <= '0;
-      value_held <= '0;
+      value_take <= 5'd1;
+      value_retire <= 5'd1;
+      base <= '0;
+      pick_base <= '0;
     end else begin
-      value_update <= (retire != 3'd0) || (take != 3'd0);
+      value_take <= take;
       value_retire <= retire;
-      value_held <= held;
+      pick_base <= base;
+      if (start) begin
+        base <= '0;
+      end else begin
+        for (int r = 1; r <= SLOTS; r++) begin
+          if (retire[r]) begin
+            base <= base + 2'(r);
+          end
+        end
+      end
     end
   end
-
-  assign stage_enable = offer_both[0];
 
   // Report completion
   always_ff @(posedge clk) begin
@@ -460,7 +461,7 @@ module mxu_sched #(
       finish_block <= '0;
     end else begin
       compute_done <= running & finish;
-      if (running & finish) begin
+      if (running) begin
         cycle_count <= elapsed;
         finish_last <= tile_last;
         finish_block <= tile_block;

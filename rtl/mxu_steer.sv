@@ -5,12 +5,11 @@ module mxu_steer #(
   input  logic                                 clk,
   input  logic                                 reset,
   input  logic                                 scan_en,
-  input  logic                                 stage_enable,
-  input  logic [3:0][7:0][7:0]                 act_offer_value,
-  input  logic [3:0][COLUMNS-1:0][7:0]         wt_offer_value,
-  input  logic                                 value_update,
-  input  logic [2:0]                           value_retire,
-  input  logic [2:0]                           value_held,
+  input  logic [7:0]                           queue_first,
+  input  logic [7:0][7:0][7:0]                 act_queue_value,
+  input  logic [7:0][COLUMNS-1:0][7:0]         wt_queue_value,
+  input  logic [4:0]                           value_take,
+  input  logic [1:0]                           pick_base,
   input  logic [7:0][COLUMNS-1:0]              pick_valid,
   input  logic [7:0][COLUMNS-1:0][1:0]         pick_slot,
   input  logic [7:0][COLUMNS-1:0]              pick_below,
@@ -25,67 +24,57 @@ module mxu_steer #(
   localparam int LANES = 8;
   localparam int SLOTS = 4;
 
-  // Stage the offered values
-  logic                                        stage_clk;
-  logic [SLOTS-1:0][LANES-1:0][7:0]            act_stage;
-  logic [SLOTS-1:0][COLUMNS-1:0][7:0]          wt_stage;
-
-  mxu_clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (stage_enable),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk)
-  );
-
-  always_ff @(posedge stage_clk) begin
-    act_stage <= act_offer_value;
-    wt_stage <= wt_offer_value;
-  end
-
-  // Shift the value window
-  // The value window follows the mask window one cycle later, using the
-  // retire count and the staged offers of the previous cycle.
-  logic                                        window_clk;
+  // Load the value window
+  // Position n enters physical slot n mod 4 from queue entry n mod 8, one
+  // cycle after its mask entered the window. The entries taken in the
+  // previous cycle are still in the queues, because new positions only
+  // overwrite them at the end of this cycle.
+  logic [7:0]                                  value_first;
   logic [SLOTS-1:0][LANES-1:0][7:0]            act_window;
   logic [SLOTS-1:0][COLUMNS-1:0][7:0]          wt_window;
-  logic [SLOTS-1:0][LANES-1:0][7:0]            act_window_next;
-  logic [SLOTS-1:0][COLUMNS-1:0][7:0]          wt_window_next;
 
-  always_comb begin
-    int source;
-    for (int j = 0; j < SLOTS; j++) begin
-      act_window_next[j] = act_stage[0];
-      wt_window_next[j] = wt_stage[0];
-      if (j < int'(value_held)) begin
-        source = j + int'(value_retire);
-        for (int s = 0; s < SLOTS; s++) begin
-          if (source == s) begin
-            act_window_next[j] = act_window[s];
-            wt_window_next[j] = wt_window[s];
+  always_ff @(posedge clk) begin
+    value_first <= queue_first;
+  end
+
+  for (genvar p = 0; p < SLOTS; p++) begin : g_slot
+    logic                          slot_clk;
+    logic                          slot_load;
+    logic                          slot_upper;
+    logic [LANES-1:0][7:0]         act_slot;
+    logic [COLUMNS-1:0][7:0]       wt_slot;
+
+    always_comb begin
+      int offset;
+      slot_load = 1'b0;
+      slot_upper = 1'b0;
+      for (int q = 0; q < 8; q++) begin
+        offset = (p - q + 8) % SLOTS;
+        for (int k = 1; k <= SLOTS; k++) begin
+          if (offset < k) begin
+            slot_load = slot_load | (value_first[q] & value_take[k]);
           end
         end
-      end else begin
-        source = j - int'(value_held);
-        for (int s = 0; s < SLOTS; s++) begin
-          if (source == s) begin
-            act_window_next[j] = act_stage[s];
-            wt_window_next[j] = wt_stage[s];
-          end
+        if ((q + offset) % 8 >= SLOTS) begin
+          slot_upper = slot_upper | value_first[q];
         end
       end
     end
-  end
 
-  mxu_clock_gate u_window_gate (
-    .clk         (clk),
-    .enable      (value_update),
-    .test_enable (scan_en),
-    .gated_clk   (window_clk)
-  );
+    mxu_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
 
-  always_ff @(posedge window_clk) begin
-    act_window <= act_window_next;
-    wt_window <= wt_window_next;
+    always_ff @(posedge slot_clk) begin
+      act_slot <= slot_upper ? act_queue_value[p + SLOTS] : act_queue_value[p];
+      wt_slot <= slot_upper ? wt_queue_value[p + SLOTS] : wt_queue_value[p];
+    end
+
+    assign act_window[p] = act_slot;
+    assign wt_window[p] = wt_slot;
   end
 
   // Steer operands into every PE
@@ -97,15 +86,19 @@ module mxu_steer #(
       logic [7:0] act_held;
       logic [7:0] wt_held;
 
+      logic [1:0] place;
+
+      assign place = pick_slot[l][c] + pick_base;
+
       always_comb begin
-        act_select = act_window[pick_slot[l][c]][l];
+        act_select = act_window[place][l];
         if (pick_below[l][c]) begin
-          act_select = act_window[pick_slot[l][c]][(l + LANES - 1) % LANES];
+          act_select = act_window[place][(l + LANES - 1) % LANES];
         end
         if (pick_above[l][c]) begin
-          act_select = act_window[pick_slot[l][c]][(l + 1) % LANES];
+          act_select = act_window[place][(l + 1) % LANES];
         end
-        wt_select = wt_window[pick_slot[l][c]][c];
+        wt_select = wt_window[place][c];
       end
 
       mxu_clock_gate u_operand_gate (

@@ -21,16 +21,15 @@ module mxu_stream #(
   input  logic [63:0]                          bitmap_data,
   output logic [3:0]                           offer_ready,
   output logic [3:0][LANES-1:0]                offer_mask,
-  output logic [3:0][LANES-1:0][7:0]           offer_value,
-  input  logic [2:0]                           take
+  output logic [7:0]                           queue_first,
+  output logic [7:0][LANES-1:0][7:0]           queue_value,
+  input  logic [4:0]                           take
 );
 
   localparam int MASK_DEPTH = 24;
-  localparam int BUFFER_BYTES = 32;
   localparam int QUEUE_DEPTH = 8;
   localparam int UNPACK = 4;
-  localparam int BUFFER_BITS = 8 * BUFFER_BYTES;
-  localparam int WINDOW_BITS = 8 * LANES;
+  localparam int RING_ROWS = 4;
 
   // Tile registers
   logic                                        group;
@@ -38,6 +37,7 @@ module mxu_stream #(
   logic [8:0]                                  bitmap_address;
   logic [10:0]                                 value_address;
   logic signed [13:0]                          value_ahead;
+  logic [9:0]                                  positions_left;
 
   assign value_read_group = group;
   assign bitmap_read_group = group;
@@ -60,70 +60,103 @@ module mxu_stream #(
   assign bitmap_read = (bitmap_left != 7'd0) && (mask_count <= mask_limit);
 
   // Issue value reads
+  // Byte counts are kept modulo 128, which is safe because the ring never
+  // holds more than 32 bytes.
   logic [1:0]                                  value_issued;
-  logic [5:0]                                  buffer_count;
-  logic [5:0]                                  buffer_limit;
+  logic [6:0]                                  ring_end;
+  logic [6:0]                                  consumed;
+  logic [6:0]                                  buffered;
+  logic [6:0]                                  buffer_limit;
+
+  assign buffered = ring_end - consumed - (value_issued[1] ? 7'd8 : 7'd0);
 
   always_comb begin
     case (value_issued)
-      2'b00:   buffer_limit = 6'd24;
-      2'b11:   buffer_limit = 6'd8;
-      default: buffer_limit = 6'd16;
+      2'b00:   buffer_limit = 7'd24;
+      2'b11:   buffer_limit = 7'd8;
+      default: buffer_limit = 7'd16;
     endcase
   end
 
-  assign value_read = (value_ahead > 14'sd0) && (buffer_count <= buffer_limit);
+  assign value_read = (value_ahead > 14'sd0) && (buffered <= buffer_limit);
 
   assign row_range = (bitmap_read && (bitmap_address[8:7] != 2'd0)) || (value_read && (value_address[10:9] != 2'd0));
 
-  // Register read data
+  // Register bitmap rows
   logic [63:0]                                 bitmap_row;
-  logic [63:0]                                 value_row;
   logic                                        bitmap_arrived;
-  logic                                        row_arrived;
 
   assign bitmap_arrived = bitmap_issued[1];
-  assign row_arrived = value_issued[1];
 
   always_ff @(posedge clk) begin
     if (bitmap_issued[0]) begin
       bitmap_row <= bitmap_data;
     end
-    if (value_issued[0]) begin
-      value_row <= value_data;
-    end
   end
 
-  // Split the bitmap row into masks
+  // Write value rows into the byte ring
+  // The ring row written at the arrival edge serves as the read data
+  // register, so the row is never copied.
+  logic [RING_ROWS-1:0]                        ring_write;
+  logic [RING_ROWS-1:0][7:0][7:0]              ring;
+
+  for (genvar r = 0; r < RING_ROWS; r++) begin : g_ring
+    logic            ring_clk;
+    logic [7:0][7:0] ring_row;
+
+    mxu_clock_gate u_ring_gate (
+      .clk         (clk),
+      .enable      (value_issued[0] & ring_write[r]),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clk)
+    );
+
+    always_ff @(posedge ring_clk) begin
+      ring_row <= value_data;
+    end
+
+    assign ring[r] = ring_row;
+  end
+
+  // Split the bitmap row into masks and byte ends
+  // Each mask is stored with the byte count of the stream up to and
+  // including its position.
   logic [7:0][LANES-1:0]                       row_mask;
   logic [7:0][3:0]                             row_weight;
-  logic [6:0]                                  row_total;
+  logic [7:0][6:0]                             row_prefix;
+  logic [7:0][6:0]                             row_end;
+  logic [6:0]                                  known_end;
 
   always_comb begin
-    row_total = '0;
     for (int k = 0; k < 8; k++) begin
       row_mask[k] = bitmap_row[8*k +: LANES];
       row_weight[k] = '0;
       for (int l = 0; l < LANES; l++) begin
         row_weight[k] = row_weight[k] + 4'(row_mask[k][l]);
       end
-      row_total = row_total + 7'(row_weight[k]);
+    end
+    row_prefix[0] = 7'(row_weight[0]);
+    row_prefix[1] = 7'(row_weight[0]) + 7'(row_weight[1]);
+    row_prefix[2] = row_prefix[1] + 7'(row_weight[2]);
+    row_prefix[3] = row_prefix[1] + (7'(row_weight[2]) + 7'(row_weight[3]));
+    row_prefix[4] = row_prefix[3] + 7'(row_weight[4]);
+    row_prefix[5] = row_prefix[3] + (7'(row_weight[4]) + 7'(row_weight[5]));
+    row_prefix[6] = row_prefix[3] + (7'(row_weight[4]) + 7'(row_weight[5]) + 7'(row_weight[6]));
+    row_prefix[7] = row_prefix[3] + (7'(row_weight[4]) + 7'(row_weight[5]) + (7'(row_weight[6]) + 7'(row_weight[7])));
+    for (int k = 0; k < 8; k++) begin
+      row_end[k] = known_end + row_prefix[k];
     end
   end
 
   // Keep masks in a circular FIFO of three banks
-  // A bitmap row always brings eight masks, so the tail stays on a bank
-  // boundary and a row is written into one whole bank.
   logic [MASK_DEPTH-1:0][LANES-1:0]            mask_store;
-  logic [MASK_DEPTH-1:0][3:0]                  weight_store;
-  logic [MASK_DEPTH-1:0]                       mask_head;
+  logic [MASK_DEPTH-1:0][6:0]                  end_store;
   logic [2:0]                                  mask_bank;
-  logic [2:0]                                  unpack;
 
   for (genvar b = 0; b < 3; b++) begin : g_mask_bank
     logic                  bank_clk;
     logic [7:0][LANES-1:0] bank_mask;
-    logic [7:0][3:0]       bank_weight;
+    logic [7:0][6:0]       bank_end;
 
     mxu_clock_gate u_bank_gate (
       .clk         (clk),
@@ -134,186 +167,199 @@ module mxu_stream #(
 
     always_ff @(posedge bank_clk) begin
       bank_mask <= row_mask;
-      bank_weight <= row_weight;
+      bank_end <= row_end;
     end
 
     assign mask_store[8*b +: 8] = bank_mask;
-    assign weight_store[8*b +: 8] = bank_weight;
+    assign end_store[8*b +: 8] = bank_end;
   end
 
-  // Read the four head masks
-  logic [UNPACK-1:0][LANES-1:0]                head_mask;
-  logic [UNPACK-1:0][3:0]                      head_weight;
+  // Read the head positions, one per way
+  // Position n sits in FIFO entry n mod 24 and queue entry n mod 8, so the
+  // head position of way n mod 4 only ever reads six FIFO entries and
+  // writes two queue entries.
+  logic [MASK_DEPTH-1:0]                       head_window;
+  logic [UNPACK-1:0]                           head_way;
+  logic [UNPACK-1:0][LANES-1:0]                way_mask;
+  logic [UNPACK-1:0][6:0]                      way_end;
+  logic [UNPACK-1:0]                           way_upper;
 
   always_comb begin
-    for (int j = 0; j < UNPACK; j++) begin
-      head_mask[j] = '0;
-      head_weight[j] = '0;
-      for (int e = 0; e < MASK_DEPTH; e++) begin
-        if (mask_head[(e + MASK_DEPTH - j) % MASK_DEPTH]) begin
-          head_mask[j] = head_mask[j] | mask_store[e];
-          head_weight[j] = head_weight[j] | weight_store[e];
+    for (int b = 0; b < UNPACK; b++) begin
+      way_mask[b] = '0;
+      way_end[b] = '0;
+      way_upper[b] = 1'b0;
+      for (int e = b; e < MASK_DEPTH; e += UNPACK) begin
+        if (head_window[e]) begin
+          way_mask[b] = way_mask[b] | mask_store[e];
+          way_end[b] = way_end[b] | end_store[e];
+          way_upper[b] = way_upper[b] | ((e % 8) >= 4);
         end
       end
     end
   end
 
   // Count what can be unpacked
+  // Head position k belongs to way (first + k) mod 4. A position fits when
+  // its byte end is not past the end of the ring.
+  logic [UNPACK-1:0]                           way_fits;
+  logic [UNPACK-1:0]                           fits;
+  logic [UNPACK-1:0]                           way_unpack;
+  logic [UNPACK:0]                             unpack;
   logic [3:0]                                  queue_count;
-  logic [2:0]                                  queue_head;
-  logic [5:0]                                  available;
-  logic [UNPACK:0][5:0]                        reach;
-  logic [UNPACK:1]                             fits;
-  logic [5:0]                                  used;
-
-  assign available = buffer_count + (row_arrived ? 6'd8 : 6'd0);
-  assign reach[0] = '0;
-  assign reach[1] = 6'(head_weight[0]);
-  assign reach[2] = 6'(head_weight[0]) + 6'(head_weight[1]);
-  assign reach[3] = reach[2] + 6'(head_weight[2]);
-  assign reach[4] = reach[2] + 6'(head_weight[2]) + 6'(head_weight[3]);
 
   always_comb begin
-    for (int k = 1; k <= UNPACK; k++) begin
-      fits[k] = (reach[k] <= available) && (5'(k) <= mask_count) && (4'(k) + queue_count <= 4'(QUEUE_DEPTH));
+    for (int b = 0; b < UNPACK; b++) begin
+      way_fits[b] = 7'(ring_end - way_end[b]) < 7'd64;
     end
-    unpack = 3'(fits[1]) + 3'(fits[2]) + 3'(fits[3]) + 3'(fits[4]);
-    used = reach[0];
-    for (int k = 1; k <= UNPACK; k++) begin
-      if (fits[k]) begin
-        used = reach[k];
+    fits = '0;
+    for (int k = 0; k < UNPACK; k++) begin
+      for (int b = 0; b < UNPACK; b++) begin
+        if (head_way[b]) begin
+          fits[k] = way_fits[(b + k) % UNPACK];
+        end
+      end
+      fits[k] = fits[k] && (5'(k) < mask_count) && (10'(k) < positions_left) && (4'(k) + queue_count < 4'(QUEUE_DEPTH));
+      if (k > 0) begin
+        fits[k] = fits[k] & fits[k-1];
       end
     end
-  end
-
-  // Line up the available bytes: the buffer, then the arriving row
-  // The buffer is kept aligned to its oldest byte, so the unpack reads it
-  // without a rotator and the shift by the bytes used is done on update.
-  logic [BUFFER_BYTES-1:0][7:0]                buffer;
-  logic [7:0][7:0]                             row_bytes;
-  logic [7:0][7:0]                             row_rotated;
-  logic [BUFFER_BYTES-1:0][7:0]                aligned;
-
-  assign row_bytes = value_row;
-
-  always_comb begin
-    logic [2:0] rotate;
-    for (int q = 0; q < 8; q++) begin
-      rotate = 3'(q) - buffer_count[2:0];
-      row_rotated[q] = row_bytes[rotate];
+    unpack[0] = ~fits[0];
+    for (int k = 1; k < UNPACK; k++) begin
+      unpack[k] = fits[k-1] & ~fits[k];
     end
-    for (int k = 0; k < BUFFER_BYTES; k++) begin
-      aligned[k] = (6'(k) < buffer_count) ? buffer[k] : row_rotated[k % 8];
-    end
-  end
-
-  // Unpack the head positions
-  logic [UNPACK-1:0][LANES-1:0]                unpack_mask;
-  logic [UNPACK-1:0][LANES-1:0][7:0]           unpack_value;
-
-  logic [BUFFER_BITS-1:0]                      aligned_bits;
-
-  assign aligned_bits = aligned;
-
-  always_comb begin
-    logic [LANES-1:0][7:0]  window;
-    logic [2:0]             index;
-    for (int j = 0; j < UNPACK; j++) begin
-      unpack_mask[j] = head_mask[j];
-      window = WINDOW_BITS'(aligned_bits >> {reach[j][4:0], 3'b000});
-      index = '0;
-      for (int l = 0; l < LANES; l++) begin
-        unpack_value[j][l] = head_mask[j][l] ? window[index] : 8'd0;
-        index = index + 3'(head_mask[j][l]);
-      end
-    end
-  end
-
-  // Drop the used bytes from the byte buffer
-  logic                                        buffer_clk;
-  logic [BUFFER_BITS-1:0]                      buffer_next;
-
-  assign buffer_next = aligned_bits >> {used, 3'b000};
-
-  mxu_clock_gate u_buffer_gate (
-    .clk         (clk),
-    .enable      (row_arrived | (unpack != 3'd0)),
-    .test_enable (scan_en),
-    .gated_clk   (buffer_clk)
-  );
-
-  always_ff @(posedge buffer_clk) begin
-    buffer <= buffer_next;
-  end
-
-  // Move the FIFO head
-  logic [MASK_DEPTH-1:0]                       mask_head_next;
-
-  always_comb begin
-    for (int e = 0; e < MASK_DEPTH; e++) begin
-      mask_head_next[e] = 1'b0;
-      for (int u = 0; u <= UNPACK; u++) begin
-        if (int'(unpack) == u) begin
-          mask_head_next[e] = mask_head[(e + MASK_DEPTH - u) % MASK_DEPTH];
+    unpack[UNPACK] = fits[UNPACK-1];
+    way_unpack = '0;
+    for (int b = 0; b < UNPACK; b++) begin
+      for (int k = 0; k < UNPACK; k++) begin
+        if (head_way[(b + UNPACK - k) % UNPACK]) begin
+          way_unpack[b] = fits[k];
         end
       end
     end
   end
 
-  // Write unpacked positions behind the queue
-  // Every unpacked position is written, including those that the window
-  // takes at once; taking only moves the head past them.
-  logic [QUEUE_DEPTH-1:0][LANES-1:0]           queue_mask;
-  logic [QUEUE_DEPTH-1:0][LANES-1:0][7:0]      queue_value;
-  logic [2:0]                                  queue_tail;
+  // Unpack the head positions
+  // A position's bytes start where the previous position's end, and the
+  // oldest position's at the consumed count.
+  logic [UNPACK-1:0][LANES-1:0][7:0]           way_value;
 
-  assign queue_tail = queue_head + queue_count[2:0];
+  always_comb begin
+    logic [4:0]        first_byte;
+    logic [1:0]        row;
+    logic [15:0][7:0]  pair;
+    logic [3:0]        index;
+    for (int b = 0; b < UNPACK; b++) begin
+      first_byte = head_way[b] ? consumed[4:0] : way_end[(b + UNPACK - 1) % UNPACK][4:0];
+      row = first_byte[4:3];
+      pair = {ring[row + 2'd1], ring[row]};
+      index = {1'b0, first_byte[2:0]};
+      for (int l = 0; l < LANES; l++) begin
+        way_value[b][l] = way_mask[b][l] ? pair[index] : 8'd0;
+        index = index + 4'(way_mask[b][l]);
+      end
+    end
+  end
+
+  // Write unpacked positions into the queue
+  logic [QUEUE_DEPTH-1:0][LANES-1:0]           queue_mask;
 
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_queue
     logic                  entry_clk;
-    logic [2:0]            position;
     logic [LANES-1:0]      entry_mask;
     logic [LANES-1:0][7:0] entry_value;
 
-    assign position = 3'(q) - queue_tail;
-
     mxu_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (position < unpack),
+      .enable      (way_unpack[q % UNPACK] & (way_upper[q % UNPACK] == (q >= UNPACK))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_mask <= unpack_mask[position[1:0]];
-      entry_value <= unpack_value[position[1:0]];
+      entry_mask <= way_mask[q % UNPACK];
+      entry_value <= way_value[q % UNPACK];
     end
 
     assign queue_mask[q] = entry_mask;
     assign queue_value[q] = entry_value;
   end
 
-  // Offer queue entries, then this cycle's positions
+  // Offer the queue head
   always_comb begin
-    logic [2:0] entry;
-    int         fresh;
     for (int i = 0; i < UNPACK; i++) begin
-      entry = queue_head + 3'(i);
-      fresh = i - int'(queue_count);
-      offer_mask[i] = queue_mask[entry];
-      offer_value[i] = queue_value[entry];
-      for (int j = 0; j < UNPACK; j++) begin
-        if (fresh == j) begin
-          offer_mask[i] = unpack_mask[j];
-          offer_value[i] = unpack_value[j];
+      offer_mask[i] = '0;
+      for (int q = 0; q < QUEUE_DEPTH; q++) begin
+        if (queue_first[q]) begin
+          offer_mask[i] = offer_mask[i] | queue_mask[(q + i) % QUEUE_DEPTH];
         end
       end
     end
-    for (int i = 0; i < UNPACK; i++) begin
-      offer_ready[i] = int'(queue_count) > i;
-      for (int k = 1; k <= UNPACK; k++) begin
-        if (int'(queue_count) + k > i) begin
-          offer_ready[i] = offer_ready[i] | fits[k];
+  end
+
+  // Prepare the queue for every take
+  logic [3:0]                                  queue_grown;
+  logic [UNPACK:0][3:0]                        count_by;
+  logic [UNPACK:0][3:0]                        ready_by;
+  logic [UNPACK:0][7:0]                        first_by;
+
+  always_comb begin
+    queue_grown = queue_count;
+    for (int k = 1; k <= UNPACK; k++) begin
+      if (unpack[k]) begin
+        queue_grown = queue_count + 4'(k);
+      end
+    end
+    for (int t = 0; t <= UNPACK; t++) begin
+      count_by[t] = queue_grown - 4'(t);
+      for (int i = 0; i < UNPACK; i++) begin
+        ready_by[t][i] = count_by[t] > 4'(i);
+      end
+      for (int q = 0; q < QUEUE_DEPTH; q++) begin
+        first_by[t][(q + t) % QUEUE_DEPTH] = queue_first[q];
+      end
+    end
+  end
+
+  // Select by the take, which arrives late
+  logic [3:0]                                  queue_count_next;
+  logic [3:0]                                  ready_next;
+  logic [7:0]                                  first_next;
+
+  always_comb begin
+    queue_count_next = '0;
+    ready_next = '0;
+    first_next = '0;
+    for (int t = 0; t <= UNPACK; t++) begin
+      queue_count_next = queue_count_next | ({4{take[t]}} & count_by[t]);
+      ready_next = ready_next | ({4{take[t]}} & ready_by[t]);
+      first_next = first_next | ({8{take[t]}} & first_by[t]);
+    end
+  end
+
+  // Move the FIFO head
+  logic [MASK_DEPTH-1:0]                       window_next;
+  logic [UNPACK-1:0]                           way_next;
+  logic [6:0]                                  consumed_next;
+
+  always_comb begin
+    window_next = head_window;
+    way_next = head_way;
+    consumed_next = consumed;
+    for (int k = 1; k <= UNPACK; k++) begin
+      if (unpack[k]) begin
+        for (int e = 0; e < MASK_DEPTH; e++) begin
+          window_next[(e + k) % MASK_DEPTH] = head_window[e];
+        end
+        for (int b = 0; b < UNPACK; b++) begin
+          way_next[(b + k) % UNPACK] = head_way[b];
+        end
+      end
+    end
+    for (int k = 1; k <= UNPACK; k++) begin
+      for (int b = 0; b < UNPACK; b++) begin
+        if (unpack[k] && head_way[b]) begin
+          consumed_next = way_end[(b + k - 1) % UNPACK];
         end
       end
     end
@@ -321,34 +367,26 @@ module mxu_stream #(
 
   // Update the counters
   always_ff @(posedge clk) begin
-    if (reset) begin
-      group <= 1'b0;
-      bitmap_left <= '0;
-      bitmap_address <= '0;
-      value_address <= '0;
-      value_ahead <= '0;
-      bitmap_issued <= '0;
-      value_issued <= '0;
-      mask_count <= '0;
-      mask_head <= MASK_DEPTH'(1);
-      mask_bank <= 3'b001;
-      buffer_count <= '0;
-      queue_count <= '0;
-      queue_head <= '0;
-    end else if (start) begin
+    if (reset || start) begin
       group <= start_group;
-      bitmap_left <= blocks;
+      bitmap_left <= reset ? 7'd0 : blocks;
       bitmap_address <= {1'b0, start_bitmap_row};
       value_address <= {1'b0, start_value_row};
       value_ahead <= '0;
+      positions_left <= reset ? 10'd0 : {blocks, 3'b000};
       bitmap_issued <= '0;
       value_issued <= '0;
       mask_count <= '0;
-      mask_head <= MASK_DEPTH'(1);
       mask_bank <= 3'b001;
-      buffer_count <= '0;
+      known_end <= '0;
+      ring_write <= 4'b0001;
+      ring_end <= '0;
+      consumed <= '0;
+      head_window <= MASK_DEPTH'(4'b1111);
+      head_way <= 4'b0001;
       queue_count <= '0;
-      queue_head <= '0;
+      queue_first <= 8'b0000_0001;
+      offer_ready <= '0;
     end else begin
       bitmap_issued <= {bitmap_issued[0], bitmap_read};
       value_issued <= {value_issued[0], value_read};
@@ -359,15 +397,23 @@ module mxu_stream #(
       if (value_read) begin
         value_address <= value_address + 11'd1;
       end
-      value_ahead <= value_ahead + (bitmap_arrived ? 14'(row_total) : 14'sd0) - (value_read ? 14'sd8 : 14'sd0);
-      mask_count <= mask_count - 5'(unpack) + (bitmap_arrived ? 5'd8 : 5'd0);
-      mask_head <= mask_head_next;
+      if (value_issued[0]) begin
+        ring_write <= {ring_write[RING_ROWS-2:0], ring_write[RING_ROWS-1]};
+        ring_end <= ring_end + 7'd8;
+      end
+      value_ahead <= value_ahead + (bitmap_arrived ? 14'(row_prefix[7]) : 14'sd0) - (value_read ? 14'sd8 : 14'sd0);
       if (bitmap_arrived) begin
         mask_bank <= {mask_bank[1:0], mask_bank[2]};
+        known_end <= row_end[7];
       end
-      buffer_count <= available - used;
-      queue_count <= queue_count + 4'(unpack) - 4'(take);
-      queue_head <= queue_head + take;
+      mask_count <= mask_count - 5'(fits[0]) - 5'(fits[1]) - 5'(fits[2]) - 5'(fits[3]) + (bitmap_arrived ? 5'd8 : 5'd0);
+      positions_left <= positions_left - 10'(fits[0]) - 10'(fits[1]) - 10'(fits[2]) - 10'(fits[3]);
+      head_window <= window_next;
+      head_way <= way_next;
+      consumed <= consumed_next;
+      queue_count <= queue_count_next;
+      offer_ready <= ready_next;
+      queue_first <= first_next;
     end
   end
 
