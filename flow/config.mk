@@ -1,0 +1,59 @@
+# Lavender-MXU flow settings
+
+# Design
+export DESIGN_NAME = mxu
+export DESIGN_NICKNAME = mxu
+export PLATFORM = asap7
+export PROJECT_DIR = $(abspath $(DESIGN_DIR)/..)
+export VERILOG_FILES = $(wildcard $(PROJECT_DIR)/rtl/*.sv)
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Libraries at the slow corner
+# LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+SRAM_MACROS = fakeregfile_128x64 fakeregfile_64x64 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Barred cells
+# The platform's list would bar the scan flops and clock gates that the design needs. DFFHQx4 and DFFLQx4
+# have no scan twin, and FAx1 is kept out as in synthesis.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* FAx1_*
+
+# Floorplan
+export TARGET_UTILIZATION = 50
+export CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export ACTIVATION_GROUP_NAME = groups[0].opbuf
+export WEIGHT_GROUP_NAME = groups[1].opbuf
+export MACRO_CHANNEL = 7.0
+export MACRO_GAP = 5.0
+export RESULT_EDGE_GAP = 10.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# Taps and power grid
+export TAP_DISTANCE = 25
+export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/floorplan_def.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export PLACE_PINS_ARGS = -exclude bottom:*
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_def.tcl

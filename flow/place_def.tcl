@@ -1,0 +1,3 @@
+# Placement as DEF
+
+write_def $::env(RESULTS_DIR)/3_place.def
