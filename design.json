@@ -23,24 +23,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.937, "target_ns": 0.937},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mxu_tb",
-    "files": ["tb/mxu_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/mxu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=dense",
+      "+test=window_off",
+      "+test=back_to_back",
+      "+test=accumulate",
+      "+test=operands",
+      "+test=commands",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_race",
+      "+test=clock_ratio"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mxu_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_sparse_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sparse_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

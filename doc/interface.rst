@@ -369,7 +369,8 @@ Resets
        ``cmd_credit`` go low at once and stay low. Commands waiting or running
        are dropped and give no credit. Accumulators clear. Bank contents are
        kept. Registers return to their reset values and the cycle-count FIFO
-       empties. APB accesses complete with ``apb_pslverr`` and no effect.
+       empties. APB accesses complete with ``apb_pslverr`` after one wait
+       state and have no effect.
    * - ``rst_n`` released
      - About four cycles later ``fill_ready`` rises and the core accepts
        commands. The four initial credits follow as above. APB accesses
@@ -378,7 +379,8 @@ Resets
    * - ``presetn`` low
      - The APB slave is reset: ``apb_pready`` and ``apb_pslverr`` are low and
        no access is taken. The core runs on. An access already passed to the
-       core completes there, fully. No access is repeated or invented.
+       core completes there, fully. No access with an effect is repeated or
+       invented.
    * - ``presetn`` released
      - The APB slave accepts accesses again, from the first cycle.
 
@@ -410,7 +412,7 @@ Outcomes where requests meet
      - Not accepted (``fill_ready``, ``drain_valid``, ``cmd_credit`` low,
        ``cmd_valid`` ignored).
    * - APB access while the core is in reset
-     - Completes with ``apb_pslverr``, no effect.
+     - Completes with ``apb_pslverr`` after one wait state, no effect.
    * - ``presetn`` during an access already passed to the core
      - The core performs it fully; the APB side forgets it.
    * - ``rst_n`` during an access passed to the core

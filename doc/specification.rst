@@ -212,8 +212,9 @@ returns an acknowledge toggle, with read data held stable, through another
 two-stage synchronizer. A core-ready signal (the core out of reset) crosses to
 ``pclk`` the same way.
 
-* While core-ready is low in ``pclk``, an access completes at once with
-  ``apb_pslverr`` and no effect.
+* While core-ready is low in ``pclk``, an access completes with
+  ``apb_pslverr`` and no effect after exactly one wait state, because the
+  slave registers its response.
 * While ``rst_n`` holds the core in reset, the acknowledge toggle follows the
   synchronized request toggle, so that no access is replayed when it is
   released. An access that the reset interrupts is performed fully or not at
@@ -222,13 +223,11 @@ two-stage synchronizer. A core-ready signal (the core out of reset) crosses to
   not the request toggle and the held address, data and direction. These are
   reset only while the core is also in reset (core-ready low). The core
   therefore never sees a toggle change that no access caused.
-* The APB side's view of core-ready returns to ``clk`` through a two-stage
-  synchronizer and two more flip-flops. The core performs an access only
-  while that echo is high, and otherwise lets the acknowledge toggle follow.
-  A request toggle that ``presetn`` clears while the APB side still sees the
-  core in reset (after a short ``rst_n`` pulse) arrives at most one cycle
-  after the view changes, so the two extra flip-flops keep the core following
-  until it has passed.
+* After a short ``rst_n`` pulse the APB side can still see the core in reset
+  for two or three ``pclk`` cycles while the core already runs. If
+  ``presetn`` is asserted in that window, the cleared toggle reaches the core
+  as a request. The held address and direction are cleared with it, so the
+  core performs a read of ``CONFIG``, which has no effect.
 * The APB side starts an access only when the acknowledge toggle equals its
   request toggle.
 

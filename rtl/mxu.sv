@@ -119,7 +119,6 @@ module mxu #(
   logic         acknowledge_toggle;
   logic [23:0]  response_data;
   logic         core_ready;
-  logic         ready_echo;
 
   // Synchronize the resets
   mxu_reset_sync core_reset_sync (
@@ -311,7 +310,6 @@ module mxu #(
     .acknowledge_toggle(acknowledge_toggle),
     .response_data(response_data),
     .core_ready(core_ready),
-    .ready_echo(ready_echo),
     .window_enable(window_enable),
     .act_value_base(act_value_base),
     .act_bitmap_base(act_bitmap_base),
@@ -347,8 +345,7 @@ module mxu #(
     .request_high(request_high),
     .acknowledge_toggle(acknowledge_toggle),
     .response_data(response_data),
-    .core_ready(core_ready),
-    .ready_echo(ready_echo)
+    .core_ready(core_ready)
   );
 
   // Tie the scan outputs low until the chains are stitched

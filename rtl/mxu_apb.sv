@@ -24,8 +24,7 @@ module mxu_apb (
   output logic [6:0]  request_high,
   input  logic        acknowledge_toggle,
   input  logic [23:0] response_data,
-  input  logic        core_ready,
-  output logic        ready_echo
+  input  logic        core_ready
 );
 
   logic acknowledge_seen;
@@ -55,9 +54,6 @@ module mxu_apb (
     .async_in(core_ready),
     .sync_out(ready_seen)
   );
-
-  // Return the APB view of core-ready to the core
-  assign ready_echo = ready_seen;
 
   // Refuse while the core is in reset, start when the last access has settled
   assign settled = acknowledge_seen == request_toggle;

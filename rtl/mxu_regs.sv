@@ -16,7 +16,6 @@ module mxu_regs #(
   output logic        acknowledge_toggle,
   output logic [23:0] response_data,
   output logic        core_ready,
-  input  logic        ready_echo,
 
   // configuration
   output logic        window_enable,
@@ -44,9 +43,6 @@ module mxu_regs #(
   localparam logic [5:0] ADDRESS_WT_BASE = 6'h05;
 
   logic        request_seen;
-  logic        echo_seen;
-  logic        echo_first;
-  logic        echo_second;
   logic        perform;
   logic        register_write;
   logic        register_read;
@@ -74,26 +70,7 @@ module mxu_regs #(
     .sync_out(request_seen)
   );
 
-  // Hold off until the APB side has seen the core ready
-  // A request toggle that presetn clears while the APB side still sees the core in reset arrives here at
-  // most one cycle after that view changes, so the echo is delayed two more cycles and the core keeps following.
-  mxu_sync echo_sync (
-    .clk(clk),
-    .async_in(ready_echo),
-    .sync_out(echo_seen)
-  );
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      echo_first <= 1'b0;
-      echo_second <= 1'b0;
-    end else begin
-      echo_first <= echo_seen;
-      echo_second <= echo_first;
-    end
-  end
-
-  assign perform = !reset & echo_second & (request_seen != acknowledge_toggle);
+  assign perform = !reset & (request_seen != acknowledge_toggle);
   assign register_write = perform & request_write;
   assign register_read = perform & !request_write;
 

@@ -5,6 +5,7 @@ set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/unit}
 gate=${CLOCK_GATE:-$root/rtl/mxu_clock_gate.sv}
+cells=${CELL_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
 status=0
 for columns in 3 4 5; do
   echo "Building compute_tb with COLUMNS=$columns"
@@ -12,7 +13,7 @@ for columns in 3 4 5; do
   mkdir -p "$out"
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module compute_tb -GCOLUMNS=$columns -Mdir "$out" -o compute_tb \
-    "$gate" \
+    -Wno-SPECIFYIGN -v "$cells" "$gate" \
     "$root/rtl/mxu_pe.sv" "$root/rtl/mxu_array.sv" "$root/rtl/mxu_steer.sv" \
     "$root/rtl/mxu_sched.sv" "$root/rtl/mxu_stream.sv" "$root/rtl/mxu_compute.sv" \
     "$root/tests/unit/compute_tb.sv" > "$out/build.log" 2>&1 || { echo "FAIL build COLUMNS=$columns (see $out/build.log)"; status=1; continue; }

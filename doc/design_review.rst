@@ -1,0 +1,151 @@
+Lavender-MXU design review
+==========================
+
+The architecture plan was reviewed twice before design work, each time by
+reviewers who had no part in it and read only the requirements and the plan.
+They worked concrete cases through it and reported only faults that they could
+show. Every case that held is listed below with the fix in the specification
+and the testbench run (``+test=NAME``, see the verification guide) or flow run
+that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Dense K = 256 tile: every position waits three cycles in the window,
+       so read to accumulate is nine edges against a limit of seven, and a
+       drain timed from the last read would swap too early.
+     - serious
+     - Latency defined without contention; pick to accumulate fixed; the
+       tile's end keyed to its last retire.
+     - ``dense``
+   * - R2
+     - Back-to-back K = 8 tiles end before the drain has emptied the shadow
+       set, and a tile whose bitmaps AND to zero never swaps.
+     - serious
+     - A tile ends three edges after its last retire, products or not.
+       Serial dispatch spaces two swaps at least seven edges apart, more
+       than the drain's C edges, so a swap never waits.
+     - ``back_to_back``
+   * - R3
+     - K = 1024 from two COMPUTEs drains the partial sums after the first.
+     - serious
+     - COMPUTE carries a last flag; without it the accumulators stay open.
+     - ``accumulate``
+   * - R4
+     - Reading four value rows of a group in one cycle would set the
+       two-reads flag on every sparse tile.
+     - serious
+     - A group serves one value row and one bitmap row per cycle; the flag
+       means two reads of one kind in one group.
+     - ``operands``, ``workload``
+   * - R5
+     - After an odd number of APB accesses, either reset alone replays the
+       last access through the toggle bridge.
+     - serious
+     - Each side takes the other's toggle as seen on leaving reset;
+       accesses refused while the core is in reset.
+     - ``reset_core``, ``reset_apb``
+   * - R6
+     - A command in the first cycle after ``rst_n`` is dropped and its
+       credit lost; the link deadlocks.
+     - serious
+     - The sender starts with no credits and the tile gives four after
+       reset; commands in flight at reset are dropped.
+     - ``reset_core``, ``commands``
+   * - R7
+     - 0.09 um2 per cell underestimates the core.
+     - minor
+     - 0.125 um2 per cell, outline set from the first synthesis.
+     - floorplan utilization script
+   * - R8
+     - The stage budget assumed SLVT flip-flops and no clock derate.
+     - minor
+     - Budget about 720 ps.
+     - placed timing at 0.937 and 0.909 ns
+   * - R9
+     - The scheduler loop (about 22 levels) is marginal at 0.909 ns.
+     - minor
+     - Timed first and restructured in the RTL; the unpack logic is kept
+       out of the loop by taking positions only from the queues.
+     - placed timing of the loop
+   * - R10
+     - A two-row fill beat overwrites the row after an odd-length stream.
+     - minor
+     - A beat writes one or two rows.
+     - ``operands``
+   * - R11
+     - Two even PEs tie on the odd lane between them and the upper one
+       idles with work pending.
+     - minor
+     - The loser takes its oldest own-lane item.
+     - ``operands``
+   * - R12
+     - A window-enable write mid-tile makes the cycle count uncertain.
+     - minor
+     - Window enable sampled when a COMPUTE starts.
+     - ``window_off``
+   * - R13
+     - One APB read takes longer than a K = 64 tile, so one count register
+       is overwritten before it is read.
+     - minor
+     - A FIFO of cycle counts.
+     - ``workload``, ``back_to_back``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A READ queued behind its COMPUTE starts before the results are
+       written and returns the old contents.
+     - serious
+     - A READ waits until every earlier COMPUTE marked last has written its
+       results.
+     - ``dense``, ``commands``
+   * - S2
+     - Credits do not identify their command, and a READ overlapping a
+       COMPUTE could complete first or in the same cycle.
+     - serious
+     - Commands run one at a time and complete in order, one credit cycle
+       each; a READ never overlaps a COMPUTE.
+     - ``commands``
+   * - S3
+     - ``presetn`` alone returns the request toggle to 0 and the running
+       core performs a false access.
+     - serious
+     - The toggle and its held address and data are reset only while the
+       APB side sees the core in reset. A change that still reaches a running
+       core after a short core reset carries the cleared address, a read of
+       ``CONFIG`` with no effect.
+     - ``reset_apb``
+   * - S4
+     - The four initial credits can be sent before the sequencer leaves
+       reset and be lost.
+     - serious
+     - The credits start 16 cycles after the internal reset releases.
+     - ``reset_core`` (every run checks the initial credits)
+   * - S5
+     - Asynchronous reset assertion reaches synchronous-reset flip-flops
+       unevenly and can corrupt a register write.
+     - serious
+     - The reset synchronizer is followed by two plain flip-flops, so the
+       logic sees assertion and release as synchronous signals.
+     - ``reset_race``; static timing of the reset paths

@@ -1,0 +1,229 @@
+Lavender-MXU verification
+=========================
+
+The tile is verified by one self-checking testbench, ``mxu_tb`` in
+tb/mxu_tb.sv, against a reference model written from the specification. The
+testbench sees only the ports of ``mxu``, which it instantiates as ``dut``
+with its default parameters. Every expected result, cycle count and
+completion edge comes from the model, through vector files that the model
+writes.
+
+Reference model
+---------------
+
+model/mxu_model.py implements the specification's cycle model (section
+*Cycle model*) one cycle at a time: bitmap and value reads with their
+in-flight limits, the byte buffer, the mask FIFO, unpacking, the position
+queues, the pick with its tie rule, retire and intake. For each COMPUTE it
+gives the completion edge T counted from the start edge S, the cycle count
+and the 8 x C INT32 contribution (signed INT8 products, INT32 wrap). It also
+checks that every matching pair is picked exactly once.
+
+model/throughput.py prints the throughput figures. Run it with
+``python3 model/throughput.py``. It fails when a dense count differs from K
+or a sparse count exceeds the specification's bound of 160.
+
+.. list-table:: Model throughput, K = 256, 40 random tiles a figure
+   :header-rows: 1
+
+   * - Columns
+     - Dense, window on or off
+     - 50% density, window off
+     - 50% density, mean
+     - 50% density, worst
+   * - 3
+     - 256
+     - 256
+     - 128.3
+     - 136
+   * - 4
+     - 256
+     - 256
+     - 129.0
+     - 134
+   * - 5
+     - 256
+     - 256
+     - 128.6
+     - 134
+
+A dense tile completes at S + K + 6: its first position enters the window at
+S + 6 and one position retires every cycle after that.
+
+Vectors
+-------
+
+model/gen_cases.py writes one vector file for each run and column count, as
+tests/cases/cC/RUN.hex. Each file is a list of 32-bit steps (fill beats,
+commands with their expected timing and results, register accesses, waits
+and pauses for the directed reset sequences). Regenerate them after a model
+change with ``python3 model/gen_cases.py``. The output is fixed by its seed,
+and the first line of every file names the command that wrote it.
+
+The testbench reads ``CONFIG.columns`` after reset and loads the files for
+that column count, so that the same testbench serves C = 3, 4 and 5. Only
+C = 4, the default, is run in sign-off.
+
+Testbench
+---------
+
+The testbench drives ``clk`` at ``+period_ns`` (default 0.937 ns) and
+``pclk`` at 10 ns with an unrelated phase. It drives inputs at falling edges
+and samples outputs 20 ps before each rising edge, so that a value sampled
+there is the one the tile sees at that edge. Cycle t lies between edges t
+and t+1, as in the specification.
+
+Operands are written over the fill link, commands are sent only with a
+credit in hand, results are read with READ commands over the drain link
+while ``drain_ready`` is withheld at random, and the cycle-count FIFO is read
+over APB. Every command goes into a tracker that predicts its start and
+completion edges. A COMPUTE starts at the later of the edge after its
+acceptance and the edge after the previous completion, and completes at
+S plus the model's T. A READ completes at the edge that accepts its last
+beat. The tracker keeps images of the accumulators and the result banks, so
+that every READ beat is compared with the tile that the command order
+implies.
+
+.. list-table:: Checks made in every cycle
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Signal
+     - Check
+   * - ``cmd_credit``
+     - High exactly in the cycles that the credit rule gives, one cycle for
+       each completion, and never otherwise. The four initial credits fall
+       on consecutive cycles, the first 20 to 22 cycles after ``rst_n``
+       rises.
+   * - ``fill_ready``
+     - Low while ``rst_n`` is low and within the first two cycles after its
+       release, high 8 cycles after the release at the latest, and never low
+       again until the next reset.
+   * - ``drain_valid``, ``drain_data``, ``drain_last``
+     - High only while a READ runs, never before the previous command has
+       completed and the results of every earlier COMPUTE marked last have
+       been written (edge T + 4 + C). The beat matches the result image,
+       ``drain_last`` marks beat n-1, and a beat that was not accepted stays
+       unchanged.
+   * - ``fill_ready``, ``cmd_credit``, ``drain_valid``
+     - Low 1 ps after ``rst_n`` falls.
+   * - ``apb_pready``, ``apb_pslverr``
+     - Low while ``presetn`` is low and 1 ps after it falls. An access
+       started more than 40 ns into a core reset ends in its first access
+       cycle with ``apb_pslverr``. An access started more than 80 ns after
+       the core reset ends has no error. Every access ends within 64
+       ``pclk`` cycles.
+   * - ``CYCLES``
+     - Every entry matches the model's count for the COMPUTE it belongs to,
+       in completion order. The FIFO reads 0 when empty and loses the counts
+       of COMPUTEs that finish while it holds eight.
+
+A run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the first
+mismatch. A watchdog ends a run after 3 ms of simulated time, and every wait
+inside the testbench has its own bound.
+
+Runs
+----
+
+Select a run with ``+test=NAME``. The design review's rows R1 to R13 and the
+five cases of the second plan review are covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Run
+     - Contents
+     - Covers
+   * - ``workload``
+     - 24 K = 256 tiles at 50% random density on both operands, filled into
+       two alternating regions while the previous tile runs, each read back.
+       The cycle-count FIFO is read while the tiles run. Prints
+       ``FIGURE sparse_cycles``, the slowest tile, and gives the activity
+       for power.
+     - R4 (no flag on normal tiles), R13
+   * - ``dense``
+     - A dense K = 256 tile (prints ``FIGURE dense_cycles``). A READ queued
+       right behind its COMPUTE. Fills timed against a running COMPUTE show
+       that the bank samples bitmap row 0 at S + 1 and value row 0 at S + 4.
+     - R1, READ behind its COMPUTE
+   * - ``window_off``
+     - Window disabled: a sparse and a dense K = 256 tile take K cycles.
+       ``CTRL.window_enable`` written while a COMPUTE runs, both ways.
+     - R12
+   * - ``back_to_back``
+     - Eight back-to-back K = 8 tiles, a tile whose bitmaps AND to zero, an
+       all-zero tile, and ten tiles without a FIFO read (count_lost).
+     - R2, R13
+   * - ``accumulate``
+     - K = 1024 from two K = 512 COMPUTEs and from eight K = 128 COMPUTEs,
+       and a READ between the two parts of an open tile.
+     - R3
+   * - ``operands``
+     - An odd-length stream beside a resident tile, both operands in one
+       group, rows past the end of each store and of the result banks, base
+       registers with wrap, weight bitmap bits above the columns,
+       constructed pick ties, the register map.
+     - R4, R10, R11
+   * - ``commands``
+     - A READ queued behind a long COMPUTE, unknown opcodes, full queues
+       with every credit counted, a queue overflow.
+     - R6, credit order
+   * - ``reset_core``
+     - ``rst_n`` alone while a K = 512 tile runs with three commands queued,
+       after an odd and after an even number of APB accesses. Every input
+       is driven during the reset. Afterwards a fill in the first cycle,
+       an APB access in the first ``pclk`` cycle and a COMPUTE on the first
+       credit, without a refill.
+     - R5, R6, initial credits
+   * - ``reset_apb``
+     - ``presetn`` alone while tiles run, after odd and even access counts,
+       with a CYCLES read or a STATUS clear as the last access. An APB
+       access in the first ``pclk`` cycle after the release. ``presetn``
+       during a write at six points of its access phase.
+     - R5, ``presetn`` alone
+   * - ``reset_race``
+     - ``presetn`` and then ``rst_n`` asserted 2 ps before to 1 ps after
+       the two ``pclk`` edges of a register write. The register must hold
+       the old or the new value, never a mix, and ``rst_n`` must leave it at
+       its reset value.
+     - Reset near an APB write
+   * - ``clock_ratio``
+     - The core clock at 0.937, 3.3, 7.7, 12.9 and 31.1 ns, the last slower
+       than ``pclk``, with two tiles, a register write and read-back and two
+       CYCLES reads at each period. The bridge's latency then varies, and an
+       access performed twice shows as a lost count.
+     - APB bridge
+
+Every run starts from both resets and checks the initial credits.
+
+Running
+-------
+
+Sign-off runs the testbench in Verilator. The simulator runs it through the
+make include in tools/:
+
+.. code-block:: sh
+
+   make -f tools/simulator.mk bench-simulator
+
+Logs are written to build/bench/simulator/. The eleven runs take about 3 s
+together in Verilator, and about 8 s in the simulator.
+
+What is not checked
+-------------------
+
+The read-to-accumulate latency of R1 is not visible at the ports. The
+testbench checks its ends instead: the bank sampling edges through timed
+fills, the completion edge of every COMPUTE, and a READ queued right behind
+its COMPUTE, which returns all products only if the accumulators had them
+in time.
+
+A reset edge that reaches some flip-flops before a clock edge and others
+after it cannot happen in a zero-delay simulation, so ``reset_race`` shows
+only that no edge ordering leaves a mixed value. The timing of the reset
+synchronizers' outputs is a matter for static timing.
+
+When both operands of a COMPUTE name one group, its results and cycle count
+are not defined. The testbench then checks only the flag, the completion
+and the next tile.
