@@ -142,7 +142,9 @@ T+3. If the COMPUTE is marked last, at edge T+4 the finished sums move to the
 shadow set and the active set clears. The drain then shifts the shadow set
 east one column per edge, from T+5 to T+4+C, and at each of these edges the
 eastmost column's eight sums are written into four result rows, one in each
-result bank. The shadow set is clear after edge T+4+C. A following COMPUTE
+result bank. The swap and the drain use the finished COMPUTE's own result
+block and last flag, although the next COMPUTE has started at edge T+1. The
+shadow set is clear after edge T+4+C. A following COMPUTE
 makes its first pick no earlier than edge T+7 and accumulates no earlier than
 T+10, so it never meets the swap, and the drain always finishes before the
 next swap. A swap therefore never waits.

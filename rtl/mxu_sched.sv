@@ -453,6 +453,8 @@ module mxu_sched #(
   end
 
   // Report completion
+  // Capture the tile's fields only as it finishes. The next tile can load
+  // its own at edge T+1, before the swap at T+4 reads them.
   always_ff @(posedge clk) begin
     if (reset) begin
       compute_done <= 1'b0;
@@ -461,7 +463,7 @@ module mxu_sched #(
       finish_block <= '0;
     end else begin
       compute_done <= running & finish;
-      if (running) begin
+      if (running & finish) begin
         cycle_count <= elapsed;
         finish_last <= tile_last;
         finish_block <= tile_block;

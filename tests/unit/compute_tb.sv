@@ -105,6 +105,7 @@ module compute_tb;
   int first_value_read = -1;
   int range_pulses = 0;
   int count_seen = 0;
+  int swap_blocks [$];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -112,7 +113,10 @@ module compute_tb;
       done_cycle <= cycle;
       count_seen <= int'(cycle_count);
     end
-    if (swap) swap_cycle <= cycle;
+    if (swap) begin
+      swap_cycle <= cycle;
+      swap_blocks.push_back(int'(swap_block));
+    end
     if (act_value_read && first_value_read < 0) first_value_read <= cycle;
     if (row_range) range_pulses <= range_pulses + 1;
   end
@@ -226,7 +230,7 @@ module compute_tb;
     end
   endtask
 
-  task automatic check_results(string name);
+  function automatic int count_wrong(string name);
     int wrong;
     wrong = 0;
     for (int l = 0; l < LANES; l++) begin
@@ -237,8 +241,72 @@ module compute_tb;
         end
       end
     end
+    return wrong;
+  endfunction
+
+  task automatic check_results(string name);
+    int wrong;
+    wrong = count_wrong(name);
     check({name, " results"}, wrong == 0, $sformatf("(%0d wrong)", wrong));
     check({name, " swap timing"}, swap_cycle == done_cycle + 4, $sformatf("(done %0d, swap %0d)", done_cycle, swap_cycle));
+    for (int l = 0; l < LANES; l++) begin
+      for (int c = 0; c < COLUMNS; c++) expected[l][c] = 0;
+    end
+  endtask
+
+  // Start a K=8 last tile from a falling edge
+  task automatic start_short_tile(int act_base, int wt_base, int block);
+    compute_start = 1'b1;
+    act_value_row = 10'(act_base);
+    act_bitmap_row = 8'(act_base / 4);
+    wt_value_row = 10'(wt_base);
+    wt_bitmap_row = 8'(wt_base / 4);
+    blocks = 7'd1;
+    window_enable = 1'b1;
+    last = 1'b1;
+    result_block = 7'(block);
+    @(negedge clk);
+    compute_start = 1'b0;
+  endtask
+
+  // Run two last tiles, the second started in the completion cycle of the first
+  // Each tile must drain its own sums into its own result block. The second
+  // tile is packed first, so that expected holds the first tile's sums.
+  longint second_expected [LANES][COLUMNS];
+
+  task automatic run_back_to_back();
+    int wrong;
+    fill_operands(8, 70, 70);
+    pack(0, 120, 30, 8, 1'b0);
+    pack(1, 120, 30, 8, 1'b1);
+    accumulate_expected(8);
+    second_expected = expected;
+    for (int l = 0; l < LANES; l++) begin
+      for (int c = 0; c < COLUMNS; c++) expected[l][c] = 0;
+    end
+    fill_operands(8, 70, 70);
+    pack(0, 40, 10, 8, 1'b0);
+    pack(1, 40, 10, 8, 1'b1);
+    accumulate_expected(8);
+    swap_blocks.delete();
+
+    @(negedge clk);
+    start_short_tile(40, 40, 3);
+    while (!compute_done) @(negedge clk);
+    start_short_tile(120, 120, 9);
+
+    while (swap_blocks.size() < 1) @(negedge clk);
+    repeat (COLUMNS) @(negedge clk);
+    wrong = count_wrong("first of two");
+    check("first of two results", wrong == 0, $sformatf("(%0d wrong)", wrong));
+    check("first of two block", swap_blocks[0] == 3, $sformatf("(block %0d)", swap_blocks[0]));
+    expected = second_expected;
+
+    while (swap_blocks.size() < 2) @(negedge clk);
+    repeat (COLUMNS) @(negedge clk);
+    wrong = count_wrong("second of two");
+    check("second of two results", wrong == 0, $sformatf("(%0d wrong)", wrong));
+    check("second of two block", swap_blocks[1] == 9, $sformatf("(block %0d)", swap_blocks[1]));
     for (int l = 0; l < LANES; l++) begin
       for (int c = 0; c < COLUMNS; c++) expected[l][c] = 0;
     end
@@ -345,6 +413,9 @@ module compute_tb;
     fill_operands(64, 40, 30);
     run_tile(64, 1'b1, 1'b1, 300, 400);
     check_results("chained");
+
+    $display("Running two last tiles back to back");
+    run_back_to_back();
 
     $display("Running wrapped rows");
     range_pulses = 0;
