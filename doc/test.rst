@@ -1,0 +1,177 @@
+Lavender-MXU netlist checks
+===========================
+
+Lavender-MXU is built as one flat block with full scan. Its flip-flops are
+scan flops with an inverting output only (``QN``), so a chain inverts once
+for every flop in it. Chains 0 to 9 run on ``clk`` and chain 10 on ``pclk``.
+Sign-off judges the netlists against the RTL and the testbench, and three
+checks of the project cover what it leaves out. Each is a make target that
+prints its progress and ends with a ``PASS`` or ``FAIL`` line, and fails
+whenever it cannot run (a missing file or tool, a time-out or output that it
+cannot read). Output goes to ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 36
+
+   * - Target
+     - Design
+     - Run time
+     - Passes when
+   * - ``equivalence``
+     - Placed netlist, or the netlist that ``EQUIVALENCE_NETLIST`` names
+     - 35 s
+     - The equivalence check proves it equal to the RTL in functional mode.
+   * - ``xcheck``
+     - RTL and synthesized netlist (``XCHECK_NETLIST``)
+     - 2 s
+     - No control output is unknown after both resets.
+   * - ``scan``
+     - Placed netlist, or ``SCAN_NETLIST``
+     - 7 s
+     - Every chain traces from ``scan_in`` to ``scan_out`` and shifts a
+       pattern with the traced length and inversion.
+
+The checks read the flow's results but never start the flow, so run
+``make synth floorplan place`` first. A netlist of a layout stage is written
+from the stage's DEF into ``build/checks/netlist/`` (``3_place.v`` from
+``3_place.def``) whenever the DEF is newer.
+
+Equivalence
+-----------
+
+``make equivalence`` compares the netlist with the RTL at ``COLUMNS`` = 4.
+The reference is elaborated from the RTL with the SRAM macros and the clock
+gate cell kept as library cells, and the macros are compared at their pins.
+Both sides lose ``scan_out``, and ``scan_en`` and ``test_mode`` are held at 0,
+so the check covers the functional mode alone. ``clk`` and ``pclk`` are both
+listed as clocks. Registers need not pair one to one, because synthesis and
+placement may merge or duplicate them. The run has a budget of 1,800 s
+(``EQUIVALENCE_BUDGET_S``) on 4 threads. Only a proof passes. A difference, a
+run without an answer and a run over the budget all fail.
+
+The proof is guided by the intermediate netlists that the last synthesis
+kept, and it is quickest when the layout comes from that synthesis. Check a
+layout before you synthesize again. Placed and routed netlists each took
+about 35 s.
+
+To check the routed design, name the netlist of its DEF, or any flat netlist
+of the tile::
+
+   make equivalence scan EQUIVALENCE_NETLIST=build/checks/netlist/6_final.v SCAN_NETLIST=build/checks/netlist/6_final.v
+
+Note that with two clocks the check does not look for glitches on clocks and
+resets, nor at the crossings between the clocks. The crossing check of
+sign-off covers the crossings.
+
+Control outputs after reset
+---------------------------
+
+``make xcheck`` simulates the RTL and then the synthesized netlist in four
+states, with every register starting unknown. The netlist runs on the kit's
+cell models, without timing. Both resets are asserted from time 0 with all
+inputs idle (valids, ``apb_psel``, ``drain_ready``, ``test_mode`` and
+``scan_en`` low). ``clk`` runs at 0.937 ns and ``pclk`` at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Event
+   * - 0
+     - ``rst_n`` and ``presetn`` asserted
+   * - 5 ``pclk`` cycles
+     - Checking starts (the specification's shortest power-up reset)
+   * - 8 ``pclk`` cycles
+     - ``rst_n`` released, ``presetn`` 2.1 ns later
+   * - 40 ``pclk`` cycles later
+     - End of the run
+
+From the start of checking, ``fill_ready``, ``cmd_credit``, ``drain_valid``,
+``drain_last``, ``apb_pready`` and ``apb_pslverr`` are sampled at every
+falling edge of both clocks. Any ``x`` or ``z`` fails the run, and the report
+gives each output's first unknown sample. The run also fails if
+``fill_ready`` is not high at the end, since a core still in reset would show
+no unknowns either. The report counts the initial credits as a sign that
+the core left reset (4 are expected).
+
+Scan shift
+----------
+
+``make scan`` first traces each chain through the netlist itself. From
+``scan_in[i]`` it follows the net through buffers, inverters and lockup
+latches to the ``SI`` pin of the next scan flop, then from that flop's
+``QN`` (or ``Q``), until it reaches ``scan_out[i]``. The trace fails if a
+chain stops, forks or loops, holds more than the specification's 1,000
+flops, reaches a flop of another clock, or if any scan flop is left on no
+chain. It prints each chain's clock, length and inversion.
+
+The simulation then holds ``test_mode`` and ``scan_en`` at 1, runs ``clk`` and
+``pclk`` together at 10 ns, and shifts a random pattern into every chain for
+twice the longest chain plus 16 cycles. After each rising edge, ``scan_out[i]``
+must equal the bit that entered chain ``i`` as many edges earlier as the
+chain is long, inverted when the chain inverts. Every chain thus passes at
+least its own length in compared bits.
+
+.. list-table:: Chains of the current placed netlist, as traced
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Inverted
+   * - 0 to 3
+     - ``clk``
+     - 727
+     - yes
+   * - 4 to 9
+     - ``clk``
+     - 726
+     - no
+   * - 10
+     - ``pclk``
+     - 57
+     - yes
+
+The cell models have 10 ps added to every flop output. Without timing, the
+clock tree and clock gates delay the clock by delta cycles only, and a flop
+on a later branch would otherwise take its neighbour's new value.
+
+Failing on purpose
+------------------
+
+Each check has a target that runs it on a broken copy and passes only when
+the check finds the fault. ``equivalence-fails`` takes about 140 s, the
+others a few seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Target
+     - Broken copy
+     - Expected report
+   * - ``equivalence-fails``
+     - The middle ``AND2x2`` of the netlist made an ``OR2x2``
+     - Not equivalent (a proof of difference, not a run without answer)
+   * - ``xcheck-fails``
+     - RTL with the reset of the drain's output valid flop removed
+     - ``drain_valid`` and ``drain_last`` unknown
+   * - ``scan-fails``
+     - The middle flop of chain 3 with its ``SE`` tied low
+     - Wrong bits on chain 3 in simulation (the trace still passes)
+
+What is not covered
+-------------------
+
+* Scan capture, and any test mode other than shift. The equivalence check
+  holds both test inputs at 0, and the shift simulation never captures.
+* Timing in every check. The simulations run without delays, so hold
+  problems on the chains, glitches and races between clocks are not seen.
+* Control outputs under traffic or after a reset that arrives mid-run. The X
+  check only covers power-up with idle inputs, and the ports other than the
+  six control outputs (``drain_data``, ``apb_prdata``) are not checked.
+* X optimism of the RTL. An ``if`` on an unknown takes its ``else`` branch
+  there and can hide the unknown, so only the netlist run is conclusive.
+* The placed and routed netlists in the X check, unless ``XCHECK_NETLIST``
+  names one of them.
