@@ -12,6 +12,8 @@ module mxu_reset_sync (
   logic stage_second;
   logic hold_first;
   logic hold_second;
+  logic mission_mode;
+  logic pin_reset;
 
   // Assert at once, release on the clock
   always_ff @(posedge clk or negedge reset_n_in) begin
@@ -31,7 +33,32 @@ module mxu_reset_sync (
   end
 
   // Take the reset from the pin in scan test
-  assign output_enable = test_mode ? reset_n_in : stage_second;
-  assign reset = test_mode ? !reset_n_in : hold_second;
+  // The bypass muxes are kit cells because synthesis otherwise writes them with a consensus term that keeps the
+  // pin's path open under test_mode = 0, and the crossing and timing analysis then see the raw reset everywhere.
+  INVx1_ASAP7_75t_R mode_inverter (
+    .Y(mission_mode),
+    .A(test_mode)
+  );
+
+  INVx1_ASAP7_75t_R pin_inverter (
+    .Y(pin_reset),
+    .A(reset_n_in)
+  );
+
+  AO22x1_ASAP7_75t_R enable_mux (
+    .Y(output_enable),
+    .A1(test_mode),
+    .A2(reset_n_in),
+    .B1(mission_mode),
+    .B2(stage_second)
+  );
+
+  AO22x1_ASAP7_75t_R reset_mux (
+    .Y(reset),
+    .A1(test_mode),
+    .A2(pin_reset),
+    .B1(mission_mode),
+    .B2(hold_second)
+  );
 
 endmodule
