@@ -2,11 +2,12 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 BENCH_BUILD := build/bench/simulator
-BENCH_TESTS := workload dense window_off back_to_back accumulate operands commands reset_core reset_apb reset_race
+BENCH_TESTS := workload dense window_off back_to_back accumulate operands commands reset_core reset_apb reset_race \
+	clock_ratio picks
 BENCH_PERIOD_NS ?= 0.937
 BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_SOURCES := $(BENCH_RTL) $(sort $(wildcard tb/macros/*.sv)) -v $(BENCH_CELLS) tb/mxu_tb.sv
+BENCH_CELLS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+BENCH_SOURCES := $(BENCH_RTL) $(sort $(wildcard tb/macros/*.sv)) $(addprefix -v ,$(BENCH_CELLS)) tb/mxu_tb.sv
 
 .PHONY: bench-simulator
 
