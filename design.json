@@ -67,7 +67,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_race",
-      "+test=clock_ratio"
+      "+test=clock_ratio",
+      "+test=picks"
     ]
   },
   "spec": "doc/specification.rst",

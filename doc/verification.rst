@@ -17,7 +17,10 @@ in-flight limits, the byte buffer, the mask FIFO, unpacking, the position
 queues, the pick with its tie rule, retire and intake. For each COMPUTE it
 gives the completion edge T counted from the start edge S, the cycle count
 and the 8 x C INT32 contribution (signed INT8 products, INT32 wrap). It also
-checks that every matching pair is picked exactly once.
+checks that every matching pair is picked exactly once. As in the
+specification, the window takes new positions only from the queue counts
+registered at the previous edge, so a position spends at least one cycle in
+its queue.
 
 model/throughput.py prints the throughput figures. Run it with
 ``python3 model/throughput.py``. It fails when a dense count differs from K
@@ -47,8 +50,11 @@ or a sparse count exceeds the specification's bound of 160.
      - 128.6
      - 134
 
-A dense tile completes at S + K + 6: its first position enters the window at
-S + 6 and one position retires every cycle after that.
+In a dense tile the banks sample bitmap row 0 at S + 1 and value row 0 at
+S + 4. The first position enters its queue at S + 6 and the window at S + 7,
+and one position retires in every cycle from S + 8 on, so the tile completes
+at S + K + 7. The products of the first position reach the accumulators at
+S + 11, seven edges after the bank sampled value row 0.
 
 Vectors
 -------
@@ -57,8 +63,10 @@ model/gen_cases.py writes one vector file for each run and column count, as
 tests/cases/cC/RUN.hex. Each file is a list of 32-bit steps (fill beats,
 commands with their expected timing and results, register accesses, waits
 and pauses for the directed reset sequences). Regenerate them after a model
-change with ``python3 model/gen_cases.py``. The output is fixed by its seed,
-and the first line of every file names the command that wrote it.
+change with ``python3 model/gen_cases.py``. It takes about a minute and a
+half, most of it in the search behind ``picks``, with one process for each
+column count. The output is fixed by its seed, and the first line of every
+file names the command that wrote it.
 
 The testbench reads ``CONFIG.columns`` after reset and loads the files for
 that column count, so that the same testbench serves C = 3, 4 and 5. Only
@@ -109,10 +117,11 @@ implies.
      - Low 1 ps after ``rst_n`` falls.
    * - ``apb_pready``, ``apb_pslverr``
      - Low while ``presetn`` is low and 1 ps after it falls. An access
-       started more than 40 ns into a core reset ends in its first access
-       cycle with ``apb_pslverr``. An access started more than 80 ns after
+       started more than 40 ns into a core reset ends with ``apb_pslverr``
+       after exactly one wait state. An access started more than 80 ns after
        the core reset ends has no error. Every access ends within 64
-       ``pclk`` cycles.
+       ``pclk`` cycles. ``apb_pready`` is high only in the access phase of
+       an access, and ``apb_pslverr`` only together with ``apb_pready``.
    * - ``CYCLES``
      - Every entry matches the model's count for the COMPUTE it belongs to,
        in completion order. The FIFO reads 0 when empty and loses the counts
@@ -160,10 +169,13 @@ five cases of the second plan review are covered as listed.
        and a READ between the two parts of an open tile.
      - R3
    * - ``operands``
-     - An odd-length stream beside a resident tile, both operands in one
-       group, rows past the end of each store and of the result banks, base
-       registers with wrap, weight bitmap bits above the columns,
-       constructed pick ties, the register map.
+     - An odd-length stream beside a resident tile, both operands in
+       group 0, rows past the end of each store and of the result banks,
+       base registers with wrap, weight bitmap bits above the columns,
+       constructed pick ties, the activation in group 1 with the weights in
+       group 0, both operands in group 1, odd-length bitmap streams filled
+       right below resident ones and ending once in each bitmap bank, the
+       register map.
      - R4, R10, R11
    * - ``commands``
      - A READ queued behind a long COMPUTE, unknown opcodes, full queues
@@ -174,7 +186,9 @@ five cases of the second plan review are covered as listed.
        after an odd and after an even number of APB accesses. Every input
        is driven during the reset. Afterwards a fill in the first cycle,
        an APB access in the first ``pclk`` cycle and a COMPUTE on the first
-       credit, without a refill.
+       credit, without a refill. Finally a one-cycle ``rst_n`` pulse two
+       cycles before a tile marked last completes, after which the results
+       of the tile before it must still read back unchanged.
      - R5, R6, initial credits
    * - ``reset_apb``
      - ``presetn`` alone while tiles run, after odd and even access counts,
@@ -186,16 +200,34 @@ five cases of the second plan review are covered as listed.
      - ``presetn`` and then ``rst_n`` asserted 2 ps before to 1 ps after
        the two ``pclk`` edges of a register write. The register must hold
        the old or the new value, never a mix, and ``rst_n`` must leave it at
-       its reset value.
-     - Reset near an APB write
+       its reset value. Then ``presetn`` at 17 points from 30 ns before to
+       10 ns after the end of a short ``rst_n`` pulse, each time after a
+       register write that leaves the request toggle at 1 and its held
+       address and data nonzero. Every register must read its reset value
+       afterwards, and the bridge must go on answering. Last, both resets
+       released with ``test_mode`` high: an access is refused while
+       ``rst_n`` is low, and ``fill_ready`` rises within two cycles of its
+       release, before a synchronizer could pass it.
+     - Reset near an APB write, S3
    * - ``clock_ratio``
      - The core clock at 0.937, 3.3, 7.7, 12.9 and 31.1 ns, the last slower
        than ``pclk``, with two tiles, a register write and read-back and two
        CYCLES reads at each period. The bridge's latency then varies, and an
        access performed twice shows as a lost count.
      - APB bridge
+   * - ``picks``
+     - K = 32 tiles (70, 76 and 102 at three, four and five columns),
+       chosen by the model so that every rare pick decision it can find
+       moves the completion edge of some tile when the PE leaves it undone
+       (161 decisions at four columns). The decisions are the own-lane
+       fallback after a tie, for every PE, column and slot, and an odd PE
+       taking its third candidate, for every candidate position. Each tile
+       is read back.
+     - R11, pick rules
 
-Every run starts from both resets and checks the initial credits.
+Every run starts from both resets, held together for six ``pclk`` cycles
+as the specification requires at power-up, and checks the initial
+credits.
 
 Running
 -------
@@ -207,8 +239,73 @@ make include in tools/:
 
    make -f tools/simulator.mk bench-simulator
 
-Logs are written to build/bench/simulator/. The eleven runs take about 3 s
-together in Verilator, and about 8 s in the simulator.
+Logs are written to build/bench/simulator/. The twelve runs take about 3 s
+together in Verilator once it has built the testbench, and about 11 s in
+the simulator including its build.
+
+Coverage and mutants
+--------------------
+
+Sign-off measures coverage and mutants over all twelve runs. The figures
+below are from ``signoff run signoff/mxu.toml --only coverage,mutants`` with
+the default draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Result
+     - Bar
+   * - Lines
+     - 100% (709 of 709)
+     - 90%
+   * - Branches
+     - 100% (218 of 218)
+     - 90%
+   * - Mutants, all modules
+     - 30 of 30
+     - 26 of 30
+   * - Mutants, control logic
+     - 19 of 20, and one more proved equivalent
+     - 14 of 20
+
+No code is excluded from coverage. Draws with ``--seed 7`` and
+``--seed 11`` were used to find weak spots as well. Each of the checks that
+they led to (swapped bank groups, odd-length bitmap streams, the APB
+handshake outside an access, the reset at a tile's completion, test mode and
+``picks``) was seen to fail on its mutant. Those draws now catch 29 and 28 of
+30, and 18 of 20 in control logic. The survivors of all three draws change
+no defined output, so no test at the ports can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no run catches it
+   * - Value slot 2 loads in a cycle when nothing enters it (default draw)
+     - With the head at that slot and no intake, the slot holds a position
+       that has retired, because the oldest slot always retires. The next
+       position reloads it before it is read.
+   * - A clock gate forced on (operand registers, accumulators)
+     - The extra loads take values that nothing reads, or add zero.
+   * - Result bank clocked on the falling edge
+     - In a zero-delay simulation the writes and reads land half a cycle
+       later and are used at the same rising edges.
+   * - Extra reads of an operand bank, and group 1 selecting the activation
+       row while the activation reads nothing
+     - The read data of those cycles is never captured. The second differs
+       only when both operands are in group 1, whose results are not
+       defined.
+   * - Unpack count one-hot broken (three and four positions both set)
+     - Every use of the count lets the larger one win.
+   * - An odd PE's third candidate lost for a candidate position that
+       cannot be its third
+     - The two candidates before it cannot both be taken by even PEs in one
+       cycle.
+   * - A PE's neighbour flags (``to_above``) without reset
+     - They clear one edge into the reset, which always lasts at least
+       three edges, and the accumulators are held in reset meanwhile.
 
 What is not checked
 -------------------
@@ -224,6 +321,19 @@ after it cannot happen in a zero-delay simulation, so ``reset_race`` shows
 only that no edge ordering leaves a mixed value. The timing of the reset
 synchronizers' outputs is a matter for static timing.
 
+The read of ``CONFIG`` that a ``presetn`` can cause just after a short
+``rst_n`` pulse has no effect, so it cannot be seen at the ports.
+``reset_race`` sweeps ``presetn`` across the window and checks that every
+register keeps its reset value and that later accesses complete, which
+fails if the held address or data is not cleared with the toggle.
+
 When both operands of a COMPUTE name one group, its results and cycle count
 are not defined. The testbench then checks only the flag, the completion
 and the next tile.
+
+The pick rules are checked through timing only, because the order in which
+products are accumulated does not change the sums. A pick that the tile
+makes late shows only where it moves a completion edge or a cycle count, and
+``picks`` holds a tile for each rare decision where the model finds one.
+The vectors for three and five columns are generated but not run in
+sign-off, which builds the tile with its default four columns.

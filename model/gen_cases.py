@@ -2,6 +2,7 @@
 """Testbench vectors for Lavender-MXU"""
 
 import argparse
+import concurrent.futures
 import os
 import random
 import sys
@@ -579,6 +580,42 @@ def operands(columns, seed):
     script.wait_idle()
     script.counts()
 
+    # Swap the operands' groups, then put both in group 1
+    script.note("activation in group 1, weights in group 0")
+    swapped = random_tile(rng, columns, positions=64)
+    swapped_place = Place(40, 60, 20, 70, act_group=1, wt_group=0)
+    script.fill_tile(swapped, swapped_place)
+    script.compute(swapped, swapped_place, block=80, last=True)
+    script.read_block(80)
+    script.wait_idle()
+    script.counts()
+    script.status(0)
+    script.note("both operands in group 1")
+    shared = random_tile(rng, columns, positions=32)
+    shared_place = Place(300, 100, 400, 110, act_group=1, wt_group=1)
+    script.fill_tile(shared, shared_place)
+    script.compute(shared, shared_place, block=88, last=True, undefined=True)
+    script.wait_idle()
+    script.status(READ_CONFLICT)
+    script.apb_read(CYCLES, 0x80000000, 0x80000000)
+    script.apb_read(CYCLES, 0, 0xFFFFFFFF)
+
+    # Fill odd-length bitmap streams right below resident ones, ending once in each bitmap bank
+    script.note("odd-length bitmap streams beside resident tiles")
+    for index, tail in enumerate((53, 84)):
+        resident = random_tile(rng, columns, positions=32)
+        short = random_tile(rng, columns, positions=24)
+        resident_place = Place(340, tail + 1, 340, tail + 1)
+        short_place = Place(300, tail - 2, 300, tail - 2)
+        script.fill_tile(resident, resident_place)
+        script.fill_tile(short, short_place)
+        script.compute(short, short_place, block=92, last=True)
+        script.compute(resident, resident_place, block=100, last=True)
+        script.read_block(92)
+        script.read_block(100)
+        script.wait_idle()
+        script.counts()
+
     # Read the register map
     script.note("register map")
     script.apb_read(CONFIG, 8 | columns << 8 | 4 << 16)
@@ -611,6 +648,73 @@ def tie_tiles(rng, columns, count):
         if spec_end < idle_end:
             found.append(tile_from(activation, weight, columns))
     return found
+
+
+def rare_pick_tile(rng, columns, positions=32):
+    """Random tile whose lane densities alternate or vary, so that ties and lost candidates are common."""
+    style = rng.randrange(3)
+    high = rng.choice((0.7, 0.85, 1.0))
+    low = rng.choice((0.1, 0.3, 0.5))
+    if style == 0:
+        densities = [rng.choice((0.1, 0.3, 0.5, 0.7, 0.9, 1.0)) for _ in range(model.LANES)]
+    else:
+        densities = [high if (lane + style) % 2 == 0 else low for lane in range(model.LANES)]
+    matrix = []
+    for _ in range(positions):
+        matrix.append([rng.randint(1, 90) * rng.choice((1, -1)) if rng.random() < densities[lane] else 0
+                       for lane in range(model.LANES)])
+    activation = model.Operand.from_dense(matrix, model.LANES)
+    weight = model.random_operand(rng, positions, columns, rng.choice((0.3, 0.5, 0.7, 0.9)))
+    return activation, weight
+
+
+def sensitive_tiles(rng, columns, patience=300, limit=4000):
+    """Tiles on which each rare pick decision, left undone, would move the completion edge."""
+    found = []
+    covered = set()
+    idle = 0
+    for _ in range(limit):
+        activation, weight = rare_pick_tile(rng, columns)
+        events = set()
+        end = model.run_compute(activation, weight, columns, events=events)[0]
+        added = False
+        for event in sorted(events - covered):
+            if event[0] == "rank" and event[3] < 2:
+                continue
+            if model.run_compute(activation, weight, columns, suppress={event})[0] != end:
+                covered.add(event)
+                added = True
+        if added:
+            found.append(tile_from(activation, weight, columns))
+            idle = 0
+        else:
+            idle += 1
+            if idle >= patience:
+                break
+    return found, len(covered)
+
+
+def picks(columns, seed):
+    script = Script("picks", columns, seed)
+    rng = script.rng
+    script.stall(20)
+    tiles, decisions = sensitive_tiles(rng, columns)
+    script.note("%d tiles timing %d rare pick decisions" % (len(tiles), decisions))
+    places = [Place(64 * i, 8 * i, 64 * i, 8 * i) for i in range(4)]
+    issued = {}
+    for index, tile in enumerate(tiles):
+        if index % 4 == 0 and index > 0:
+            script.wait_idle()
+            script.counts()
+        elif index >= 4:
+            script.wait_command(issued[index - 4])
+        place = places[index % 4]
+        block = columns * (index % 8)
+        script.fill_tile(tile, place)
+        issued[index] = script.compute(tile, place, block=block, last=True)
+        script.read_block(block)
+    finish(script)
+    return script
 
 
 def commands(columns, seed):
@@ -709,6 +813,21 @@ def reset_core(columns, seed):
         script.counts()
         script.status(0)
         script.fill_rows([long_tile.activation.value_rows()[0]], 0, 0, False)
+
+    # Cut a tile marked last at its completion edge, which must leave older results alone
+    script.note("core reset at the completion of a tile")
+    kept = random_tile(rng, columns, positions=32)
+    cut = random_tile(rng, columns, positions=64)
+    script.fill_tile(kept, Place(300, 100, 300, 100))
+    script.fill_tile(cut, Place(340, 110, 340, 110))
+    script.compute(kept, Place(300, 100, 300, 100), block=0, last=True)
+    script.read_block(0)
+    script.wait_idle()
+    script.counts()
+    script.compute(cut, Place(340, 110, 340, 110), block=100, last=True)
+    script.pause(12)
+    script.reset_core()
+    script.read_block(0)
     finish(script)
     return script
 
@@ -754,6 +873,24 @@ def reset_race(columns, seed):
     script.pause(30)
     script.compute(tile, REGION_A, block=0, last=True)
     script.read_block(0)
+    script.wait_idle()
+    script.counts()
+
+    # Assert presetn while pclk still sees a short core reset
+    script.note("presetn at the end of a short core reset")
+    script.pause(31)
+    script.reset_core()
+    script.compute(tile, REGION_A, block=4, last=True)
+    script.read_block(4)
+    script.wait_idle()
+    script.counts()
+
+    # Take both resets from the pins in test mode, then return to mission mode
+    script.note("resets from the pins with test_mode high")
+    script.pause(32)
+    script.reset_core()
+    script.compute(tile, REGION_A, block=8, last=True)
+    script.read_block(8)
     finish(script)
     return script
 
@@ -785,7 +922,15 @@ def clock_ratio(columns, seed):
 
 
 RUNS = (workload, dense, window_off, back_to_back, accumulate, operands, commands, reset_core, reset_apb,
-        reset_race, clock_ratio)
+        reset_race, clock_ratio, picks)
+
+
+def write_runs(folder, columns, seed, generator):
+    os.makedirs(folder, exist_ok=True)
+    for offset, run in enumerate(RUNS):
+        script = run(columns, seed + 17 * offset + 1000 * columns)
+        path, size = script.write(folder, generator)
+        print("wrote %s (%d words, %d commands)" % (os.path.relpath(path), size, script.commands), flush=True)
 
 
 def main():
@@ -793,15 +938,16 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--columns", type=int, nargs="*", default=[3, 4, 5])
     parser.add_argument("--seed", type=int, default=2026)
+    parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
     generator = "model/gen_cases.py --seed %d" % args.seed
-    for columns in args.columns:
-        folder = os.path.join(args.out, "c%d" % columns)
-        os.makedirs(folder, exist_ok=True)
-        for offset, run in enumerate(RUNS):
-            script = run(columns, args.seed + 17 * offset + 1000 * columns)
-            path, size = script.write(folder, generator)
-            print("wrote %s (%d words, %d commands)" % (os.path.relpath(path), size, script.commands))
+
+    # Write each column count in its own process, since the pick search takes about a minute
+    with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
+        jobs = [pool.submit(write_runs, os.path.join(args.out, "c%d" % columns), columns, args.seed, generator)
+                for columns in args.columns]
+        for job in jobs:
+            job.result()
 
 
 if __name__ == "__main__":

@@ -140,8 +140,15 @@ class Tie:
     KEEP_IDLE = "idle"
 
 
-def pick_column(slots, column, window_enable, rule=Tie.RULE):
-    """Choose at most one item per PE for one column; return the picked (lane, slot) set."""
+def pick_column(slots, column, window_enable, rule=Tie.RULE, events=None, suppress=()):
+    """Choose at most one item per PE for one column; return the picked (lane, slot) set.
+
+    When events is a set, the rarer pick decisions are added to it: a tie's own-lane fallback as
+    ("fallback", pe, column, slot) and an odd PE's choice as ("rank", pe, column, rank, candidate),
+    where rank counts the earlier candidates that the even PEs took and candidate is 3 * slot plus
+    0, 1 or 2 for the own lane, the lane below and the lane above. A decision whose event is in
+    suppress leaves its PE idle instead, which shows whether the tile's timing depends on it.
+    """
     taken = set()
 
     def pending(lane, slot):
@@ -168,21 +175,51 @@ def pick_column(slots, column, window_enable, rule=Tie.RULE):
                 taken.add((pe, 0))
         return taken
 
+    def waiting(lane, slot):
+        activation, weight, done = slots[slot][:3]
+        return (activation >> lane & 1) and (weight >> column & 1) and not (done[column] >> lane & 1)
+
+    def rank_of(pe, item):
+        rank = 0
+        for slot in range(len(slots)):
+            for kind, lane in enumerate((pe, pe - 1, pe + 1)):
+                if (lane, slot) == item:
+                    return rank, 3 * slot + kind
+                if 0 <= lane < LANES and waiting(lane, slot):
+                    rank += 1
+        return None
+
     for phase in ((0, 2, 4, 6), (1, 3, 5, 7)):
         choice = {pe: first_candidate(pe) for pe in phase}
+        ranked = {}
+        if phase[0] == 1:
+            for pe, item in choice.items():
+                if item is not None:
+                    ranked[pe] = (("rank", pe, column) + rank_of(pe, item), item)
+                    if events is not None:
+                        events.add(ranked[pe][0])
         for pe in phase:
             upper = pe + 2
             if upper in choice and choice[pe] is not None and choice[pe] == choice[upper]:
                 choice[upper] = None
                 if rule == Tie.RULE:
                     choice[upper] = oldest_own(upper)
+                if choice[upper] is not None:
+                    event = ("fallback", upper, column, choice[upper][1])
+                    if events is not None:
+                        events.add(event)
+                    if event in suppress:
+                        choice[upper] = None
+        for pe, (event, item) in ranked.items():
+            if event in suppress and choice[pe] == item:
+                choice[pe] = None
         for item in choice.values():
             if item is not None:
                 taken.add(item)
     return taken
 
 
-def run_compute(activation, weight, columns, window_enable=True, rule=Tie.RULE):
+def run_compute(activation, weight, columns, window_enable=True, rule=Tie.RULE, events=None, suppress=()):
     """Simulate one COMPUTE from its start edge S = 0.
 
     Returns (T, first_entry, picks): completion edge, edge of the first window entry, and the
@@ -211,7 +248,7 @@ def run_compute(activation, weight, columns, window_enable=True, rule=Tie.RULE):
 
         # Pick
         for column in range(columns):
-            for lane, slot in pick_column(window, column, window_enable, rule):
+            for lane, slot in pick_column(window, column, window_enable, rule, events, suppress):
                 window[slot][2][column] |= 1 << lane
                 picks.append((cycle + 1, lane, column, window[slot][3]))
 

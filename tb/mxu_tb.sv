@@ -168,6 +168,9 @@ module mxu_tb;
   int max_popped;
   int popped_total;
 
+  // Skip the core checks while test_mode takes the resets from the pins
+  bit pin_resets;
+
   // Serialize APB accesses
   bit apb_busy;
   bit poll_on;
@@ -434,7 +437,7 @@ module mxu_tb;
     if (rst_n !== 1'b1) begin
       if (fill_ready !== 1'b0 || cmd_credit !== 1'b0 || drain_valid !== 1'b0)
         if (edge_count > 2) fail("fill_ready, cmd_credit or drain_valid high while rst_n is low");
-    end else begin
+    end else if (!pin_resets) begin
       check_fill_ready(edge_count);
       check_credit(edge_count);
       check_drain(edge_count);
@@ -449,6 +452,11 @@ module mxu_tb;
   always @(apb_sample) begin
     if (presetn !== 1'b1 && apb_edges > 2 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
       fail("apb_pready or apb_pslverr high while presetn is low");
+    if (presetn === 1'b1 && apb_edges > 2) begin
+      if (apb_pslverr !== 1'b0 && apb_pready !== 1'b1) fail("apb_pslverr high without apb_pready");
+      if (apb_pready !== 1'b0 && (apb_psel !== 1'b1 || apb_penable !== 1'b1))
+        fail("apb_pready high outside the access phase of an access");
+    end
   end
 
   // Reset the core
@@ -534,7 +542,7 @@ module mxu_tb;
     if (aborted) return;
     if (rst_n !== 1'b1 || core_reset_fall > apb_start_time) must_pass = 0;
     if (core_reset_rise > apb_start_time) must_fail = 0;
-    if (must_fail && !(error && waited == 0))
+    if (must_fail && !(error && waited == 1))
       fail($sformatf("APB access to %h with the core in reset ended after %0d wait cycles, apb_pslverr %b", address,
                      waited, error));
     if (must_pass && error) fail($sformatf("APB access to %h refused with the core running", address));
@@ -904,6 +912,26 @@ module mxu_tb;
     join_none
   endtask
 
+  // Pulse rst_n for one cycle just before the completion edge of a COMPUTE marked last
+
+  task automatic core_reset_at_completion();
+    int id;
+    int pointer;
+    longint completion;
+    id = last_compute_id;
+    pointer = command_pointer[id];
+    release_links();
+    while (command_start[id] < 0) @(negedge clk);
+    completion = command_start[id] + longint'(vectors[pointer + 3]);
+    if (edge_count >= completion - 2) fail("reset test: the COMPUTE completed too early to be cut");
+    while (edge_count < completion - 2) @(negedge clk);
+    assert_core_reset();
+    @(negedge clk);
+    release_core_reset();
+    progress($sformatf("rst_n low from cycle %0d to cycle %0d, the completion edge %0d", completion - 2,
+                       completion - 1, completion));
+  endtask
+
   // Reset the APB side alone after an odd or even access count
 
   task automatic apb_reset_in_traffic(input int variant);
@@ -1062,6 +1090,109 @@ module mxu_tb;
     old_value = 32'd0;
   endtask
 
+  // Assert presetn around the end of a short core reset
+
+  task automatic short_reset_sweep();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    real offset;
+    for (int step = 0; step < 17; step++) begin
+      offset = -30.0 + 2.5 * step;
+      pattern = step % 2 ? 32'h002A_00AA : 32'h0055_0155;
+
+      // Clear both toggles with a full reset, then leave the request toggle at 1 and its held write nonzero
+      @(negedge clk);
+      assert_core_reset();
+      presetn = 1'b0;
+      repeat (6) @(negedge pclk);
+      presetn = 1'b1;
+      @(negedge clk);
+      release_core_reset();
+      wait_idle();
+      repeat (4) @(negedge pclk);
+      apb_write(REG_ACT_BASE, pattern);
+
+      // Pulse rst_n just long enough for pclk to see the core in reset
+      @(negedge clk);
+      assert_core_reset();
+      repeat (3) @(negedge pclk);
+      @(negedge clk);
+      fork
+        begin
+          #(30.0);
+          @(negedge clk);
+          release_core_reset();
+        end
+        begin
+          #(30.0 + offset);
+          presetn = 1'b0;
+          repeat (3) @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join
+      wait_idle();
+      repeat (4) @(negedge pclk);
+
+      // Expect reset values and a bridge that still answers
+      apb_read(REG_ACT_BASE, value);
+      if ((value & BASE_MASK) != 0)
+        fail($sformatf("presetn %0.1f ns from the end of a short rst_n: ACT_BASE reads %h", offset, value));
+      apb_read(REG_WT_BASE, value);
+      if ((value & BASE_MASK) != 0)
+        fail($sformatf("presetn %0.1f ns from the end of a short rst_n: WT_BASE reads %h", offset, value));
+      apb_read(REG_CTRL, value);
+      if (value[0] !== 1'b1)
+        fail($sformatf("presetn %0.1f ns from the end of a short rst_n: CTRL reads %h", offset, value));
+      apb_read(REG_STATUS, value);
+      if (value[4:0] !== 5'd0)
+        fail($sformatf("presetn %0.1f ns from the end of a short rst_n: STATUS reads %h", offset, value));
+    end
+    progress("presetn from 30 ns before to 10 ns after the end of a short rst_n: no effect");
+  endtask
+
+  // Release both resets with test_mode high, where they bypass the synchronizers
+
+  task automatic pin_reset_check();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    @(negedge clk);
+    assert_core_reset();
+    presetn = 1'b0;
+    repeat (6) @(negedge pclk);
+    test_mode = 1'b1;
+    pin_resets = 1;
+
+    // Expect a refusal with the core still in reset
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_access(1'b0, REG_CONFIG, 32'd0, value, error, aborted);
+    if (!error) fail("test mode: APB access with rst_n low was not refused");
+
+    // Expect fill_ready without the synchronizer's delay
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    if (fill_ready !== 1'b1) fail("test mode: fill_ready not high two cycles after rst_n rose");
+    repeat (4) @(negedge pclk);
+    apb_access(1'b0, REG_CONFIG, 32'd0, value, error, aborted);
+    if (error || aborted || value !== config_value()) fail("test mode: CONFIG read failed after rst_n rose");
+    progress("test mode: resets taken from the pins");
+
+    // Return to mission mode through both resets
+    @(negedge clk);
+    assert_core_reset();
+    presetn = 1'b0;
+    repeat (6) @(negedge pclk);
+    test_mode = 1'b0;
+    pin_resets = 0;
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk);
+    release_core_reset();
+    wait_idle();
+  endtask
+
   // Run the core clock at another period, slower than pclk at the end, so that the bridge's latency varies
   task automatic set_core_period(input int setting);
     real periods [5];
@@ -1082,9 +1213,12 @@ module mxu_tb;
       40, 41, 42, 43, 44: set_core_period(code - 40);
       45: set_core_period(0);
       10, 11: core_reset_in_traffic(code == 10);
+      12: core_reset_at_completion();
       20, 21, 22, 23: apb_reset_in_traffic(code - 20);
       25: apb_reset_during_access();
       30: reset_race_sweep();
+      31: short_reset_sweep();
+      32: pin_reset_check();
       default: fail($sformatf("no handler for pause %0d", code));
     endcase
   endtask
@@ -1095,7 +1229,7 @@ module mxu_tb;
     logic [31:0] value;
     rst_n = 1'b0;
     presetn = 1'b0;
-    repeat (12) @(negedge clk);
+    repeat (6) @(negedge pclk);
     core_reset_fall = 0.0;
     @(negedge pclk);
     presetn = 1'b1;
@@ -1155,6 +1289,7 @@ module mxu_tb;
     apb_busy = 0;
     poll_on = 0;
     apb_count = 0;
+    pin_resets = 0;
     core_reset_fall = 0.0;
     core_reset_rise = 0.0;
     for (int i = 0; i < 512; i++) begin
