@@ -88,7 +88,7 @@ First review
        idles with work pending.
      - minor
      - The loser takes its oldest own-lane item.
-     - ``operands``
+     - ``operands``, ``picks``
    * - R12
      - A window-enable write mid-tile makes the cycle count uncertain.
      - minor
@@ -135,7 +135,7 @@ Second review
        APB side sees the core in reset. A change that still reaches a running
        core after a short core reset carries the cleared address, a read of
        ``CONFIG`` with no effect.
-     - ``reset_apb``
+     - ``reset_apb``, ``reset_race``
    * - S4
      - The four initial credits can be sent before the sequencer leaves
        reset and be lost.
