@@ -12,13 +12,20 @@ VARIANT := columns$(COLUMNS)
 SYNTH_DIR := $(FLOW_BUILD)/synth/$(VARIANT)
 RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(VARIANT)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_FILES := flow/config.mk $(wildcard flow/*.tcl)
+FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/scan_cells.tcl flow/scan_swap.tcl flow/macros.tcl \
+    flow/tapcell.tcl flow/pdn.tcl flow/floorplan_def.tcl flow/parasitics.tcl
+PLACE_FILES := flow/pins.tcl flow/scan_stitch.tcl flow/place_def.tcl
+CTS_FILES := flow/clock_tree_pre.tcl flow/clock_tree_post.tcl
+ROUTE_FILES := flow/route_layers.tcl
 
 include tools/flow.mk
 include tools/simulator.mk
 
-.PHONY: synth floorplan place clean_synth clean_floorplan clean_place
-.PHONY: timing_place utilization check_floorplan check_floorplan_fails image_place early check
+.PHONY: synth floorplan place cts grt route finish final clean_synth clean_floorplan clean_place clean_cts clean_route
+.PHONY: timing_place timing_cts timing_grt timing_route utilization utilization_place utilization_cts utilization_grt
+.PHONY: utilization_route clock_report check_floorplan check_route check_floorplan_fails check_constraints
+.PHONY: check_constraints_fails check_route_fails image_place image_route early check
+.PHONY: check_floorplan_fails_pin check_floorplan_fails_macro check_floorplan_fails_supply check_floorplan_fails_chain
 
 # Synthesis
 synth: $(SYNTH_DIR)/mxu.v
@@ -32,14 +39,38 @@ $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/mxu.v constraints/func.sdc
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_FILES)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_FILES)
 	$(LAYOUT_FLOW) do-floorplan
 
-# Placement
+# Placement, with the scan chains stitched after the first global placement
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_FILES)
 	$(LAYOUT_FLOW) do-place
+
+# Clock tree and its timing repair
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_FILES)
+	$(LAYOUT_FLOW) do-cts
+
+# Global route with repair, then detailed route and fill cells
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_FILES)
+	$(LAYOUT_FLOW) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist and merged GDS
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_report.tcl
+	$(LAYOUT_FLOW) do-finish
+	$(LAYOUT_FLOW) do-gds
 
 # Restart from a stage
 clean_synth: clean_floorplan
@@ -49,44 +80,134 @@ clean_synth: clean_floorplan
 clean_floorplan: clean_place
 	$(LAYOUT_FLOW) clean_floorplan
 
-clean_place:
+clean_place: clean_cts
 	$(LAYOUT_FLOW) clean_place
 
-# Placed timing at the slow corner, functional mode at the base and ECO periods, and scan shift
+clean_cts: clean_route
+	$(LAYOUT_FLOW) clean_cts
+
+clean_route:
+	$(LAYOUT_FLOW) clean_route clean_finish
+
 OPENROAD ?= openroad
 LAYOUT_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk QT_QPA_PLATFORM=offscreen
 REPORTS := $(FLOW_BUILD)/reports/asap7/mxu/$(VARIANT)
+CHECKS := $(FLOW_BUILD)/checks/$(VARIANT)
+SCAN_CHAINS := $(RESULTS)/scan_chains.json
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 
-timing_place: $(RESULTS)/3_place.odb
+# Timing of a saved stage in both modes at both corners, and in functional mode at the ECO period
+# Arguments: stage, database, wire model
+define stage_timing
+timing_$(1): $(RESULTS)/$(2)
 	mkdir -p $(REPORTS)
-	for run in func:937 func:909 shift:; do \
-	    mode=$${run%%:*}; period=$${run##*:}; \
-	    env LIB_FILES="$(SLOW_LIBS)" LAYOUT_DB=$(RESULTS)/3_place.odb MODE_SDC=constraints/$$mode.sdc PATH_COUNT=20 \
-	        $${period:+CLK_PERIOD_PS=$$period} $(LAYOUT_SCRIPT) scripts/report_timing.tcl \
-	        | grep -E '^(TIMING|PATH)' | tee $(REPORTS)/timing_place_$$mode$$period.txt; \
+	for run in func:slow: func:slow:909 func:fast: shift:slow: shift:fast:; do \
+	    IFS=: read mode corner period <<< "$$$$run"; \
+	    libs="$(SLOW_LIBS)"; [ $$$$corner = fast ] && libs="$(FAST_LIBS)"; \
+	    env LIB_FILES="$$$$libs" LAYOUT_DB=$(RESULTS)/$(2) MODE_SDC=constraints/$$$$mode.sdc PATH_COUNT=10 \
+	        STAGE=$(1) CORNER_NAME=$$$$corner PARASITICS=$(3) ROUTE_GUIDES=$(RESULTS)/route.guide \
+	        $$$${period:+CLK_PERIOD_PS=$$$$period} $(LAYOUT_SCRIPT) scripts/report_timing.tcl \
+	        | grep -E '^(TIMING|PATH)' | tee $(REPORTS)/timing_$(1)_$$$$mode$$$$period_$$$$corner.txt; \
 	done
+endef
+$(eval $(call stage_timing,place,3_place.odb,placement))
+$(eval $(call stage_timing,cts,4_cts.odb,clock_tree))
+$(eval $(call stage_timing,grt,5_1_grt.odb,global_route))
+$(eval $(call stage_timing,route,5_route.odb,extraction))
 
-# Utilization and Vt shares of the placement
-utilization: $(RESULTS)/3_place.odb
-	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/3_place.def $(OPENROAD) -no_init -exit scripts/report_utilization.tcl \
-	    | grep -E '^(UTILIZATION|CELLS)'
+# Cell count, utilization and Vt shares of a saved stage
+define stage_utilization
+utilization_$(1): $(RESULTS)/$(2)
+	$(LAYOUT_ENV) LAYOUT_DB=$(RESULTS)/$(2) $(LAYOUT_SCRIPT) scripts/report_utilization.tcl | grep -E '^(UTILIZATION|CELLS)'
+endef
+$(eval $(call stage_utilization,place,3_place.odb))
+$(eval $(call stage_utilization,cts,4_cts.odb))
+$(eval $(call stage_utilization,grt,5_1_grt.odb))
+$(eval $(call stage_utilization,route,5_route.odb))
+utilization: utilization_place
+
+# Clock insertion and skew on the routed layout, against the specification's 350 ps at the slow corner
+clock_report: $(RESULTS)/6_final.gds
+	mkdir -p $(REPORTS)
+	env LIB_FILES="$(SLOW_LIBS)" LAYOUT_DB=$(RESULTS)/6_final.odb MODE_SDC=constraints/func.sdc CORNER_NAME=slow \
+	    INSERTION_LIMIT_PS=350 $(LAYOUT_SCRIPT) scripts/report_clock.tcl | grep -E '^CLOCK' | tee $(REPORTS)/clock_slow.txt
+	env LIB_FILES="$(FAST_LIBS)" LAYOUT_DB=$(RESULTS)/6_final.odb MODE_SDC=constraints/func.sdc CORNER_NAME=fast \
+	    INSERTION_LIMIT_PS=350 $(LAYOUT_SCRIPT) scripts/report_clock.tcl | grep -E '^CLOCK' | tee $(REPORTS)/clock_fast.txt
+
+# Final DEF, GDS and netlist, with the synthesized netlist and the scan chains
+final: $(RESULTS)/6_final.gds
+	ls -l $(SYNTH_DIR)/mxu.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(SCAN_CHAINS)
 
 # Starting utilization on the floorplan, then the placed layout against the floorplan and scan targets
 check_floorplan: $(RESULTS)/3_place.odb
 	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/2_floorplan.def HOLD_TO_TARGET=1 \
 	    $(OPENROAD) -no_init -exit scripts/report_utilization.tcl | grep -E '^(UTILIZATION|CELLS)'
-	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/3_place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
-	    | grep -E '^(PASS|FAIL|FLOORPLAN)'
+	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/3_place.def SCAN_CHAINS=$(SCAN_CHAINS) \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl | grep -E '^(PASS|FAIL|FLOORPLAN)'
 
-# Show the check failing on a placement with one pin moved to the south edge
-check_floorplan_fails: $(RESULTS)/3_place.odb
-	python3 scripts/move_pin_south.py $(RESULTS)/3_place.def $(RESULTS)/3_place_bad.def fill_valid
-	! $(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/3_place_bad.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
-	    | grep -E '^(PASS|FAIL|FLOORPLAN)'
+# The same checks on the routed layout, where the routing layers count
+check_route: $(RESULTS)/6_final.gds
+	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/6_final.def SCAN_CHAINS=$(SCAN_CHAINS) \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl | grep -E '^(PASS|FAIL|FLOORPLAN)'
 
-# Picture of the placement
+# Show the layer check failing on a routed layout with one wire on M8
+check_route_fails: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)
+	python3 scripts/bad_layout.py $(RESULTS)/6_final.def $(CHECKS)/bad_layer.def layer-up M7
+	! $(LAYOUT_ENV) LAYOUT_DEF=$(CHECKS)/bad_layer.def SCAN_CHAINS=$(SCAN_CHAINS) \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/bad_layer.log
+	grep -E '^FAIL +layers ' $(CHECKS)/bad_layer.log
+
+# Show each check failing on a layout with one fault
+# Arguments: name, fault, object, verdict that must fail
+define floorplan_fault
+check_floorplan_fails_$(1): $(RESULTS)/3_place.odb
+	mkdir -p $(CHECKS)
+	python3 scripts/bad_layout.py $(RESULTS)/3_place.def $(CHECKS)/bad_$(1).def $(2) '$(3)'
+	! $(LAYOUT_ENV) LAYOUT_DEF=$(CHECKS)/bad_$(1).def SCAN_CHAINS=$(SCAN_CHAINS) \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/bad_$(1).log
+	grep -E '^FAIL +$(4) ' $(CHECKS)/bad_$(1).log
+endef
+$(eval $(call floorplan_fault,pin,pin-south,fill_valid,pin-sides))
+$(eval $(call floorplan_fault,macro,macro-overlap,fakeregfile_128x64,macro-legal))
+$(eval $(call floorplan_fault,supply,supply-open,VDD,supplies))
+
+check_floorplan_fails_chain: $(RESULTS)/3_place.odb
+	mkdir -p $(CHECKS)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); f = d["chains"][2]["flops"]; f[3], f[4] = f[4], f[3]; \
+	    json.dump(d, open(sys.argv[2], "w"))' $(SCAN_CHAINS) $(CHECKS)/bad_scan_chains.json
+	! $(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/3_place.def SCAN_CHAINS=$(CHECKS)/bad_scan_chains.json \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/bad_chain.log
+	grep -E '^FAIL +scan-chains ' $(CHECKS)/bad_chain.log
+
+check_floorplan_fails: check_floorplan_fails_pin check_floorplan_fails_macro check_floorplan_fails_supply \
+    check_floorplan_fails_chain
+
+# Every endpoint timed and every constraint matched, in each mode
+check_constraints: $(RESULTS)/3_place.odb
+	mkdir -p $(CHECKS)
+	for mode in func shift; do \
+	    env LIB_FILES="$(SLOW_LIBS)" LAYOUT_DB=$(RESULTS)/3_place.odb MODE_SDC=constraints/$$mode.sdc REPORT_DIR=$(CHECKS) \
+	        $(LAYOUT_SCRIPT) scripts/check_constraints.tcl | grep -E '^(PASS|FAIL|CONSTRAINTS)'; \
+	done
+
+# Show the constraint check failing on an unmatched name and on an output without a delay
+check_constraints_fails: $(RESULTS)/3_place.odb
+	mkdir -p $(CHECKS)/bad
+	sed -e 's/ drain_last}\]$$/}]/' constraints/func.sdc > $(CHECKS)/bad/func.sdc
+	echo 'set_false_path -to [get_ports no_such_port]' >> $(CHECKS)/bad/func.sdc
+	! env LIB_FILES="$(SLOW_LIBS)" LAYOUT_DB=$(RESULTS)/3_place.odb MODE_SDC=$(CHECKS)/bad/func.sdc REPORT_DIR=$(CHECKS)/bad \
+	    $(LAYOUT_SCRIPT) scripts/check_constraints.tcl > $(CHECKS)/bad/func.log
+	grep -E '^FAIL +func: 1 constraint queries match nothing' $(CHECKS)/bad/func.log
+	grep -E '^FAIL +func: unconstrained endpoints.*drain_last' $(CHECKS)/bad/func.log
+
+# Pictures of the placement and the routed layout
 image_place: $(RESULTS)/3_place.odb
 	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/3_place.def LAYOUT_IMAGE=$(FLOW_BUILD)/$(VARIANT)_place.png \
+	    $(OPENROAD) -no_init -exit scripts/layout_image.tcl | grep Wrote
+
+image_route: $(RESULTS)/6_final.gds
+	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_IMAGE=$(FLOW_BUILD)/$(VARIANT)_route.png \
 	    $(OPENROAD) -no_init -exit scripts/layout_image.tcl | grep Wrote
 
 # Constraints and taps of the placement against the sign-off limits
@@ -94,4 +215,4 @@ early: $(RESULTS)/3_place.odb
 	signoff run signoff/mxu.toml -j $(THREADS) --early $(RESULTS)/3_place.def --out $(FLOW_BUILD)/signoff_early
 
 # Layout checks of a landing
-check: check_floorplan check_floorplan_fails early
+check: check_floorplan check_floorplan_fails check_constraints check_constraints_fails early

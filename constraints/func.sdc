@@ -22,7 +22,11 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # Test ports
 # Scan shift and the reset synchronizer bypass are idle in mission mode.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets SCAN_ENABLE_FREE, so that repair also sees the scan paths and fixes their hold.
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+    # Scan shift is idle in mission mode.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -62,17 +66,28 @@ set_input_delay {*}$pclk_edge -min 0 $apb_in
 set_output_delay {*}$pclk_edge -max [expr {0.50 * $pclk_period}] $apb_out
 set_output_delay {*}$pclk_edge -min 0 $apb_out
 
-# Scan chains, 50% of their clock (chain 10 is on pclk)
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_input_delay {*}$clk_edge -max [expr {0.50 * $clk_period}] $core_scan_in
-set_input_delay {*}$clk_edge -min 0 $core_scan_in
-set_output_delay {*}$clk_edge -max [expr {0.50 * $clk_period}] $core_scan_out
-set_output_delay {*}$clk_edge -min 0 $core_scan_out
-set_input_delay {*}$pclk_edge -max [expr {0.50 * $pclk_period}] [get_ports {scan_in[10]}]
-set_input_delay {*}$pclk_edge -min 0 [get_ports {scan_in[10]}]
-set_output_delay {*}$pclk_edge -max [expr {0.50 * $pclk_period}] [get_ports {scan_out[10]}]
-set_output_delay {*}$pclk_edge -min 0 [get_ports {scan_out[10]}]
+# Scan chains
+# The layout flow sets SCAN_ENABLE_FREE and times the scan ports at 50% of their clock (chain 10 is on pclk), so
+# that repair also sees the chains. In mission mode scan_en is held at 0 and the chains carry no data.
+if {[info exists ::env(SCAN_ENABLE_FREE)]} {
+    set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+    set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+    set_input_delay {*}$clk_edge -max [expr {0.50 * $clk_period}] $core_scan_in
+    set_input_delay {*}$clk_edge -min 0 $core_scan_in
+    set_output_delay {*}$clk_edge -max [expr {0.50 * $clk_period}] $core_scan_out
+    set_output_delay {*}$clk_edge -min 0 $core_scan_out
+    set_input_delay {*}$pclk_edge -max [expr {0.50 * $pclk_period}] [get_ports {scan_in[10]}]
+    set_input_delay {*}$pclk_edge -min 0 [get_ports {scan_in[10]}]
+    set_output_delay {*}$pclk_edge -max [expr {0.50 * $pclk_period}] [get_ports {scan_out[10]}]
+    set_output_delay {*}$pclk_edge -min 0 [get_ports {scan_out[10]}]
+} else {
+    # The scan inputs are held at 0 in mission mode.
+    set_case_analysis 0 [get_ports {scan_in[*]}]
+    # The scan outputs have no budget in mission mode, where they show the last flop of each chain. They are bounded
+    # to one core period, as the resets are, and have no hold check.
+    set_max_delay $clk_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_false_path -hold -to [get_ports {scan_out[*]}]
+}
 
 # Clock-domain crossings
 # clk and pclk are asynchronous, and the bridge carries toggles through two-stage synchronizers with the data held
@@ -87,6 +102,3 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # bounded to one core period and have no hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
-# presetn also clears apb_pready and apb_pslverr through the synchronizer's asynchronous clear. The APB master is
-# held in the same reset and does not sample them, so this path is left out of the APB output budget.
-set_false_path -from [get_ports presetn] -to [get_ports {apb_pready apb_pslverr}]

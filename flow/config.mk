@@ -17,6 +17,18 @@ export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(ma
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
+# Corners
+# Repair sees the slow and the fast corner together, with the macros' typical views in both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/parasitics.tcl
+
+# Constraints
+# The flow reads the functional constraints with scan_en left free, so that shift paths get hold repair too.
+export LAYOUT_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SCAN_ENABLE_FREE = 1
+
 # Barred cells
 # The platform's list would bar the scan flops and clock gates that the design needs. DFFHQx4 and DFFLQx4
 # have no scan twin, and FAx1 is kept out as in synthesis.
@@ -57,3 +69,24 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_def.tcl
+
+# Scan chains, stitched on the first global placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree_pre.tcl
+# The tree builder spends skew on timing unless it is bounded. 40 ps keeps the port registers within the 5% of the
+# period that sign-off allows around their mean arrival.
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/clock_tree_post.tcl
+# Hold is repaired with 10 ps to spare, for the difference between the flow's parasitics and sign-off's extraction.
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export FASTROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_report.tcl
+

@@ -29,14 +29,46 @@ proc place_at {inst x y orientation} {
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
     set x [expr {ceil($x / 0.054 - 1e-6) * 0.054}]
     set y [expr {ceil($y / 0.048 - 1e-6) * 0.048}]
-    for {set step 0} {$step < 4} {incr step} {
-        place_macro -macro_name [$inst getName] -location [list $x [expr {$y + $step * 0.048}]] -orientation $orientation
-        set box [$inst getBBox]
-        if {[$box xMin] >= round($x * $micron) - 1 && [$box yMin] >= round($y * $micron) - 1} {
+    for {set column 0} {$column < 8} {incr column} {
+        for {set step 0} {$step < 4} {incr step} {
+            $inst setPlacementStatus PLACED
+            place_macro -macro_name [$inst getName] -location [list $x [expr {$y + $step * 0.048}]] -orientation $orientation
+            set box [$inst getBBox]
+            if {[$box xMin] >= round($x * $micron) - 1 && [$box yMin] >= round($y * $micron) - 1} {
+                break
+            }
+        }
+        if {![pins_on_track $inst]} {
             break
         }
+        set x [expr {$x + 0.054}]
     }
     $inst setPlacementStatus FIRM
+}
+
+# Return 1 if an M5 track runs over the macro's M4 signal pins
+# A via dropped from such a track onto a pin sits 24 nm from the macro's own M4 supply bars, which breaks the
+# corner and end-of-line spacing at every pin. Between tracks, the router leaves each pin on M4 instead.
+proc pins_on_track {inst} {
+    set block [ord::get_db_block]
+    set tracks [$block findTrackGrid [[$block getTech] findLayer M5]]
+    lassign [$tracks getGridX] origin next
+    set pitch [expr {$next - $origin}]
+    set margin 6
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set track [expr {$origin + $pitch * int(ceil(double([$pin xMin] - $margin - $origin) / $pitch))}]
+        if {$track == [$pin xMin] - $margin} {
+            incr track $pitch
+        }
+        if {$track < [$pin xMax] + $margin} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc width_of {inst} {

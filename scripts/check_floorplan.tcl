@@ -138,23 +138,38 @@ foreach bterm [$block getBTerms] {
 verdict pin-sides [expr {[llength $misplaced] == 0}] "[llength [$block getBTerms]] ports, [llength $misplaced] misplaced [lrange $misplaced 0 2]"
 
 # Check routing layers: signals up to M7, M8 and M9 for power only
-set high_signal {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia] == 0 && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-                lappend high_signal [$net getName]
-                break
-            }
-        }
+# The signal wires are read from the DEF's NETS section, since the database reader gives no shapes of a wire.
+set high_layers {}
+foreach layer [[$block getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+        lappend high_layers [$layer getName]
     }
 }
+set high_signal {}
+set routed 0
+set file [open $::env(LAYOUT_DEF)]
+set section ""
+while {[gets $file line] >= 0} {
+    if {[regexp {^(NETS|SPECIALNETS|END NETS|END SPECIALNETS)\M} $line -> section]} {
+        continue
+    }
+    if {$section ne "NETS"} {
+        continue
+    }
+    if {[regexp {^\s*- (\S+)} $line -> net]} {
+        set name $net
+        continue
+    }
+    if {[regexp {(?:ROUTED|NEW) (\S+)} $line -> layer]} {
+        if {$layer in $high_layers && [lsearch -exact $high_signal $name] < 0} {
+            lappend high_signal $name
+        }
+        incr routed
+    }
+}
+close $file
 verdict layers [expr {$top_layer eq "M7" && [llength $high_signal] == 0}] \
-    "signals up to $top_layer by the flow settings, [llength $high_signal] signal nets above it"
+    "signals up to $top_layer by the flow settings, $routed signal wires, [llength $high_signal] nets on [join $high_layers {, }] [lrange $high_signal 0 2]"
 
 # Check that every flop but the reset synchronizers' is a scan flop on scan_en
 set plain {}
@@ -167,7 +182,7 @@ foreach inst [$block getInsts] {
     if {[string match SDF* $master]} {
         set net [[$inst findITerm SE] getNet]
         set inverted 0
-        for {set level 0} {$level < 16 && $net ne "NULL" && [llength [$net getBTerms]] == 0} {incr level} {
+        for {set level 0} {$level < 64 && $net ne "NULL" && [llength [$net getBTerms]] == 0} {incr level} {
             set driver [$net getFirstOutput]
             set kind [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
             if {![regexp {^(BUF|INV)} $kind -> stage]} {
@@ -177,13 +192,166 @@ foreach inst [$block getInsts] {
             set inverted [expr {$inverted ^ ($stage eq "INV")}]
             set net [[[$driver getInst] findITerm A] getNet]
         }
-        if {$net eq "NULL" || $inverted || [[lindex [$net getBTerms] 0] getName] ne "scan_en"} {
+        if {$net eq "NULL" || $inverted || [lsearch -exact [lmap port [$net getBTerms] {$port getName}] scan_en] < 0} {
             lappend loose [$inst getName]
         }
     }
 }
 verdict scan-flops [expr {[llength $plain] == 0 && [llength $loose] == 0}] \
     "[llength $plain] plain flops [lrange $plain 0 1], [llength $loose] scan enables not fed from scan_en"
+
+# Check that macros are placed inside the core, on the grid and apart
+set grid [[$block getTech] getManufacturingGrid]
+set illegal {}
+foreach macro $macros {
+    set name [string map {\\ {}} [$macro getName]]
+    set box [$macro getBBox]
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED PLACED COVER}} {
+        lappend illegal "$name is not placed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend illegal "$name leaves the core"
+    }
+    lassign [$macro getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+        lappend illegal "$name is off the grid"
+    }
+    foreach other $macros {
+        set second [$other getBBox]
+        if {[string compare [$macro getName] [$other getName]] < 0 && [$box xMin] < [$second xMax] && [$second xMin] < [$box xMax]
+                && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+            lappend illegal "$name overlaps [string map {\\ {}} [$other getName]]"
+        }
+    }
+}
+verdict macro-legal [expr {[llength $macros] == 16 && [llength $illegal] == 0}] \
+    "[llength $macros] macros, [llength $illegal] illegal [lrange $illegal 0 1]"
+
+# Check that every supply pin is on a supply net of its kind
+set open {}
+set supply_nets 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $kind} {
+            lappend open "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        incr supply_nets
+        if {![llength [$net getBTerms]] || ![llength [$net getSWires]]} {
+            lappend open "[$net getName] without pins or straps"
+        }
+    }
+}
+verdict supplies [expr {$supply_nets == 2 && [llength $open] == 0}] \
+    "$supply_nets supply nets, [llength $open] open supply pins or nets [lrange $open 0 2]"
+
+# Return the instance that drives a net through buffers and delay cells, and the inversions on the way
+proc source_of {net} {
+    set inverted 0
+    for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+        if {[llength [$net getBTerms]] && [$net getFirstOutput] eq "NULL"} {
+            return [list port [[lindex [$net getBTerms] 0] getName] $inverted]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} {
+            return [list flop $inst $inverted]
+        }
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} {
+            puts "FLOORPLAN scan path stops at [$inst getName] ($master)"
+            break
+        }
+        set inverted [expr {$inverted ^ ($kind in {INV CKINV})}]
+        set net [[$inst findITerm A] getNet]
+    }
+    return [list none "" $inverted]
+}
+
+# Return the clock port of a flop through clock gates and buffers
+proc clock_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [$driver getInst]
+        set net [[$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    }
+    return ""
+}
+
+# Check the scan chains against the layout and the chain file
+package require json
+set chains [dict get [json::json2dict [read [open $::env(SCAN_CHAINS)]]] chains]
+set faults {}
+set lengths {}
+set stitched 0
+foreach chain $chains {
+    set index [dict get $chain index]
+    set wanted [expr {$index < 10 ? "clk" : "pclk"}]
+    set port [$block findBTerm "scan_out\[$index\]"]
+    lassign [source_of [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]] kind inst inverted
+    set traced {}
+    set domains {}
+    while {$kind eq "flop" && [llength $traced] <= 1000} {
+        lappend traced [string map {\\ {}} [$inst getName]]
+        dict set domains [clock_of $inst] 1
+        lassign [source_of [[$inst findITerm SI] getNet]] kind next extra
+        set inverted [expr {$inverted ^ $extra}]
+        set inst $next
+    }
+    set traced [lreverse $traced]
+    set length [llength $traced]
+    dict set lengths $wanted $index $length
+    incr stitched $length
+    if {$kind ne "port" || $inst ne "scan_in\[$index\]"} {
+        lappend faults "chain $index does not reach scan_in\[$index\]"
+    }
+    if {$traced ne [dict get $chain flops]} {
+        lappend faults "chain $index differs from the chain file"
+    }
+    if {[dict keys $domains] ne [list $wanted] || [dict get $chain clock] ne $wanted} {
+        lappend faults "chain $index is clocked by [dict keys $domains], not $wanted"
+    }
+    if {$length > 1000 || $length == 0} {
+        lappend faults "chain $index holds $length flops"
+    }
+    if {[regexp {\.first_stage\$} [lindex $traced end]]} {
+        lappend faults "chain $index ends on a synchronizer's first stage"
+    }
+    if {(($length + $inverted) % 2 == 1) != [string is true [dict get $chain inverted]]} {
+        lappend faults "chain $index inverts otherwise than the chain file says"
+    }
+}
+set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] {string match SDF* [[$inst getMaster] getName]}] 1]]
+set core_lengths [expr {[dict exists $lengths clk] ? [dict values [dict get $lengths clk]] : {0}}]
+if {[llength $chains] != 11 || [dict size [dict get $lengths clk]] != 10} {
+    lappend faults "[llength $chains] chains, not 10 on clk and 1 on pclk"
+}
+if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+    lappend faults "clk chains of $core_lengths flops are not balanced"
+}
+if {$stitched != $scan_flops} {
+    lappend faults "$stitched of $scan_flops scan flops on chains"
+}
+verdict scan-chains [expr {[llength $faults] == 0}] \
+    "[llength $chains] chains of $core_lengths and [dict values [dict get $lengths pclk]] flops, [llength $faults] faults [lrange $faults 0 1]"
 
 if {$failures} {
     puts "FLOORPLAN CHECK FAILED: $failures of $checks checks"

@@ -1,5 +1,9 @@
-# Layout from DEF
+# Layout from a database or a DEF
 
+if {[info exists ::env(LAYOUT_DB)]} {
+    read_db $::env(LAYOUT_DB)
+    return
+}
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {

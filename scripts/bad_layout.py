@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+"""Copy of a DEF with one fault, for checks that must fail: a pin on the south edge, a macro moved onto
+another, the VDD pins of every cell left open, or a signal wire lifted from the top signal layer to the next."""
+
+import re
+import sys
+
+
+def pin_south(text, pin):
+    die = re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text, re.M)
+    middle = (int(die.group(1)) + int(die.group(3))) // 2
+    pattern = re.compile(r"(^\s*- " + re.escape(pin) + r" \+ NET .*?\+ PLACED \( )-?\d+ -?\d+( \) )\w+( ;)", re.M | re.S)
+    return pattern.subn(lambda found: f"{found.group(1)}{middle} {die.group(2)}{found.group(2)}N{found.group(3)}", text, 1)
+
+
+def macro_overlap(text, master):
+    places = list(re.finditer(r"^(\s*- \S+ " + re.escape(master) + r" \+ (?:FIXED|PLACED|FIRM) \( )(-?\d+) (-?\d+)( \))", text, re.M))
+    if len(places) < 2:
+        return text, 0
+    first, second = places[0], places[1]
+    moved = f"{second.group(1)}{first.group(2)} {int(first.group(3)) + 1000}{second.group(4)}"
+    return text[:second.start()] + moved + text[second.end():], 1
+
+
+def supply_open(text, net):
+    return re.subn(r"(^\s*- " + re.escape(net) + r" .*?)\( \* " + re.escape(net) + r" \) ", r"\1", text, 1, flags=re.M)
+
+
+def layer_up(text, layer):
+    nets = re.search(r"^NETS \d+ ;", text, re.M)
+    if not nets:
+        return text, 0
+    above = f"M{int(layer[1:]) + 1}"
+    wire = re.compile(r"((?:ROUTED|NEW) )" + re.escape(layer) + r"( )")
+    found = wire.search(text, nets.end())
+    if not found:
+        return text, 0
+    return text[:found.start()] + found.group(1) + above + found.group(2) + text[found.end():], 1
+
+
+source, target, fault, name = sys.argv[1:5]
+faults = {"pin-south": pin_south, "macro-overlap": macro_overlap, "supply-open": supply_open, "layer-up": layer_up}
+text = open(source).read()
+spoiled, count = faults[fault](text, name)
+if count != 1:
+    sys.exit(f"{fault}: nothing to change for {name} in {source}")
+open(target, "w").write(spoiled)
+print(f"Wrote {target} with {fault} on {name}")

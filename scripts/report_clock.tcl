@@ -1,0 +1,67 @@
+# Clock insertion and skew
+
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(LAYOUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# List the macro masters, whose clock pins are reported apart
+set macro_masters {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master isBlock]} {
+            lappend macro_masters [$master getName]
+        }
+    }
+}
+
+# Measure the rising-edge arrival at every register and macro clock pin of each clock
+# Arrivals carry the late and early derates, so insertion is the late figure and skew spans early to late.
+set limit $::env(INSERTION_LIMIT_PS)
+set failures 0
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set late {}
+    set early {}
+    set macro_late {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_property [get_property [get_cells -of_objects $pin] liberty_cell] name]
+        set latest [get_property $pin arrival_max_rise]
+        set earliest [get_property $pin arrival_min_rise]
+        if {$cell in $macro_masters} {
+            lappend macro_late $latest
+        } elseif {![string match ICG* $cell]} {
+            lappend late $latest
+            lappend early $earliest
+        }
+    }
+    if {![llength $late]} {
+        puts "CLOCK $name reaches no register"
+        incr failures
+        continue
+    }
+    set insertion [tcl::mathfunc::max {*}$late]
+    set mean [expr {[tcl::mathop::+ {*}$late] / double([llength $late])}]
+    set skew [expr {$insertion - [tcl::mathfunc::min {*}$early]}]
+    set local [expr {$insertion - [tcl::mathfunc::min {*}$late]}]
+    puts [format "CLOCK %s %s: %d registers, insertion %.1f ps (mean %.1f), skew %.1f ps late to late, %.1f ps early to late" \
+        $name $::env(CORNER_NAME) [llength $late] $insertion $mean $local $skew]
+    if {[llength $macro_late]} {
+        puts [format "CLOCK %s %s: %d macro clock pins from %.1f to %.1f ps" $name $::env(CORNER_NAME) \
+            [llength $macro_late] [tcl::mathfunc::min {*}$macro_late] [tcl::mathfunc::max {*}$macro_late]]
+    }
+    set latest [tcl::mathfunc::max $insertion {*}$macro_late]
+    if {$latest > $limit} {
+        puts [format "CLOCK FAILED: %s reaches a register or macro at %.1f ps, above %s ps" $name $latest $limit]
+        incr failures
+    }
+}
+if {$failures} {
+    exit 1
+}
+puts "CLOCK PASSED: insertion at registers and macros at most $limit ps"
