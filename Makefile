@@ -20,6 +20,9 @@ ROUTE_FILES := flow/route_layers.tcl
 
 include tools/flow.mk
 include tools/simulator.mk
+include tools/equivalence.mk
+include tools/xcheck.mk
+include tools/scan.mk
 
 .PHONY: synth floorplan place cts grt route finish final clean_synth clean_floorplan clean_place clean_cts clean_route
 .PHONY: timing_place timing_cts timing_grt timing_route utilization utilization_place utilization_cts utilization_grt
@@ -214,5 +217,26 @@ image_route: $(RESULTS)/6_final.gds
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/mxu.toml -j $(THREADS) --early $(RESULTS)/3_place.def --out $(FLOW_BUILD)/signoff_early
 
-# Layout checks of a landing
-check: check_floorplan check_floorplan_fails check_constraints check_constraints_fails early
+# RTL, testbench and mutants
+.PHONY: function views signoff signoff_scripts
+SIGNOFF_BUILD := $(BUILD)/signoff
+
+function:
+	signoff run signoff/mxu.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/function
+
+# Macro views without placeholder power, for the power and IR checks
+views:
+	python3 scripts/macro_power_views.py --out $(BUILD)/views
+
+# Checks of a landing: function, the flow through placement, equivalence and early sign-off
+check: function check_floorplan check_floorplan_fails check_constraints check_constraints_fails equivalence \
+    xcheck scan early
+
+# Every level from a clean checkout to GDS, the sign-off command and the project's own scripts
+signoff_scripts: final
+	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(NETLIST_BUILD)/6_final.v
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory clock_report utilization_route check_route
+
+signoff: final views signoff_scripts
+	signoff run signoff/mxu.toml -j $(THREADS) --out $(SIGNOFF_BUILD)/mxu
