@@ -214,7 +214,7 @@ image_route: $(RESULTS)/6_final.gds
 	    $(OPENROAD) -no_init -exit scripts/layout_image.tcl | grep Wrote
 
 # Constraints and taps of the placement against the sign-off limits
-early: $(RESULTS)/3_place.odb
+early: $(RESULTS)/3_place.odb views
 	signoff run signoff/mxu.toml -j $(THREADS) --early $(RESULTS)/3_place.def --out $(FLOW_BUILD)/signoff_early
 
 # RTL, testbench and mutants
@@ -222,7 +222,7 @@ early: $(RESULTS)/3_place.odb
 SIGNOFF_BUILD := $(BUILD)/signoff
 
 function:
-	signoff run signoff/mxu.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/function
+	signoff run signoff/mxu.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/function
 
 # Macro views without placeholder power, for the power and IR checks
 views:

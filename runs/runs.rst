@@ -64,3 +64,33 @@ Runs
      - 
      - 56,744
      - 002
+   * - first full sign-off (exploratory)
+     - 0fec509
+     - GDS
+     - +15.1
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 
+     - 003
+   * - clock tree and routing
+     - a1a36f0
+     - GDS
+     - +12.8 (flow)
+     - 0
+     - +10.5 (flow)
+     - 8 edges (M6)
+     - 0
+     - 51,631
+     - 004
+   * - release sign-off, base revision
+     - a1a36f0 (layout d38388d)
+     - GDS, sign-off
+     - +27.5
+     - 0
+     - +9.4
+     - 8 edges (M6)
+     - 0
+     - 51,631
+     - 006

@@ -4,31 +4,45 @@ Lavender-MXU is one tile of an inference accelerator's matrix unit. It computes
 an output tile C = A x W of a signed INT8 matrix product with INT32 results on
 an array of 8 lanes by 4 columns, taking both operands packed as nonzero values
 plus bitmaps and skipping the products in which either operand is zero. Operands
-arrive over a 128-bit fill link into two banked operand buffers, commands over
-a 64-bit credit link, results leave over a 128-bit drain link, and an APB3 port
-reaches the registers. The block is flat, with 16 SRAM macros, in the ASAP7
-kit at 1.067 GHz (0.937 ns); a later timing ECO raises it to 1.1 GHz.
+arrive over a 128-bit fill link into two banked operand buffers, commands over a
+64-bit credit link, results leave over a 128-bit drain link, and an APB3 port
+reaches the registers. The block is flat, with 16 SRAM macros, in the ASAP7 kit
+at 1.067 GHz (0.937 ns). A later timing ECO is to raise it to 1.1 GHz.
 
-![Placement at four columns](doc/images/placement.png)
+![Routed layout at four columns](doc/images/layout.png)
 
-**Status: not signed off.** The RTL, testbench and flow through placement are
-in place. Clock tree, routing, GDS and the full sign-off run are open; see
-[Open items](#open-items).
+**Status.** The base revision at 1.067 GHz passes every check of the sign-off
+command on a layout rebuilt from a clean checkout (release run 006, layout from
+commit d38388d, RTL frozen at a1a36f0), with the run record still to be
+written by that run. The 1.1 GHz ECO revision and the hand-off views are not
+started. See [Open items](#open-items).
 
 ## Targets and results
 
-| Target | Limit | Result | Run |
+All figures are from release run 006 (`make signoff` in a clean checkout of
+d38388d) unless the run column says otherwise. SRAM timing, power and IR drop
+rest on the kit's typical-only SRAM views and are estimates.
+
+| Target | Limit | Result | Measured by |
 |---|---|---|---|
-| Dense K=256 tile, compute cycles | at most 256 | 256 | testbench `dense`, RTL STATUS_RTL |
-| K=256 at 50% density, slowest tile | at most 160 | 134 | testbench `workload`, RTL STATUS_RTL |
-| Cells | about 48,000 (ceiling 96,000) | 45,289 synthesized, 48,268 placed | runs 002, RTL 251e5de |
-| Starting utilization, square outline | 50% | 50.2% (156.87 um square) | runs 002 |
-| Setup at SS, 0.937 ns, placed | WNS no worse than -47 ps at placement | +27.0 ps, TNS 0 | runs 002 (estimate: typical-only SRAM views) |
-| Setup at SS, 0.909 ns, placed | (ECO target) | -1.0 ps, one endpoint | runs 002 (estimate) |
-| SLVT share | at most 32% | 3.5% placed | runs 002 |
-| Clock insertion delay | at most 350 ps | not yet measured | |
-| Static IR drop per rail | at most 3% | not yet measured | |
-| Hold at FF, DRC, LVS | clean | not yet run | |
+| Setup at SS, 0.937 ns, every mode | no negative slack | +27.5 ps (func), +297.8 ps (shift) | sign-off, `slack` |
+| Hold at SS and FF, every mode | no negative slack | +9.4 ps (FF), +31.5 ps (SS) | sign-off, `slack` |
+| Setup at 0.909 ns (ECO target) | no negative slack | -15.2 ps, 21 endpoints (routed, flow report) | run 004 |
+| Clock insertion delay, SS | at most 350 ps | 259.6 ps at registers, 308.3 ps at SRAM clock pins | `make clock_report` |
+| Clock skew, SS | | 24.0 ps late to late | `make clock_report` |
+| SLVT share of cells | at most 32% | 3.8% | `make utilization_route` |
+| Static IR drop per rail, SS | at most 3% | VDD 2.46%, VSS 2.00% | sign-off, `ir` (bumps as in signoff/mxu.toml) |
+| Starting utilization, square outline | 50% | 50.1% (157.14 um square die), 52.4% routed | `make check_floorplan`, sign-off `placement` |
+| Cells | about 48,000 (ceiling 96,000) | 45,619 synthesized, 51,631 routed | sign-off, `size`, `placement` |
+| Dense K=256 tile | at most 256 cycles | 256 | testbench `dense` |
+| K=256 at 50% density, slowest tile | at most 160 cycles | 134 | testbench `workload` |
+| DRC, LVS, routing | clean | 0 violations (13 stock-block rules not judged), LVS clean, 0 router violations | sign-off, `drc`, `lvs`, `routing` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | sign-off, `coverage`, `mutants` |
+| Scan shift, all 11 chains | pattern through every chain | pass, 727/726 flops on clk, 57 on pclk | `make scan` |
+| Control outputs after reset | no X | pass (RTL and netlist) | `make xcheck` |
+| Power on the workload | | 30.4 mW | sign-off, `power` |
+
+The block is flat, so there is no flat timing across a hierarchy to check.
 
 ## Using the repository
 
@@ -39,26 +53,35 @@ which also gives their versions and which one runs each step.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, as CI runs it: locked limits, RTL and testbench, mutants, the flow through placement with its floorplan and constraint checks, equivalence of the placed netlist with the RTL, and the sign-off command's early checks on the placed layout. |
-| `make synth floorplan place` | Synthesis, floorplan with scan flip-flops, macros, pins, taps and power grid, and placement, at `COLUMNS=4`. |
-| `make timing_place utilization image_place` | Placed timing per mode and period, utilization and SLVT share, and the placement picture. |
-| `signoff run signoff/mxu.toml` | The sign-off command, every check. |
+| `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. About 15 minutes. |
+| `make signoff` | Every stage from a clean checkout to GDS, the project's own scripts on the routed tile, then the whole sign-off command. About 35 minutes on 8 threads. |
+| `make synth floorplan place cts grt route final` | The flow stage by stage, at `COLUMNS=4`. Each stage saves its database, and `make clean_STAGE` restarts from it. |
+| `make timing_STAGE utilization_STAGE clock_report image_route` | Timing per mode and corner, utilization and Vt shares, insertion delay and skew, and the layout picture. |
 
 Build output goes to `build/`. The specification is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst), the test plan in
-[doc/verification.rst](doc/verification.rst), and the run records in
-[runs/](runs/runs.rst).
+[doc/verification.rst](doc/verification.rst), the project's own checks in
+[doc/test.rst](doc/test.rst), and the run records in [runs/](runs/runs.rst).
 
 ## Checks
 
-The sign-off command makes every check that it lists (`signoff help checks`).
-The project's own scripts measure what it does not: utilization and SLVT
-share, the floorplan targets, clock insertion delay and skew, the scan shift
-through every chain and the four-state check after reset.
+The sign-off command makes every check that it lists (`signoff help checks`),
+and the project writes none of them. The project's own scripts measure what it
+does not: utilization and Vt shares (`scripts/report_utilization.tcl`), the
+floorplan and routing targets (`scripts/check_floorplan.tcl`), every endpoint
+constrained and every constraint matched in the flow
+(`scripts/check_constraints.tcl`), clock insertion delay and skew
+(`scripts/report_clock.tcl`), the scan shift through every chain
+(`tests/scan/`) and the four-state check after reset (`tests/xcheck/`).
 
 ## Open items
 
-The open items with their figures are listed in
-[signoff/pending](signoff/pending).
+- The 1.1 GHz revision by timing ECO is not started. The routed base tile
+  misses 0.909 ns by 15.2 ps on 21 endpoints.
+- The hand-off views (LEF, Liberty, SPEF and the timing abstract) have no make
+  target yet.
+- The sign-off run record (`runs/signoff.csv`) is written by the release run.
+
+No sign-off item is pending, so signoff/pending is empty.
