@@ -7,7 +7,7 @@ arrive packed, as their nonzero values plus a bitmap, and the tile skips the
 zero products of both. It is one flat block in the ASAP7 kit with 16 SRAM
 macros, clocked by ``clk`` at 1.067 GHz, with an APB3 register port on
 ``pclk`` at 100 MHz. The ports, command and register formats are in the
-interface guide (doc/interface.rst). This page describes how the tile works,
+interface guide. This page describes how the tile works,
 cycle by cycle, and how it is laid out.
 
 The parameter ``COLUMNS`` (written C) sets the array's width: 4 as built, 3 to
