@@ -141,6 +141,32 @@ clock_report: $(RESULTS)/6_final.gds
 final: $(RESULTS)/6_final.gds
 	ls -l $(SYNTH_DIR)/mxu.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(SCAN_CHAINS)
 
+# Views for chip integration: GDS, abstract, netlist, extraction, constraints and a timing model a corner
+# Each corner's model is written in a session of its own, because with several corners loaded every model gets the
+# slow corner's clock-to-output. The single extraction corner of the platform serves all three.
+HANDOFF := $(FLOW_BUILD)/handoff/$(VARIANT)
+
+.PHONY: handoff
+handoff: $(RESULTS)/6_final.gds scripts/write_views.tcl scripts/check_views.tcl constraints/abstract.sdc
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/mxu.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/mxu.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/mxu.spef
+	cp constraints/func.sdc $(HANDOFF)/mxu_func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/mxu_shift.sdc
+	lef=$(HANDOFF)/mxu.lef; \
+	for corner in SS TT FF; do \
+	    libs="$(SLOW_LIBS)"; \
+	    env LIB_FILES="$${libs//_SS_/_$${corner}_}" CORNER_NAME=$$corner LAYOUT_DB=$(RESULTS)/6_final.odb \
+	        VIEW_SDC=constraints/abstract.sdc SPEF_FILE=$(RESULTS)/6_final.spef VIEW_DIR=$(HANDOFF) \
+	        $${lef:+ABSTRACT_LEF=$$lef} $(LAYOUT_SCRIPT) scripts/write_views.tcl | grep -E '^(Reading|Writing|\[WARNING)'; \
+	    lef=; \
+	done
+	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/6_final.def VIEW_LEF=$(HANDOFF)/mxu.lef \
+	    VIEW_LIBS="$(foreach corner,SS TT FF,$(HANDOFF)/mxu_$(corner).lib)" \
+	    $(OPENROAD) -no_init -exit scripts/check_views.tcl | grep -E '^(PASS|FAIL|VIEWS)'
+	ls -l $(HANDOFF)
+
 # Starting utilization on the floorplan, then the placed layout against the floorplan and scan targets
 check_floorplan: $(RESULTS)/3_place.odb
 	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/2_floorplan.def HOLD_TO_TARGET=1 \
