@@ -9,7 +9,9 @@ typical-only SRAM views and are estimates.
 
 Every check passed except ``record``, which had no row yet, and ``lock``,
 which was not applicable in that checkout because no locked copy lay beside
-it. A second run with ``--record`` wrote runs/signoff.csv.
+it. A second run with ``--record``, with the locked copy in place, wrote
+runs/signoff.csv and ended in ``SIGNOFF PASS mxu: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record``.
 
 ::
 

@@ -11,11 +11,11 @@ at 1.067 GHz (0.937 ns). A later timing ECO is to raise it to 1.1 GHz.
 
 ![Routed layout at four columns](doc/images/layout.png)
 
-**Status.** The base revision at 1.067 GHz passes every check of the sign-off
-command on a layout rebuilt from a clean checkout (release run 006, layout from
-commit d38388d, RTL frozen at a1a36f0), with the run record still to be
-written by that run. The 1.1 GHz ECO revision and the hand-off views are not
-started. See [Open items](#open-items).
+**Status.** The base revision at 1.067 GHz is signed off: a layout rebuilt
+from a clean checkout of commit d38388d (RTL frozen at a1a36f0) gives
+SIGNOFF PASS on every check of the sign-off command, and the project's own
+scripts pass (release run 006). The 1.1 GHz ECO revision is not started. See
+[Open items](#open-items).
 
 ## Targets and results
 
@@ -56,6 +56,7 @@ which also gives their versions and which one runs each step.
 | `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. About 15 minutes. |
 | `make signoff` | Every stage from a clean checkout to GDS, the project's own scripts on the routed tile, then the whole sign-off command. About 35 minutes on 8 threads. |
 | `make synth floorplan place cts grt route final` | The flow stage by stage, at `COLUMNS=4`. Each stage saves its database, and `make clean_STAGE` restarts from it. |
+| `make handoff` | The hand-off views in build/flow/handoff/: GDS, abstract LEF, a timing model for each corner, netlist, SPEF and SDC, and a check of their ports. |
 | `make timing_STAGE utilization_STAGE clock_report image_route` | Timing per mode and corner, utilization and Vt shares, insertion delay and skew, and the layout picture. |
 
 Build output goes to `build/`. The specification is in
@@ -80,8 +81,8 @@ constrained and every constraint matched in the flow
 
 - The 1.1 GHz revision by timing ECO is not started. The routed base tile
   misses 0.909 ns by 15.2 ps on 21 endpoints.
-- The hand-off views (LEF, Liberty, SPEF and the timing abstract) have no make
-  target yet.
-- The sign-off run record (`runs/signoff.csv`) is written by the release run.
+- The hand-off views (`make handoff`) hold the functional mode only. The
+  timing models leave out exceptions that use `-to` (the scan-output and
+  crossing bounds), and the LEF blocks every layer over the die.
 
-No sign-off item is pending, so signoff/pending is empty.
+No sign-off item is pending, so there is no signoff/pending list.
