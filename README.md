@@ -53,7 +53,7 @@ which also gives their versions and which one runs each step.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. About 15 minutes. |
+| `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. About 20 minutes on 8 threads. |
 | `make signoff` | Every stage from a clean checkout to GDS, the project's own scripts on the routed tile, then the whole sign-off command. About 35 minutes on 8 threads. |
 | `make synth floorplan place cts grt route final` | The flow stage by stage, at `COLUMNS=4`. Each stage saves its database, and `make clean_STAGE` restarts from it. |
 | `make handoff` | The hand-off views in build/flow/handoff/: GDS, abstract LEF, a timing model for each corner, netlist, SPEF and SDC, and a check of their ports. |
