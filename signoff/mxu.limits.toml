@@ -105,3 +105,8 @@ max = 256
 [[goal]]
 figure = "bench_sparse_cycles"
 max = 160
+
+# square outline at 50% starting utilization, 157.14 um a side, fixed at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 24700
