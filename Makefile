@@ -8,6 +8,7 @@ COLUMNS ?= 4
 THREADS := 8
 BUILD ?= build
 FLOW_BUILD := $(BUILD)/flow
+SIGNOFF_BUILD := $(BUILD)/signoff
 VARIANT := columns$(COLUMNS)
 SYNTH_DIR := $(FLOW_BUILD)/synth/$(VARIANT)
 RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(VARIANT)
@@ -137,6 +138,28 @@ clock_report: $(RESULTS)/6_final.gds
 	env LIB_FILES="$(FAST_LIBS)" LAYOUT_DB=$(RESULTS)/6_final.odb MODE_SDC=constraints/func.sdc CORNER_NAME=fast \
 	    INSERTION_LIMIT_PS=350 $(LAYOUT_SCRIPT) scripts/report_clock.tcl | grep -E '^CLOCK' | tee $(REPORTS)/clock_fast.txt
 
+# Sign-off's extraction of the routed base, which the worst-path record and the ECO rounds time with
+BASE_EXTRACTION := $(SIGNOFF_BUILD)/base_extraction
+$(BASE_EXTRACTION)/parasitics/SS.spef: $(RESULTS)/6_final.gds | views
+	signoff run signoff/mxu.toml -j $(THREADS) --only parasitics --out $(BASE_EXTRACTION)
+
+# Worst setup and hold ends of the routed base, at 0.937 and 0.909 ns, and the flow's hold slack against sign-off's
+.PHONY: worst_paths
+worst_paths: $(BASE_EXTRACTION)/parasitics/SS.spef
+	mkdir -p $(REPORTS)
+	for run in setup:func:SS:937:20 setup:func:SS:909:20 hold:func:FF:937:20 hold:shift:FF:937:20 flow:func:FF:937:500; do \
+	    IFS=: read check mode corner period count <<< "$$run"; \
+	    libs="$(SLOW_LIBS)"; libs="$${libs//_SS_/_$${corner}_}"; \
+	    spef=SPEF_FILE=$(BASE_EXTRACTION)/parasitics/$$corner.spef; \
+	    [ $$check = flow ] && { check=hold; spef=; }; \
+	    env LIB_FILES="$$libs" LAYOUT_DB=$(RESULTS)/6_final.odb MODE_SDC=constraints/$$mode.sdc CLK_PERIOD_PS=$$period \
+	        CORNER_NAME=$$corner PATH_COUNT=$$count CHECK=$$check $$spef $(LAYOUT_SCRIPT) scripts/report_worst_paths.tcl \
+	        | grep -E '^(WORST|SETUP|HOLD|CLASS|CELLS)' > $(REPORTS)/worst_$${spef:+signoff_}$${check}_$${mode}$${period}_$${corner}.txt; \
+	done
+	cat $(REPORTS)/worst_signoff_*.txt | grep -Ev '^(SETUP|HOLD)'
+	python3 scripts/compare_hold.py --below 12 $(REPORTS)/worst_signoff_hold_func937_FF.txt $(REPORTS)/worst_hold_func937_FF.txt \
+	    | tee $(REPORTS)/hold_flow_against_signoff.txt
+
 # Final DEF, GDS and netlist, with the synthesized netlist and the scan chains
 final: $(RESULTS)/6_final.gds
 	ls -l $(SYNTH_DIR)/mxu.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(SCAN_CHAINS)
@@ -245,8 +268,6 @@ early: $(RESULTS)/3_place.odb views
 
 # RTL, testbench and mutants
 .PHONY: function views signoff signoff_scripts
-SIGNOFF_BUILD := $(BUILD)/signoff
-
 function:
 	signoff run signoff/mxu.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/function
 
