@@ -261,3 +261,582 @@ clock domain each, are balanced, hold at most 1,000 flip-flops and are
 stitched by location after global placement. No chain ends on a
 synchronizer's first stage. ``func`` is the mission mode, with ``test_mode``
 and ``scan_en`` at 0.
+
+Outline
+-------
+
+The tile is square, and its size follows from its contents. The floorplan
+script adds up the synthesized cells, counting every flip-flop at the size of
+its scan twin, the macros at their LEF sizes and an estimate of the taps, and
+solves for a square core at a starting utilization of 50%
+(``TARGET_UTILIZATION``). Layout figures on this page are from the release
+run (run 006, layout from a clean checkout of commit d38388d with the RTL
+frozen at a1a36f0) unless another run is named.
+
+.. list-table:: Area at the start of the floorplan (run 006)
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Standard cells as synthesized
+     - 45,619
+     - 6,345.7
+   * - Flip-flops grown to scan size (SDFH for DFFHQN, 0.0729 um2 each)
+     - 7,321
+     - 533.7
+   * - ``fakeregfile_128x64``, 8.36 x 33.60 um
+     - 8
+     - 2,247.2
+   * - ``fakeregfile_64x64``, 8.36 x 28.00 um
+     - 4
+     - 936.3
+   * - ``fakeram7_128x64``, 16.72 x 21.60 um
+     - 4
+     - 1,444.6
+   * - Taps (estimate)
+     - 4,579
+     - 133.5
+   * - Total
+     - 
+     - 11,641.0
+
+The tap estimate places one ``TAPCELL_ASAP7_75t_L`` (0.108 x 0.27 um) every
+25 um (``TAP_DISTANCE``) along each row and one at each end, which gives
+(side / 0.27) x (side / 25 + 2) taps. The script recomputes the side five
+times with this estimate, and at 50% the core needs 23,282 um2, a side of
+152.58 um. The side is rounded up to whole rows of 0.27 um, which gives 566
+rows or 152.82 um (2,830 sites of 0.054 um). A margin of 2.16 um
+(``CORE_MARGIN``, eight rows or 40 sites) on each side makes the die
+157.14 um square.
+
+.. list-table:: Outline (run 006)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core
+     - 152.82 x 152.82 um, 23,354.0 um2
+   * - Die
+     - 157.14 x 157.14 um, 24,693.0 um2
+   * - Starting utilization (cells, taps and macros over the core)
+     - 50.1%
+   * - Routed utilization
+     - 52.4%, with 51,631 cells of 7,464.8 um2
+
+The floorplan adds 801 tie cells (35.0 um2). The macro keep-outs cut the 566
+rows into 2,041 segments with a tap at each end, so 5,075 taps (148.0 um2)
+are placed against the 4,579 estimated. The starting utilization is therefore
+(6,914.4 + 148.0 + 4,628.1) / 23,354.0 = 50.1%, within the one point of the
+target that the floorplan check allows. Placement, the clock tree and timing
+repair take the cells from 46,418 to 51,631. You never set the die by hand.
+When the cell count changes, the outline follows at the next floorplan, and
+the same rule gave dies of 149.04, 156.87 and 164.43 um at 3, 4 and 5 columns
+(run 002, before the RTL freeze).
+
+Macro placement
+---------------
+
+Data crosses the tile from west to east. Fill beats arrive on the west edge
+and are written into the operand banks, the streams read them, the array
+accumulates in the east half of the core, and the drain writes the result
+banks, from which READ sends the results out of the east edge. The twelve
+operand banks therefore stand in a west band of four columns and the four
+result banks in a band along the east edge.
+
+.. list-table:: Macro positions (run 006, lower left to upper right, um)
+   :header-rows: 1
+   :widths: 22 24 34 20
+
+   * - Column
+     - x
+     - Macros, south to north
+     - Orientation
+   * - 1 (weights)
+     - 2.484 to 10.844
+     - ``groups[1]`` value banks 0 and 1, bitmap bank 0
+     - MY, pins east
+   * - 2 (weights)
+     - 18.036 to 26.396
+     - ``groups[1]`` value banks 2 and 3, bitmap bank 1
+     - MY, pins east
+   * - 3 (activations)
+     - 33.588 to 41.948
+     - ``groups[0]`` value banks 0 and 1, bitmap bank 0
+     - MY, pins east
+   * - 4 (activations)
+     - 49.140 to 57.500
+     - ``groups[0]`` value banks 2 and 3, bitmap bank 1
+     - MY, pins east
+   * - Result banks
+     - 128.466 to 145.186
+     - ``drain.result_banks`` 0 to 3
+     - R0, pins west
+
+In each operand column the value banks lie at y 2.16 to 35.76 and 40.80 to
+74.40 um and the bitmap bank at 79.44 to 107.44 um. The result banks
+(four of 21.6 um and three gaps, 101.5 um) are centred on the east edge, from
+y 27.89 to 129.41 um. The 47.5 um of core above the west band holds the
+command queue, the register slice and the APB slave, next to their pins on
+the north edge.
+
+The weight group (``groups[1]``, set by ``WEIGHT_GROUP_NAME``) takes the two
+outer columns and the activation group (``groups[0]``) the two inner ones,
+because the activation side carries more logic and the critical paths. Its
+stream unpacks eight lanes against the weight stream's C columns (8,139
+against 4,952 cells in run 001), its values reach every PE through 12:1
+steering muxes against the weights' 4:1, and its bitmap popcount tree was the
+worst path at 0.909 ns in run 002. Inside, its banks are one group width
+(2 x 15.55 = 31.1 um) nearer the array. Group 0 normally holds activations
+(interface guide, Operand buffers).
+
+The kit's LEFs put every signal pin of the three macros on M4 along the west
+face. Mirrored (MY), the operand banks face their pins east, towards their
+channel and the array. The west face of column 1 lies 0.32 um inside the core
+and needs no channel. The result banks stay unmirrored (R0) with their pins
+facing west, towards the array whose eastmost column writes them. Wires from
+the array side to the drain's output registers east of the banks pass through
+the gaps or over the banks on M5 to M7, since the macros block M1 to M4 only.
+
+.. list-table:: Channels and gaps (run 006)
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - Space
+     - Setting
+     - Placed (um)
+     - Rows inside the 1.0 um keep-outs
+   * - Between operand columns
+     - ``MACRO_CHANNEL`` = 7.0
+     - 7.19
+     - 5.19 um wide (96 sites)
+   * - Between macros of a column or of the result band
+     - ``MACRO_GAP`` = 5.0
+     - 5.04
+     - 3.04 um tall (11 rows)
+   * - Result banks to the core's east edge
+     - ``RESULT_EDGE_GAP`` = 10.0
+     - 9.79
+     - 8.79 um wide
+
+Each macro carries a row keep-out of 1.0 um on every side
+(``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``). A channel is two keep-outs
+and 5.0 um of rows, and faces the 628 signal pins of the column to its west
+(210 on each value bank, 208 on the bitmap bank). The channels hold most of
+the cells on the banks' pin nets, 83% of their cell connections in run 006. A
+gap faces no pins and is the 5 um that the floorplan check requires between
+any two macros. It lets horizontal wires cross the band on M2 and M4 (105 M4
+tracks for each gap). Over the macros a horizontal wire can only use M6,
+since M8 carries power alone, and the eight gcell edges that global routing
+left over capacity on M6 (runs 004 and 006) all lie at the faces of the
+operand columns, between x 25.7 and 57.0 um.
+
+The placement script snaps each corner to the site grid in x (0.054 um) and
+to the M4 track grid in y (0.048 um), never below the point asked for. It
+then steps the macro east one site at a time until no M5 track runs over its
+M4 signal pins, because a via from such a track lands 24 nm from the macro's
+own M4 supply bars and breaks spacing at every pin (857 router violations
+before the step, run 004). That is why the channels come out 0.19 um wider
+than set and the result band 0.21 um nearer the edge.
+
+The strip between the result banks and the east edge holds the drain's
+output registers across from the drain pins. In run 006 the 128
+``drain_data`` registers lie at x 147.1 to 153.1 um and y 60.5 to 92.9 um,
+against pins at y 61.6 to 90.1 um, so every drain output leaves over a few
+microns of wire and crosses no macro.
+
+Pins
+----
+
+Each link has the edge that faces its neighbour. The fill link comes from the
+L2 on the west, the drain link goes to the vector unit on the east, and the
+command link from the tile sequencer and the APB port come from the north.
+Another tile abuts the south edge, so it has no pin, and the pin placement
+also bars the south edge (``PLACE_PINS_ARGS = -exclude bottom:*``) for any
+port without a side. The pin placer puts each pin along its edge near its
+logic.
+
+.. list-table:: Pins (run 006)
+   :header-rows: 1
+   :widths: 10 8 60 8 14
+
+   * - Edge
+     - Layer
+     - Ports
+     - Count
+     - Position (um)
+   * - West
+     - M4
+     - ``fill_valid``, ``fill_addr[11:0]``, ``fill_data[127:0]``,
+       ``fill_ready``
+     - 142
+     - y 39.0 to 107.2
+   * - East
+     - M4
+     - ``drain_valid``, ``drain_data[127:0]``, ``drain_last``,
+       ``drain_ready``
+     - 131
+     - y 61.6 to 118.2
+   * - North
+     - M5
+     - ``cmd_valid``, ``cmd_data[63:0]``, ``cmd_credit``
+     - 66
+     - x 7.3 to 154.6
+   * - North
+     - M5
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[7:0]``,
+       ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
+       ``apb_pslverr``
+     - 77
+     - x 0.8 to 156.3
+   * - North
+     - M5
+     - ``clk``, ``pclk``, ``rst_n``, ``presetn``
+     - 4
+     - x 4.0 to 55.8
+   * - North
+     - M5
+     - ``test_mode``, ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - 24
+     - x 3.9 to 128.7
+   * - South
+     - 
+     - none
+     - 0
+     - 
+   * - Mesh
+     - M8, M9
+     - ``VDD``, ``VSS``
+     - 2
+     - every M9 strap
+
+The signal pins are 0.084 x 0.024 um shapes on M4 on the west and east edges,
+whose tracks run horizontally, and 0.024 x 0.084 um on M5 on the north edge,
+whose tracks run vertically. Both lie below M7, the top signal layer. The
+supply pins are the M9 mesh straps themselves, with their ends on M8 at the
+west and east edges. ``clk`` enters at x 55.8 um, ``pclk`` at 6.3 um near the
+APB slave in the north-west corner, and ``scan_en`` at 84.4 um.
+
+Clock tree
+----------
+
+Each clock has one tree from its pin, built after placement. Its root is a
+``BUFx12_ASAP7_75t_L``, and it may use ``BUFx12``, ``BUFx8``, ``BUFx6f`` and
+``BUFx4`` in LVT (``CTS_ARGS``). The trunks are costed on M4 and M5, the
+layers that global routing gives the clock nets. The skew bound of 40 ps
+(``-max_skew``) keeps the registers at the ports within 5% of the period of
+their mean arrival (46.9 ps at 0.937 ns, 45.5 ps at 0.909 ns), as the port
+budgets below assume. Without the bound the tree builder spends skew on
+timing.
+
+.. list-table:: Clock trees (run 006)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Buffers
+     - Levels
+   * - ``clk``
+     - 7,266 registers, many behind the 169 clock gates, and 16 SRAMs
+     - 434 (410 at the leaves), and one ``BUFx6f`` for each SRAM
+     - 5 to 6
+   * - ``pclk``
+     - 59 registers
+     - 7
+     - 3
+
+The SRAM clock pins are taken off ``clk`` before the tree is built, because
+the tree builder would otherwise give the macros a tree of their own, clocked
+well ahead of the registers. After the tree each macro gets a ``BUFx6f``
+placed 2 um from its clock pins, fed from the input net of the nearest leaf
+buffer of the register tree, and each such net feeds one SRAM at most. The
+macro is then one buffer level from the same point as the registers of that
+leaf. In run 004, with the pins hung directly on leaf nets, the SRAM clock
+slew was 500 ps and their insertion 559 ps, and hold repair added 4,400
+buffers against 2,700 with the buffers. Setup and hold are repaired at both
+corners once the pins are back on the tree.
+
+Insertion is the latest arrival of the rising edge at a clock pin with the
+late derate. It must stay at or below 350 ps at every corner, at the
+registers and at the SRAM clock pins.
+
+.. list-table:: Insertion and skew of ``clk`` (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Registers, latest (mean)
+     - Skew, late to late
+     - SRAM clock pins
+     - ``pclk`` registers
+     - Source
+   * - SS
+     - 259.6 (247.9)
+     - 24.0
+     - 258.6 to 308.3
+     - 87.9
+     - run 006
+   * - TT
+     - 193.4 (183.4)
+     - 21.2
+     - 188.1 to 229.2
+     - 64.0
+     - run 006 layout, measured at TT
+   * - FF
+     - 158.0 (147.3)
+     - 21.5
+     - 148.3 to 184.4
+     - 51.1
+     - run 006
+
+The latest arrival anywhere is 308.3 ps, 41.7 ps under the limit, at SS on
+value bank 2 of the weight group, whose feed comes from a leaf buffer 96 um
+away. The TT figures were measured on the routed layout of run 006 with the
+clock report and the typical libraries, and are not in the run record. The
+arrival at the SRAM pins uses the macros' typical pin loads at every corner, so
+those figures are estimates. The write and read clock pins of a register file
+share one net, and their arrivals agree within 1 ps. Sign-off measured the port
+registers within 9.9 ps of their mean arrival at SS (run 006).
+
+Power grid
+----------
+
+The grid runs from the cell rails on M1 to a mesh on M8 and M9, where the
+supply pins lie. Signals are routed on M2 to M7, so M7 carries sparse straps
+beside signals and M8 and M9 carry power alone.
+
+.. list-table:: Power grid layers
+   :header-rows: 1
+   :widths: 10 14 14 16 46
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - M1
+     - horizontal
+     - 0.018
+     - 0.54
+     - Cell rails along every row, VDD and VSS alternating every 0.27 um.
+   * - M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - Second rail over each M1 rail.
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - Straps, VDD and VSS 0.072 um apart, joined to the rails through M3
+       and M4.
+   * - M5 over macros
+     - vertical
+     - 0.12
+     - 2.7
+     - Straps across each macro that feed its M4 supply bars.
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - Straps, 0.096 um apart.
+   * - M7
+     - vertical
+     - 0.544
+     - 21.6
+     - Sparse straps, 0.32 um apart, among the top signal layer's tracks
+       (a pair takes 1.41 um of every 21.6 um, 6.5% of the layer).
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+     - Mesh, 1.0 um apart, power only.
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - Mesh, 1.0 um apart, power only. Bumps land here.
+
+The vias from M6 to M7 and from M8 to M9 are laid at a cut pitch of 0.078
+and 0.114 um, because the default via arrays break the V6 and V8 spacing
+rules.
+
+The bumps are assumed on a 50 um pitch for each rail, continuous across the
+tiles of the array. VSS bumps sit on the 50 um grid from the tile's origin
+and are shared with the neighbours at the edges, and VDD bumps are offset by
+25 um in x and y. Each bump is a 16 um pad that feeds the nearest M9 strap of
+its rail at three points 8 um apart. In this tile 9 VDD pads feed 27 points,
+and the 16 VSS pads that touch it feed 36. Each 1R1W register file is assumed
+to take 1.2 mW and each single-port result bank 0.8 mW (17.6 mW for the 16),
+because the kit's views carry only placeholder power. The static drop must
+stay at or below 3% of each rail at SS.
+
+.. list-table:: Power and static IR drop at SS, 0.63 V (run 006, estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power on the workload
+     - 30.4 mW, of which 17.6 mW assumed for the macros
+   * - Drop, VDD
+     - 2.46% (15.5 mV), at (13.1, 33.8) um
+   * - Drop, VSS
+     - 2.00% (12.6 mV), at (27.8, 34.0) um
+
+Both worst points lie in the weight group's channels near the south-west
+corner. The figures rest on the assumed macro power and the SRAMs'
+typical-only views, so they are estimates.
+
+Timing budgets
+--------------
+
+Setup is budgeted at the SS corner and hold at FF, the worst corner for
+each, in both modes (``func`` and ``shift``). Both clocks have a setup
+uncertainty of 30 ps and a hold uncertainty of 8 ps, and every cell and wire
+is derated by 5% late and 5% early for on-chip variation. Most registers are
+``SDFHx1_ASAP7_75t_R`` scan flip-flops. With their clock-to-output and setup
+time at SS (40 ps clock slew, 20 ps data slew, 3 fF load), a register stage
+leaves the following for logic and wire. Use these figures when you add logic
+to a stage.
+
+.. list-table:: Logic per register stage at SS (ps)
+   :header-rows: 1
+
+   * - Item
+     - 0.937 ns
+     - 0.909 ns
+   * - Period
+     - 937
+     - 909
+   * - Setup uncertainty
+     - -30
+     - -30
+   * - Setup time
+     - -27
+     - -27
+   * - Late derate on clock-to-output, logic and wire (5%)
+     - -42
+     - -41
+   * - Clock-to-output
+     - -106
+     - -106
+   * - Left for logic and wire
+     - 732
+     - 705
+
+The clock's own derate and skew come on top. On the worst path of the run 006
+layout with the flow's extraction, from a PE's product register to an
+accumulator register through 21 cells, they took a further 18 ps. Sign-off
+measured +27.5 ps of setup slack at 0.937 ns (run 006), and the routed base
+misses 0.909 ns by 15.2 ps on 21 endpoints (run 004).
+
+Port budgets give the share of the period that lies outside the tile. They
+count from the mean clock arrival at the registers, so the tree's insertion
+does not eat into them. Input delays have a minimum of 0, every input is
+driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+
+.. list-table:: Port budgets and what they leave inside (SS, ps)
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - Link
+     - Outside
+     - Input to register, 0.937 ns
+     - Register to output, 0.937 ns
+     - Input to register, 0.909 ns
+     - Register to output, 0.909 ns
+   * - Fill
+     - 45%
+     - 437
+     - 356
+     - 422
+     - 342
+   * - Command
+     - 50%
+     - 392
+     - 312
+     - 379
+     - 298
+   * - Drain
+     - 40%
+     - 481
+     - 401
+     - 465
+     - 385
+   * - APB
+     - 50% of 10 ns
+     - 4,708
+     - 4,627
+     - 4,708
+     - 4,627
+
+An input path has ``(period - outside - 30 - 27) / 1.05`` for its wire and
+logic to the first register. An output path has
+``(period - outside - 30) / 1.05 - 106`` after the clock-to-output of its last
+register. The clock-domain crossings and the reset inputs are bounded to one
+core period (0.937 ns) instead, and have no hold check.
+
+The SRAM macros have a typical view only, so at SS and FF their own delays are
+derated by 10% each way (1.10 late, 0.90 early) in place of a slow and a fast
+view. Every path through an SRAM is therefore an estimate.
+
+The flow repairs hold to a slack of at least 10 ps beyond the 8 ps
+uncertainty (``HOLD_SLACK_MARGIN``), to cover the difference between its
+parasitics and sign-off's own extraction. After routing the worst hold slack
+at FF was +10.5 ps by the flow's extraction (run 004). Sign-off found +9.4 ps
+(run 006), at the scan input of a mask-bank register in the activation
+stream.
+
+Scan chains
+-----------
+
+Scan flip-flops replace the plain flip-flops after the floorplan, and the
+chains are stitched once a first global placement gives their positions. Each
+domain's flip-flops are sorted along horizontal bands from south to north,
+west to east in one band and east to west in the next. The number of bands is
+the square root of half the flip-flop count, rounded. The sorted list is then
+cut into chains whose lengths differ by one at most.
+
+.. list-table:: Scan chains (run 006)
+   :header-rows: 1
+   :widths: 12 10 18 22 38
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - Ports
+     - Order
+   * - 0 to 3
+     - ``clk``
+     - 727
+     - ``scan_in`` and ``scan_out`` 0 to 3
+     - 60 bands of 2.55 um, about six bands (15 um) to a chain at
+       stitching, chain 0 in the south
+   * - 4 to 9
+     - ``clk``
+     - 726
+     - ``scan_in`` and ``scan_out`` 4 to 9
+     - as above, chain 9 in the north
+   * - 10
+     - ``pclk``
+     - 57
+     - ``scan_in[10]``, ``scan_out[10]``
+     - 5 bands over the APB slave
+
+The 7,321 scan flip-flops are every flip-flop but the two synchronizing stages
+of each reset synchronizer (four in all). Chain 10 holds the APB slave's 55
+flip-flops and the two behind the APB reset synchronizer, in the north-west
+corner. Each flip-flop feeds its ``QN`` to the next scan input, so a chain of
+odd length (0 to 3 and 10) returns its data inverted at ``scan_out``. At
+stitching the chains ran 1,109 to 1,431 um from flip-flop to flip-flop (chain
+10, 153 um). The stitching writes the chains into a chain file, which the
+floorplan check compares with the layout, and the scan shift run traces the
+chains in the routed netlist.
+
+Shift runs both clocks at 10 ns (100 MHz), with ``test_mode`` and ``scan_en``
+held at 1 and both resets held released. Every port, the scan ports included,
+has 50% of the shift period outside the tile, from the mean clock arrival of
+its own clock, and the crossings keep their bound of one core period. A chain
+of 727 loads in 7.27 us. In run 006 shift mode met setup by 297.8 ps at SS and
+hold by 9.4 ps at FF, and a pattern through every chain was read back without
+error.

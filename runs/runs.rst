@@ -13,6 +13,8 @@ Runs
      - Overflow
      - DRC
      - Cells
+     - Die area (um2)
+     - Standard-cell area (um2)
      - Record
    * - synthesis of the compute units
      - 2b58a2b
@@ -23,6 +25,8 @@ Runs
      - 
      - 
      - 45,837 (compute only)
+     - 
+     - 
      - 001
    * - first placement, FAx1 allowed
      - 2b58a2b
@@ -33,6 +37,8 @@ Runs
      - 
      - 
      - 51,099
+     - 
+     - 
      - 002
    * - placement, COLUMNS 3
      - 251e5de
@@ -43,6 +49,8 @@ Runs
      - 
      - 
      - 39,840
+     - 22,213
+     - 
      - 002
    * - placement, COLUMNS 4
      - 251e5de
@@ -53,6 +61,8 @@ Runs
      - 5 edges (trial)
      - 
      - 48,268
+     - 24,608
+     - 
      - 002
    * - placement, COLUMNS 5
      - 251e5de
@@ -63,6 +73,8 @@ Runs
      - 
      - 
      - 56,744
+     - 27,037
+     - 
      - 002
    * - first full sign-off (exploratory)
      - 0fec509
@@ -72,6 +84,8 @@ Runs
      - +8.2
      - 
      - 0
+     - 
+     - 
      - 
      - 003
    * - clock tree and routing
@@ -83,6 +97,8 @@ Runs
      - 8 edges (M6)
      - 0
      - 51,631
+     - 24,693
+     - 7,464.8
      - 004
    * - release sign-off, base revision
      - a1a36f0 (layout d38388d)
@@ -93,4 +109,6 @@ Runs
      - 8 edges (M6)
      - 0
      - 51,631
+     - 24,693
+     - 7,464.8
      - 006
