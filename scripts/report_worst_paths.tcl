@@ -98,17 +98,29 @@ if {$::env(CHECK) eq "setup"} {
     }
 
     # List the worst ends with their class and depth
-    set classes {}
     foreach end [lrange $ends 0 [expr {$count - 1}]] {
         set start [get_full_name [get_property $end startpoint]]
         set finish [get_full_name [get_property $end endpoint]]
-        set class [path_class $start $finish]
-        dict incr classes $class
         puts [format "SETUP %8.1f ps  depth %2d  %-22s %s -> %s" [get_property $end slack] \
-            [llength [path_cells $end]] $class $start $finish]
+            [llength [path_cells $end]] [path_class $start $finish] $start $finish]
     }
-    dict for {class number} $classes {
-        puts [format "CLASS %-22s %d of the %d worst ends" $class $number $count]
+
+    # Sum up every end below 30 ps by class
+    set classes {}
+    foreach end $ends {
+        set slack [get_property $end slack]
+        if {$slack >= 30} {
+            break
+        }
+        set class [path_class [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+        if {![dict exists $classes $class]} {
+            dict set classes $class [list 0 $slack [llength [path_cells $end]]]
+        }
+        dict set classes $class [lreplace [dict get $classes $class] 0 0 [expr {[lindex [dict get $classes $class] 0] + 1}]]
+    }
+    dict for {class figures} $classes {
+        lassign $figures number worst depth
+        puts [format "CLASS %-22s %4d ends below 30 ps, worst %6.1f ps at depth %d" $class $number $worst $depth]
     }
 
     # Count the cells on the failing paths by threshold voltage and size
