@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Copy of a DEF with one fault, for checks that must fail: a pin on the south edge, a macro moved onto
-another, the VDD pins of every cell left open, or a signal wire lifted from the top signal layer to the next."""
+another, the VDD pins of every cell left open, a signal wire lifted from the top signal layer to the next, or a
+share of the standard cells swapped to SLVT."""
 
 import re
 import sys
@@ -38,8 +39,27 @@ def layer_up(text, layer):
     return text[:found.start()] + found.group(1) + above + found.group(2) + text[found.end():], 1
 
 
+def vt_swap_percent(text, percent):
+    cells = list(re.finditer(r"^(\s*- \S+ \S+_ASAP7_75t_)(L|R)( )", text, re.M))
+    cells = [cell for cell in cells if not re.match(r"\s*- \S+ (TAPCELL|FILLER|DECAP)", cell.group(0))]
+    wanted = int(len(cells) * float(percent) / 100) + 1
+    if wanted > len(cells):
+        return text, 0
+    step = len(cells) / wanted
+    chosen = {int(index * step) for index in range(wanted)}
+    pieces = []
+    last = 0
+    for index, cell in enumerate(cells):
+        if index in chosen:
+            pieces.append(text[last:cell.start()] + cell.group(1) + "SL" + cell.group(3))
+            last = cell.end()
+    pieces.append(text[last:])
+    return "".join(pieces), 1
+
+
 source, target, fault, name = sys.argv[1:5]
-faults = {"pin-south": pin_south, "macro-overlap": macro_overlap, "supply-open": supply_open, "layer-up": layer_up}
+faults = {"pin-south": pin_south, "macro-overlap": macro_overlap, "supply-open": supply_open, "layer-up": layer_up,
+          "vt-swap-percent": vt_swap_percent}
 text = open(source).read()
 spoiled, count = faults[fault](text, name)
 if count != 1:

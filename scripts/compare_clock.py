@@ -1,0 +1,45 @@
+#!/usr/bin/env python3
+"""Clock insertion of the ECO revision against the base's, clock by clock."""
+
+import re
+import sys
+
+LINE = re.compile(r"^CLOCK (\S+) (\S+): (\d+) registers, insertion ([0-9.]+) ps .*, skew ([0-9.]+) ps late to late")
+MACROS = re.compile(r"^CLOCK (\S+) (\S+): (\d+) macro clock pins from ([0-9.]+) to ([0-9.]+) ps")
+
+
+def read_report(path):
+    figures = {}
+    with open(path) as report:
+        for line in report:
+            found = LINE.match(line)
+            if found:
+                figures[(found.group(1), "registers")] = float(found.group(4))
+                figures[(found.group(1), "skew")] = float(found.group(5))
+                continue
+            found = MACROS.match(line)
+            if found:
+                figures[(found.group(1), "macros")] = float(found.group(5))
+                continue
+            if not line.startswith("CLOCK PASSED"):
+                sys.exit(f"compare_clock: unparsed line in {path}: {line.rstrip()}")
+    if not figures:
+        sys.exit(f"compare_clock: no clock figures in {path}")
+    return figures
+
+
+base_path, eco_path = sys.argv[1:3]
+base = read_report(base_path)
+eco = read_report(eco_path)
+longer = 0
+for key in sorted(base):
+    if key not in eco:
+        sys.exit(f"compare_clock: {eco_path} has no {key[1]} figure for {key[0]}")
+    clock, figure = key
+    print(f"CLOCK {clock} {figure}: base {base[key]:.1f} ps, ECO {eco[key]:.1f} ps, change {eco[key] - base[key]:+.1f} ps")
+    if figure != "skew" and eco[key] > base[key]:
+        longer += 1
+if longer:
+    print(f"CLOCK FAILED: the ECO revision's insertion is longer than the base's in {longer} figures")
+    sys.exit(1)
+print("CLOCK PASSED: the ECO revision's insertion is no longer than the base's")

@@ -1,0 +1,35 @@
+include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml"]
+name = "mxu_eco"
+design = "design.json"
+
+# The ECO keeps the base's function, so the base's synthesized netlist stays the reference
+[files]
+synth = "build/flow/synth/columns4/mxu.v"
+def = "build/flow/results/asap7/mxu/columns4_eco/6_final.def"
+gds = "build/flow/results/asap7/mxu/columns4_eco/6_final.gds"
+
+# Modes
+# The core clock runs at 0.909 ns, and the port budgets follow as shares of the period.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Frozen against the routed base
+[frozen]
+start = "build/flow/results/asap7/mxu/columns4/6_final.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "a timing ECO after the netlist freeze may resize cells, swap their threshold voltage and buffer data nets; the function, clock tree, pins and outline of the signed-off base stay as they are"
+
+# 1.1 GHz
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
+# The workload runs the core clock at the ECO's period
+[power]
+workload = "test=workload +period_ns=0.909"
