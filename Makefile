@@ -160,35 +160,89 @@ worst_paths: $(BASE_EXTRACTION)/parasitics/SS.spef
 	python3 scripts/compare_hold.py --below 12 $(REPORTS)/worst_signoff_hold_func937_FF.txt $(REPORTS)/worst_hold_func937_FF.txt \
 	    | tee $(REPORTS)/hold_flow_against_signoff.txt
 
+# Timing ECO of the routed base to 0.909 ns
+include eco/eco.mk
+
 # Final DEF, GDS and netlist, with the synthesized netlist and the scan chains
 final: $(RESULTS)/6_final.gds
 	ls -l $(SYNTH_DIR)/mxu.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(SCAN_CHAINS)
 
-# Views for chip integration: GDS, abstract, netlist, extraction, constraints and a timing model a corner
-# Each corner's model is written in a session of its own, because with several corners loaded every model gets the
-# slow corner's clock-to-output. The single extraction corner of the platform serves all three.
-HANDOFF := $(FLOW_BUILD)/handoff/$(VARIANT)
+# Views for chip integration, for the base revision and the ECO revision
+# Each timing model is written in a session of its own, because with several corners loaded every model gets the
+# slow corner's clock-to-output. The single extraction corner of the platform serves all three. The top joins the
+# supplies on the M9 straps, which carry nothing but power.
+HANDOFF := $(FLOW_BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+SUPPLY_LAYER := M9
+HANDOFF_FILES := scripts/write_views.tcl scripts/abstract_lef.py scripts/handoff_sdc.tcl scripts/check_views.tcl \
+    constraints/abstract.sdc constraints/func.sdc constraints/shift.sdc
 
-.PHONY: handoff
-handoff: $(RESULTS)/6_final.gds scripts/write_views.tcl scripts/check_views.tcl constraints/abstract.sdc
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/mxu.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/mxu.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/mxu.spef
-	cp constraints/func.sdc $(HANDOFF)/mxu_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/mxu_shift.sdc
-	lef=$(HANDOFF)/mxu.lef; \
-	for corner in SS TT FF; do \
+# Views of one revision, then the check of the views against its layout
+# Arguments: revision, routed results, clock period in ps
+define handoff_views
+$(HANDOFF)/$(1)/check_views.txt: $(2)/6_final.gds $(HANDOFF_FILES)
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)/work
+	for kind in odb def gds v spef; do cp $(2)/6_final.$$$$kind $(HANDOFF)/$(1)/mxu.$$$$kind; done
+	lef=$(HANDOFF)/$(1)/work/abstract.lef; \
+	for run in $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode):,$(HANDOFF_CORNERS))); do \
+	    IFS=: read mode corner <<< "$$$$run"; \
 	    libs="$(SLOW_LIBS)"; \
-	    env LIB_FILES="$${libs//_SS_/_$${corner}_}" CORNER_NAME=$$corner LAYOUT_DB=$(RESULTS)/6_final.odb \
-	        VIEW_SDC=constraints/abstract.sdc SPEF_FILE=$(RESULTS)/6_final.spef VIEW_DIR=$(HANDOFF) \
-	        $${lef:+ABSTRACT_LEF=$$lef} $(LAYOUT_SCRIPT) scripts/write_views.tcl | grep -E '^(Reading|Writing|\[WARNING)'; \
+	    env LIB_FILES="$$$${libs//_SS_/_$$$${corner}_}" CORNER_NAME=$$$$corner VIEW_MODE=$$$$mode CLK_PERIOD_PS=$(3) \
+	        LAYOUT_DB=$(2)/6_final.odb SPEF_FILE=$(2)/6_final.spef VIEW_SDC=constraints/abstract.sdc \
+	        VIEW_DIR=$(HANDOFF)/$(1) ARRIVAL_FILE=$(HANDOFF)/$(1)/work/arrival_$$$${mode}_$$$$corner.txt \
+	        $$$${lef:+ABSTRACT_LEF=$$$$lef} $(LAYOUT_SCRIPT) scripts/write_views.tcl | grep -E '^(Writing|Clock|\[WARNING)'; \
 	    lef=; \
 	done
-	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/6_final.def VIEW_LEF=$(HANDOFF)/mxu.lef \
-	    VIEW_LIBS="$(foreach corner,SS TT FF,$(HANDOFF)/mxu_$(corner).lib)" \
-	    $(OPENROAD) -no_init -exit scripts/check_views.tcl | grep -E '^(PASS|FAIL|VIEWS)'
-	ls -l $(HANDOFF)
+	python3 scripts/abstract_lef.py $(HANDOFF)/$(1)/work/abstract.lef $(2)/6_final.def $(SUPPLY_LAYER) $(HANDOFF)/$(1)/mxu.lef
+	for mode in $(HANDOFF_MODES); do \
+	    env MODE_SDC=constraints/$$$$mode.sdc HANDOFF_SDC=$(HANDOFF)/$(1)/mxu_$$$$mode.sdc CLK_PERIOD_PS=$(3) \
+	        CLOCK_ARRIVALS="$(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/$(1)/work/arrival_$$$${mode}_$(corner).txt)" \
+	        tclsh scripts/handoff_sdc.tcl; \
+	done
+	$(LAYOUT_ENV) LAYOUT_DEF=$(HANDOFF)/$(1)/mxu.def VIEW_LEF=$(HANDOFF)/$(1)/mxu.lef SUPPLY_LAYER=$(SUPPLY_LAYER) \
+	    VIEW_LIBS="$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/mxu_$(mode)_$(corner).lib))" \
+	    VIEW_SDCS="$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/mxu_$(mode).sdc)" \
+	    $(OPENROAD) -no_init -exit scripts/check_views.tcl | grep -E '^(PASS|FAIL|VIEWS)' | tee $$@
+endef
+$(eval $(call handoff_views,base,$(RESULTS),937))
+$(eval $(call handoff_views,eco,$(ECO_RESULTS),909))
+
+.PHONY: handoff handoff_base handoff_eco handoff_check_fails handoff_check_fails_pin handoff_check_fails_supply
+handoff_base: $(HANDOFF)/base/check_views.txt
+handoff_eco: $(HANDOFF)/eco/check_views.txt
+
+handoff: handoff_base handoff_eco
+	tail -n 1 $(HANDOFF)/base/check_views.txt $(HANDOFF)/eco/check_views.txt
+	ls -l $(HANDOFF)/base $(HANDOFF)/eco
+
+# Show the view check failing on the base abstract with one pin removed
+# Arguments: name, pin, verdict that must fail
+define handoff_fault
+handoff_check_fails_$(1): $(HANDOFF)/base/check_views.txt
+	mkdir -p $(CHECKS)
+	awk -v pin=$(2) '$$$$1 == "PIN" && $$$$2 == pin { skip = 1 } !skip { print } $$$$1 == "END" && $$$$2 == pin { skip = 0 }' \
+	    $(HANDOFF)/base/mxu.lef > $(CHECKS)/bad_$(1).lef
+	! $(LAYOUT_ENV) LAYOUT_DEF=$(HANDOFF)/base/mxu.def VIEW_LEF=$(CHECKS)/bad_$(1).lef SUPPLY_LAYER=$(SUPPLY_LAYER) \
+	    $(OPENROAD) -no_init -exit scripts/check_views.tcl > $(CHECKS)/bad_$(1).log
+	grep -E '^FAIL +$(3) ' $(CHECKS)/bad_$(1).log
+endef
+$(eval $(call handoff_fault,pin,fill_valid,lef-ports))
+$(eval $(call handoff_fault,supply,VSS,lef-supplies))
+
+handoff_check_fails: handoff_check_fails_pin handoff_check_fails_supply
+
+# Supply sources of the IR drop setting against the bump map on the routed outline, and a shifted source failing it
+.PHONY: check_bumps check_bumps_fails
+check_bumps: $(RESULTS)/6_final.gds
+	python3 scripts/check_bumps.py $(RESULTS)/6_final.def signoff/mxu_common.toml
+
+check_bumps_fails: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)
+	sed -e 's/\["M9", 6.16, 42.0\]/["M9", 6.16, 43.0]/' signoff/mxu_common.toml > $(CHECKS)/bad_bumps.toml
+	! python3 scripts/check_bumps.py $(RESULTS)/6_final.def $(CHECKS)/bad_bumps.toml > $(CHECKS)/bad_bumps.log
+	grep -E '^BUMPS FAIL: 2 points differ' $(CHECKS)/bad_bumps.log
 
 # Starting utilization on the floorplan, then the placed layout against the floorplan and scan targets
 check_floorplan: $(RESULTS)/3_place.odb
@@ -279,11 +333,18 @@ views:
 check: function check_floorplan check_floorplan_fails check_constraints check_constraints_fails equivalence \
     xcheck scan early
 
-# Every level from a clean checkout to GDS, the sign-off command and the project's own scripts
+# Both revisions from a clean checkout to GDS, the ECO included, the project's own scripts on each, then the sign-off
+# command on each configuration
 signoff_scripts: final
 	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(NETLIST_BUILD)/6_final.v
 	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory clock_report utilization_route check_route
+	$(MAKE) --no-print-directory clock_report utilization_route check_route check_bumps
 
-signoff: final views signoff_scripts
-	signoff run signoff/mxu.toml -j $(THREADS) --out $(SIGNOFF_BUILD)/mxu
+# A release run writes its figures to runs/signoff.csv, which is then committed; SIGNOFF_RECORD= leaves it as it is
+SIGNOFF_RECORD ?= --record
+signoff: final views signoff_scripts eco eco_scripts handoff handoff_check_fails
+	status=0; \
+	    signoff run signoff/mxu.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu || status=1; \
+	    signoff run signoff/mxu_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_eco || status=1; \
+	    exit $$status
+

@@ -137,6 +137,44 @@ The cell models have 10 ps added to every flop output. Without timing, the
 clock tree and clock gates delay the clock by delta cycles only, and a flop
 on a later branch would otherwise take its neighbour's new value.
 
+ECO and layout checks
+---------------------
+
+The timing ECO (``make eco``) and the routed layouts have checks of their own,
+which ``make signoff`` runs on both revisions. Each prints its figures and a
+``PASS`` or ``FAIL`` line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Passes when
+   * - ``eco_count``
+     - The standard cells that the ECO added, removed, resized or swapped in
+       threshold voltage, against the routed base, are at most 3% of the
+       base's standard cells. Fill and tap cells are counted apart, and a
+       moved, added or removed macro fails.
+   * - ``eco_clock_report``
+     - The ECO revision's insertion at registers and SRAM clock pins is at
+       most 350 ps at SS and FF and no longer than the base's for any clock.
+   * - ``eco_equivalence``
+     - The netlist of every round and the ECO's final netlist are proved
+       equal to the RTL, as ``equivalence`` does for the placed netlist.
+   * - ``eco_check_route``, ``eco_scan_xcheck``
+     - The floorplan, layer, scan-chain, bump map, scan shift and four-state
+       checks pass on the ECO revision, as on the base.
+   * - ``check_bumps``
+     - The supply points of the IR drop setting in signoff/mxu_common.toml
+       are those that the bump map gives on the routed layout's M9 straps.
+   * - ``handoff``
+     - The views of each revision match its routed layout (Lavender-MXU
+       integration, section Building and checking the views).
+
+``make worst_paths`` is a report, not a check: it lists the worst setup and
+hold ends of the routed base on sign-off's extraction, and the flow's hold
+slack beside sign-off's (run 007).
+
 Failing on purpose
 ------------------
 
@@ -160,6 +198,18 @@ others a few seconds.
    * - ``scan-fails``
      - The middle flop of chain 3 with its ``SE`` tied low
      - Wrong bits on chain 3 in simulation (the trace still passes)
+   * - ``eco_count_fails``
+     - The ECO's DEF with 4% more of the standard cells swapped to SLVT
+     - Above 3% of the base's standard cells
+   * - ``eco_clock_fails``
+     - The ECO's clock report with every insertion set to 999 ps
+     - Insertion longer than the base's
+   * - ``check_bumps_fails``
+     - One VSS supply point moved by 1 um
+     - Two points differ
+   * - ``handoff_check_fails``
+     - The base abstract without ``fill_valid``, and without ``VSS``
+     - A missing port, and a missing supply pin
 
 What is not covered
 -------------------
@@ -174,4 +224,7 @@ What is not covered
 * X optimism of the RTL. An ``if`` on an unknown takes its ``else`` branch
   there and can hide the unknown, so only the netlist run is conclusive.
 * The placed and routed netlists in the X check, unless ``XCHECK_NETLIST``
-  names one of them.
+  names one of them. ``make signoff`` names the ECO's routed netlist.
+* The ECO's incremental routing of touched nets. The one round of this ECO
+  swaps threshold voltages only, which changes no wire, so that part of
+  eco/route.tcl has not run on this design.

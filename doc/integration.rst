@@ -1,0 +1,428 @@
+Lavender-MXU integration
+========================
+
+Lavender-MXU is a hard block of 157.14 x 157.14 um in the ASAP7 kit, with
+16 SRAM macros inside, two clocks (``clk`` and ``pclk``) and its supplies on
+an M9 mesh. It ships in two revisions with the same ports, pins and outline.
+This page tells you how to place it, power it, clock it and time it at the
+top. The ports, commands and registers are described in the interface guide,
+and the layout in the specification.
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - Revision
+     - ``clk``
+     - Views
+     - Layout
+   * - Base
+     - 1.067 GHz (0.937 ns)
+     - build/flow/handoff/base/
+     - release run 006 (commit d38388d)
+   * - ECO
+     - 1.1 GHz (0.909 ns)
+     - build/flow/handoff/eco/
+     - the timing ECO of the base layout
+
+Both revisions run ``pclk`` at 100 MHz. Each folder holds the same set of
+views.
+
+.. list-table:: Views of a revision
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``mxu.odb``, ``mxu.def``
+     - Routed database in the router's own format, and its DEF, which other
+       tools read.
+   * - ``mxu.gds``
+     - Merged layout.
+   * - ``mxu.lef``
+     - Abstract. Signal pins as laid, VDD and VSS on the M9 straps, and
+       obstructions over the whole die on every layer up to M8.
+   * - ``mxu_func_SS.lib`` and the like
+     - Timing model, one for each corner (SS, TT, FF) and mode (``func``,
+       ``shift``). Library ``mxu_MODE_CORNER``, cell ``mxu``.
+   * - ``mxu.v``, ``mxu.spef``
+     - Routed netlist and its extraction, one RC corner for all three
+       corners.
+   * - ``mxu_func.sdc``, ``mxu_shift.sdc``
+     - The block's constraints of each mode, as plain SDC (see
+       `Port budgets`_).
+   * - ``check_views.txt``
+     - Result of the view check (see `Building and checking the views`_).
+
+Timing through the SRAM macros rests on their typical-only views, derated by
+10% each way at SS and FF, so it is an estimate in every model.
+
+Placement and abutment
+----------------------
+
+Another tile abuts the south edge. That edge has no pin, so the neighbour can
+be placed against it with no channel. The M9 straps run the full height of
+the die, from the south edge to the north edge, so a neighbour with straps at
+the same x positions continues them across the seam. The other three edges
+carry the pins of the links and need routing room at the top. Layers M1 to M8
+are blocked over the whole die. On M9 the block has its supply straps alone.
+
+Pins
+----
+
+Signal pins sit on the die edge. They are 0.084 x 0.024 um on M4 on the
+west and east edges and 0.024 x 0.084 um on M5 on the north edge. The
+abstract gives each pin's exact position, and the specification (section
+Pins) gives the span that each group takes.
+
+.. list-table:: Pins by edge and layer (base revision, as counted by the view check)
+   :header-rows: 1
+   :widths: 12 10 62 16
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+   * - West
+     - M4
+     - Fill link: ``fill_valid``, ``fill_addr[11:0]``, ``fill_data[127:0]``,
+       ``fill_ready``
+     - 142
+   * - East
+     - M4
+     - Drain link: ``drain_valid``, ``drain_data[127:0]``, ``drain_last``,
+       ``drain_ready``
+     - 131
+   * - North
+     - M5
+     - Command link, APB3, ``clk``, ``pclk``, ``rst_n``, ``presetn``,
+       ``test_mode``, ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - 171
+   * - South
+     - 
+     - none
+     - 0
+   * - Die
+     - M9
+     - ``VDD``, ``VSS``
+     - 7 straps each
+
+Power
+-----
+
+You connect VDD and VSS on M9, where the abstract has their only pins. Each
+rail has seven straps of 1.6 um across the full height, on a pitch of
+21.6 um. Below M9 the block's own grid takes the supplies down to the cell
+rails (specification, section Power grid).
+
+.. list-table:: M9 supply straps (x of the strap edges, um)
+   :header-rows: 1
+
+   * - Rail
+     - First strap
+     - Then every
+     - Straps
+   * - VSS
+     - 5.36 to 6.96
+     - 21.6
+     - 7, the last at 134.96 to 136.56
+   * - VDD
+     - 7.96 to 9.56
+     - 21.6
+     - 7, the last at 137.56 to 139.16
+
+The specification allows a static drop of 3% of each rail at SS. The block
+was signed off with bumps on a 50 um pitch for each rail. VSS bumps lie on the
+50 um grid from the tile's origin and are shared with the neighbours at the
+edges, and VDD bumps are offset by 25 um in x and y. Each bump is a 16 um pad
+that feeds the nearest strap of its rail at three points 8 um apart. Two
+columns of bumps lie beyond their strap: the VSS bumps at x = 150 um feed the
+strap at 135.76 um, 14.24 um away, and the VDD bumps at x = 125 um the strap
+at 116.76 um, 8.24 um away. Both need a connection above M9 that reaches the
+strap, or a strap of your own under the pad. ``make check_bumps`` recomputes
+the supply points from the routed layout and the bump map. With
+these bumps the block itself takes the share below, and whatever lies above
+the straps (bumps, package and the top's own grid) must fit in the rest. If
+your bumps differ, run the IR check again with their positions.
+
+.. list-table:: Static IR drop at SS, 0.63 V (run 006, estimates)
+   :header-rows: 1
+
+   * - Rail
+     - Taken by the block
+     - Left of the 3%
+   * - VDD
+     - 2.46% (15.5 mV)
+     - 0.54% (3.4 mV)
+   * - VSS
+     - 2.00% (12.6 mV)
+     - 1.00% (6.3 mV)
+
+The figures are estimates, because the SRAM macros' views carry only
+placeholder power and sign-off assumed 17.6 mW for the 16 macros.
+
+Clocks
+------
+
+``clk`` and ``pclk`` each enter one tree at their pin, and the timing models
+hold the insertion of both. Balance your tree so that the top's registers on
+each link are clocked at about the mean arrival of the block's registers,
+which is the arrival at the block's clock pin plus the mean below.
+
+.. list-table:: Clock arrival inside the block (ps, late derate, from the clock pin)
+   :header-rows: 1
+   :widths: 18 10 16 12 18 10 16
+
+   * - Revision
+     - Corner
+     - ``clk`` registers, latest (mean)
+     - ``clk`` skew, late to late
+     - ``clk`` SRAM clock pins
+     - ``pclk`` registers, latest
+     - Source
+   * - Base
+     - SS
+     - 259.6 (247.9)
+     - 24.0
+     - 258.6 to 308.3
+     - 87.9
+     - run 006
+   * - Base
+     - TT
+     - 193.4 (183.4)
+     - 21.2
+     - 188.1 to 229.2
+     - 64.0
+     - run 006 layout, at TT
+   * - Base
+     - FF
+     - 158.0 (147.3)
+     - 21.5
+     - 148.3 to 184.4
+     - 51.1
+     - run 006 layout, at FF
+   * - ECO
+     - SS, TT, FF
+     - as the base at each corner
+     - as the base
+     - as the base
+     - as the base
+     - run 008
+
+The TT and FF rows were measured on the routed layout of run 006 by
+``make handoff`` and by ``scripts/report_clock.tcl`` with the typical and
+fast libraries, which give the same figures. The ECO changes no clock cell,
+clock wire or sink, and ``make handoff`` and ``make eco_clock_report`` read
+the same figures on its layout to the tenth of a picosecond at every corner
+(run 008).
+Every figure assumes the constraints' ``BUFx4_ASAP7_75t_R`` on the clock
+pin, and the SRAM figures use the macros' typical pin loads, so those are
+estimates. The timing models count their arcs from the clock pin with no
+driver, so your own driver and slew apply.
+
+Port budgets
+------------
+
+Each link leaves a share of the period outside the block, counted from the
+mean clock arrival at the block's registers, so the block's insertion does
+not eat into it. The hand-off SDC gives these budgets as plain numbers
+against a reference register clock pin, the register nearest the mean at
+every corner, and names that pin and its arrival at each corner in its
+header. It reads in any STA tool that has the block's netlist, with no
+variable, ``expr`` or ``source``. Where you time the block as its Liberty
+model, count each budget from the clock edge at the block's pin plus the
+reference's arrival at the corner.
+
+.. list-table:: Port budgets (ps)
+   :header-rows: 1
+
+   * - Link
+     - Outside the block
+     - Base (0.937 ns)
+     - ECO (0.909 ns)
+   * - Fill, in and out
+     - 45%
+     - 421.65
+     - 409.05
+   * - Command, in and out
+     - 50%
+     - 468.5
+     - 454.5
+   * - Drain, in and out
+     - 40%
+     - 374.8
+     - 363.6
+   * - APB3, in and out
+     - 50% of ``pclk``
+     - 5,000
+     - 5,000
+
+Every input has a minimum delay of 0. The SDC keeps the block's assumed
+environment, a ``BUFx4_ASAP7_75t_R`` on every input and 5 fF on every output.
+
+.. list-table:: Reference arrival of the base revision (ps, midway between early and late)
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - ``compute.u_array.g_lane[1].g_column[3].u_pe.product[12]$_DFF_P_/CLK``
+     - 229.4
+     - 170.1
+     - 136.9
+   * - ``pclk``
+     - ``apb.read_data[5]$_DFF_P_/CLK``
+     - 79.5
+     - 57.5
+     - 45.5
+   * - ECO, both
+     - the same pins
+     - as the base
+     - as the base
+     - as the base
+
+The SDC header also gives the reference's early and late arrival. Tools
+differ in which of them they take for an output budget: OpenSTA takes the
+late one and the router the early one, so output slacks can differ between
+them by up to that spread. Sign-off picks its reference at each corner alone,
+so its port slacks can also differ from those of the hand-off SDC by the few
+picoseconds that separate the two registers' clock paths.
+
+What the timing models leave out
+--------------------------------
+
+The models hold the block's arcs and checks at its ports, but no path
+exception. You must constrain the following at the top, as the block's own
+constraints do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Paths
+     - Constraint
+   * - Between ``clk`` and ``pclk``, both ways
+     - The clocks are asynchronous. Bound each crossing to one core period
+       with ``-ignore_clock_latency`` and give it no hold check.
+   * - From ``rst_n`` and ``presetn``
+     - Bound to one core period with ``-ignore_clock_latency``, no hold
+       check. The ``func`` models give both only a setup check against their
+       clock, and the ``shift`` models none.
+   * - To ``scan_out[10:0]`` in ``func``
+     - Bound to one core period with ``-ignore_clock_latency``, no hold
+       check. The ``func`` models give them a plain clock-to-output arc.
+
+``test_mode`` and ``scan_en`` have no arc in either mode, and ``scan_in``
+none in ``func``. Hold them static as the modes require.
+
+Reset and credits
+-----------------
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in each domain. They may be asserted in any order and at any
+time. The interface guide (sections Resets and Commands) gives the full
+behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - What you must do or can expect
+   * - Power-up
+     - Hold ``rst_n`` and ``presetn`` low for at least five ``pclk`` cycles,
+       so that the APB bridge's toggles start equal.
+   * - ``rst_n`` low
+     - ``fill_ready``, ``drain_valid`` and ``cmd_credit`` fall at once.
+       Commands waiting or running are dropped without a credit, so clear
+       your credit count to 0.
+   * - ``rst_n`` released
+     - ``fill_ready`` rises about four cycles later. Four credits follow on
+       four consecutive cycles, the first 20 to 22 cycles after the release.
+       Be counting credits 16 cycles after you release ``rst_n``.
+   * - Commands
+     - Send a command only with a credit in hand. Each completed command
+       returns one credit, one cycle high on ``cmd_credit``.
+   * - ``presetn`` low
+     - The APB slave is reset and the core runs on. While the core is in
+       reset, APB accesses end with ``apb_pslverr`` and have no effect.
+
+Hold ``test_mode`` at 0 in mission mode, because it bypasses the reset
+synchronizers.
+
+Scan chains and shift mode
+--------------------------
+
+The block has eleven chains, stitched by location (specification, section
+Scan chains). Each flip-flop passes its inverted output on, so a chain of odd
+length returns its data inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - Inverted at ``scan_out``
+   * - 0 to 3
+     - ``clk``
+     - 727
+     - yes
+   * - 4 to 9
+     - ``clk``
+     - 726
+     - no
+   * - 10
+     - ``pclk``
+     - 57
+     - yes
+
+To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets released,
+and run both clocks at 10 ns. Every port then has 50% of the shift period
+outside the block. Time shift with the ``mxu_shift_*`` models and
+``mxu_shift.sdc``. Capture has no view of its own, and the netlist checks do
+not cover it (Lavender-MXU netlist checks, section What is not covered).
+
+Building and checking the views
+-------------------------------
+
+``make handoff`` writes the views of both revisions and checks each. The base
+views come from the routed database of the flow. The ECO views need the ECO's
+routed database, which ``make eco`` writes, and ``make handoff_base`` builds
+the base alone. Each model is written in a session of its own, because with
+several corners loaded the fast model gets the slow clock-to-output. The SDC
+is generated from the mode's constraints and the clock arrivals that these
+sessions measure, and its first line names the script. A revision takes about
+a minute on 4 threads.
+
+The check compares the views with the routed DEF and fails on any fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Passes when
+   * - ``lef-size``
+     - The abstract has the die's size.
+   * - ``lef-ports``
+     - The abstract has every port of the layout, with its direction or
+       supply use, and no other.
+   * - ``lef-pin-shapes``
+     - Every signal pin has the layout's layer and shape.
+   * - ``lef-south``
+     - No signal pin lies on the south edge.
+   * - ``lef-supplies``
+     - VDD and VSS each cover every M9 strap of their rail and have no shape
+       on another layer.
+   * - ``mxu_func``, ``mxu_shift``
+     - The SDC reads with nothing but SDC commands defined, and each of its
+       queries matches a port, register pin, library cell or clock.
+   * - ``mxu_func_SS`` and the like
+     - The model has every port of the layout, with its direction.
+
+``make handoff_check_fails`` runs the check on the base abstract with
+``fill_valid`` removed and with ``VSS`` removed, and passes only when
+``lef-ports`` and ``lef-supplies`` fail.
