@@ -338,7 +338,7 @@ check: function check_floorplan check_floorplan_fails check_constraints check_co
 signoff_scripts: final
 	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(NETLIST_BUILD)/6_final.v
 	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory clock_report utilization_route check_route check_bumps
+	$(MAKE) --no-print-directory clock_report utilization_route check_route check_bumps check_bumps_fails
 
 # A release run writes its figures to runs/signoff.csv, which is then committed; SIGNOFF_RECORD= leaves it as it is
 SIGNOFF_RECORD ?= --record
