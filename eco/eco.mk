@@ -11,7 +11,7 @@ ECO_ENV = env SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" ECO_SDC=constrai
     CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_REPORTS=$(ECO_REPORTS)
 
 .PHONY: eco eco_scripts eco_count eco_count_fails eco_equivalence eco_clock_report eco_clock_fails eco_utilization
-.PHONY: eco_check_route eco_scan_xcheck signoff_eco
+.PHONY: eco_check_route eco_scan_xcheck signoff_eco eco_map
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -108,8 +108,15 @@ eco_scripts: eco_count eco_count_fails eco_equivalence eco_clock_report eco_cloc
 signoff_eco: eco views
 	signoff run signoff/mxu_eco.toml -j $(THREADS) --out $(SIGNOFF_BUILD)/mxu_eco
 
-# Picture of the ECO revision's layout
+# Picture of the ECO revision's layout, 800 pixels wide, as committed in doc/images/layout_eco.png
 .PHONY: eco_image
 eco_image: $(ECO_RESULTS)/6_final.gds
-	$(LAYOUT_ENV) LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_IMAGE=$(FLOW_BUILD)/$(ECO_VARIANT)_route.png \
+	$(LAYOUT_ENV) LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_IMAGE=$(FLOW_BUILD)/$(ECO_VARIANT)_route.png LAYOUT_IMAGE_WIDTH=800 \
 	    $(OPENROAD) -no_init -exit scripts/layout_image.tcl | grep Wrote
+
+# Map of the cells that the ECO changed, as committed in doc/images/eco_changes.png
+.PHONY: eco_map
+eco_map: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/eco_map.py $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/round1_changes.txt \
+	    $(FLOW_BUILD)/$(ECO_VARIANT)_changes.png \
+	    $(foreach macro,fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef)

@@ -10,8 +10,12 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram7_128x64} {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Show cells and macros, without the power grid
-save_image -width 1600 \
+# Show cells and macros, without the power grid, 1600 pixels wide unless LAYOUT_IMAGE_WIDTH says otherwise
+set width 1600
+if {[info exists ::env(LAYOUT_IMAGE_WIDTH)]} {
+    set width $::env(LAYOUT_IMAGE_WIDTH)
+}
+save_image -width $width \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(LAYOUT_IMAGE)
 puts "Wrote $::env(LAYOUT_IMAGE)"
