@@ -150,6 +150,9 @@ which ``make signoff`` runs on both revisions. Each prints its figures and a
 
    * - Target
      - Passes when
+   * - ``eco`` (round 1)
+     - After its swaps, the worst hold slack at FF in ``func`` on sign-off's
+       extraction of the base is at least 5 ps; otherwise the round stops.
    * - ``eco_count``
      - The standard cells that the ECO added, removed, resized or swapped in
        threshold voltage, against the routed base, are at most 3% of the
@@ -198,6 +201,10 @@ others a few seconds.
    * - ``scan-fails``
      - The middle flop of chain 3 with its ``SE`` tied low
      - Wrong bits on chain 3 in simulation (the trace still passes)
+   * - ``eco_hold_fails``
+     - ECO round 1 with its hold margin at FF set to 20 ps, above the base's
+       9.4 ps
+     - Hold below the margin: the round stops and writes no database
    * - ``eco_count_fails``
      - The ECO's DEF with 4% more of the standard cells swapped to SLVT
      - Above 3% of the base's standard cells
@@ -225,6 +232,10 @@ What is not covered
   there and can hide the unknown, so only the netlist run is conclusive.
 * The placed and routed netlists in the X check, unless ``XCHECK_NETLIST``
   names one of them. ``make signoff`` names the ECO's routed netlist.
+* Hold repair in an ECO round. Round 1 times hold at FF on sign-off's
+  extraction after its swaps and stops when the worst hold slack falls below
+  5 ps; it has no repair of its own, since buffers would need the routing
+  branch below. Hold stayed at 9.4 ps, so no repair was needed.
 * The ECO's incremental routing of touched nets. The one round of this ECO
   swaps threshold voltages only, which changes no wire, so that part of
   eco/route.tcl has not run on this design.

@@ -4,14 +4,16 @@ ECO_VARIANT := $(VARIANT)_eco
 ECO_RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(ECO_VARIANT)
 ECO_REPORTS := $(FLOW_BUILD)/reports/asap7/mxu/$(ECO_VARIANT)
 ECO_PERIOD_PS := 909
-# Setup slack that the rounds aim for in their own timing, above sign-off's 0
+# Setup slack that the rounds aim for in their own timing, above sign-off's 0, and the hold slack at FF that
+# they keep
 ECO_SETUP_MARGIN_PS := 12
+ECO_HOLD_MARGIN_PS := 5
 ECO_CHANGE_LIMIT_PERCENT := 3
 ECO_ENV = env SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" ECO_SDC=constraints/func.sdc \
     CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_REPORTS=$(ECO_REPORTS)
 
 .PHONY: eco eco_scripts eco_count eco_count_fails eco_equivalence eco_clock_report eco_clock_fails eco_utilization
-.PHONY: eco_check_route eco_scan_xcheck signoff_eco eco_map
+.PHONY: eco_check_route eco_scan_xcheck signoff_eco eco_map eco_hold_fails
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -23,10 +25,21 @@ $(ECO_RESULTS)/eco_0.odb: $(RESULTS)/6_final.gds
 # Round 1, threshold swaps on the failing paths, timed on sign-off's extraction of the base
 $(ECO_RESULTS)/eco_1.odb: $(ECO_RESULTS)/eco_0.odb eco/round1.tcl $(BASE_EXTRACTION)/parasitics/SS.spef
 	$(ECO_ENV) ECO_IN=$< ECO_OUT=$@ ECO_DEF=$(@:.odb=.def) ECO_CHANGES=$(ECO_REPORTS)/round1_changes.txt \
-	    SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) SPEF_SLOW=$(BASE_EXTRACTION)/parasitics/SS.spef \
+	    SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SPEF_SLOW=$(BASE_EXTRACTION)/parasitics/SS.spef \
 	    SPEF_FAST=$(BASE_EXTRACTION)/parasitics/FF.spef $(LAYOUT_SCRIPT) eco/round1.tcl \
 	    > $(ECO_REPORTS)/round1.log 2>&1 || { tail -n 5 $(ECO_REPORTS)/round1.log; exit 1; }
 	grep '^ECO' $(ECO_REPORTS)/round1.log
+
+# Show round 1 stopping when hold at FF falls below its margin, here set above the 9.4 ps that the base has
+eco_hold_fails: $(ECO_RESULTS)/eco_0.odb eco/round1.tcl $(BASE_EXTRACTION)/parasitics/SS.spef
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/bad_eco_1.odb
+	! $(ECO_ENV) ECO_IN=$< ECO_OUT=$(CHECKS)/bad_eco_1.odb ECO_DEF=$(CHECKS)/bad_eco_1.def \
+	    ECO_CHANGES=$(CHECKS)/bad_round1_changes.txt SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) HOLD_MARGIN_PS=20 \
+	    SPEF_SLOW=$(BASE_EXTRACTION)/parasitics/SS.spef SPEF_FAST=$(BASE_EXTRACTION)/parasitics/FF.spef \
+	    $(LAYOUT_SCRIPT) eco/round1.tcl > $(CHECKS)/bad_round1.log 2>&1
+	grep -E 'ECO round1 hold: WNS [0-9.]+ ps at FF after the swaps, below the margin of 20.0 ps' $(CHECKS)/bad_round1.log
+	test ! -e $(CHECKS)/bad_eco_1.odb
 
 # Incremental route of the touched nets, then the final database, extraction, netlist and GDS
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_1.odb eco/route.tcl
@@ -102,7 +115,7 @@ eco_scan_xcheck: $(NETLIST_BUILD)/eco/6_final.v
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(NETLIST_BUILD)/eco/6_final.v
 
 # The project's own scripts on the ECO revision
-eco_scripts: eco_count eco_count_fails eco_equivalence eco_clock_report eco_clock_fails eco_utilization \
+eco_scripts: eco_hold_fails eco_count eco_count_fails eco_equivalence eco_clock_report eco_clock_fails eco_utilization \
     eco_check_route eco_scan_xcheck
 
 signoff_eco: eco views

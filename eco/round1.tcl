@@ -100,6 +100,18 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 }
 report_slack after
 
+# Hold at FF after the swaps
+# An SLVT cell speeds up every path through it, short ones too. The round keeps hold at FF at least the hold
+# margin above sign-off's zero (which has the 8 ps uncertainty in it), and stops otherwise, since a hold repair
+# would add buffers and wires that this round does not route.
+set hold [worst_slack -min -corner fast]
+if {$hold < $::env(HOLD_MARGIN_PS)} {
+    error [format "ECO round1 hold: WNS %.1f ps at FF after the swaps, below the margin of %.1f ps" $hold \
+        $::env(HOLD_MARGIN_PS)]
+}
+puts [format "ECO round1 hold: WNS %.1f ps at FF after the swaps, at least the margin of %.1f ps" $hold \
+    $::env(HOLD_MARGIN_PS)]
+
 # Save the database and the list of swapped cells
 set list [open $::env(ECO_CHANGES) w]
 dict for {name masters} $swapped {
