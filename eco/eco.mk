@@ -121,10 +121,10 @@ eco_scripts: eco_hold_fails eco_count eco_count_fails eco_equivalence eco_clock_
 signoff_eco: eco views
 	signoff run signoff/mxu_eco.toml -j $(THREADS) --out $(SIGNOFF_BUILD)/mxu_eco
 
-# Picture of the ECO revision's layout, 800 pixels wide, as committed in doc/images/layout_eco.png
+# Picture of the ECO revision's layout, 600 pixels wide, as committed in doc/images/layout_eco.png
 .PHONY: eco_image
 eco_image: $(ECO_RESULTS)/6_final.gds
-	$(LAYOUT_ENV) LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_IMAGE=$(FLOW_BUILD)/$(ECO_VARIANT)_route.png LAYOUT_IMAGE_WIDTH=800 \
+	$(LAYOUT_ENV) LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_IMAGE=$(FLOW_BUILD)/$(ECO_VARIANT)_route.png LAYOUT_IMAGE_WIDTH=600 \
 	    $(OPENROAD) -no_init -exit scripts/layout_image.tcl | grep Wrote
 
 # Map of the cells that the ECO changed, as committed in doc/images/eco_changes.png
