@@ -112,3 +112,27 @@ Runs
      - 24,693
      - 7,464.8
      - 006
+   * - worst paths of the routed base, sign-off's extraction
+     - a1a36f0 (layout d38388d)
+     - report
+     - -4.9 (0.909 ns), +23.1 (0.937 ns)
+     - -8.1 (0.909 ns)
+     - +9.4
+     - 
+     - 
+     - 51,631
+     - 24,693
+     - 7,464.8
+     - 007
+   * - ECO round 1, SLVT on the failing paths, 0.909 ns
+     - a1a36f0 (ECO 32d3c47)
+     - GDS, sign-off
+     - +12.8
+     - 0
+     - +9.4
+     - none (no net rerouted)
+     - 0
+     - 51,631
+     - 24,693
+     - 7,464.8
+     - 008

@@ -14,3 +14,18 @@ mxu,setup_slack_ns,0.027461
 mxu,synth_cells,45619
 mxu,timed_endpoints,32431
 mxu,wire_length_um,347008
+mxu_eco,bench_dense_cycles,256
+mxu_eco,bench_sparse_cycles,134
+mxu_eco,cell_area_um2,7464.8
+mxu_eco,core_area_um2,23354
+mxu_eco,die_area_um2,24693
+mxu_eco,excepted_endpoints,954
+mxu_eco,exceptions,19
+mxu_eco,hold_slack_ns,0.009442
+mxu_eco,max_delays_ns,1.846
+mxu_eco,period_ns,0.909
+mxu_eco,power_mw,30.8923
+mxu_eco,setup_slack_ns,0.01279
+mxu_eco,synth_cells,45619
+mxu_eco,timed_endpoints,32431
+mxu_eco,wire_length_um,347008
