@@ -22,7 +22,7 @@ and the layout in the specification.
    * - ECO
      - 1.1 GHz (0.909 ns)
      - build/flow/handoff/eco/
-     - the timing ECO of the base layout
+     - the timing ECO of the base layout (run 008)
 
 Both revisions run ``pclk`` at 100 MHz. Each folder holds the same set of
 views.
@@ -144,18 +144,34 @@ these bumps the block itself takes the share below, and whatever lies above
 the straps (bumps, package and the top's own grid) must fit in the rest. If
 your bumps differ, run the IR check again with their positions.
 
-.. list-table:: Static IR drop at SS, 0.63 V (run 006, estimates)
+.. list-table:: Static IR drop at SS, 0.63 V, on the workload (estimates)
    :header-rows: 1
 
-   * - Rail
+   * - Revision
+     - Rail
      - Taken by the block
      - Left of the 3%
-   * - VDD
+     - Source
+   * - Base, 0.937 ns
+     - VDD
      - 2.46% (15.5 mV)
      - 0.54% (3.4 mV)
-   * - VSS
+     - run 006
+   * - Base, 0.937 ns
+     - VSS
      - 2.00% (12.6 mV)
      - 1.00% (6.3 mV)
+     - run 006
+   * - ECO, 0.909 ns
+     - VDD
+     - 2.48% (15.6 mV)
+     - 0.52% (3.3 mV)
+     - run 008
+   * - ECO, 0.909 ns
+     - VSS
+     - 2.02% (12.7 mV)
+     - 0.98% (6.2 mV)
+     - run 008
 
 The figures are estimates, because the SRAM macros' views carry only
 placeholder power and sign-off assumed 17.6 mW for the 16 macros.

@@ -26,6 +26,8 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "a timing ECO after the netlist freeze may resize cells, swap their threshold voltage and buffer data nets; the function, clock tree, pins and outline of the signed-off base stay as they are"
 
 # 1.1 GHz
+# Sign-off has no figure for the share of changed instances, so make eco_count measures it against the
+# specification's limit of 3%.
 [[goal]]
 figure = "period_ns"
 max = 0.909

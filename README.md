@@ -6,41 +6,73 @@ an array of 8 lanes by 4 columns, taking both operands packed as nonzero values
 plus bitmaps and skipping the products in which either operand is zero. Operands
 arrive over a 128-bit fill link into two banked operand buffers, commands over a
 64-bit credit link, results leave over a 128-bit drain link, and an APB3 port
-reaches the registers. The block is flat, with 16 SRAM macros, in the ASAP7 kit
-at 1.067 GHz (0.937 ns). A later timing ECO is to raise it to 1.1 GHz.
+reaches the registers. The block is flat, with 16 SRAM macros, in the ASAP7 kit.
+It ships in two revisions with the same netlist function, outline, pins and
+clock tree: the base at 1.067 GHz (0.937 ns) and, by a timing ECO on the base's
+routed database, the ECO revision at 1.1 GHz (0.909 ns).
 
-![Routed layout at four columns](doc/images/layout.png)
+![Routed layout of the ECO revision](doc/images/layout_eco.png)
 
-**Status.** The base revision at 1.067 GHz is signed off: a layout rebuilt
-from a clean checkout of commit d38388d (RTL frozen at a1a36f0) gives
-SIGNOFF PASS on every check of the sign-off command, and the project's own
-scripts pass (release run 006). The 1.1 GHz ECO revision is not started. See
-[Open items](#open-items).
+The picture is the ECO revision's routed layout (`make eco_image`).
+
+**Status.** Both revisions are signed off. The base at 1.067 GHz gives
+SIGNOFF PASS on signoff/mxu.toml (release run 006, and again with the locked
+outline goal at 151cc30), and the ECO revision at 1.1 GHz gives SIGNOFF PASS
+on signoff/mxu_eco.toml (run 008). The project's own scripts pass on both.
 
 ## Targets and results
 
-All figures are from release run 006 (`make signoff` in a clean checkout of
-d38388d) unless the run column says otherwise. SRAM timing, power and IR drop
-rest on the kit's typical-only SRAM views and are estimates.
+SRAM timing, power and IR drop rest on the kit's typical-only SRAM views and
+are estimates. "Sign-off" names a check of the sign-off command; the other
+figures come from the project's own scripts.
+
+### Base revision, 1.067 GHz (0.937 ns)
+
+Figures from release run 006 (`make signoff` in a clean checkout of d38388d,
+RTL frozen at a1a36f0); the die-area goal from the `--record` rerun at
+151cc30 on the same layout (run 008).
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
-| Setup at SS, 0.937 ns, every mode | no negative slack | +27.5 ps (func), +297.8 ps (shift) | sign-off, `slack` |
+| Setup at SS, every mode | no negative slack | +27.5 ps (func), +297.8 ps (shift) | sign-off, `slack` |
 | Hold at SS and FF, every mode | no negative slack | +9.4 ps (FF), +31.5 ps (SS) | sign-off, `slack` |
-| Setup at 0.909 ns (ECO target) | no negative slack | -15.2 ps, 21 endpoints (routed, flow report) | run 004 |
 | Clock insertion delay, SS | at most 350 ps | 259.6 ps at registers, 308.3 ps at SRAM clock pins | `make clock_report` |
 | Clock skew, SS | | 24.0 ps late to late | `make clock_report` |
 | SLVT share of cells | at most 32% | 3.8% | `make utilization_route` |
-| Static IR drop per rail, SS | at most 3% | VDD 2.46%, VSS 2.00% | sign-off, `ir` (bumps as in signoff/mxu.toml) |
-| Starting utilization, square outline | 50% | 50.1% (157.14 um square die), 52.4% routed | `make check_floorplan`, sign-off `placement` |
+| Static IR drop per rail, SS | at most 3% | VDD 2.46%, VSS 2.00% | sign-off, `ir` (bumps as in signoff/mxu_common.toml) |
+| Die area, 50% starting utilization in a square outline | at most 24,700 um2 | 24,693 um2 (157.14 um square), 50.1% at the floorplan, 52.4% routed | sign-off, `goals`; `make check_floorplan` |
 | Cells | about 48,000 (ceiling 96,000) | 45,619 synthesized, 51,631 routed | sign-off, `size`, `placement` |
-| Dense K=256 tile | at most 256 cycles | 256 | testbench `dense` |
-| K=256 at 50% density, slowest tile | at most 160 cycles | 134 | testbench `workload` |
+| Dense K=256 tile | at most 256 cycles | 256 | sign-off, `goals` (testbench `dense`) |
+| K=256 at 50% density, slowest tile | at most 160 cycles | 134 | sign-off, `goals` (testbench `workload`) |
 | DRC, LVS, routing | clean | 0 violations (13 stock-block rules not judged), LVS clean, 0 router violations | sign-off, `drc`, `lvs`, `routing` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | sign-off, `coverage`, `mutants` |
 | Scan shift, all 11 chains | pattern through every chain | pass, 727/726 flops on clk, 57 on pclk | `make scan` |
 | Control outputs after reset | no X | pass (RTL and netlist) | `make xcheck` |
 | Power on the workload | | 30.4 mW | sign-off, `power` |
+
+### ECO revision, 1.1 GHz (0.909 ns)
+
+Figures from run 008: ECO round 1 (eco/round1.tcl, 32d3c47) on the routed
+base and `signoff run signoff/mxu_eco.toml --record` at 151cc30.
+
+| Target | Limit | Result | Measured by |
+|---|---|---|---|
+| Setup at SS, every mode | no negative slack | +12.8 ps (func), +297.8 ps (shift) | sign-off, `slack` |
+| Hold at SS and FF, every mode | no negative slack | +9.4 ps (FF), +31.5 ps (SS) | sign-off, `slack` |
+| Period | at most 0.909 ns | 0.909 ns | sign-off, `goals` |
+| Clock insertion delay, SS | at most 350 ps, no longer than the base's | 259.6 ps at registers, 308.3 ps at SRAM clock pins, as the base | `make eco_clock_report` |
+| Clock insertion delay, FF | at most 350 ps, no longer than the base's | 158.0 ps at registers, 184.4 ps at SRAM clock pins, as the base | `make eco_clock_report` |
+| Clock skew, SS | | 24.0 ps late to late, as the base | `make eco_clock_report` |
+| SLVT share of cells | at most 32% | 4.7% | `make eco_utilization` |
+| ECO-changed instances | at most 3% of the base's | 422 of 51,631 standard cells (0.82%), all threshold swaps; fill and taps unchanged | `make eco_count` |
+| Frozen: function, outline, macros, pins, clock tree | unchanged | 0 changes in ports, logic, clock_tree, pins, pin_order and outline | sign-off, `frozen` |
+| Equivalence with the frozen RTL | proved | round 1's and the final netlist proved; sign-off's equiv and rtl pass | `make eco_equivalence`; sign-off, `equiv`, `rtl` |
+| Static IR drop per rail, SS | at most 3% | VDD 2.48%, VSS 2.02% | sign-off, `ir` |
+| Die area | at most 24,700 um2 | 24,693 um2 | sign-off, `goals` |
+| Throughput, dense and 50% density | 256 and 160 cycles | 256, 134 | sign-off, `goals` |
+| DRC, LVS, routing | clean | 0 violations (13 stock-block rules not judged), LVS clean, 0 router violations | sign-off, `drc`, `lvs`, `routing` |
+| Scan shift, all 11 chains, and no X after reset | pass | pass on the ECO's routed netlist | `make eco_scan_xcheck` |
+| Power on the workload at 0.909 ns | | 30.9 mW | sign-off, `power` |
 
 The block is flat, so there is no flat timing across a hierarchy to check.
 
@@ -54,14 +86,20 @@ which also gives their versions and which one runs each step.
 | Command | What it does |
 |---|---|
 | `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. About 20 minutes on 8 threads. |
-| `make signoff` | Every stage from a clean checkout to GDS, the project's own scripts on the routed tile, then the whole sign-off command. About 35 minutes on 8 threads. |
-| `make synth floorplan place cts grt route final` | The flow stage by stage, at `COLUMNS=4`. Each stage saves its database, and `make clean_STAGE` restarts from it. |
-| `make handoff` | The hand-off views in build/flow/handoff/: GDS, abstract LEF, a timing model for each corner, netlist, SPEF and SDC, and a check of their ports. |
-| `make timing_STAGE utilization_STAGE clock_report image_route` | Timing per mode and corner, utilization and Vt shares, insertion delay and skew, and the layout picture. |
+| `make signoff` | Both revisions from a clean checkout: the base to GDS, the ECO on its routed database, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml and signoff/mxu_eco.toml with `--record`. About 60 minutes on 8 threads. |
+| `make synth floorplan place cts grt route final` | The base flow stage by stage, at `COLUMNS=4`. Each stage saves its database, and `make clean_STAGE` restarts from it. |
+| `make worst_paths` | The worst setup and hold ends of the routed base on sign-off's extraction, at 0.937 and 0.909 ns, by class (run 007). |
+| `make eco` | Copies the routed base and runs the ECO rounds in eco/, the routing of touched nets, the final database and GDS (build/flow/results/asap7/mxu/columns4_eco/). |
+| `make eco_scripts` | The ECO's own checks: changed-instance count, equivalence of each round, insertion against the base, utilization and Vt shares, floorplan and bump checks, scan shift and the four-state check, with their failing cases. |
+| `make handoff` | The hand-off views of both revisions in build/flow/handoff/base/ and eco/: database, GDS, abstract LEF with supply pins, a Liberty model for each corner and mode, netlist, SPEF and SDC, and a check of their ports ([doc/integration.rst](doc/integration.rst)). |
+| `make check_bumps` | The IR drop check's supply points against the bump map on the routed outline. |
+| `make timing_STAGE utilization_STAGE clock_report image_route eco_image eco_map` | Timing per mode and corner, utilization and Vt shares, insertion delay and skew, and the pictures. |
 
-Build output goes to `build/`. The specification is in
+Build output goes to `build/`. The specification, with the floorplan, clock
+tree, power grid, budgets and scan plan, is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
-[doc/interface.rst](doc/interface.rst), the review table in
+[doc/interface.rst](doc/interface.rst), the notes for chip integration in
+[doc/integration.rst](doc/integration.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst), the test plan in
 [doc/verification.rst](doc/verification.rst), the project's own checks in
 [doc/test.rst](doc/test.rst), and the run records in [runs/](runs/runs.rst).
@@ -74,15 +112,51 @@ does not: utilization and Vt shares (`scripts/report_utilization.tcl`), the
 floorplan and routing targets (`scripts/check_floorplan.tcl`), every endpoint
 constrained and every constraint matched in the flow
 (`scripts/check_constraints.tcl`), clock insertion delay and skew
-(`scripts/report_clock.tcl`), the scan shift through every chain
+(`scripts/report_clock.tcl`, and `scripts/compare_clock.py` for the ECO
+against the base), the ECO's changed instances (`scripts/count_eco_changes.py`),
+the bump map (`scripts/check_bumps.py`), the hand-off views
+(`scripts/check_views.tcl`), the scan shift through every chain
 (`tests/scan/`) and the four-state check after reset (`tests/xcheck/`).
 
-## Open items
+## Closed and open
 
-- The 1.1 GHz revision by timing ECO is not started. The routed base tile
-  misses 0.909 ns by 15.2 ps on 21 endpoints.
-- The hand-off views (`make handoff`) hold the functional mode only. The
-  timing models leave out exceptions that use `-to` (the scan-output and
-  crossing bounds), and the LEF blocks every layer over the die.
+Closed:
+
+- The base revision at 0.937 ns and the ECO revision at 0.909 ns, each with
+  SIGNOFF PASS and the project's own scripts passing.
+- The timing ECO: one round of 422 threshold swaps on the failing paths,
+  with no net, clock cell or placement touched (runs 007 and 008).
+- The hand-off views of both revisions (`make handoff`) and the integration
+  notes in [doc/integration.rst](doc/integration.rst).
+
+Open, and what limits each:
+
+- Sign-off's rtl check rests 1,381 of 24,181 compare points (the activation
+  stream's mask-bank byte ends) on 20,000 random cycles rather than a proof,
+  in both revisions. The equivalence check of every routed netlist against
+  the RTL (`make equivalence`, `make eco_equivalence`) is a full proof.
+- DRC judges 245 of the deck's 258 rules. 25,302 markers in 13 rules that
+  stock blocks break too are not judged, and the deck runs on 52 of the
+  die's 256 windows.
+- SRAM timing, power and IR drop rest on the kit's typical-only SRAM views,
+  so those figures are estimates.
+- The timing models hold no path exception, so the top must bound the
+  crossings between `clk` and `pclk`, the resets and `scan_out` in `func`
+  itself (integration notes, section What the timing models leave out). The
+  shift constraints bound those crossings to 937 ps in both revisions,
+  because the base's constraints are frozen. The view check compares the
+  models' ports with the layout, not their arcs or values.
+- For output budgets, OpenSTA counts from the reference register's late clock
+  arrival and the router from its early one, so output slacks can differ
+  between them by up to 27 ps (on `cmd_credit`).
+- The abstract blocks M1 to M8 over the whole die, so the top cannot route
+  over the block below M9.
+- The layout tool's own setup timing reads 4.4 ps below sign-off's at
+  0.937 ns on the same extraction. The cause is not traced, and the ECO's
+  margin of 12 ps covers it.
+- ECO round 1 changed no wire, so the branch of eco/route.tcl that routes
+  touched nets again has never run on this design, and no round repairs
+  hold (round 1 checks that hold at FF stays at least 5 ps, and it stayed
+  at 9.4 ps).
 
 No sign-off item is pending, so there is no signoff/pending list.
