@@ -18,11 +18,13 @@ and the layout in the specification.
    * - Base
      - 1.067 GHz (0.937 ns)
      - build/flow/handoff/base/
-     - release run 006 (commit d38388d)
+     - release run 006 (commit d38388d), and release 1.0 (run 009, commit
+       8be06a9), byte for byte the same
    * - ECO
      - 1.1 GHz (0.909 ns)
      - build/flow/handoff/eco/
-     - the timing ECO of the base layout (run 008)
+     - the timing ECO of the base layout (run 008), and release 1.0 (run
+       009, commit 8be06a9)
 
 Both revisions run ``pclk`` at 100 MHz. Each folder holds the same set of
 views.

@@ -136,3 +136,15 @@ Runs
      - 24,693
      - 7,464.8
      - 008
+   * - release 1.0, both revisions
+     - a1a36f0 (release 8be06a9)
+     - GDS, ECO, sign-off of both
+     - +27.5 (base), +12.8 (ECO)
+     - 0
+     - +9.4
+     - 8 edges (M6)
+     - 0
+     - 51,631
+     - 24,693
+     - 7,464.8
+     - 009

@@ -15,10 +15,11 @@ routed database, the ECO revision at 1.1 GHz (0.909 ns).
 
 The picture is the ECO revision's routed layout (`make eco_image`).
 
-**Status.** Both revisions are signed off. The base at 1.067 GHz gives
-SIGNOFF PASS on signoff/mxu.toml (release run 006, and again with the locked
-outline goal at 151cc30), and the ECO revision at 1.1 GHz gives SIGNOFF PASS
-on signoff/mxu_eco.toml (run 008). The project's own scripts pass on both.
+**Status.** Release 1.0 is commit 8be06a9. Both revisions are signed off
+there: `make signoff` in a clean checkout of that commit rebuilt the base and
+the ECO and gave SIGNOFF PASS on signoff/mxu.toml (base, 1.067 GHz) and on
+signoff/mxu_eco.toml (ECO, 1.1 GHz), with the project's own scripts passing
+on both (release run 009). See [Closed and open](#closed-and-open).
 
 ## Targets and results
 
@@ -28,9 +29,8 @@ figures come from the project's own scripts.
 
 ### Base revision, 1.067 GHz (0.937 ns)
 
-Figures from release run 006 (`make signoff` in a clean checkout of d38388d,
-RTL frozen at a1a36f0); the die-area goal from the `--record` rerun at
-151cc30 on the same layout (run 008).
+Figures from release run 009 (`make signoff` in a clean checkout of 8be06a9,
+RTL frozen at a1a36f0). Its layout is byte for byte that of release run 006.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
@@ -52,8 +52,8 @@ RTL frozen at a1a36f0); the die-area goal from the `--record` rerun at
 
 ### ECO revision, 1.1 GHz (0.909 ns)
 
-Figures from run 008: ECO round 1 (eco/round1.tcl, 32d3c47) on the routed
-base and `signoff run signoff/mxu_eco.toml --record` at 151cc30.
+Figures from release run 009, the same as those of run 008, which records ECO
+round 1 (eco/round1.tcl) on the routed base.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
@@ -86,7 +86,7 @@ which also gives their versions and which one runs each step.
 | Command | What it does |
 |---|---|
 | `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. About 20 minutes on 8 threads. |
-| `make signoff` | Both revisions from a clean checkout: the base to GDS, the ECO on its routed database, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml and signoff/mxu_eco.toml with `--record`. About 60 minutes on 8 threads. |
+| `make signoff` | Both revisions from a clean checkout: the base to GDS, the ECO on its routed database, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml and signoff/mxu_eco.toml with `--record`. About 52 minutes on 8 threads (run 009). |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage, at `COLUMNS=4`. Each stage saves its database, and `make clean_STAGE` restarts from it. |
 | `make worst_paths` | The worst setup and hold ends of the routed base on sign-off's extraction, at 0.937 and 0.909 ns, by class (run 007). |
 | `make eco` | Copies the routed base and runs the ECO rounds in eco/, the routing of touched nets, the final database and GDS (build/flow/results/asap7/mxu/columns4_eco/). |
@@ -122,6 +122,8 @@ the bump map (`scripts/check_bumps.py`), the hand-off views
 
 Closed:
 
+- Release 1.0 at commit 8be06a9: `make signoff` from a clean checkout, both
+  configurations signed off (run 009).
 - The base revision at 0.937 ns and the ECO revision at 0.909 ns, each with
   SIGNOFF PASS and the project's own scripts passing.
 - The timing ECO: one round of 422 threshold swaps on the failing paths,
