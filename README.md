@@ -71,6 +71,7 @@ round 1 (eco/round1.tcl) on the routed base.
 | Die area | at most 24,700 um2 | 24,693 um2 | sign-off, `goals` |
 | Throughput, dense and 50% density | 256 and 160 cycles | 256, 134 | sign-off, `goals` |
 | DRC, LVS, routing | clean | 0 violations (13 stock-block rules not judged), LVS clean, 0 router violations | sign-off, `drc`, `lvs`, `routing` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | sign-off, `coverage`, `mutants` |
 | Scan shift, all 11 chains, and no X after reset | pass | pass on the ECO's routed netlist | `make eco_scan_xcheck` |
 | Power on the workload at 0.909 ns | | 30.9 mW | sign-off, `power` |
 
