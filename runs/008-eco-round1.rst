@@ -157,7 +157,7 @@ levels, faults, record``. Lines from its report::
    * - ``frozen``: ports, logic, clock_tree, pins, pin_order, outline
      - 0 changes each, against the routed base
    * - ``slack`` setup/func/SS
-     - +12.8 ps, ``wt_held[3]`` of lane 1, column 0 into ``product[1x]`` (multiply)
+     - +12.8 ps, ``wt_held[3]`` of lane 1, column 0 into ``product[15]`` (multiply)
    * - ``slack`` hold/func/FF and hold/shift/FF
      - +9.4 ps, a scan path into ``bank_end[21]`` (as in the base)
    * - ``goals`` period_ns
