@@ -412,8 +412,8 @@ routed database, which ``make eco`` writes, and ``make handoff_base`` builds
 the base alone. Each model is written in a session of its own, because with
 several corners loaded the fast model gets the slow clock-to-output. The SDC
 is generated from the mode's constraints and the clock arrivals that these
-sessions measure, and its first line names the script. A revision takes about
-a minute on 4 threads.
+sessions measure, and its first line names the script. Both revisions and the
+check's failing cases took 3.4 minutes on one thread.
 
 The check compares the views with the routed DEF and fails on any fault.
 
