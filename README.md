@@ -86,7 +86,7 @@ which also gives their versions and which one runs each step.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. About 20 minutes on 8 threads. |
+| `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. About 10 minutes on 8 threads (.ci/run took 9 min 50 s on a clean checkout of 8be06a9). |
 | `make signoff` | Both revisions from a clean checkout: the base to GDS, the ECO on its routed database, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml and signoff/mxu_eco.toml with `--record`. About 52 minutes on 8 threads (run 009). |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage, at `COLUMNS=4`. Each stage saves its database, and `make clean_STAGE` restarts from it. |
 | `make worst_paths` | The worst setup and hold ends of the routed base on sign-off's extraction, at 0.937 and 0.909 ns, by class (run 007). |
