@@ -136,8 +136,10 @@ Open, and what limits each:
 
 - Sign-off's rtl check rests 1,381 of 24,181 compare points (the activation
   stream's mask-bank byte ends) on 20,000 random cycles rather than a proof,
-  in both revisions. The equivalence check of every routed netlist against
-  the RTL (`make equivalence`, `make eco_equivalence`) is a full proof.
+  in both revisions. The project's equivalence check against the RTL is a
+  full proof for the base's placed netlist (`make equivalence`) and the ECO's
+  netlists (`make eco_equivalence`), and sign-off's equiv check proves each
+  routed netlist equal to the synthesized one.
 - DRC judges 245 of the deck's 258 rules. 25,302 markers in 13 rules that
   stock blocks break too are not judged, and the deck runs on 52 of the
   die's 256 windows.
