@@ -145,6 +145,11 @@ Open, and what limits each:
   die's 256 windows.
 - SRAM timing, power and IR drop rest on the kit's typical-only SRAM views,
   so those figures are estimates.
+- Two bump columns of the bump map lie beyond their strap: the VSS bumps at
+  x = 150 um, 14.24 um from the strap at 135.76 um, and the VDD bumps at
+  x = 125 um, 8.24 um from the strap at 116.76 um. The IR check feeds those
+  straps as if a connection above M9 reached them (integration notes,
+  section Power).
 - The timing models hold no path exception, so the top must bound the
   crossings between `clk` and `pclk`, the resets and `scan_out` in `func`
   itself (integration notes, section What the timing models leave out). The
