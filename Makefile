@@ -143,11 +143,11 @@ BASE_EXTRACTION := $(SIGNOFF_BUILD)/base_extraction
 $(BASE_EXTRACTION)/parasitics/SS.spef: $(RESULTS)/6_final.gds | views
 	signoff run signoff/mxu.toml -j $(THREADS) --only parasitics --out $(BASE_EXTRACTION)
 
-# Worst setup and hold ends of the routed base, at 0.937 and 0.909 ns, and the flow's hold slack against sign-off's
+# Worst setup and hold ends of the routed base, at 0.937, 0.909 and 0.833 ns, and the flow's hold slack against sign-off's
 .PHONY: worst_paths
 worst_paths: $(BASE_EXTRACTION)/parasitics/SS.spef
 	mkdir -p $(REPORTS)
-	for run in setup:func:SS:937:20 setup:func:SS:909:20 hold:func:FF:937:20 hold:shift:FF:937:20 flow:func:FF:937:500; do \
+	for run in setup:func:SS:937:20 setup:func:SS:909:20 setup:func:SS:833:20 hold:func:FF:937:20 hold:shift:FF:937:20 flow:func:FF:937:500; do \
 	    IFS=: read check mode corner period count <<< "$$run"; \
 	    libs="$(SLOW_LIBS)"; libs="$${libs//_SS_/_$${corner}_}"; \
 	    spef=SPEF_FILE=$(BASE_EXTRACTION)/parasitics/$$corner.spef; \

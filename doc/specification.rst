@@ -840,3 +840,171 @@ its own clock, and the crossings keep their bound of one core period. A chain
 of 727 loads in 7.27 us. In run 006 shift mode met setup by 297.8 ps at SS and
 hold by 9.4 ps at FF, and a pattern through every chain was read back without
 error.
+
+The 1.2 GHz revision
+--------------------
+
+The third revision runs the core clock at 1.2 GHz (0.833 ns) for the next
+speed grade, which pairs with 9,600 MT/s memory parts. It has the frozen RTL
+and the function of the base, and it drops into the same slot of the array:
+the outline, pins, pin order, macro placement and bump map are the base's.
+Synthesis, placement, clock tree and routing are its own, because the ECO's
+rules (3% of the instances, clock tree frozen) cannot give the 76 ps that
+0.833 ns takes beyond 0.909 ns. Every target of the base holds for it, with
+the period at 0.833 ns.
+
+Logic per register stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage budget of section Timing budgets, at the shorter period:
+
+.. list-table:: Logic per register stage at SS (ps)
+   :header-rows: 1
+
+   * - Item
+     - 0.937 ns
+     - 0.909 ns
+     - 0.833 ns
+   * - Period
+     - 937
+     - 909
+     - 833
+   * - Setup uncertainty
+     - -30
+     - -30
+     - -30
+   * - Setup time
+     - -27
+     - -27
+     - -27
+   * - Late derate on clock-to-output, logic and wire (5%)
+     - -42
+     - -41
+     - -37
+   * - Clock-to-output
+     - -106
+     - -106
+     - -106
+   * - Left for logic and wire
+     - 732
+     - 705
+     - 633
+
+A stage loses 99 ps of logic against the base, 14% of what the base leaves.
+The port budgets shrink with the period, since they are shares of it:
+
+.. list-table:: What the port budgets leave inside at 0.833 ns (SS, ps)
+   :header-rows: 1
+
+   * - Link
+     - Outside
+     - Input to register
+     - Register to output
+   * - Fill
+     - 45% (374.9)
+     - 382
+     - 302
+   * - Command
+     - 50% (416.5)
+     - 342
+     - 262
+   * - Drain
+     - 40% (333.2)
+     - 422
+     - 341
+   * - APB
+     - 50% of 10 ns
+     - 4,708
+     - 4,627
+
+The crossings and the reset inputs are bounded to one core period, now
+0.833 ns.
+
+Path classes
+~~~~~~~~~~~~
+
+The routed base, timed at 0.833 ns on sign-off's extraction (run 010),
+misses by 80.9 ps, with 820 of 16,417 ends failing. Four classes fail, each
+a chain of 18 to 26 cells of local logic between two registers: the
+accumulators (product register to ``active``, 199 ends, worst -80.9 ps), the
+multipliers (steering register to ``product``, 109 ends, -71.7 ps), the
+stream unpack logic (343 ends, -69.3 ps) and the scheduler's pick loop (167
+ends, -69.2 ps). The ports, SRAM reads and crossings keep 33 ps or more.
+
+Each failing class needs faster logic, not another clock or placement. The
+adders, partial-product trees and popcounts are built for the shorter period
+by synthesis, and the remaining shortfall is taken by threshold voltage. The
+scheduler's pick loop makes one decision a cycle, so no register can move
+into it, and it closes on cell speed alone. The clock tree does not enter.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+LVT is unrestricted and SLVT is held to 32% of the cells. Synthesis picks
+each cell's Vt from all three libraries for the 0.833 ns clock, and the
+layout's repair swaps Vt where a path is still short and back where slack is
+left. The flip-flops, clock gates and clock buffers stay as in the base (the
+scan flip-flops in RVT, the clock tree in LVT), so that the tree and hold
+behave alike. SLVT is planned for the cells of the four failing classes
+only: the cells on the failing paths of run 010 are 6.5% of the design, and
+synthesis for 0.833 ns gives 8.3% SLVT by its estimate. The plan is about
+10% SLVT after repair, a third of the limit, and ``make utilization_route``
+fails above 32%.
+
+Synthesis
+~~~~~~~~~
+
+Synthesis runs with the base's script and settings, with the clock at
+0.833 ns. It keeps registers by name and polarity as for the base, so that
+the equivalence check and sign-off's RTL check pair the registers. A target
+below the period is of no use: at 0.780 ns the synthesis estimate misses on
+the reset synchronizer to ``cmd_credit`` (a port path), by 35 ps, and the
+logic inside comes out the same. At 0.833 ns it estimates the clock met with
+2 ps to spare, with 45,389 cells.
+
+Placement and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed at the base's 157.14 um square with the 152.82 um core,
+instead of being solved from the netlist's area, and every signal pin takes
+the shape and place that it has in the base's routed layout. The macros are
+placed by the base's script, which places them from the core's edges, so
+they land where the base has them, and the power grid is the base's. Since
+the pins are fixed before placement, the first global placement that the scan
+stitching needs is run by the revision's own hook. Placement density (0.62),
+timing-driven and routability-driven placement and the repair margins are the
+base's. At 0.833 ns the starting utilization stays within one point of 50%.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built with the base's settings. Insertion must stay at or below
+350 ps at SS, TT and FF, at the registers and at the SRAM clock pins. The
+skew bound of 40 ps keeps the port registers within 5% of the period of their
+mean arrival, 41.7 ps at 0.833 ns, which sign-off checks.
+
+Hold
+~~~~
+
+Faster cells shorten the shortest paths too, so more hold buffers are
+expected at FF. The flow repairs hold to 10 ps beyond the uncertainty, as in
+the base, and sign-off's hold at FF must stay above 0.
+
+Power and static IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The standard cells took 12.8 mW of the base's 30.4 mW on the workload
+(switching and internal 12.5 mW, leakage 0.3 mW at SS), and the macros the
+17.6 mW that the specification assumes. At 1.2 GHz the cells' dynamic power
+rises with the clock, by 12.5%, to about 14.1 mW. More LVT and SLVT cells
+raise leakage: in the base at SS an SLVT cell leaked about 40 times as much
+as an RVT cell on average and an LVT cell about 6 times, so 10% SLVT and 25%
+LVT take leakage to about 0.6 mW. The macro power stays at the
+specification's figures, so the plan is about 32.3 mW and a static drop of
+about 2.6% on VDD against the limit of 3%, since the drop scales with the
+current on an unchanged grid. The macros' own dynamic power would rise by
+the same 12.5% at 1.2 GHz, to 19.8 mW, if their assumed figures hold at
+1.067 GHz; that would add about 2.2 mW and take the drop to about 2.8%. This is an open estimate, because
+the kit has no real power model for the SRAMs. The grid stays the base's
+unless the drop needs more, and any change keeps the M9 straps under the
+bumps, so that the supply points stay on the bump map.

@@ -148,3 +148,15 @@ Runs
      - 24,693
      - 7,464.8
      - 009
+   * - routed base timed at 0.833 ns, sign-off's extraction
+     - a1a36f0 (layout d38388d)
+     - report
+     - -80.9 (0.833 ns)
+     - -28,933.5 (0.833 ns)
+     - +9.4
+     - 
+     - 
+     - 51,631
+     - 24,693
+     - 7,464.8
+     - 010

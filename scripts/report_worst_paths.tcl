@@ -87,7 +87,7 @@ if {$::env(CHECK) eq "setup"} {
     set slacks [lmap end $ends {get_property $end slack}]
     puts [format "WORST %s %s clk %s: setup WNS %.1f ps TNS %.1f ps over %d ends" $mode $corner $period \
         [worst_slack -max] [total_negative_slack -max] [llength $ends]]
-    foreach bound {0 10 20 30} {
+    foreach bound {0 10 20 30 50} {
         set below 0
         foreach slack $slacks {
             if {$slack < $bound} {
@@ -105,22 +105,30 @@ if {$::env(CHECK) eq "setup"} {
             [llength [path_cells $end]] [path_class $start $finish] $start $finish]
     }
 
-    # Sum up every end below 30 ps by class
+    # Sum up every end below 50 ps by class, with its counts below 0, 10, 20, 30 and 50 ps
+    set bounds {0 10 20 30 50}
     set classes {}
     foreach end $ends {
         set slack [get_property $end slack]
-        if {$slack >= 30} {
+        if {$slack >= 50} {
             break
         }
         set class [path_class [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
         if {![dict exists $classes $class]} {
-            dict set classes $class [list 0 $slack [llength [path_cells $end]]]
+            dict set classes $class [list $slack [llength [path_cells $end]] 0 0 0 0 0]
         }
-        dict set classes $class [lreplace [dict get $classes $class] 0 0 [expr {[lindex [dict get $classes $class] 0] + 1}]]
+        set figures [dict get $classes $class]
+        for {set index 0} {$index < [llength $bounds]} {incr index} {
+            if {$slack < [lindex $bounds $index]} {
+                lset figures [expr {$index + 2}] [expr {[lindex $figures [expr {$index + 2}]] + 1}]
+            }
+        }
+        dict set classes $class $figures
     }
     dict for {class figures} $classes {
-        lassign $figures number worst depth
-        puts [format "CLASS %-22s %4d ends below 30 ps, worst %6.1f ps at depth %d" $class $number $worst $depth]
+        lassign $figures worst depth below0 below10 below20 below30 below50
+        puts [format "CLASS %-22s below 0/10/20/30/50 ps: %5d %5d %5d %5d %5d, worst %6.1f ps at depth %d" $class \
+            $below0 $below10 $below20 $below30 $below50 $worst $depth]
     }
 
     # Count the cells on the failing paths by threshold voltage and size
