@@ -9,13 +9,40 @@ THREADS := 8
 BUILD ?= build
 FLOW_BUILD := $(BUILD)/flow
 SIGNOFF_BUILD := $(BUILD)/signoff
-VARIANT := columns$(COLUMNS)
-SYNTH_DIR := $(FLOW_BUILD)/synth/$(VARIANT)
-RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(VARIANT)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/scan_cells.tcl flow/scan_swap.tcl flow/macros.tcl \
     flow/tapcell.tcl flow/pdn.tcl flow/floorplan_def.tcl flow/parasitics.tcl
 PLACE_FILES := flow/pins.tcl flow/scan_stitch.tcl flow/place_def.tcl
+
+# Revision
+# base is the 1.067 GHz layout, which the ECO takes to 1.1 GHz. 1200 is the 1.2 GHz layout of its own, in the
+# base's slot: it takes the base's outline and pins from the base's routed DEF.
+REVISION ?= base
+BASE_VARIANT := columns$(COLUMNS)
+BASE_RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(BASE_VARIANT)
+FAST_VARIANT := columns$(COLUMNS)_1200
+FAST_RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(FAST_VARIANT)
+FAST_PERIOD_PS := 833
+ifeq ($(REVISION),base)
+VARIANT := $(BASE_VARIANT)
+FLOW_CONFIG := flow/config.mk
+FLOW_SETTINGS := flow/config.mk
+CHECKS_BUILD := $(BUILD)/checks
+else ifeq ($(REVISION),1200)
+VARIANT := $(FAST_VARIANT)
+FLOW_CONFIG := flow/config_1200.mk
+FLOW_SETTINGS := flow/config_1200.mk flow/config.mk
+CHECKS_BUILD := $(BUILD)/checks/$(REVISION)
+export CLK_PERIOD_PS := $(FAST_PERIOD_PS)
+SLOT_DEF := $(BASE_RESULTS)/6_final.def
+FLOW_OVERRIDES += SLOT_DEF=$(abspath $(SLOT_DEF))
+FLOORPLAN_FILES += flow/config_1200.mk flow/slot_pins.tcl $(SLOT_DEF)
+PLACE_FILES += flow/place_skip_io.tcl
+else
+$(error REVISION is base or 1200, not $(REVISION))
+endif
+SYNTH_DIR := $(FLOW_BUILD)/synth/$(VARIANT)
+RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(VARIANT)
 CTS_FILES := flow/clock_tree_pre.tcl flow/clock_tree_post.tcl
 ROUTE_FILES := flow/route_layers.tcl
 
@@ -94,7 +121,7 @@ clean_route:
 	$(LAYOUT_FLOW) clean_route clean_finish
 
 OPENROAD ?= openroad
-LAYOUT_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk QT_QPA_PLATFORM=offscreen
+LAYOUT_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG="$(FLOW_SETTINGS)" QT_QPA_PLATFORM=offscreen
 REPORTS := $(FLOW_BUILD)/reports/asap7/mxu/$(VARIANT)
 CHECKS := $(FLOW_BUILD)/checks/$(VARIANT)
 SCAN_CHAINS := $(RESULTS)/scan_chains.json
@@ -119,10 +146,12 @@ $(eval $(call stage_timing,cts,4_cts.odb,clock_tree))
 $(eval $(call stage_timing,grt,5_1_grt.odb,global_route))
 $(eval $(call stage_timing,route,5_route.odb,extraction))
 
-# Cell count, utilization and Vt shares of a saved stage
+# Cell count, utilization and Vt shares of a saved stage, with SLVT held to the specification's 32% of cells
+SLVT_LIMIT_PERCENT := 32
 define stage_utilization
 utilization_$(1): $(RESULTS)/$(2)
-	$(LAYOUT_ENV) LAYOUT_DB=$(RESULTS)/$(2) $(LAYOUT_SCRIPT) scripts/report_utilization.tcl | grep -E '^(UTILIZATION|CELLS)'
+	$(LAYOUT_ENV) LAYOUT_DB=$(RESULTS)/$(2) SLVT_LIMIT_PERCENT=$(SLVT_LIMIT_PERCENT) $(LAYOUT_SCRIPT) \
+	    scripts/report_utilization.tcl | grep -E '^(UTILIZATION|CELLS)'
 endef
 $(eval $(call stage_utilization,place,3_place.odb))
 $(eval $(call stage_utilization,cts,4_cts.odb))
@@ -130,11 +159,22 @@ $(eval $(call stage_utilization,grt,5_1_grt.odb))
 $(eval $(call stage_utilization,route,5_route.odb))
 utilization: utilization_place
 
-# Clock insertion and skew on the routed layout, against the specification's 350 ps at the slow corner
+# Show the SLVT limit failing on the routed layout with the limit set to 1%
+.PHONY: utilization_slvt_fails
+utilization_slvt_fails: $(RESULTS)/5_route.odb
+	mkdir -p $(CHECKS)
+	! $(LAYOUT_ENV) LAYOUT_DB=$(RESULTS)/5_route.odb SLVT_LIMIT_PERCENT=1 $(LAYOUT_SCRIPT) scripts/report_utilization.tcl \
+	    > $(CHECKS)/bad_slvt.log 2>&1
+	grep -E '^CELLS FAILED: SLVT [0-9.]+% of cells, above 1%' $(CHECKS)/bad_slvt.log
+
+# Clock insertion and skew on the routed layout, against the specification's 350 ps at every corner
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 clock_report: $(RESULTS)/6_final.gds
 	mkdir -p $(REPORTS)
 	env LIB_FILES="$(SLOW_LIBS)" LAYOUT_DB=$(RESULTS)/6_final.odb MODE_SDC=constraints/func.sdc CORNER_NAME=slow \
 	    INSERTION_LIMIT_PS=350 $(LAYOUT_SCRIPT) scripts/report_clock.tcl | grep -E '^CLOCK' | tee $(REPORTS)/clock_slow.txt
+	env LIB_FILES="$(TYPICAL_LIBS)" LAYOUT_DB=$(RESULTS)/6_final.odb MODE_SDC=constraints/func.sdc CORNER_NAME=typical \
+	    INSERTION_LIMIT_PS=350 $(LAYOUT_SCRIPT) scripts/report_clock.tcl | grep -E '^CLOCK' | tee $(REPORTS)/clock_typical.txt
 	env LIB_FILES="$(FAST_LIBS)" LAYOUT_DB=$(RESULTS)/6_final.odb MODE_SDC=constraints/func.sdc CORNER_NAME=fast \
 	    INSERTION_LIMIT_PS=350 $(LAYOUT_SCRIPT) scripts/report_clock.tcl | grep -E '^CLOCK' | tee $(REPORTS)/clock_fast.txt
 
@@ -208,14 +248,17 @@ $(HANDOFF)/$(1)/check_views.txt: $(2)/6_final.gds $(HANDOFF_FILES)
 endef
 $(eval $(call handoff_views,base,$(RESULTS),937))
 $(eval $(call handoff_views,eco,$(ECO_RESULTS),909))
+$(eval $(call handoff_views,1200,$(FAST_RESULTS),$(FAST_PERIOD_PS)))
 
-.PHONY: handoff handoff_base handoff_eco handoff_check_fails handoff_check_fails_pin handoff_check_fails_supply
+.PHONY: handoff handoff_base handoff_eco handoff_1200 handoff_check_fails handoff_check_fails_pin
+.PHONY: handoff_check_fails_supply
 handoff_base: $(HANDOFF)/base/check_views.txt
 handoff_eco: $(HANDOFF)/eco/check_views.txt
+handoff_1200: $(HANDOFF)/1200/check_views.txt
 
-handoff: handoff_base handoff_eco
-	tail -n 1 $(HANDOFF)/base/check_views.txt $(HANDOFF)/eco/check_views.txt
-	ls -l $(HANDOFF)/base $(HANDOFF)/eco
+handoff: handoff_base handoff_eco handoff_1200
+	tail -n 1 $(HANDOFF)/base/check_views.txt $(HANDOFF)/eco/check_views.txt $(HANDOFF)/1200/check_views.txt
+	ls -l $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)/1200
 
 # Show the view check failing on the base abstract with one pin removed
 # Arguments: name, pin, verdict that must fail
@@ -340,11 +383,45 @@ signoff_scripts: final
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory clock_report utilization_route check_route check_bumps check_bumps_fails
 
+# The 1.2 GHz revision, built and checked by a make of its own from the base's routed DEF
+.PHONY: revision_1200 revision_1200_scripts revision_scripts check_slot check_slot_fails
+ifeq ($(REVISION),base)
+$(FAST_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory REVISION=1200 finish
+
+revision_1200: $(FAST_RESULTS)/6_final.gds
+
+revision_1200_scripts: revision_1200
+	$(MAKE) --no-print-directory REVISION=1200 revision_scripts
+endif
+
+# Outline, core, macros and signal pins of this revision against the base's routed DEF
+check_slot: $(RESULTS)/6_final.gds
+	python3 scripts/check_slot.py $(BASE_RESULTS)/6_final.def $(RESULTS)/6_final.def
+
+# Show the slot check failing on a copy with one register file moved onto another
+check_slot_fails: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)
+	python3 scripts/bad_layout.py $(RESULTS)/6_final.def $(CHECKS)/bad_slot.def macro-overlap fakeregfile_128x64
+	! python3 scripts/check_slot.py $(BASE_RESULTS)/6_final.def $(CHECKS)/bad_slot.def > $(CHECKS)/bad_slot.log
+	grep -E '^FAIL +macros +16 in the revision, 16 in the base, 1 differ' $(CHECKS)/bad_slot.log
+
+# The project's own scripts on a revision laid out anew: scan shift and the four-state check on its routed
+# netlist, its equivalence with the RTL, insertion and skew at every corner, utilization and Vt shares, the
+# floorplan, layer, bump and slot checks
+revision_scripts: final
+	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(NETLIST_BUILD)/6_final.v
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(NETLIST_BUILD)/6_final.v
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(NETLIST_BUILD)/6_final.v
+	$(MAKE) --no-print-directory clock_report utilization_route utilization_slvt_fails check_route check_bumps \
+	    check_bumps_fails check_slot check_slot_fails
+
 # A release run writes its figures to runs/signoff.csv, which is then committed; SIGNOFF_RECORD= leaves it as it is
 SIGNOFF_RECORD ?= --record
-signoff: final views signoff_scripts eco eco_scripts handoff handoff_check_fails
+signoff: final views signoff_scripts eco eco_scripts revision_1200 revision_1200_scripts handoff handoff_check_fails
 	status=0; \
 	    signoff run signoff/mxu.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu || status=1; \
 	    signoff run signoff/mxu_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_eco || status=1; \
+	    signoff run signoff/mxu_1200.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_1200 || status=1; \
 	    exit $$status
 

@@ -22,12 +22,14 @@ proc verdict {name ok detail} {
 }
 
 # Read one setting of the flow
+# Settings files come first to last, and the first that sets a value wins
 proc setting {name} {
-    set text [read [open $::env(FLOW_CONFIG)]]
-    if {![regexp -line "^export $name = (.*)\$" $text -> value]} {
-        error "the flow settings give no $name"
+    foreach file $::env(FLOW_CONFIG) {
+        if {[regexp -line "^export $name = (.*)\$" [read [open $file]] -> value]} {
+            return [string trim $value]
+        }
     }
-    return [string trim $value]
+    error "the flow settings give no $name"
 }
 
 # Check the square outline

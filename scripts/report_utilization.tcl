@@ -44,7 +44,13 @@ puts [format "CELLS %d logic cells: LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $cells 
 
 # Hold the starting utilization to the flow's target, within one point
 if {[info exists ::env(HOLD_TO_TARGET)]} {
-    if {![regexp -line {^export TARGET_UTILIZATION = (\S+)} [read [open $::env(FLOW_CONFIG)]] -> target]} {
+    # Settings files come first to last, and the first that sets a value wins
+    foreach file $::env(FLOW_CONFIG) {
+        if {[regexp -line {^export TARGET_UTILIZATION = (\S+)} [read [open $file]] -> target]} {
+            break
+        }
+    }
+    if {![info exists target]} {
         error "the flow settings give no TARGET_UTILIZATION"
     }
     set off [expr {abs(100.0 * $used / $core - $target)}]
@@ -53,4 +59,14 @@ if {[info exists ::env(HOLD_TO_TARGET)]} {
         exit 1
     }
     puts "UTILIZATION PASSED: within one point of $target%"
+}
+
+# Hold the SLVT share to its limit
+if {[info exists ::env(SLVT_LIMIT_PERCENT)]} {
+    set share [expr {100.0 * [dict get $vts SL] / $cells}]
+    if {$share > $::env(SLVT_LIMIT_PERCENT)} {
+        puts [format "CELLS FAILED: SLVT %.1f%% of cells, above %s%%" $share $::env(SLVT_LIMIT_PERCENT)]
+        exit 1
+    }
+    puts [format "CELLS PASSED: SLVT %.1f%% of cells, within %s%%" $share $::env(SLVT_LIMIT_PERCENT)]
 }

@@ -1,0 +1,35 @@
+include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml"]
+name = "mxu_1200"
+design = "design.json"
+
+# The 1.2 GHz revision is synthesized and laid out anew from the frozen RTL
+[files]
+synth = "build/flow/synth/columns4_1200/mxu.v"
+def = "build/flow/results/asap7/mxu/columns4_1200/6_final.def"
+gds = "build/flow/results/asap7/mxu/columns4_1200/6_final.gds"
+
+# Modes
+# The core clock runs at 0.833 ns, and the port budgets follow as shares of the period.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Frozen against the routed base
+[frozen]
+start = "build/flow/results/asap7/mxu/columns4/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.2 GHz revision takes the base's slot in the array, so the abutting tiles and the sequencer see the same ports, pin shapes, pin order and outline; its cells, clock tree and wiring are its own"
+
+# 1.2 GHz
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
+# The workload runs the core clock at this revision's period
+[power]
+workload = "test=workload +period_ns=0.833"
