@@ -1,6 +1,5 @@
 # Equivalence of the last netlist with the RTL
 
-CHECKS_BUILD := $(BUILD)/checks
 EQUIVALENCE_BUILD := $(CHECKS_BUILD)/equivalence
 NETLIST_BUILD := $(CHECKS_BUILD)/netlist
 PLACED_NETLIST := $(NETLIST_BUILD)/3_place.v

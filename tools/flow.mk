@@ -33,7 +33,7 @@ $(SYNTH_DIR)/mxu.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow
 
 # Run stages of the layout flow on the router
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) FLOW_VARIANT=$(VARIANT) \
+    DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_BUILD)) FLOW_VARIANT=$(VARIANT) \
     OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) $(FLOW_OVERRIDES)
 
 # Time a saved stage with the router

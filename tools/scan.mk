@@ -1,6 +1,6 @@
 # Scan shift simulation
 
-SCAN_BUILD := $(BUILD)/checks/scan
+SCAN_BUILD := $(CHECKS_BUILD)/scan
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_ENV = env CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(sort $(wildcard tb/macros/*.sv))" TIMEOUT=900
 

@@ -1,7 +1,7 @@
 # Four-state check of the control outputs after reset
 
 CELL_MODELS := $(BUILD)/checks/cells/asap7_cells.v
-XCHECK_BUILD := $(BUILD)/checks/xcheck
+XCHECK_BUILD := $(CHECKS_BUILD)/xcheck
 XCHECK_NETLIST ?= $(SYNTH_DIR)/mxu.v
 XCHECK_TIMEOUT_S := 600
 XCHECK_SIM = timeout $(XCHECK_TIMEOUT_S) poppy sim --top xcheck_tb --timescale 1ns/1ps --seed 1 --threads 1 \
