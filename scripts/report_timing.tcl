@@ -37,6 +37,11 @@ switch $parasitics {
     }
 }
 
+# Apply the timer settings that match sign-off's timing
+if {[info exists ::env(TIMING_SETTINGS)]} {
+    source $::env(TIMING_SETTINGS)
+}
+
 # Return the instance part of a pin name, or an empty string for a port
 proc instance_of {pin} {
     set name [get_full_name $pin]

@@ -19,6 +19,11 @@ if {[info exists ::env(SPEF_FILE)]} {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 
+# Apply the timer settings that match sign-off's timing
+if {[info exists ::env(TIMING_SETTINGS)]} {
+    source $::env(TIMING_SETTINGS)
+}
+
 # Name a path's class from its start and end
 # The end decides, except that a path from an SRAM's clock pin is a read of that SRAM.
 proc path_class {start end} {
