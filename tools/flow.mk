@@ -38,3 +38,6 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Time a saved stage with the router
 LAYOUT_SCRIPT = env PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit
+
+# Timer settings for the project's timing reports, which the router's timing scripts source
+export TIMING_SETTINGS := tools/timing_settings.tcl
