@@ -251,7 +251,7 @@ $(eval $(call handoff_views,eco,$(ECO_RESULTS),909))
 $(eval $(call handoff_views,1200,$(FAST_RESULTS),$(FAST_PERIOD_PS)))
 
 .PHONY: handoff handoff_base handoff_eco handoff_1200 handoff_check_fails handoff_check_fails_pin
-.PHONY: handoff_check_fails_supply
+.PHONY: handoff_check_fails_supply handoff_check_fails_1200_pin handoff_check_fails_1200_supply
 handoff_base: $(HANDOFF)/base/check_views.txt
 handoff_eco: $(HANDOFF)/eco/check_views.txt
 handoff_1200: $(HANDOFF)/1200/check_views.txt
@@ -260,21 +260,24 @@ handoff: handoff_base handoff_eco handoff_1200
 	tail -n 1 $(HANDOFF)/base/check_views.txt $(HANDOFF)/eco/check_views.txt $(HANDOFF)/1200/check_views.txt
 	ls -l $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)/1200
 
-# Show the view check failing on the base abstract with one pin removed
-# Arguments: name, pin, verdict that must fail
+# Show the view check failing on a revision's abstract with one pin removed
+# Arguments: name, pin, verdict that must fail, revision
 define handoff_fault
-handoff_check_fails_$(1): $(HANDOFF)/base/check_views.txt
+handoff_check_fails_$(1): $(HANDOFF)/$(4)/check_views.txt
 	mkdir -p $(CHECKS)
 	awk -v pin=$(2) '$$$$1 == "PIN" && $$$$2 == pin { skip = 1 } !skip { print } $$$$1 == "END" && $$$$2 == pin { skip = 0 }' \
-	    $(HANDOFF)/base/mxu.lef > $(CHECKS)/bad_$(1).lef
-	! $(LAYOUT_ENV) LAYOUT_DEF=$(HANDOFF)/base/mxu.def VIEW_LEF=$(CHECKS)/bad_$(1).lef SUPPLY_LAYER=$(SUPPLY_LAYER) \
+	    $(HANDOFF)/$(4)/mxu.lef > $(CHECKS)/bad_$(1).lef
+	! $(LAYOUT_ENV) LAYOUT_DEF=$(HANDOFF)/$(4)/mxu.def VIEW_LEF=$(CHECKS)/bad_$(1).lef SUPPLY_LAYER=$(SUPPLY_LAYER) \
 	    $(OPENROAD) -no_init -exit scripts/check_views.tcl > $(CHECKS)/bad_$(1).log
 	grep -E '^FAIL +$(3) ' $(CHECKS)/bad_$(1).log
 endef
-$(eval $(call handoff_fault,pin,fill_valid,lef-ports))
-$(eval $(call handoff_fault,supply,VSS,lef-supplies))
+$(eval $(call handoff_fault,pin,fill_valid,lef-ports,base))
+$(eval $(call handoff_fault,supply,VSS,lef-supplies,base))
+$(eval $(call handoff_fault,1200_pin,drain_last,lef-ports,1200))
+$(eval $(call handoff_fault,1200_supply,VDD,lef-supplies,1200))
 
-handoff_check_fails: handoff_check_fails_pin handoff_check_fails_supply
+handoff_check_fails: handoff_check_fails_pin handoff_check_fails_supply handoff_check_fails_1200_pin \
+    handoff_check_fails_1200_supply
 
 # Supply sources of the IR drop setting against the bump map on the routed outline, and a shifted source failing it
 .PHONY: check_bumps check_bumps_fails

@@ -3,7 +3,9 @@ Lavender-MXU integration
 
 Lavender-MXU is a hard block of 157.14 x 157.14 um in the ASAP7 kit, with
 16 SRAM macros inside, two clocks (``clk`` and ``pclk``) and its supplies on
-an M9 mesh. It ships in two revisions with the same ports, pins and outline.
+an M9 mesh. It ships in three revisions with the same ports, pins, outline,
+macro placement and bump map, so each drops into the same slot of the
+array.
 This page tells you how to place it, power it, clock it and time it at the
 top. The ports, commands and registers are described in the interface guide,
 and the layout in the specification.
@@ -25,9 +27,18 @@ and the layout in the specification.
      - build/flow/handoff/eco/
      - the timing ECO of the base layout (run 008), and release 1.0 (run
        009, commit 8be06a9)
+   * - 1.2 GHz
+     - 1.2 GHz (0.833 ns)
+     - build/flow/handoff/1200/
+     - a layout of its own from the frozen RTL in the base's outline and
+       pins (run 011)
 
-Both revisions run ``pclk`` at 100 MHz. Each folder holds the same set of
-views.
+Every revision runs ``pclk`` at 100 MHz. Each folder holds the same set of
+views. The 1.2 GHz revision has its own cells, clock tree and wiring, so its
+netlist, extraction, timing models, clock arrivals and reference pins are its
+own. What the top sees at the edge (ports, pin shapes and order, outline and
+supply straps) is the base's, and ``make revision_1200_scripts`` checks that
+against the base's routed DEF.
 
 .. list-table:: Views of a revision
    :header-rows: 1
@@ -174,9 +185,27 @@ your bumps differ, run the IR check again with their positions.
      - 2.02% (12.7 mV)
      - 0.98% (6.2 mV)
      - run 008
+   * - 1.2 GHz, 0.833 ns
+     - VDD
+     - 2.56% (16.2 mV)
+     - 0.44% (2.8 mV)
+     - run 011
+   * - 1.2 GHz, 0.833 ns
+     - VSS
+     - 2.04% (12.8 mV)
+     - 0.96% (6.1 mV)
+     - run 011
 
 The figures are estimates, because the SRAM macros' views carry only
 placeholder power and sign-off assumed 17.6 mW for the 16 macros.
+
+The workload takes 30.4 mW in the base, 30.9 mW in the ECO revision and
+32.4 mW in the 1.2 GHz revision, at SS. In the 1.2 GHz revision the cells
+take 14.8 mW (0.47 mW of it leakage, from its 7.8% SLVT and 20.9% LVT) and
+the macros the same assumed 17.6 mW. If the macros' own power rises with the
+clock, as their dynamic part would, they take about 19.8 mW at 1.2 GHz and
+the VDD drop rises to about 2.8%. That figure is an open estimate, because
+the kit has no power model for the SRAMs.
 
 Clocks
 ------
@@ -225,13 +254,37 @@ which is the arrival at the block's clock pin plus the mean below.
      - as the base
      - as the base
      - run 008
+   * - 1.2 GHz
+     - SS
+     - 278.4 (257.7)
+     - 33.8
+     - 264.8 to 322.8
+     - 86.5
+     - run 011
+   * - 1.2 GHz
+     - TT
+     - 204.1 (190.9)
+     - 22.6
+     - 193.4 to 239.4
+     - 63.5
+     - run 011
+   * - 1.2 GHz
+     - FF
+     - 165.8 (153.1)
+     - 20.8
+     - 152.9 to 192.2
+     - 50.9
+     - run 011
 
 The TT and FF rows were measured on the routed layout of run 006 by
 ``make handoff`` and by ``scripts/report_clock.tcl`` with the typical and
 fast libraries, which give the same figures. The ECO changes no clock cell,
 clock wire or sink, and ``make handoff`` and ``make eco_clock_report`` read
 the same figures on its layout to the tenth of a picosecond at every corner
-(run 008).
+(run 008). The 1.2 GHz rows come from ``scripts/report_clock.tcl`` on that
+revision's routed layout at each corner. Its tree is its own, 10 to 19 ps
+longer than the base's at SS, so balance your tree to the revision that you
+place.
 Every figure assumes the constraints' ``BUFx4_ASAP7_75t_R`` on the clock
 pin, and the SRAM figures use the macros' typical pin loads, so those are
 estimates. The timing models count their arcs from the clock pin with no
@@ -257,20 +310,25 @@ reference's arrival at the corner.
      - Outside the block
      - Base (0.937 ns)
      - ECO (0.909 ns)
+     - 1.2 GHz (0.833 ns)
    * - Fill, in and out
      - 45%
      - 421.65
      - 409.05
+     - 374.85
    * - Command, in and out
      - 50%
      - 468.5
      - 454.5
+     - 416.5
    * - Drain, in and out
      - 40%
      - 374.8
      - 363.6
+     - 333.2
    * - APB3, in and out
      - 50% of ``pclk``
+     - 5,000
      - 5,000
      - 5,000
 
@@ -300,6 +358,16 @@ environment, a ``BUFx4_ASAP7_75t_R`` on every input and 5 fF on every output.
      - as the base
      - as the base
      - as the base
+   * - 1.2 GHz, ``clk``
+     - ``compute.u_array.g_lane[7].g_column[3].u_pe.product[6]$_DFF_P_/CLK``
+     - 238.8
+     - 177.3
+     - 142.2
+   * - 1.2 GHz, ``pclk``
+     - ``apb.read_data[15]$_DFF_P_/CLK``
+     - 77.8
+     - 56.9
+     - 45.5
 
 The SDC header also gives the reference's early and late arrival. Tools
 differ in which of them they take for an output budget: OpenSTA takes the
@@ -323,7 +391,8 @@ constraints do.
      - Constraint
    * - Between ``clk`` and ``pclk``, both ways
      - The clocks are asynchronous. Bound each crossing to one core period
-       with ``-ignore_clock_latency`` and give it no hold check.
+       with ``-ignore_clock_latency`` and give it no hold check. The
+       1.2 GHz revision's ``func`` constraints bound them to 833 ps.
    * - From ``rst_n`` and ``presetn``
      - Bound to one core period with ``-ignore_clock_latency``, no hold
        check. The ``func`` models give both only a setup check against their
@@ -406,7 +475,7 @@ not cover it (Lavender-MXU netlist checks, section What is not covered).
 Building and checking the views
 -------------------------------
 
-``make handoff`` writes the views of both revisions and checks each. The base
+``make handoff`` writes the views of all three revisions and checks each. The base
 views come from the routed database of the flow. The ECO views need the ECO's
 routed database, which ``make eco`` writes, and ``make handoff_base`` builds
 the base alone. Each model is written in a session of its own, because with
@@ -442,5 +511,6 @@ The check compares the views with the routed DEF and fails on any fault.
      - The model has every port of the layout, with its direction.
 
 ``make handoff_check_fails`` runs the check on the base abstract with
-``fill_valid`` removed and with ``VSS`` removed, and passes only when
+``fill_valid`` removed and with ``VSS`` removed, and on the 1.2 GHz abstract
+with ``drain_last`` removed and with ``VDD`` removed, and passes only when
 ``lef-ports`` and ``lef-supplies`` fail.

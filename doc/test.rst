@@ -141,7 +141,10 @@ ECO and layout checks
 ---------------------
 
 The timing ECO (``make eco``) and the routed layouts have checks of their own,
-which ``make signoff`` runs on both revisions. Each prints its figures and a
+which ``make signoff`` runs on every revision. The 1.2 GHz revision runs the
+checks of the base on its own layout (``make revision_1200_scripts``, which
+calls ``make REVISION=1200 revision_scripts``), with the equivalence, scan
+and four-state checks on its routed netlist, in ``build/checks/1200/``. Each prints its figures and a
 ``PASS`` or ``FAIL`` line.
 
 .. list-table::
@@ -170,6 +173,14 @@ which ``make signoff`` runs on both revisions. Each prints its figures and a
    * - ``check_bumps``
      - The supply points of the IR drop setting in signoff/mxu_common.toml
        are those that the bump map gives on the routed layout's M9 straps.
+   * - ``clock_report``
+     - Insertion at the registers and SRAM clock pins is at most 350 ps at
+       SS, TT and FF.
+   * - ``utilization_STAGE``
+     - SLVT is at most 32% of the logic cells (``SLVT_LIMIT_PERCENT``).
+   * - ``check_slot``
+     - The 1.2 GHz revision's routed DEF has the base's outline, rows,
+       macro placements and orientations, and signal pin shapes and places.
    * - ``handoff``
      - The views of each revision match its routed layout (Lavender-MXU
        integration, section Building and checking the views).
@@ -215,8 +226,15 @@ others a few seconds.
      - One VSS supply point moved by 1 um
      - Two points differ
    * - ``handoff_check_fails``
-     - The base abstract without ``fill_valid``, and without ``VSS``
+     - The base abstract without ``fill_valid``, and without ``VSS``; the
+       1.2 GHz abstract without ``drain_last``, and without ``VDD``
      - A missing port, and a missing supply pin
+   * - ``utilization_slvt_fails``
+     - The routed layout held to an SLVT limit of 1%
+     - SLVT above the limit
+   * - ``check_slot_fails``
+     - The 1.2 GHz revision's DEF with one register file moved onto another
+     - One macro differs from the base
 
 What is not covered
 -------------------
@@ -231,7 +249,8 @@ What is not covered
 * X optimism of the RTL. An ``if`` on an unknown takes its ``else`` branch
   there and can hide the unknown, so only the netlist run is conclusive.
 * The placed and routed netlists in the X check, unless ``XCHECK_NETLIST``
-  names one of them. ``make signoff`` names the ECO's routed netlist.
+  names one of them. ``make signoff`` names the ECO's and the 1.2 GHz
+  revision's routed netlists.
 * Hold repair in an ECO round. Round 1 times hold at FF on sign-off's
   extraction after its swaps and stops when the worst hold slack falls below
   5 ps; it has no repair of its own, since buffers would need the routing

@@ -160,3 +160,27 @@ Runs
      - 24,693
      - 7,464.8
      - 010
+   * - 1.2 GHz revision, first layout, synthesis at 0.833 ns
+     - a1a36f0 (layout df758ee)
+     - GDS, sign-off without record
+     - +13.0 (0.833 ns)
+     - 0
+     - +9.3
+     - 29 edges (M5, M6)
+     - 0
+     - 52,093
+     - 24,693
+     - 7,510.0
+     - 011
+   * - flow figures against sign-off: timer setting, output budgets, IR drop
+     - a1a36f0 (d0c5b74)
+     - report
+     - +27.4 (base), +12.8 (1.2 GHz), timer as sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 012

@@ -7,19 +7,25 @@ plus bitmaps and skipping the products in which either operand is zero. Operands
 arrive over a 128-bit fill link into two banked operand buffers, commands over a
 64-bit credit link, results leave over a 128-bit drain link, and an APB3 port
 reaches the registers. The block is flat, with 16 SRAM macros, in the ASAP7 kit.
-It ships in two revisions with the same netlist function, outline, pins and
-clock tree: the base at 1.067 GHz (0.937 ns) and, by a timing ECO on the base's
-routed database, the ECO revision at 1.1 GHz (0.909 ns).
+It ships in three revisions with the same function, outline, pins, macro
+placement and bump map, so each drops into the same slot of the array: the
+base at 1.067 GHz (0.937 ns); by a timing ECO on the base's routed database,
+the ECO revision at 1.1 GHz (0.909 ns); and the 1.2 GHz revision (0.833 ns),
+synthesized and laid out anew from the frozen RTL in the base's outline and
+pins.
 
-![Routed layout of the ECO revision](doc/images/layout_eco.png)
+![Routed layout of the 1.2 GHz revision](doc/images/layout_1200.png)
 
-The picture is the ECO revision's routed layout (`make eco_image`).
+The picture is the 1.2 GHz revision's routed layout (`make REVISION=1200
+image_route LAYOUT_IMAGE_WIDTH=600`). The ECO revision's is in
+doc/images/layout_eco.png.
 
-**Status.** Release 1.0 is commit 8be06a9. Both revisions are signed off
-there: `make signoff` in a clean checkout of that commit rebuilt the base and
-the ECO and gave SIGNOFF PASS on signoff/mxu.toml (base, 1.067 GHz) and on
-signoff/mxu_eco.toml (ECO, 1.1 GHz), with the project's own scripts passing
-on both (release run 009). See [Closed and open](#closed-and-open).
+**Status.** Release 1.0 is commit 8be06a9, with the base and the ECO
+revision signed off (release run 009). The 1.2 GHz revision passes every
+check of its sign-off configuration but the record of its figures, which the
+next release run writes (run 011), and every one of the project's own
+scripts. Release 1.1, with all three revisions, is not yet made. See
+[Closed and open](#closed-and-open).
 
 ## Targets and results
 
@@ -75,6 +81,33 @@ round 1 (eco/round1.tcl) on the routed base.
 | Scan shift, all 11 chains, and no X after reset | pass | pass on the ECO's routed netlist | `make eco_scan_xcheck` |
 | Power on the workload at 0.909 ns | | 30.9 mW | sign-off, `power` |
 
+### 1.2 GHz revision (0.833 ns)
+
+Figures from run 011: the layout of df758ee (RTL frozen at a1a36f0), the
+sign-off command on signoff/mxu_1200.toml without `--record`, and
+`make revision_1200_scripts`.
+
+| Target | Limit | Result | Measured by |
+|---|---|---|---|
+| Setup at SS, every mode | no negative slack | +13.0 ps (func), +220.3 ps (shift) | sign-off, `slack` |
+| Hold at SS and FF, every mode | no negative slack | +9.3 ps (FF), +26.3 ps (SS) | sign-off, `slack` |
+| Period | at most 0.833 ns | 0.833 ns | sign-off, `goals` |
+| Clock insertion delay, every corner | at most 350 ps | SS 278.4 ps at registers, 322.8 ps at SRAM clock pins; TT 204.1 and 239.4 ps; FF 165.8 and 192.2 ps | `make REVISION=1200 clock_report` |
+| Clock skew, SS | port registers within 5% of the period (41.7 ps) of their mean | 33.8 ps late to late; port registers within 11.6 ps | `make REVISION=1200 clock_report`; sign-off, `clocks` |
+| SLVT share of cells | at most 32% | 7.8% (LVT 20.9%, RVT 71.3%) | `make REVISION=1200 utilization_route` |
+| Static IR drop per rail, SS | at most 3% | VDD 2.56%, VSS 2.04% | sign-off, `ir` |
+| Same slot as the base: outline, core, macros, pins | unchanged | 0 changes in ports, pins, pin_order and outline; outline, core, 16 macros and 444 signal pins as the base | sign-off, `frozen`; `make REVISION=1200 check_slot` |
+| Die area, square outline | at most 24,700 um2 | 24,693 um2 (157.14 um square, the base's), 52.6% routed | sign-off, `goals`, `placement` |
+| Cells | about 48,000 (ceiling 96,000) | 45,373 synthesized, 52,093 routed | sign-off, `size`, `placement` |
+| Dense K=256 tile, K=256 at 50% density | 256 and 160 cycles | 256, 134 | sign-off, `goals` |
+| DRC, LVS, routing | clean | 0 violations (14 stock-block rules not judged), LVS clean, 0 router violations | sign-off, `drc`, `lvs`, `routing` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | sign-off, `coverage`, `mutants` |
+| Equivalence with the frozen RTL | proved | routed netlist proved; sign-off's equiv and rtl pass | `make REVISION=1200 equivalence`; sign-off, `equiv`, `rtl` |
+| Scan shift, all 11 chains, and no X after reset | pass | pass on the routed netlist | `make revision_1200_scripts` |
+| Supply points on the bump map | as the base | pass | `make REVISION=1200 check_bumps` |
+| Power on the workload at 0.833 ns | | 32.4 mW | sign-off, `power` |
+| Sign-off record | a row in runs/signoff.csv | none yet | sign-off, `record` |
+
 The block is flat, so there is no flat timing across a hierarchy to check.
 
 ## Using the repository
@@ -87,12 +120,13 @@ which also gives their versions and which one runs each step.
 | Command | What it does |
 |---|---|
 | `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. About 10 minutes on 8 threads (.ci/run took 9 min 50 s on a clean checkout of 8be06a9). |
-| `make signoff` | Both revisions from a clean checkout: the base to GDS, the ECO on its routed database, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml and signoff/mxu_eco.toml with `--record`. About 52 minutes on 8 threads (run 009). |
-| `make synth floorplan place cts grt route final` | The base flow stage by stage, at `COLUMNS=4`. Each stage saves its database, and `make clean_STAGE` restarts from it. |
-| `make worst_paths` | The worst setup and hold ends of the routed base on sign-off's extraction, at 0.937 and 0.909 ns, by class (run 007). |
+| `make signoff` | All three revisions from a clean checkout: the base to GDS, the ECO on its routed database, the 1.2 GHz revision in the base's slot, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml, signoff/mxu_eco.toml and signoff/mxu_1200.toml with `--record`. About 52 minutes on 8 threads for the first two (run 009). |
+| `make synth floorplan place cts grt route final` | The base flow stage by stage, at `COLUMNS=4`. Each stage saves its database, and `make clean_STAGE` restarts from it. With `REVISION=1200`, the same for the 1.2 GHz revision (build/flow/results/asap7/mxu/columns4_1200/), which needs the base's routed DEF. |
+| `make revision_1200 revision_1200_scripts` | The 1.2 GHz revision to GDS, then its own checks: scan shift, the four-state check and equivalence on its routed netlist, insertion and skew at SS, TT and FF, utilization with the SLVT limit, the floorplan, bump and slot checks, with their failing cases. |
+| `make worst_paths` | The worst setup and hold ends of the routed base on sign-off's extraction, at 0.937, 0.909 and 0.833 ns, by class (runs 007 and 010). |
 | `make eco` | Copies the routed base and runs the ECO rounds in eco/, the routing of touched nets, the final database and GDS (build/flow/results/asap7/mxu/columns4_eco/). |
 | `make eco_scripts` | The ECO's own checks: changed-instance count, equivalence of each round, insertion against the base, utilization and Vt shares, floorplan and bump checks, scan shift and the four-state check, with their failing cases. |
-| `make handoff` | The hand-off views of both revisions in build/flow/handoff/base/ and eco/: database, GDS, abstract LEF with supply pins, a Liberty model for each corner and mode, netlist, SPEF and SDC, and a check of their ports ([doc/integration.rst](doc/integration.rst)). |
+| `make handoff` | The hand-off views of all three revisions in build/flow/handoff/base/, eco/ and 1200/: database, GDS, abstract LEF with supply pins, a Liberty model for each corner and mode, netlist, SPEF and SDC, and a check of their ports ([doc/integration.rst](doc/integration.rst)). |
 | `make check_bumps` | The IR drop check's supply points against the bump map on the routed outline. |
 | `make timing_STAGE utilization_STAGE clock_report image_route eco_image eco_map` | Timing per mode and corner, utilization and Vt shares, insertion delay and skew, and the pictures. |
 
@@ -115,7 +149,8 @@ constrained and every constraint matched in the flow
 (`scripts/check_constraints.tcl`), clock insertion delay and skew
 (`scripts/report_clock.tcl`, and `scripts/compare_clock.py` for the ECO
 against the base), the ECO's changed instances (`scripts/count_eco_changes.py`),
-the bump map (`scripts/check_bumps.py`), the hand-off views
+the bump map (`scripts/check_bumps.py`), the 1.2 GHz revision's outline,
+macros and pins against the base (`scripts/check_slot.py`), the hand-off views
 (`scripts/check_views.tcl`), the scan shift through every chain
 (`tests/scan/`) and the four-state check after reset (`tests/xcheck/`).
 
@@ -123,28 +158,42 @@ the bump map (`scripts/check_bumps.py`), the hand-off views
 
 Closed:
 
-- Release 1.0 at commit 8be06a9: `make signoff` from a clean checkout, both
-  configurations signed off (run 009).
+- Release 1.0 at commit 8be06a9: `make signoff` from a clean checkout, the
+  base and the ECO revision signed off (run 009).
 - The base revision at 0.937 ns and the ECO revision at 0.909 ns, each with
   SIGNOFF PASS and the project's own scripts passing.
 - The timing ECO: one round of 422 threshold swaps on the failing paths,
   with no net, clock cell or placement touched (runs 007 and 008).
-- The hand-off views of both revisions (`make handoff`) and the integration
-  notes in [doc/integration.rst](doc/integration.rst).
+- The 1.2 GHz revision's starting point (run 010), plan (specification,
+  section The 1.2 GHz revision) and first layout (run 011), which met every
+  target on the first attempt.
+- The flow's IR drop figure, now within 0.3 points of sign-off's, and the
+  layout tool's 4.4 ps setup gap, traced to its timing of equal gate inputs
+  and removed from the project's timing reports (run 012).
+- The hand-off views of all three revisions (`make handoff`) and the
+  integration notes in [doc/integration.rst](doc/integration.rst).
 
 Open, and what limits each:
 
+- Release 1.1: the 1.2 GHz revision has no row in runs/signoff.csv until a
+  release run of `make signoff` with `--record` writes it, so its sign-off
+  reads SIGNOFF FAIL on the record check alone.
 - Sign-off's rtl check rests 1,381 of 24,181 compare points (the activation
   stream's mask-bank byte ends) on 20,000 random cycles rather than a proof,
-  in both revisions. The project's equivalence check against the RTL is a
-  full proof for the base's placed netlist (`make equivalence`) and the ECO's
-  netlists (`make eco_equivalence`), and sign-off's equiv check proves each
-  routed netlist equal to the synthesized one.
-- DRC judges 245 of the deck's 258 rules. 25,302 markers in 13 rules that
-  stock blocks break too are not judged, and the deck runs on 52 of the
-  die's 256 windows.
+  in the base and ECO revisions, and 1,365 in the 1.2 GHz revision. The
+  project's equivalence check against the RTL is a full proof for the base's
+  placed netlist (`make equivalence`), the ECO's netlists (`make
+  eco_equivalence`) and the 1.2 GHz revision's routed netlist, and sign-off's
+  equiv check proves each routed netlist equal to its synthesized one.
+- DRC judges 245 of the deck's 258 rules in the base and ECO revisions and
+  244 in the 1.2 GHz revision. The markers in the rules that stock blocks
+  break too are not judged (25,302 in 13 rules, and 26,456 in 14 with
+  `GATE.S.1` in the 1.2 GHz revision), and the deck runs on 52 of the die's
+  256 windows.
 - SRAM timing, power and IR drop rest on the kit's typical-only SRAM views,
-  so those figures are estimates.
+  so those figures are estimates. At 1.2 GHz the macros' own power would rise
+  with the clock if their dynamic part does, which would take the VDD drop to
+  about 2.8% (an open estimate).
 - Two bump columns of the bump map lie beyond their strap: the VSS bumps at
   x = 150 um, 14.24 um from the strap at 135.76 um, and the VDD bumps at
   x = 125 um, 8.24 um from the strap at 116.76 um. The IR check feeds those
@@ -153,17 +202,21 @@ Open, and what limits each:
 - The timing models hold no path exception, so the top must bound the
   crossings between `clk` and `pclk`, the resets and `scan_out` in `func`
   itself (integration notes, section What the timing models leave out). The
-  shift constraints bound those crossings to 937 ps in both revisions,
+  shift constraints bound those crossings to 937 ps in every revision,
   because the base's constraints are frozen. The view check compares the
   models' ports with the layout, not their arcs or values.
 - For output budgets, OpenSTA counts from the reference register's late clock
-  arrival and the router from its early one, so output slacks can differ
-  between them by up to 27 ps (on `cmd_credit`).
+  arrival with no reconvergence credit, and the router from its early one
+  with the credit, so the router's output slacks read about 25 ps below
+  sign-off's (run 012). No setting of the router changes that, and the flow's
+  output figures stay pessimistic by that much.
+- The flow's own repair keeps the router's default timing of equal gate
+  inputs, which reads setup up to 8 ps low and hold up to 8 ps high on single
+  arcs. The repair's 10 ps hold margin covers it (run 012).
+- The flow's IR figure reads 0.2 to 0.26 points below sign-off's, so a grid
+  planned on it needs 0.3 points of margin (run 012).
 - The abstract blocks M1 to M8 over the whole die, so the top cannot route
   over the block below M9.
-- The layout tool's own setup timing reads 4.4 ps below sign-off's at
-  0.937 ns on the same extraction. The cause is not traced, and the ECO's
-  margin of 12 ps covers it.
 - ECO round 1 changed no wire, so the branch of eco/route.tcl that routes
   touched nets again has never run on this design, and no round repairs
   hold (round 1 checks that hold at FF stays at least 5 ps, and it stayed
