@@ -475,14 +475,16 @@ not cover it (Lavender-MXU netlist checks, section What is not covered).
 Building and checking the views
 -------------------------------
 
-``make handoff`` writes the views of all three revisions and checks each. The base
-views come from the routed database of the flow. The ECO views need the ECO's
-routed database, which ``make eco`` writes, and ``make handoff_base`` builds
-the base alone. Each model is written in a session of its own, because with
+``make handoff`` writes the views of all three revisions and checks each.
+The base views come from the routed database of the flow. The ECO views need
+the ECO's routed database, which ``make eco`` writes, and the 1.2 GHz views
+that revision's, which ``make revision_1200`` writes. ``make handoff_base``
+builds the base alone. Each model is written in a session of its own, because with
 several corners loaded the fast model gets the slow clock-to-output. The SDC
 is generated from the mode's constraints and the clock arrivals that these
-sessions measure, and its first line names the script. Both revisions and the
-check's failing cases took 3.4 minutes on one thread.
+sessions measure, and its first line names the script. The base and ECO
+revisions and the check's failing cases took 3.4 minutes on one thread, and
+the 1.2 GHz revision's views 1.2 minutes.
 
 The check compares the views with the routed DEF and fails on any fault.
 

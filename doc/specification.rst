@@ -943,10 +943,9 @@ Threshold voltage
 LVT is unrestricted and SLVT is held to 32% of the cells. Synthesis picks
 each cell's Vt from all three libraries for the 0.833 ns clock, and the
 layout's repair swaps Vt where a path is still short and back where slack is
-left. The flip-flops, clock gates and clock buffers stay as in the base (the
-scan flip-flops in RVT, the clock tree in LVT), so that the tree and hold
-behave alike. SLVT is planned for the cells of the four failing classes
-only: the cells on the failing paths of run 010 are 6.5% of the design, and
+left. As in the base, the clock tree is built of LVT buffers, and repair may
+swap a scan flip-flop or a clock gate to another Vt where its path needs it.
+SLVT is planned for the cells of the four failing classes only: the cells on the failing paths of run 010 are 6.5% of the design, and
 synthesis for 0.833 ns gives 8.3% SLVT by its estimate. The plan is about
 10% SLVT after repair, a third of the limit, and ``make utilization_route``
 fails above 32%.
