@@ -20,18 +20,19 @@ and the layout in the specification.
    * - Base
      - 1.067 GHz (0.937 ns)
      - build/flow/handoff/base/
-     - release run 006 (commit d38388d), and release 1.0 (run 009, commit
-       8be06a9), byte for byte the same
+     - release run 006 (commit d38388d), release 1.0 (run 009, commit
+       8be06a9) and release 1.1 (run 013, commit 1884783), byte for byte the
+       same
    * - ECO
      - 1.1 GHz (0.909 ns)
      - build/flow/handoff/eco/
-     - the timing ECO of the base layout (run 008), and release 1.0 (run
-       009, commit 8be06a9)
+     - the timing ECO of the base layout (run 008), release 1.0 (run 009,
+       commit 8be06a9) and release 1.1 (run 013, commit 1884783)
    * - 1.2 GHz
      - 1.2 GHz (0.833 ns)
      - build/flow/handoff/1200/
      - a layout of its own from the frozen RTL in the base's outline and
-       pins (run 011)
+       pins (run 011), and release 1.1 (run 013, commit 1884783)
 
 Every revision runs ``pclk`` at 100 MHz. Each folder holds the same set of
 views. The 1.2 GHz revision has its own cells, clock tree and wiring, so its

@@ -184,3 +184,15 @@ Runs
      - 
      - 
      - 012
+   * - release 1.1, all three revisions
+     - a1a36f0 (release 1884783)
+     - GDS, ECO, sign-off of all three
+     - +27.5 (base), +12.8 (ECO), +13.0 (1.2 GHz)
+     - 0
+     - +9.4 (base, ECO), +9.3 (1.2 GHz)
+     - 8 edges (base), 29 edges (1.2 GHz)
+     - 0
+     - 51,631 (base), 52,093 (1.2 GHz)
+     - 24,693
+     - 7,464.8 (base), 7,510.0 (1.2 GHz)
+     - 013

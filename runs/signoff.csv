@@ -14,6 +14,21 @@ mxu,setup_slack_ns,0.027461
 mxu,synth_cells,45619
 mxu,timed_endpoints,32431
 mxu,wire_length_um,347008
+mxu_1200,bench_dense_cycles,256
+mxu_1200,bench_sparse_cycles,134
+mxu_1200,cell_area_um2,7510.01
+mxu_1200,core_area_um2,23354
+mxu_1200,die_area_um2,24693
+mxu_1200,excepted_endpoints,954
+mxu_1200,exceptions,19
+mxu_1200,hold_slack_ns,0.009346
+mxu_1200,max_delays_ns,1.77
+mxu_1200,period_ns,0.833
+mxu_1200,power_mw,32.4164
+mxu_1200,setup_slack_ns,0.012967
+mxu_1200,synth_cells,45373
+mxu_1200,timed_endpoints,32431
+mxu_1200,wire_length_um,353408
 mxu_eco,bench_dense_cycles,256
 mxu_eco,bench_sparse_cycles,134
 mxu_eco,cell_area_um2,7464.8

@@ -8,11 +8,11 @@ arrive over a 128-bit fill link into two banked operand buffers, commands over a
 64-bit credit link, results leave over a 128-bit drain link, and an APB3 port
 reaches the registers. The block is flat, with 16 SRAM macros, in the ASAP7 kit.
 It ships in three revisions with the same function, outline, pins, macro
-placement and bump map, so each drops into the same slot of the array: the
-base at 1.067 GHz (0.937 ns); by a timing ECO on the base's routed database,
-the ECO revision at 1.1 GHz (0.909 ns); and the 1.2 GHz revision (0.833 ns),
-synthesized and laid out anew from the frozen RTL in the base's outline and
-pins.
+placement and bump map, so each drops into the same slot of the array. The
+base runs at 1.067 GHz (0.937 ns). The ECO revision runs at 1.1 GHz
+(0.909 ns), by a timing ECO on the base's routed database. The 1.2 GHz
+revision (0.833 ns) is synthesized and laid out anew from the frozen RTL in
+the base's outline and pins.
 
 ![Routed layout of the 1.2 GHz revision](doc/images/layout_1200.png)
 
@@ -20,12 +20,14 @@ The picture is the 1.2 GHz revision's routed layout (`make REVISION=1200
 image_route LAYOUT_IMAGE_WIDTH=600`). The ECO revision's is in
 doc/images/layout_eco.png.
 
-**Status.** Release 1.0 is commit 8be06a9, with the base and the ECO
-revision signed off (release run 009). The 1.2 GHz revision passes every
-check of its sign-off configuration but the record of its figures, which the
-next release run writes (run 011), and every one of the project's own
-scripts. Release 1.1, with all three revisions, is not yet made. See
-[Closed and open](#closed-and-open).
+**Status.** Release 1.1 is commit 1884783. All three revisions are signed
+off there: `make signoff` in a clean checkout of that commit rebuilt the
+base, the ECO and the 1.2 GHz revision and gave SIGNOFF PASS on
+signoff/mxu.toml (base, 1.067 GHz), signoff/mxu_eco.toml (ECO, 1.1 GHz) and
+signoff/mxu_1200.toml (1.2 GHz), with the project's own scripts passing on
+each (release run 013). Release 1.0 (commit 8be06a9, run 009) stays as
+released, and the base's and ECO's layouts are byte for byte the same in
+both releases. See [Closed and open](#closed-and-open).
 
 ## Targets and results
 
@@ -36,7 +38,8 @@ figures come from the project's own scripts.
 ### Base revision, 1.067 GHz (0.937 ns)
 
 Figures from release run 009 (`make signoff` in a clean checkout of 8be06a9,
-RTL frozen at a1a36f0). Its layout is byte for byte that of release run 006.
+RTL frozen at a1a36f0). Its layout is byte for byte that of release run 006,
+and release run 013 (commit 1884783) gave the same figures.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
@@ -59,7 +62,8 @@ RTL frozen at a1a36f0). Its layout is byte for byte that of release run 006.
 ### ECO revision, 1.1 GHz (0.909 ns)
 
 Figures from release run 009, the same as those of run 008, which records ECO
-round 1 (eco/round1.tcl) on the routed base.
+round 1 (eco/round1.tcl) on the routed base, and of release run 013 (commit
+1884783).
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
@@ -83,9 +87,9 @@ round 1 (eco/round1.tcl) on the routed base.
 
 ### 1.2 GHz revision (0.833 ns)
 
-Figures from run 011: the layout of df758ee (RTL frozen at a1a36f0), the
-sign-off command on signoff/mxu_1200.toml without `--record`, and
-`make revision_1200_scripts`.
+Figures from release run 013 (`make signoff` in a clean checkout of
+1884783, RTL frozen at a1a36f0), whose layout is byte for byte that of run
+011, the first layout of this revision.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
@@ -106,7 +110,6 @@ sign-off command on signoff/mxu_1200.toml without `--record`, and
 | Scan shift, all 11 chains, and no X after reset | pass | pass on the routed netlist | `make revision_1200_scripts` |
 | Supply points on the bump map | as the base | pass | `make REVISION=1200 check_bumps` |
 | Power on the workload at 0.833 ns | | 32.4 mW | sign-off, `power` |
-| Sign-off record | a row in runs/signoff.csv | none yet | sign-off, `record` |
 
 The block is flat, so there is no flat timing across a hierarchy to check.
 
@@ -120,7 +123,7 @@ which also gives their versions and which one runs each step.
 | Command | What it does |
 |---|---|
 | `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. About 10 minutes on 8 threads (.ci/run took 9 min 50 s on a clean checkout of 8be06a9). |
-| `make signoff` | All three revisions from a clean checkout: the base to GDS, the ECO on its routed database, the 1.2 GHz revision in the base's slot, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml, signoff/mxu_eco.toml and signoff/mxu_1200.toml with `--record`. About 52 minutes on 8 threads for the first two (run 009). |
+| `make signoff` | All three revisions from a clean checkout: the base to GDS, the ECO on its routed database, the 1.2 GHz revision in the base's slot, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml, signoff/mxu_eco.toml and signoff/mxu_1200.toml with `--record`. About 97 minutes on 8 threads (run 013). |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage, at `COLUMNS=4`. Each stage saves its database, and `make clean_STAGE` restarts from it. With `REVISION=1200`, the same for the 1.2 GHz revision (build/flow/results/asap7/mxu/columns4_1200/), which needs the base's routed DEF. |
 | `make revision_1200 revision_1200_scripts` | The 1.2 GHz revision to GDS, then its own checks: scan shift, the four-state check and equivalence on its routed netlist, insertion and skew at SS, TT and FF, utilization with the SLVT limit, the floorplan, bump and slot checks, with their failing cases. |
 | `make worst_paths` | The worst setup and hold ends of the routed base on sign-off's extraction, at 0.937, 0.909 and 0.833 ns, by class (runs 007 and 010). |
@@ -158,10 +161,12 @@ macros and pins against the base (`scripts/check_slot.py`), the hand-off views
 
 Closed:
 
-- Release 1.0 at commit 8be06a9: `make signoff` from a clean checkout, the
-  base and the ECO revision signed off (run 009).
-- The base revision at 0.937 ns and the ECO revision at 0.909 ns, each with
-  SIGNOFF PASS and the project's own scripts passing.
+- Release 1.1 at commit 1884783: `make signoff` from a clean checkout, all
+  three revisions signed off (run 013). Release 1.0 at commit 8be06a9 (run
+  009) stays as released.
+- The base revision at 0.937 ns, the ECO revision at 0.909 ns and the
+  1.2 GHz revision at 0.833 ns, each with SIGNOFF PASS and the project's own
+  scripts passing.
 - The timing ECO: one round of 422 threshold swaps on the failing paths,
   with no net, clock cell or placement touched (runs 007 and 008).
 - The 1.2 GHz revision's starting point (run 010), plan (specification,
@@ -175,9 +180,6 @@ Closed:
 
 Open, and what limits each:
 
-- Release 1.1: the 1.2 GHz revision has no row in runs/signoff.csv until a
-  release run of `make signoff` with `--record` writes it, so its sign-off
-  reads SIGNOFF FAIL on the record check alone.
 - Sign-off's rtl check rests 1,381 of 24,181 compare points (the activation
   stream's mask-bank byte ends) on 20,000 random cycles rather than a proof,
   in the base and ECO revisions, and 1,365 in the 1.2 GHz revision. The
