@@ -97,16 +97,16 @@ Figures from release run 013 (`make signoff` in a clean checkout of
 | Hold at SS and FF, every mode | no negative slack | +9.3 ps (FF), +26.3 ps (SS) | sign-off, `slack` |
 | Period | at most 0.833 ns | 0.833 ns | sign-off, `goals` |
 | Clock insertion delay, every corner | at most 350 ps | SS 278.4 ps at registers, 322.8 ps at SRAM clock pins; TT 204.1 and 239.4 ps; FF 165.8 and 192.2 ps | `make REVISION=1200 clock_report` |
-| Clock skew, SS | port registers within 5% of the period (41.7 ps) of their mean | 33.8 ps late to late; port registers within 11.6 ps | `make REVISION=1200 clock_report`; sign-off, `clocks` |
+| Clock skew, every corner | port registers within 5% of the period (41.7 ps) of their mean | late to late 33.8 ps (SS), 22.6 ps (TT), 20.8 ps (FF); port registers within 11.6 ps (SS) | `make REVISION=1200 clock_report`; sign-off, `clocks` |
 | SLVT share of cells | at most 32% | 7.8% (LVT 20.9%, RVT 71.3%) | `make REVISION=1200 utilization_route` |
 | Static IR drop per rail, SS | at most 3% | VDD 2.56%, VSS 2.04% | sign-off, `ir` |
 | Same slot as the base: outline, core, macros, pins | unchanged | 0 changes in ports, pins, pin_order and outline; outline, core, 16 macros and 444 signal pins as the base | sign-off, `frozen`; `make REVISION=1200 check_slot` |
-| Die area, square outline | at most 24,700 um2 | 24,693 um2 (157.14 um square, the base's), 52.6% routed | sign-off, `goals`, `placement` |
+| Die area, 50% starting utilization in a square outline | at most 24,700 um2 | 24,693 um2 (157.14 um square, the base's), 50.0% at the floorplan, 52.6% routed | sign-off, `goals`, `placement`; `make REVISION=1200 check_floorplan` |
 | Cells | about 48,000 (ceiling 96,000) | 45,373 synthesized, 52,093 routed | sign-off, `size`, `placement` |
 | Dense K=256 tile, K=256 at 50% density | 256 and 160 cycles | 256, 134 | sign-off, `goals` |
 | DRC, LVS, routing | clean | 0 violations (14 stock-block rules not judged), LVS clean, 0 router violations | sign-off, `drc`, `lvs`, `routing` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | sign-off, `coverage`, `mutants` |
-| Equivalence with the frozen RTL | proved | routed netlist proved; sign-off's equiv and rtl pass | `make REVISION=1200 equivalence`; sign-off, `equiv`, `rtl` |
+| Equivalence with the frozen RTL | proved | routed netlist proved; sign-off's equiv and rtl pass | `make revision_1200_scripts`; sign-off, `equiv`, `rtl` |
 | Scan shift, all 11 chains, and no X after reset | pass | pass on the routed netlist | `make revision_1200_scripts` |
 | Supply points on the bump map | as the base | pass | `make REVISION=1200 check_bumps` |
 | Power on the workload at 0.833 ns | | 32.4 mW | sign-off, `power` |
