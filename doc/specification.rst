@@ -1007,3 +1007,13 @@ the same 12.5% at 1.2 GHz, to 19.8 mW, if their assumed figures hold at
 the kit has no real power model for the SRAMs. The grid stays the base's
 unless the drop needs more, and any change keeps the M9 straps under the
 bumps, so that the supply points stay on the bump map.
+
+Outcome
+~~~~~~~
+
+The first layout met every target (run 011, and release run 013 at commit
+1884783): setup +13.0 ps at SS and hold +9.3 ps at FF, SLVT 7.8% of the
+cells against the planned 10%, 32.4 mW and a drop of 2.56% (VDD) against the
+planned 32.3 mW and 2.6%, and insertion at most 322.8 ps at SS, at an SRAM
+clock pin. The outline, pins and macros are the base's, and the grid is
+unchanged.
