@@ -122,7 +122,7 @@ which also gives their versions and which one runs each step.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. About 10 minutes on 8 threads (.ci/run took 9 min 50 s on a clean checkout of 8be06a9). |
+| `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. About 10 minutes on 8 threads (.ci/run took 10 min 34 s on a clean checkout of baa1f10). |
 | `make signoff` | All three revisions from a clean checkout: the base to GDS, the ECO on its routed database, the 1.2 GHz revision in the base's slot, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml, signoff/mxu_eco.toml and signoff/mxu_1200.toml with `--record`. About 97 minutes on 8 threads (run 013). |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage, at `COLUMNS=4`. Each stage saves its database, and `make clean_STAGE` restarts from it. With `REVISION=1200`, the same for the 1.2 GHz revision (build/flow/results/asap7/mxu/columns4_1200/), which needs the base's routed DEF. |
 | `make revision_1200 revision_1200_scripts` | The 1.2 GHz revision to GDS, then its own checks: scan shift, the four-state check and equivalence on its routed netlist, insertion and skew at SS, TT and FF, utilization with the SLVT limit, the floorplan, bump and slot checks, with their failing cases. |
