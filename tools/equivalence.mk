@@ -31,3 +31,12 @@ equivalence-fails: $(EQUIVALENCE_NETLIST)
 	    || status=$$?; \
 	    test $$status -eq 1 || { echo "equivalence-fails: expected exit 1 (not equivalent), got $$status"; exit 1; }; \
 	    echo "equivalence-fails: the changed gate was found"
+
+# Compare points that differ between two netlists, held to a list
+CHANGED_GOLDEN ?=
+CHANGED_CANDIDATE ?=
+CHANGED_EXPECTED ?=
+.PHONY: changed_points
+changed_points:
+	@$(EQUIVALENCE_ENV) tools/changed_points.sh $(EQUIVALENCE_BUILD)/changed_points $(CHANGED_GOLDEN) $(CHANGED_CANDIDATE) \
+	    $(CHANGED_EXPECTED)
