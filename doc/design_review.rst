@@ -149,3 +149,80 @@ Second review
      - The reset synchronizer is followed by two plain flip-flops, so the
        logic sees assertion and release as synchronous signals.
      - ``reset_race``; static timing of the reset paths
+
+Stepping B review
+-----------------
+
+The plan for stepping B (specification, section Stepping B) was reviewed in
+the same way before its RTL patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - A refused access reads the word that the last finished access left in
+       the read register, so an unmapped read after a ``CYCLES`` read
+       returns a stale count, not 0. A decode from ``apb_paddr`` straight to
+       ``apb_prdata`` would leave no time between the 50% input and output
+       budgets.
+     - serious
+     - ``apb_prdata`` is not defined on a refused access, as APB3 allows,
+       and the plan no longer promises 0.
+     - ``operands``, ``reset_core``, ``reset_apb`` of the stepping B bench
+       (``apb_pslverr`` and no effect checked, ``apb_prdata`` not read)
+   * - R15
+     - ``presetn`` rises and the master reads offset 0x18 in the next
+       ``pclk`` cycle. The slave's reset synchronizer holds it for four
+       stages, so the access waits about four cycles, not one.
+     - minor
+     - An unmapped access is refused with the same wait states as an access
+       while the core is in reset, whatever they are after a reset.
+     - ``reset_apb`` of the stepping B bench (4 wait states, as a ``CONFIG``
+       read in reset there)
+   * - R16
+     - With the stepping B RTL in ``rtl/``, the three released revisions no
+       longer rebuild as released, and their RTL checks compare released
+       netlists with new RTL.
+     - serious
+     - The frozen RTL stays in ``rtl/``. The change is a patch in ``eco/``
+       that make applies to a copy, with a design file of its own.
+     - ``make signoff``: released DEFs byte for byte as in release 1.1, four
+       configurations signed off
+   * - R17
+     - The locked bench sends opcode 00 in the ``presetn`` test and expects
+       ``bad_command``, reads 0x18 and 0xFC without an error, and fails an
+       unknown command that completes more than one edge after it starts, so
+       stepping B's bench check fails.
+     - serious
+     - The bench's changes are a patch in ``eco/`` applied to a copy of the
+       testbench and cases, written from the changed interface guide apart
+       from the RTL patch, with NOP and unmapped-access cases.
+       The locked bench stays.
+     - Sign-off bench, coverage and mutants of ``mxu_1200b``
+   * - R18
+     - The released 1.2 GHz layout has 13 ps of setup slack. An upsized gate
+       is wider in ASAP7 and pushes a neighbour, and the released ECO routing
+       stage unlocks every cell on a touched net, so start cells (flip-flops
+       among them) move and the frozen placement and clock tree fail.
+     - serious
+     - Every start cell stays locked. Timing repair uses threshold swaps and
+       new buffers in free sites only.
+     - Sign-off frozen (placement and clock tree) of ``mxu_1200b``, and
+       ``make REVISION=1200b stepping_b_layout_count`` (0 cells moved)
+
+Minor findings: software could not tell a part that treats opcode 00 as a
+fence from one that flags it, so ``CONFIG`` bits 31:24 give the stepping
+(every run of the stepping B bench reads it). The compare points that change
+against the released netlist reach the whole command queue, ``running_last``,
+the completion flag and ``STATUS`` bits 2 and 3, so each is named in the ECO's
+record and held to that list by ``make REVISION=1200b stepping_b_checks``. A
+cell left dead by the change is kept connected or removed as a listed
+exception (the tie cell of ``apb_prdata[24]``). No spare-cell plan is made,
+because no cell is added that does not serve the function. The ECO's record
+only says what a metal-only change would have needed.

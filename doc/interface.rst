@@ -11,6 +11,12 @@ All figures use ``C`` for the parameter ``COLUMNS`` (4 as built, 3 to 5
 accepted). Edges are rising edges of ``clk`` unless the text names ``pclk``.
 "Accepted at edge n" means that the handshake was sampled true at edge n.
 
+Two steppings exist. Stepping 0 is the part as released in every revision.
+Stepping B (``CONFIG.stepping`` = 1) is the 1.2 GHz revision after a functional
+change: opcode 00 is a fence (NOP), an APB access to an unmapped offset is
+refused, and ``CONFIG`` gives the stepping. Where this page gives no stepping,
+both behave alike.
+
 Ports
 -----
 
@@ -241,8 +247,16 @@ the tile gives four credits, then one for each command that completes.
      - 
      - beats - 1 (1 to 256 beats of two rows)
 
-Other bits are ignored. Opcodes 00 and 11 are unknown: they set
-``STATUS.bad_command`` and complete at once, with no other effect.
+Other bits are ignored. In stepping 0, opcodes 00 and 11 are unknown: they
+set ``STATUS.bad_command`` and complete at once, with no other effect.
+
+In stepping B, opcode 00 is NOP and only opcode 11 is unknown. A NOP is
+queued, takes a credit and runs in order like any command. It starts at the
+edge at which a READ in its place would start, that is once the results of
+every earlier COMPUTE marked last are in the result banks, and it completes at
+that same edge. It sets no ``STATUS`` flag and has no other effect. Its credit
+therefore tells the sender that every earlier command has completed and every
+earlier last tile can be read. Its other bits are ignored.
 
 **Order.** Commands run one at a time, in the order accepted, and return their
 credits in that order, one cycle of ``cmd_credit`` per command. A READ never
@@ -255,6 +269,10 @@ overlaps a COMPUTE.
 * A READ waits until the results of every earlier COMPUTE marked last are
   written to the result banks. A READ queued right behind such a COMPUTE
   therefore returns the new tile.
+* In stepping B, a NOP waits exactly as a READ does, and completes at the
+  edge at which it starts. An unknown command (opcode 11) does not wait: it
+  completes at the edge at which it starts, as soon as the previous command
+  has completed.
 * A COMPUTE without ``last`` leaves its accumulators open, and the next
   COMPUTE adds onto them. This is how K above 512 is built.
 
@@ -306,8 +324,17 @@ Registers
 ---------
 
 Registers sit in the ``clk`` domain and are reached from APB through a
-handshake bridge. An access takes about 10 ``pclk`` cycles. Unmapped
-addresses read as 0 and ignore writes.
+handshake bridge. An access takes about 10 ``pclk`` cycles. The registers
+occupy offsets 0x00 to 0x14, and ``apb_paddr[1:0]`` is ignored.
+
+Offsets 0x18 to 0xFC are unmapped. In stepping 0 an unmapped read returns 0
+and an unmapped write is ignored, after the usual handshake. In stepping B an
+unmapped access is refused as an access is while the core is in reset: it
+completes with ``apb_pslverr`` after the same wait states, has no effect and
+is not passed to the core. ``apb_prdata`` is not defined on a refused access
+(APB3 allows this), so software must not read it. Mapped offsets behave alike
+in both steppings, writes to read-only registers included (they complete
+without an error and have no effect).
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +347,8 @@ addresses read as 0 and ignore writes.
    * - 0x00
      - ``CONFIG``
      - RO
-     - 7:0 lanes (8), 15:8 columns (C), 23:16 window slots (4)
+     - 7:0 lanes (8), 15:8 columns (C), 23:16 window slots (4),
+       31:24 stepping (0 as released, 1 in stepping B)
    * - 0x04
      - ``CTRL``
      - RW
@@ -382,7 +410,10 @@ Resets
        core completes there, fully. No access with an effect is repeated or
        invented.
    * - ``presetn`` released
-     - The APB slave accepts accesses again, from the first cycle.
+     - The APB slave accepts accesses again, from the first cycle. An access
+       that arrives while the release is still passing the slave's reset
+       synchronizer waits until it has, which takes a few ``pclk`` cycles. In
+       stepping B an unmapped access waits the same way and is then refused.
 
 Both resets may be asserted in any order and at any time. Assertion is
 asynchronous, and release is synchronized to each domain.
@@ -413,6 +444,12 @@ Outcomes where requests meet
        ``cmd_valid`` ignored).
    * - APB access while the core is in reset
      - Completes with ``apb_pslverr`` after one wait state, no effect.
+   * - APB access to an unmapped offset, stepping B
+     - Completes with ``apb_pslverr`` after one wait state, no effect, also
+       while the core is in reset or leaving it.
+   * - NOP behind a COMPUTE marked last, stepping B
+     - Starts and completes when the results are in the result banks; its
+       credit follows as for any command.
    * - ``presetn`` during an access already passed to the core
      - The core performs it fully; the APB side forgets it.
    * - ``rst_n`` during an access passed to the core

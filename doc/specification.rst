@@ -1017,3 +1017,120 @@ cells against the planned 10%, 32.4 mW and a drop of 2.56% (VDD) against the
 planned 32.3 mW and 2.6%, and insertion at most 322.8 ps at SS, at an SRAM
 clock pin. The outline, pins and macros are the base's, and the grid is
 unchanged.
+
+Stepping B
+----------
+
+Stepping B is the 1.2 GHz revision with three changes that software sees,
+made after the RTL freeze as a functional ECO on the routed database of
+release 1.1. Opcode 00 becomes NOP, a fence, an APB access to an unmapped
+offset is refused, and ``CONFIG`` bits 31:24 give the stepping (section
+Registers of the interface guide). Its part is the same drop-in as the 1.2 GHz
+revision: the outline, pins, pin order, placement of every released cell,
+clock tree and clock period stay as released.
+
+RTL patch
+~~~~~~~~~
+
+The frozen RTL stays in ``rtl/``, so that every released database still
+rebuilds. ``eco/stepping_b/rtl.patch`` is applied by make to a copy in
+``build/stepping_b/``, and ``design_1200b.json`` names that copy. The patch
+changes two units and adds no register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Change
+   * - Command unit
+     - A NOP waits at the head of the queue exactly as a READ does, for
+       ``results_pending``. NOP and unknown commands both complete at their
+       start through the existing ``unknown_done`` register, and only opcode 11
+       sets ``bad_command``.
+   * - APB slave
+     - Offsets 0x18 and up join the refusal that the core-ready signal already
+       gives, and never start a request. Bit 24 of ``apb_prdata`` is 1 when
+       the held request address is 0 (``CONFIG``).
+
+The register slice needs no change. An unmapped access never reaches it, and
+the bridge carries 24 of the 32 read bits with no spare bit for the stepping,
+so a stepping bit sent from the core would need a new register on each side
+of the crossing. The APB slave holds the address of the access until the next
+one, so it can decode ``CONFIG`` itself. The read of bit 24 is a path from
+six ``pclk`` flip-flops to the port, well inside the APB output budget.
+
+Netlist and layout
+~~~~~~~~~~~~~~~~~~
+
+The change is made on the released netlist, gate by gate, not by a new
+synthesis. The cones are found by their function: a bit-parallel simulation
+of the released netlist from random register states gives every net a
+signature, which is matched against the RTL's dispatch, unknown-command,
+start and refusal terms written over the registers' states. The dispatch
+gate of the release already ANDs the inverted low opcode bit, the high bit
+and the pending results. Moving the high bit's pin onto the pending results
+makes opcode 00 wait as 10 does, with no new cell. The rest takes nine new
+cells and one removed tie cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Cell
+     - Kind
+     - Function
+   * - ``eco_bad_command``
+     - AND2x2
+     - Sets ``STATUS.bad_command`` for opcode 11 only
+   * - ``eco_unmapped_high``
+     - OR3x1
+     - Offsets 0x20 and up
+   * - ``eco_unmapped``
+     - AO21x1
+     - Offsets 0x18 and up
+   * - ``eco_mapped``
+     - INVx1
+     - Offsets below 0x18
+   * - ``eco_start``
+     - AND2x2
+     - Starts a request only at a mapped offset
+   * - ``eco_refuse``
+     - AO21x1
+     - Refuses while the core is in reset or at an unmapped offset
+   * - ``eco_config_low``, ``eco_config``
+     - AND5x1, AND2x2
+     - Decode the held address 0 (``CONFIG``) for ``apb_prdata[24]``
+   * - ``eco_config_output``
+     - BUFx2
+     - Drives ``apb_prdata[24]`` in place of its tie cell, as an output
+       buffer drives every other output
+
+The layout stage rebuilds the released database, checks that its DEF is the
+one that release 1.1 signed off, and locks every cell. The new cells go into
+free sites next to their neighbours, and only the fill and decap cells that
+they cover are taken out. Only the nets whose pins changed are routed again.
+Timing repair may use threshold swaps and new buffers in free sites, never a
+larger drive, because a wider cell would move a neighbour.
+
+Equivalence
+~~~~~~~~~~~
+
+The changed netlist is proved equal to the patched RTL. Against the released
+netlist, the compare points that must change are listed in
+``eco/stepping_b/changed_points.txt`` with the reason for each group, and the
+check fails on any other difference: the four command entries and the queue
+pointers and count (a NOP waits, so the queue moves at other edges),
+``running_last``, ``unknown_done`` and ``STATUS`` bits 2 and 3, the APB
+slave's ``busy``, ``ready``, ``error``, request toggle and request clock gate
+enable, and ``apb_prdata[24]``.
+
+Metal-only
+~~~~~~~~~~
+
+A change of the metal layers alone would have needed spare cells placed in
+the base layers before tapeout: one AND5, three AND2, two AO21, one OR3, one
+INV and one BUF, nine cells of the kinds above, one near the command unit and
+eight near the APB slave. The ten reconnected pins and the removed tie cell
+need no spare. No spare cells are placed in the released layout, because every
+cell in it must serve the function.
