@@ -236,6 +236,109 @@ others a few seconds.
      - The 1.2 GHz revision's DEF with one register file moved onto another
      - One macro differs from the base
 
+Stepping B bench
+----------------
+
+Stepping B of the 1.2 GHz revision changes what software sees (Lavender-MXU
+interface, opening paragraph and sections Commands, Registers and Resets), so
+its bench is the locked bench with a patch, ``eco/stepping_b/bench.patch``.
+``make stepping_b_sources`` copies the RTL, the bench and the cases into
+``build/stepping_b/`` and applies the RTL patch and then this one; the frozen
+files stay as they are. The patched bench reads its cases from
+``build/stepping_b/tests/cases``. They are written by
+``model/gen_cases.py --stepping 1``, which each file's header names; at
+stepping 0 the generator still writes ``tests/cases`` byte for byte. The
+reference model takes the same setting for command decoding, ``CONFIG`` and
+the outcome of an access at each offset.
+
+The run list is unchanged (twelve runs). On stepping B's RTL all of them pass
+in Verilator in about 2.6 s together.
+
+The bench learns when a READ starts, since the specification ties the NOP to
+it but gives no edge. From the first READ with no result write pending it
+takes the edges from the start to the first beat (2), and from the first READ
+right behind a last tile the edges from the last result write to its start
+(2). Every later READ is held to both, and every NOP must complete exactly at
+the edge at which a READ in its place would start, never before the last
+result write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Case
+     - Run
+     - Checks
+   * - Unknown opcode 11
+     - ``commands``, ``reset_apb``
+     - Used wherever the released bench and cases use 00 as unknown (also
+       in the ``presetn`` test). Sets ``bad_command`` and completes at the
+       edge at which it starts, also right behind a last tile (the released
+       bench allowed one edge more).
+   * - NOP alone
+     - ``commands``
+     - Every bit but the opcode set. Completes at the edge after it is
+       accepted, one credit, ``STATUS`` stays 0.
+   * - NOP behind a last tile
+     - ``commands``
+     - With READ and result fields set. Completes where a READ would start;
+       the READ right behind it returns the new tile and starts at the next
+       edge. Also behind two last tiles.
+   * - NOP behind a tile without last
+     - ``commands``
+     - Completes at the edge after the tile; the open accumulators go on to
+       the next tile.
+   * - NOPs in a full queue, and at overflow
+     - ``commands``
+     - Four NOPs wait behind a long tile (the fourth sent past the credits),
+       with no flag. Then four wait and a fifth is dropped: no credit for it,
+       ``overflow`` set.
+   * - NOP across ``rst_n``
+     - ``reset_core``
+     - A NOP right behind the running tile is dropped with the queue and
+       gives no credit.
+   * - Unmapped offsets with the core running
+     - ``operands``
+     - Reads and writes at 18 offsets from 0x18 to 0xFC, among them
+       aliases of ``CTRL``, ``STATUS``, ``CYCLES`` and the base registers
+       under a lost address bit 5, 6 or 7, while a tile runs and then with
+       a cycle count and ``bad_command`` held. Each ends with
+       ``apb_pslverr`` after one wait state, and ``apb_prdata`` is not read.
+       The base registers, ``CTRL``, ``STATUS`` and every cycle count are
+       unchanged afterwards.
+   * - Unmapped offsets around the resets
+     - ``reset_core``, ``reset_apb``
+     - Refused with the core in reset and in the first ``pclk`` cycle after
+       ``rst_n`` rises, after one wait state. In the first cycle after
+       ``presetn`` rises, with the core in reset and running, refused after
+       as many wait states as a ``CONFIG`` read in reset takes there (4). No
+       register changes.
+   * - ``CONFIG`` stepping
+     - every run
+     - Bits 31:24 read 1 at power-on, in the first read after ``rst_n``, in
+       test mode and in the register map.
+
+Against the released RTL the patched bench fails all twelve runs at power-on
+(``CONFIG.stepping`` reads 0). With that check set aside in a scratch copy,
+``operands`` fails on ``CONFIG`` in the register map, ``commands`` on
+``bad_command`` after the NOP alone, and ``reset_apb`` on an unmapped write
+in the first cycle after ``rst_n`` that completes without ``apb_pslverr``.
+With the ``STATUS`` check also set aside, ``commands`` fails on a NOP that
+completes at edge 4455, before the last result write at edge 4462. The
+other nine runs pass there: the cases of ``reset_core`` (a NOP dropped by
+``rst_n``, unmapped accesses in reset) behave alike in stepping 0, and the
+others hold no stepping B case.
+
+Not covered by the stepping B bench:
+
+* The NOP's edge is checked against the READ start that the bench learns
+  from the RTL, so a design in which READ and NOP both started a set number
+  of edges late behind a last tile would pass.
+* 18 of the 58 unmapped offsets, and ``apb_prdata`` on a refused read
+  (undefined by the specification).
+* A NOP dropped by ``rst_n`` while it is the running command, rather than
+  waiting: it completes at its start, so no reset can land inside it.
+
 What is not covered
 -------------------
 

@@ -31,6 +31,7 @@ FILL_AT = 0x0F
 APB_WRITE_MID = 0x10
 WAIT_IDLE = 0x11
 FIGURE = 0x12
+APB_REFUSED = 0x13
 
 # Register offsets
 CONFIG = 0x00
@@ -48,6 +49,9 @@ COUNT_LOST = 16
 
 UNDEFINED = 0xFFFFFFFF
 
+# Stepping of the cases: 0 as released, 1 for stepping B (set by --stepping)
+STEPPING = 0
+
 
 class Script:
     def __init__(self, name, columns, seed):
@@ -59,6 +63,7 @@ class Script:
         self.window_enable = True
         self.act_base = (0, 0)
         self.wt_base = (0, 0)
+        self.stepping = STEPPING
 
     def step(self, code, argument=0, *data):
         self.words.append(code << 24 | (argument & 0xFFFFFF))
@@ -111,10 +116,20 @@ class Script:
         self.commands += 1
         return self.commands - 1
 
-    def command(self, word):
-        self.step(COMMAND, 0, word & 0xFFFFFFFF, word >> 32)
+    def command(self, word, force=False, dropped=False):
+        flags = (1 if force else 0) | (2 if dropped else 0)
+        self.step(COMMAND, flags, word & 0xFFFFFFFF, word >> 32)
         self.commands += 1
         return self.commands - 1
+
+    def nop(self, force=False, dropped=False, low=0):
+        return self.command(model.nop_word(self.stepping) | (low & ((1 << 62) - 1)), force, dropped)
+
+    def refused(self, address, write=False, data=0):
+        """An access that stepping B refuses with apb_pslverr; the bench does not read apb_prdata."""
+        if model.register_access(address, self.stepping) != "refused":
+            raise ValueError("offset %02x is not refused in stepping %d" % (address, self.stepping))
+        self.step(APB_REFUSED, (address & 0xFF) | (0x100 if write else 0), data)
 
     def read(self, row, beats):
         return self.command(model.read_word(row, beats))
@@ -618,12 +633,15 @@ def operands(columns, seed):
 
     # Read the register map
     script.note("register map")
-    script.apb_read(CONFIG, 8 | columns << 8 | 4 << 16)
+    script.apb_read(CONFIG, model.config_value(columns, script.stepping))
     script.apb_read(CTRL, 1, 1)
-    script.apb_read(0x18, 0)
-    script.apb_read(0xFC, 0)
-    script.apb_write(0x20, 0xFFFFFFFF)
-    script.apb_read(0x20, 0)
+    if script.stepping == 0:
+        script.apb_read(0x18, 0)
+        script.apb_read(0xFC, 0)
+        script.apb_write(0x20, 0xFFFFFFFF)
+        script.apb_read(0x20, 0)
+    else:
+        refused_offsets(script, rng)
     script.apb_read(CYCLES, 0)
     script.apb_read(STATUS_REG, 0, 0x11F)
     finish(script)
@@ -740,7 +758,7 @@ def commands(columns, seed):
 
     # Send unknown opcodes
     script.note("unknown opcodes")
-    script.command(0x0000000000000000)
+    script.command(model.unknown_word(script.stepping))
     script.wait_idle()
     script.status(BAD_COMMAND)
     script.command(0xC000FFFFFFFFFFFF)
@@ -764,6 +782,8 @@ def commands(columns, seed):
         script.wait_idle()
         script.counts()
     script.status(0)
+    if script.stepping == 1:
+        nop_cases(script, older, long_tile, small, places)
 
     # Break the credit rule to overflow the queue
     script.note("queue overflow")
@@ -778,6 +798,8 @@ def commands(columns, seed):
     script.read_block(0)
     script.read_block(24)
     script.read_block(28)
+    if script.stepping == 1:
+        nop_overflow(script, long_tile)
     finish(script)
     return script
 
@@ -798,6 +820,9 @@ def reset_core(columns, seed):
         script.note("core reset with three commands queued, access count %s" % ("odd", "even")[parity])
         script.compute(long_tile, wide, block=0, last=True)
         for index in range(3):
+            if script.stepping == 1 and parity == 1 and index == 0:
+                script.nop()
+                continue
             script.compute(short[index], Place(0, 0, 300 + 8 * index, 100 + 2 * index), block=4 + 4 * index,
                            last=True)
         script.pause(10 + parity)
@@ -845,7 +870,7 @@ def reset_apb(columns, seed):
         for index in range(2):
             script.compute(tiles[index], places[index], block=4 * index, last=True)
         script.wait_idle()
-        script.command(0)
+        script.command(model.unknown_word(script.stepping))
         script.wait_idle()
         for index in range(2, 4):
             script.compute(tiles[index], places[index], block=4 * index, last=True)
@@ -859,6 +884,9 @@ def reset_apb(columns, seed):
         script.status(0)
     script.note("APB reset during an access")
     script.pause(25)
+    if script.stepping == 1:
+        script.note("unmapped offsets around both resets")
+        script.pause(26)
     finish(script)
     return script
 
@@ -921,11 +949,116 @@ def clock_ratio(columns, seed):
     return script
 
 
+def nop_cases(script, older, long_tile, small, places):
+    """Stepping B: NOP alone, behind tiles with and without last, in a full queue and at overflow."""
+    columns = script.columns
+    script.note("NOP alone, every bit but the opcode set")
+    script.wait_idle()
+    script.nop(low=(1 << 62) - 1)
+    script.wait_idle()
+    script.status(0)
+
+    # The bench takes the READ latency from an idle READ, then the READ start behind a last tile
+    script.note("READ alone, then READ right behind a last tile")
+    script.read_block(0)
+    script.wait_idle()
+    script.compute(older, REGION_B, block=32, last=True)
+    script.read_block(32)
+    script.wait_idle()
+    script.note("NOP behind a last tile, READ behind the NOP")
+    script.compute(older, REGION_B, block=36, last=True)
+    script.nop(low=model.read_word(0, 256) | model.compute_word(1, 1, 1, 1, 1, 1, 64, 36, True))
+    script.read_block(36)
+    script.wait_idle()
+    script.status(0)
+    script.note("NOP and READ behind two last tiles")
+    script.compute(small[0], places[0], block=40, last=True)
+    script.compute(small[1], places[1], block=44, last=True)
+    script.nop()
+    script.read_block(40)
+    script.read_block(44)
+    script.wait_idle()
+    script.note("unknown opcode behind a last tile does not wait")
+    script.compute(older, REGION_B, block=48, last=True)
+    script.command(model.unknown_word(script.stepping, 0x123456789))
+    script.read_block(48)
+    script.wait_idle()
+    script.status(BAD_COMMAND)
+    script.note("NOP behind a tile without last")
+    script.compute(small[0], places[0], block=52, last=False)
+    script.nop()
+    script.compute(small[1], places[1], block=52, last=True)
+    script.nop()
+    script.read_block(52)
+    script.wait_idle()
+    script.counts()
+    script.status(0)
+
+    # Four NOPs wait behind a long tile, the fourth sent past the credits; a fifth is dropped
+    script.note("NOPs in a full queue")
+    script.compute(long_tile, REGION_A, block=0, last=True)
+    for _ in range(3):
+        script.nop()
+    script.nop(force=True)
+    script.read_block(0)
+    script.wait_idle()
+    script.status(0)
+    script.counts()
+
+
+def nop_overflow(script, long_tile):
+    """Stepping B: with four NOPs waiting behind a long tile, a fifth is dropped. Every NOP goes past the
+    credits, since the earlier overflow cost the sender one."""
+    script.note("NOP at queue overflow")
+    script.wait_idle()
+    script.compute(long_tile, REGION_A, block=4, last=True)
+    for _ in range(4):
+        script.nop(force=True)
+    script.nop(force=True, dropped=True)
+    script.wait_idle()
+    script.status(OVERFLOW)
+    script.counts()
+    script.read_block(4)
+
+
+def refused_offsets(script, rng):
+    """Stepping B: unmapped reads and writes, some aliasing a register if an address bit were lost, have no effect."""
+    columns = script.columns
+    aliases = (0x18, 0x1C, 0x20, 0x24, 0x28, 0x2C, 0x30, 0x34, 0x38, 0x44, 0x4C, 0x84, 0x88, 0x8C, 0x90, 0x94,
+               0xC8, 0xFC)
+    script.note("unmapped offsets refused while tiles run")
+    busy = random_tile(rng, columns, positions=128)
+    script.fill_tile(busy, REGION_B)
+    script.apb_write(ACT_BASE, 0x001500AB)
+    script.apb_write(WT_BASE, 0x00110022)
+    script.command(model.unknown_word(script.stepping))
+    script.compute(busy, REGION_B, block=4, last=True)
+    script.read_block(4)
+    for address in aliases:
+        script.refused(address, write=True, data=0 if address & 0x1C == CTRL else 0xFFFFFFFF)
+        script.refused(address)
+    script.wait_idle()
+    script.note("unmapped offsets refused with a count and a flag held")
+    for address in aliases:
+        script.refused(address)
+        script.refused(address, write=True, data=0 if address & 0x1C == CTRL else 0xFFFFFFFF)
+    script.apb_read(ACT_BASE, 0x001500AB, 0x007F01FF)
+    script.apb_read(WT_BASE, 0x00110022, 0x007F01FF)
+    script.apb_read(CTRL, 1, 1)
+    script.status(BAD_COMMAND)
+    script.counts()
+    script.apb_write(ACT_BASE, 0)
+    script.apb_write(WT_BASE, 0)
+    script.status(0)
+
+
 RUNS = (workload, dense, window_off, back_to_back, accumulate, operands, commands, reset_core, reset_apb,
         reset_race, clock_ratio, picks)
 
 
-def write_runs(folder, columns, seed, generator):
+def write_runs(folder, columns, seed, generator, stepping=0):
+    global STEPPING
+    STEPPING = model.check_stepping(stepping)
     os.makedirs(folder, exist_ok=True)
     for offset, run in enumerate(RUNS):
         script = run(columns, seed + 17 * offset + 1000 * columns)
@@ -939,12 +1072,17 @@ def main():
     parser.add_argument("--columns", type=int, nargs="*", default=[3, 4, 5])
     parser.add_argument("--seed", type=int, default=2026)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--stepping", type=int, choices=model.STEPPINGS, default=0,
+                        help="0 as released (tests/cases), 1 for stepping B (written into its bench patch)")
     args = parser.parse_args()
     generator = "model/gen_cases.py --seed %d" % args.seed
+    if args.stepping:
+        generator += " --stepping %d" % args.stepping
 
     # Write each column count in its own process, since the pick search takes about a minute
     with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
-        jobs = [pool.submit(write_runs, os.path.join(args.out, "c%d" % columns), columns, args.seed, generator)
+        jobs = [pool.submit(write_runs, os.path.join(args.out, "c%d" % columns), columns, args.seed, generator,
+                            args.stepping)
                 for columns in args.columns]
         for job in jobs:
             job.result()

@@ -364,3 +364,71 @@ def read_word(row, beats):
 
 def fill_address(row, group, bitmap, pair):
     return (1 if pair else 0) << 11 | (group & 1) << 10 | (1 if bitmap else 0) << 9 | (row & 0x1FF)
+
+
+# Steppings: 0 as released in every revision, 1 for stepping B of the 1.2 GHz revision
+STEPPING = 0
+STEPPINGS = (0, 1)
+OPCODE_NOP = 0
+OPCODE_COMPUTE = 1
+OPCODE_READ = 2
+OPCODE_UNKNOWN = 3
+REGISTER_END = 0x18
+
+
+def check_stepping(stepping):
+    if stepping not in STEPPINGS:
+        raise ValueError("stepping is 0 (as released) or 1 (stepping B), not %r" % (stepping,))
+    return stepping
+
+
+def command_kind(word, stepping=STEPPING):
+    """Kind of a command word: compute, read, nop (stepping B's opcode 00) or unknown."""
+    opcode = word >> 62 & 3
+    if opcode == OPCODE_COMPUTE:
+        return "compute"
+    if opcode == OPCODE_READ:
+        return "read"
+    if opcode == OPCODE_NOP and check_stepping(stepping) == 1:
+        return "nop"
+    return "unknown"
+
+
+def command_flags(word, stepping=STEPPING):
+    """STATUS flags that a command sets by its opcode alone: bad_command for an unknown opcode."""
+    return 4 if command_kind(word, stepping) == "unknown" else 0
+
+
+def command_waits_for_results(word, stepping=STEPPING):
+    """A READ, and in stepping B a NOP, starts only once every earlier last tile is in the result banks."""
+    return command_kind(word, stepping) in ("read", "nop")
+
+
+def nop_word(stepping=STEPPING):
+    if check_stepping(stepping) != 1:
+        raise ValueError("stepping 0 has no NOP: opcode 00 is unknown there")
+    return OPCODE_NOP << 62
+
+
+def unknown_word(stepping=STEPPING, low=0):
+    """A command word with an unknown opcode: 00 in stepping 0 (as the released cases send), 11 in stepping B."""
+    opcode = OPCODE_NOP if check_stepping(stepping) == 0 else OPCODE_UNKNOWN
+    return opcode << 62 | (low & ((1 << 62) - 1))
+
+
+def config_value(columns, stepping=STEPPING):
+    """CONFIG: lanes, columns, window slots and, in bits 31:24, the stepping."""
+    return LANES | columns << 8 | WINDOW << 16 | check_stepping(stepping) << 24
+
+
+def register_access(offset, stepping=STEPPING):
+    """Outcome of an APB access with the core running.
+
+    "mapped" for the registers, "ignored" for an unmapped offset in stepping 0 (reads 0, writes do
+    nothing, usual handshake) and "refused" for it in stepping B (apb_pslverr after the wait states
+    of an access in reset, no effect, apb_prdata undefined).
+    """
+    offset &= 0xFC
+    if offset < REGISTER_END:
+        return "mapped"
+    return "ignored" if check_stepping(stepping) == 0 else "refused"
