@@ -38,8 +38,15 @@ SLOT_DEF := $(BASE_RESULTS)/6_final.def
 FLOW_OVERRIDES += SLOT_DEF=$(abspath $(SLOT_DEF))
 FLOORPLAN_FILES += flow/config_1200.mk flow/slot_pins.tcl $(SLOT_DEF)
 PLACE_FILES += flow/place_skip_io.tcl
+else ifeq ($(REVISION),1200b)
+VARIANT := $(FAST_VARIANT)b
+FLOW_CONFIG := flow/config_1200.mk
+FLOW_SETTINGS := flow/config_1200.mk flow/config.mk
+CHECKS_BUILD := $(BUILD)/checks/$(REVISION)
+export CLK_PERIOD_PS := $(FAST_PERIOD_PS)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_1200b.json"))["files"]))')
 else
-$(error REVISION is base or 1200, not $(REVISION))
+$(error REVISION is base, 1200 or 1200b, not $(REVISION))
 endif
 SYNTH_DIR := $(FLOW_BUILD)/synth/$(VARIANT)
 RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(VARIANT)
@@ -99,9 +106,12 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 # Final database, DEF, netlist and merged GDS
 finish: $(RESULTS)/6_final.gds
 
+# Stepping B's final database comes from its ECO on the released 1.2 GHz database instead
+ifneq ($(REVISION),1200b)
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_report.tcl
 	$(LAYOUT_FLOW) do-finish
 	$(LAYOUT_FLOW) do-gds
+endif
 
 # Restart from a stage
 clean_synth: clean_floorplan
@@ -123,6 +133,7 @@ clean_route:
 OPENROAD ?= openroad
 LAYOUT_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG="$(FLOW_SETTINGS)" QT_QPA_PLATFORM=offscreen
 REPORTS := $(FLOW_BUILD)/reports/asap7/mxu/$(VARIANT)
+FAST_REPORTS := $(FLOW_BUILD)/reports/asap7/mxu/$(FAST_VARIANT)
 CHECKS := $(FLOW_BUILD)/checks/$(VARIANT)
 SCAN_CHAINS := $(RESULTS)/scan_chains.json
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
@@ -203,6 +214,9 @@ worst_paths: $(BASE_EXTRACTION)/parasitics/SS.spef
 # Timing ECO of the routed base to 0.909 ns
 include eco/eco.mk
 
+# Stepping B, a functional ECO of the 1.2 GHz revision
+include eco/stepping_b.mk
+
 # Final DEF, GDS and netlist, with the synthesized netlist and the scan chains
 final: $(RESULTS)/6_final.gds
 	ls -l $(SYNTH_DIR)/mxu.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(SCAN_CHAINS)
@@ -249,16 +263,19 @@ endef
 $(eval $(call handoff_views,base,$(RESULTS),937))
 $(eval $(call handoff_views,eco,$(ECO_RESULTS),909))
 $(eval $(call handoff_views,1200,$(FAST_RESULTS),$(FAST_PERIOD_PS)))
+$(eval $(call handoff_views,1200b,$(STEPPING_B_RESULTS),$(FAST_PERIOD_PS)))
 
-.PHONY: handoff handoff_base handoff_eco handoff_1200 handoff_check_fails handoff_check_fails_pin
+.PHONY: handoff handoff_base handoff_eco handoff_1200 handoff_1200b handoff_check_fails handoff_check_fails_pin
 .PHONY: handoff_check_fails_supply handoff_check_fails_1200_pin handoff_check_fails_1200_supply
+.PHONY: handoff_check_fails_1200b_pin handoff_check_fails_1200b_supply
 handoff_base: $(HANDOFF)/base/check_views.txt
 handoff_eco: $(HANDOFF)/eco/check_views.txt
 handoff_1200: $(HANDOFF)/1200/check_views.txt
+handoff_1200b: $(HANDOFF)/1200b/check_views.txt
 
-handoff: handoff_base handoff_eco handoff_1200
-	tail -n 1 $(HANDOFF)/base/check_views.txt $(HANDOFF)/eco/check_views.txt $(HANDOFF)/1200/check_views.txt
-	ls -l $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)/1200
+handoff: handoff_base handoff_eco handoff_1200 handoff_1200b
+	tail -n 1 $(foreach revision,base eco 1200 1200b,$(HANDOFF)/$(revision)/check_views.txt)
+	ls -l $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)/1200 $(HANDOFF)/1200b
 
 # Show the view check failing on a revision's abstract with one pin removed
 # Arguments: name, pin, verdict that must fail, revision
@@ -275,9 +292,11 @@ $(eval $(call handoff_fault,pin,fill_valid,lef-ports,base))
 $(eval $(call handoff_fault,supply,VSS,lef-supplies,base))
 $(eval $(call handoff_fault,1200_pin,drain_last,lef-ports,1200))
 $(eval $(call handoff_fault,1200_supply,VDD,lef-supplies,1200))
+$(eval $(call handoff_fault,1200b_pin,apb_pslverr,lef-ports,1200b))
+$(eval $(call handoff_fault,1200b_supply,VSS,lef-supplies,1200b))
 
 handoff_check_fails: handoff_check_fails_pin handoff_check_fails_supply handoff_check_fails_1200_pin \
-    handoff_check_fails_1200_supply
+    handoff_check_fails_1200_supply handoff_check_fails_1200b_pin handoff_check_fails_1200b_supply
 
 # Supply sources of the IR drop setting against the bump map on the routed outline, and a shifted source failing it
 .PHONY: check_bumps check_bumps_fails
@@ -375,9 +394,15 @@ function:
 views:
 	python3 scripts/macro_power_views.py --out $(BUILD)/views
 
+# RTL, testbench and mutants of stepping B, from its patched copies
+.PHONY: stepping_b_function
+stepping_b_function: stepping_b_sources
+	signoff run signoff/mxu_1200b.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_BUILD)/stepping_b_function
+
 # Checks of a landing: function, the flow through placement, equivalence and early sign-off
-check: function check_floorplan check_floorplan_fails check_constraints check_constraints_fails equivalence \
-    xcheck scan early
+check: function stepping_b_function check_floorplan check_floorplan_fails check_constraints check_constraints_fails \
+    equivalence xcheck scan early
 
 # Both revisions from a clean checkout to GDS, the ECO included, the project's own scripts on each, then the sign-off
 # command on each configuration
@@ -421,10 +446,12 @@ revision_scripts: final
 
 # A release run writes its figures to runs/signoff.csv, which is then committed; SIGNOFF_RECORD= leaves it as it is
 SIGNOFF_RECORD ?= --record
-signoff: final views signoff_scripts eco eco_scripts revision_1200 revision_1200_scripts handoff handoff_check_fails
+signoff: final views signoff_scripts eco eco_scripts revision_1200 revision_1200_scripts stepping_b stepping_b_scripts \
+    handoff handoff_check_fails
 	status=0; \
 	    signoff run signoff/mxu.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu || status=1; \
 	    signoff run signoff/mxu_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_eco || status=1; \
 	    signoff run signoff/mxu_1200.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_1200 || status=1; \
+	    signoff run signoff/mxu_1200b.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_1200b || status=1; \
 	    exit $$status
 

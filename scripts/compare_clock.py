@@ -28,10 +28,15 @@ def read_report(path):
     return figures
 
 
-base_path, eco_path = sys.argv[1:3]
+# A functional ECO keeps the clock tree, so with --equal every figure must stay within 0.15 ps of the start's.
+# The clock wires stay as they are, but a signal wire routed again beside one changes its coupling, which moved
+# an arrival by up to a tenth of a picosecond.
+equal = "--equal" in sys.argv
+base_path, eco_path = [argument for argument in sys.argv[1:] if argument != "--equal"]
 base = read_report(base_path)
 eco = read_report(eco_path)
 longer = 0
+changed = 0
 for key in sorted(base):
     if key not in eco:
         sys.exit(f"compare_clock: {eco_path} has no {key[1]} figure for {key[0]}")
@@ -39,6 +44,14 @@ for key in sorted(base):
     print(f"CLOCK {clock} {figure}: base {base[key]:.1f} ps, ECO {eco[key]:.1f} ps, change {eco[key] - base[key]:+.1f} ps")
     if figure != "skew" and eco[key] > base[key]:
         longer += 1
+    if abs(eco[key] - base[key]) > 0.15:
+        changed += 1
+if equal and changed:
+    print(f"CLOCK FAILED: {changed} figures of the ECO revision differ from the start's")
+    sys.exit(1)
+if equal:
+    print("CLOCK PASSED: the ECO revision's insertion and skew equal the start's")
+    sys.exit(0)
 if longer:
     print(f"CLOCK FAILED: the ECO revision's insertion is longer than the base's in {longer} figures")
     sys.exit(1)

@@ -14,3 +14,10 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Read bits that no register has
+# Stepping B reads the stepping in bit 24, so this entry is kept out of the common include.
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]"]
+reason = "no register has a bit there, so they read as zero"

@@ -33,3 +33,10 @@ max = 0.833
 # The workload runs the core clock at this revision's period
 [power]
 workload = "test=workload +period_ns=0.833"
+
+# Read bits that no register has
+# Stepping B reads the stepping in bit 24, so this entry is kept out of the common include.
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]"]
+reason = "no register has a bit there, so they read as zero"

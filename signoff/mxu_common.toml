@@ -63,11 +63,6 @@ what = "unread_input"
 names = ["apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register has a writable bit there"
 
-[[allow]]
-what = "constant_output"
-names = ["apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]"]
-reason = "no register has a bit there, so they read as zero"
-
 # Power and IR drop
 # The chip's bumps are taken on a 50 um pitch for each rail, from the tile's
 # origin: VSS at 0, 50, 100 and 150 um in x and y, VDD at 25, 75 and 125 um.
