@@ -446,12 +446,13 @@ revision_scripts: final
 
 # A release run writes its figures to runs/signoff.csv, which is then committed; SIGNOFF_RECORD= leaves it as it is
 SIGNOFF_RECORD ?= --record
-signoff: final views signoff_scripts eco eco_scripts revision_1200 revision_1200_scripts stepping_b stepping_b_scripts \
-    handoff handoff_check_fails
+signoff: final views signoff_scripts eco eco_scripts revision_1200 revision_1200_scripts stepping_b_sources stepping_b \
+    stepping_b_scripts handoff handoff_check_fails
 	status=0; \
 	    signoff run signoff/mxu.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu || status=1; \
 	    signoff run signoff/mxu_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_eco || status=1; \
 	    signoff run signoff/mxu_1200.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_1200 || status=1; \
 	    signoff run signoff/mxu_1200b.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_1200b || status=1; \
+	    $(MAKE) --no-print-directory REVISION=1200b stepping_b_endpoints stepping_b_endpoints_fails || status=1; \
 	    exit $$status
 

@@ -3,7 +3,7 @@ Lavender-MXU integration
 
 Lavender-MXU is a hard block of 157.14 x 157.14 um in the ASAP7 kit, with
 16 SRAM macros inside, two clocks (``clk`` and ``pclk``) and its supplies on
-an M9 mesh. It ships in three revisions with the same ports, pins, outline,
+an M9 mesh. It ships in four revisions with the same ports, pins, outline,
 macro placement and bump map, so each drops into the same slot of the
 array.
 This page tells you how to place it, power it, clock it and time it at the
@@ -33,6 +33,11 @@ and the layout in the specification.
      - build/flow/handoff/1200/
      - a layout of its own from the frozen RTL in the base's outline and
        pins (run 011), and release 1.1 (run 013, commit 1884783)
+   * - 1.2 GHz, stepping B
+     - 1.2 GHz (0.833 ns)
+     - build/flow/handoff/1200b/
+     - a functional ECO of the 1.2 GHz layout of release 1.1 (run 014),
+       release 1.2 (run 015)
 
 Every revision runs ``pclk`` at 100 MHz. Each folder holds the same set of
 views. The 1.2 GHz revision has its own cells, clock tree and wiring, so its
@@ -473,13 +478,71 @@ outside the block. Time shift with the ``mxu_shift_*`` models and
 ``mxu_shift.sdc``. Capture has no view of its own, and the netlist checks do
 not cover it (Lavender-MXU netlist checks, section What is not covered).
 
+Stepping B
+----------
+
+Stepping B is the 1.2 GHz revision with a functional change that software
+sees, made on its routed database. Every released cell keeps its place, the
+clock tree and its arrivals are those of the 1.2 GHz revision, and nine cells
+are added in free sites (specification, section Stepping B). For the top,
+three things differ:
+
+* Opcode 00 is NOP, a fence that waits for earlier results and returns a
+  credit, instead of an unknown command. Opcode 11 is still unknown.
+* An APB access at offsets 0x18 to 0xFC completes with ``apb_pslverr`` after
+  one wait state and has no effect. ``apb_prdata`` is not defined then.
+* ``CONFIG`` bits 31:24 read 1, so software can tell stepping B from the
+  released parts, which read 0. ``apb_prdata[24]`` is now driven by logic
+  and has a clock-to-output arc from ``pclk``, where the released models have
+  none.
+
+The ``clk`` side of the timing models is unchanged within 1 ps. On the
+``pclk`` side the new decode lengthens the APB inputs' setup, and bit 24 gains
+its arc. The figures below are the largest entries of each table, from the
+views of run 014:
+
+.. list-table:: Timing model arcs that differ (ps)
+   :header-rows: 1
+
+   * - Arc
+     - 1.2 GHz, SS
+     - Stepping B, SS
+     - 1.2 GHz, FF
+     - Stepping B, FF
+   * - ``apb_paddr[7:3]`` setup to ``pclk``
+     - 117 to 120
+     - 272 to 321
+     - 63 to 65
+     - 142 to 165
+   * - ``apb_psel``, ``apb_penable`` setup to ``pclk``
+     - 249 to 251
+     - 276 to 278
+     - 116 to 117
+     - 130 to 131
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable`` hold to ``pclk``
+     - 38 to 63
+     - 34 to 61
+     - 28 to 44
+     - 26 to 43
+   * - ``pclk`` to ``apb_prdata[24]``
+     - none (tied low)
+     - 780
+     - none
+     - 395
+
+Each of these is far inside the APB budgets of 5 ns for inputs and outputs.
+The workload takes 32.4 mW at SS, the same as the 1.2 GHz revision to within
+0.1 mW (run 014), and the static drop is 2.56% on VDD and 2.04% on VSS. Both
+are estimates, for the same reason as in the other revisions.
+
 Building and checking the views
 -------------------------------
 
-``make handoff`` writes the views of all three revisions and checks each.
+``make handoff`` writes the views of all four revisions and checks each.
 The base views come from the routed database of the flow. The ECO views need
 the ECO's routed database, which ``make eco`` writes, and the 1.2 GHz views
-that revision's, which ``make revision_1200`` writes. ``make handoff_base``
+that revision's, which ``make revision_1200`` writes. Stepping B's views
+need its final database, which ``make stepping_b`` writes. ``make handoff_base``
 builds the base alone. Each model is written in a session of its own, because with
 several corners loaded the fast model gets the slow clock-to-output. The SDC
 is generated from the mode's constraints and the clock arrivals that these
@@ -515,5 +578,6 @@ The check compares the views with the routed DEF and fails on any fault.
 
 ``make handoff_check_fails`` runs the check on the base abstract with
 ``fill_valid`` removed and with ``VSS`` removed, and on the 1.2 GHz abstract
-with ``drain_last`` removed and with ``VDD`` removed, and passes only when
-``lef-ports`` and ``lef-supplies`` fail.
+with ``drain_last`` removed and with ``VDD`` removed, and on stepping B's
+abstract with ``apb_pslverr`` removed and with ``VSS`` removed, and passes only
+when ``lef-ports`` and ``lef-supplies`` fail.

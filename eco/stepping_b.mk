@@ -146,6 +146,38 @@ stepping_b_utilization: $(RESULTS)/6_final.gds
 	$(LAYOUT_ENV) LAYOUT_DB=$(RESULTS)/6_final.odb SLVT_LIMIT_PERCENT=$(SLVT_LIMIT_PERCENT) $(LAYOUT_SCRIPT) \
 	    scripts/report_utilization.tcl | grep -E '^(UTILIZATION|CELLS)' | tee $(STEPPING_B_LOG)/utilization.txt
 
+# Slack into the changed compare points, before and after, on sign-off's extraction of each layout
+# It reads the parasitics of the sign-off runs, so it runs after make signoff.
+STEPPING_B_ENDPOINTS := cmd.entries*/D cmd.read_pointer*/D cmd.write_pointer*/D cmd.waiting*/D cmd.running_last*/D \
+    cmd.unknown_done*/D regs.flags?2?*/D regs.flags?3?*/D apb.busy*/D apb.ready?_SDFF*/D apb.error*/D \
+    apb.request_toggle*/D apb.request_gate.gate/ENA
+.PHONY: stepping_b_endpoints stepping_b_endpoints_fails
+stepping_b_endpoints:
+	for run in 1200:setup:SS 1200:hold:FF 1200b:setup:SS 1200b:hold:FF; do \
+	    IFS=: read revision check corner <<< "$$run"; \
+	    libs="$(SLOW_LIBS)"; \
+	    endpoints="$(STEPPING_B_ENDPOINTS)"; [ $$revision = 1200b ] && endpoints="$$endpoints apb_prdata[24]"; \
+	    env LIB_FILES="$${libs//_SS_/_$${corner}_}" LAYOUT_DB=$(FLOW_BUILD)/results/asap7/mxu/columns4_$$revision/6_final.odb \
+	        MODE_SDC=constraints/func.sdc SPEF_FILE=$(SIGNOFF_BUILD)/mxu_$$revision/parasitics/$$corner.spef \
+	        CHECK=$$check CORNER_NAME=$$corner ENDPOINTS="$$endpoints" $(LAYOUT_SCRIPT) scripts/report_endpoints.tcl \
+	        | grep -E '^ENDPOINT' | sed "s/^/$$revision /"; \
+	done | tee $(STEPPING_B_LOG)/endpoints.txt
+
+# Show the report stopping at the released output that no path reaches
+stepping_b_endpoints_fails:
+	mkdir -p $(CHECKS)
+	! env LIB_FILES="$(SLOW_LIBS)" LAYOUT_DB=$(FAST_RESULTS)/6_final.odb MODE_SDC=constraints/func.sdc \
+	    SPEF_FILE=$(SIGNOFF_BUILD)/mxu_1200/parasitics/SS.spef CHECK=setup CORNER_NAME=SS ENDPOINTS='apb_prdata[24]' \
+	    $(LAYOUT_SCRIPT) scripts/report_endpoints.tcl > $(CHECKS)/bad_endpoints.log 2>&1
+	grep -E 'no timed path ends at apb_prdata\[24\]' $(CHECKS)/bad_endpoints.log
+
+# Map of the cells that stepping B added, as committed in doc/images/stepping_b_changes.png
+.PHONY: stepping_b_map
+stepping_b_map: $(RESULTS)/6_final.gds
+	awk '$$1 == "add" { print "add", $$2, "-", $$3 }' $(RESULTS)/eco_changes.txt > $(STEPPING_B_LOG)/added.txt
+	python3 scripts/eco_map.py $(RESULTS)/6_final.def $(STEPPING_B_LOG)/added.txt $(FLOW_BUILD)/$(VARIANT)_changes.png \
+	    $(foreach macro,$(SRAM_MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef)
+
 # The project's own scripts on stepping B
 stepping_b_checks: final stepping_b_layout_count stepping_b_layout_count_fails stepping_b_points stepping_b_points_fails stepping_b_changed_points \
     stepping_b_changed_points_fails stepping_b_clock stepping_b_clock_fails stepping_b_utilization

@@ -29,6 +29,21 @@ mxu_1200,setup_slack_ns,0.012967
 mxu_1200,synth_cells,45373
 mxu_1200,timed_endpoints,32431
 mxu_1200,wire_length_um,353408
+mxu_1200b,bench_dense_cycles,256
+mxu_1200b,bench_sparse_cycles,134
+mxu_1200b,cell_area_um2,7510.73
+mxu_1200b,core_area_um2,23354
+mxu_1200b,die_area_um2,24693
+mxu_1200b,excepted_endpoints,954
+mxu_1200b,exceptions,19
+mxu_1200b,hold_slack_ns,0.009322
+mxu_1200b,max_delays_ns,1.77
+mxu_1200b,period_ns,0.833
+mxu_1200b,power_mw,32.4165
+mxu_1200b,setup_slack_ns,0.012967
+mxu_1200b,synth_cells,45158
+mxu_1200b,timed_endpoints,32433
+mxu_1200b,wire_length_um,353512
 mxu_eco,bench_dense_cycles,256
 mxu_eco,bench_sparse_cycles,134
 mxu_eco,cell_area_um2,7464.8

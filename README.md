@@ -7,18 +7,21 @@ plus bitmaps and skipping the products in which either operand is zero. Operands
 arrive over a 128-bit fill link into two banked operand buffers, commands over a
 64-bit credit link, results leave over a 128-bit drain link, and an APB3 port
 reaches the registers. The block is flat, with 16 SRAM macros, in the ASAP7 kit.
-It ships in three revisions with the same function, outline, pins, macro
-placement and bump map, so each drops into the same slot of the array. The
-base runs at 1.067 GHz (0.937 ns). The ECO revision runs at 1.1 GHz
-(0.909 ns), by a timing ECO on the base's routed database. The 1.2 GHz
-revision (0.833 ns) is synthesized and laid out anew from the frozen RTL in
-the base's outline and pins.
+It ships in four revisions with the same outline, pins, macro placement and
+bump map, so each drops into the same slot of the array. The base runs at
+1.067 GHz (0.937 ns). The ECO revision runs at 1.1 GHz (0.909 ns), by a
+timing ECO on the base's routed database. The 1.2 GHz revision (0.833 ns) is
+synthesized and laid out anew from the frozen RTL in the base's outline and
+pins. Stepping B of the 1.2 GHz revision changes what software sees (opcode
+00 is a NOP fence, unmapped APB offsets are refused, `CONFIG` gives the
+stepping) by a functional ECO on that revision's routed database.
 
 ![Routed layout of the 1.2 GHz revision](doc/images/layout_1200.png)
 
 The picture is the 1.2 GHz revision's routed layout (`make REVISION=1200
-image_route LAYOUT_IMAGE_WIDTH=600`). The ECO revision's is in
-doc/images/layout_eco.png.
+image_route LAYOUT_IMAGE_WIDTH=600`), which stepping B keeps with nine cells
+added (doc/images/stepping_b_changes.png, `make REVISION=1200b
+stepping_b_map`). The ECO revision's is in doc/images/layout_eco.png.
 
 **Status.** Release 1.1 is commit 1884783. All three revisions are signed
 off there: `make signoff` in a clean checkout of that commit rebuilt the
@@ -111,6 +114,35 @@ Figures from release run 013 (`make signoff` in a clean checkout of
 | Supply points on the bump map | as the base | pass | `make REVISION=1200 check_bumps` |
 | Power on the workload at 0.833 ns | | 32.4 mW | sign-off, `power` |
 
+### 1.2 GHz revision, stepping B (0.833 ns)
+
+Figures from run 014 (commit cc0ed5c, with the run's own scripts added by
+the following commits), a functional ECO on the routed database of the
+1.2 GHz revision as released in 1.1. Stepping B's RTL is frozen at cc0ed5c,
+the commit of its patch.
+
+| Target | Limit | Result | Measured by |
+|---|---|---|---|
+| Setup at SS, every mode | no negative slack | +13.0 ps (func), +216.4 ps (shift) | sign-off, `slack` |
+| Hold at SS and FF, every mode | no negative slack | +9.3 ps (FF), +26.3 ps (SS) | sign-off, `slack` |
+| Period | at most 0.833 ns | 0.833 ns | sign-off, `goals` |
+| Clock insertion delay, every corner | at most 350 ps, equal to the 1.2 GHz revision's | SS 278.5 ps at registers, 322.8 ps at SRAM clock pins; TT 204.1 and 239.4 ps; FF 165.8 and 192.2 ps; within 0.1 ps of the 1.2 GHz revision | `make REVISION=1200b stepping_b_clock` |
+| Clock skew, every corner | port registers within 41.7 ps of their mean; equal to the 1.2 GHz revision's | late to late 33.8 ps (SS), 22.6 ps (TT), 20.8 ps (FF), as released; port registers within 11.6 ps (SS) | `make REVISION=1200b stepping_b_clock`; sign-off, `clocks` |
+| SLVT share of cells | at most 32% | 7.8% | `make REVISION=1200b stepping_b_utilization` |
+| Static IR drop per rail, SS | at most 3% | VDD 2.56%, VSS 2.04% | sign-off, `ir` |
+| Frozen against the released 1.2 GHz layout: ports, pins, pin order, outline, placement, clock tree | unchanged | 0 changes, with the removed tie cell of `apb_prdata[24]` as the one listed exception | sign-off, `frozen` |
+| ECO changes | changed cones only, no start cell moved | 9 cells added, 1 removed, 0 resized, 0 moved, 10 pins reconnected; 13 fill and decap cells removed and 21 added; 28 nets routed again, all touched ones, 0 untouched | `make REVISION=1200b stepping_b_layout_count` |
+| Equivalence with stepping B's RTL | proved | routed netlist proved; sign-off's equiv (routed against synthesized) and rtl pass | `make REVISION=1200b stepping_b_checks`; sign-off, `equiv`, `rtl` |
+| Compare points against the released netlist | only those the change must alter | 217 of 32,013 differ, each in the list eco/stepping_b/changed_points.txt | `make REVISION=1200b stepping_b_changed_points` |
+| Same slot as the base | unchanged | outline, core, 16 macros and 444 signal pins as the base; supply points on the bump map | `make REVISION=1200b check_slot check_bumps` |
+| Die area | at most 24,700 um2 | 24,693 um2 | sign-off, `goals` |
+| Cells | about 48,000 (ceiling 96,000) | 45,158 synthesized, 52,101 routed | sign-off, `size`, `placement` |
+| Dense K=256 tile, K=256 at 50% density | 256 and 160 cycles | 256, 134 | sign-off, `goals` |
+| DRC, LVS, routing | clean | 0 violations (14 stock-block rules not judged), LVS clean, 0 router violations | sign-off, `drc`, `lvs`, `routing` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.5%; 30 of 30, 19 of 20 | sign-off, `coverage`, `mutants` |
+| Scan shift, all 11 chains, and no X after reset | pass | pass on the routed netlist | `make REVISION=1200b stepping_b_checks` |
+| Power on the workload at 0.833 ns | | 32.4 mW | sign-off, `power` |
+
 The block is flat, so there is no flat timing across a hierarchy to check.
 
 ## Using the repository
@@ -123,13 +155,15 @@ which also gives their versions and which one runs each step.
 | Command | What it does |
 |---|---|
 | `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. About 10 minutes on 8 threads (.ci/run took 10 min 34 s on a clean checkout of baa1f10). |
-| `make signoff` | All three revisions from a clean checkout: the base to GDS, the ECO on its routed database, the 1.2 GHz revision in the base's slot, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml, signoff/mxu_eco.toml and signoff/mxu_1200.toml with `--record`. About 97 minutes on 8 threads (run 013). |
+| `make signoff` | All four revisions from a clean checkout: the base to GDS, the ECO on its routed database, the 1.2 GHz revision in the base's slot, stepping B on the 1.2 GHz revision's routed database, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml, signoff/mxu_eco.toml, signoff/mxu_1200.toml and signoff/mxu_1200b.toml with `--record`, and the slack into stepping B's changed compare points. About 97 minutes on 8 threads for three revisions (run 013). |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage, at `COLUMNS=4`. Each stage saves its database, and `make clean_STAGE` restarts from it. With `REVISION=1200`, the same for the 1.2 GHz revision (build/flow/results/asap7/mxu/columns4_1200/), which needs the base's routed DEF. |
+| `make stepping_b stepping_b_scripts` | Stepping B from the released 1.2 GHz database: the RTL patch applied to a copy and synthesized, the netlist change, the layout stage and GDS (build/flow/results/asap7/mxu/columns4_1200b/), then its own checks (`make REVISION=1200b stepping_b_checks`): equivalence with its RTL, the compare points against the released netlist, layout changes, insertion and skew against the released revision, utilization, scan shift, the four-state check, the floorplan, bump and slot checks, with their failing cases. |
+| `make stepping_b_function` | Stepping B's sources from their patches (`make stepping_b_sources`), then the sign-off command's lock, design, bench, coverage and mutants on signoff/mxu_1200b.toml. Part of `make check`. |
 | `make revision_1200 revision_1200_scripts` | The 1.2 GHz revision to GDS, then its own checks: scan shift, the four-state check and equivalence on its routed netlist, insertion and skew at SS, TT and FF, utilization with the SLVT limit, the floorplan, bump and slot checks, with their failing cases. |
 | `make worst_paths` | The worst setup and hold ends of the routed base on sign-off's extraction, at 0.937, 0.909 and 0.833 ns, by class (runs 007 and 010). |
 | `make eco` | Copies the routed base and runs the ECO rounds in eco/, the routing of touched nets, the final database and GDS (build/flow/results/asap7/mxu/columns4_eco/). |
 | `make eco_scripts` | The ECO's own checks: changed-instance count, equivalence of each round, insertion against the base, utilization and Vt shares, floorplan and bump checks, scan shift and the four-state check, with their failing cases. |
-| `make handoff` | The hand-off views of all three revisions in build/flow/handoff/base/, eco/ and 1200/: database, GDS, abstract LEF with supply pins, a Liberty model for each corner and mode, netlist, SPEF and SDC, and a check of their ports ([doc/integration.rst](doc/integration.rst)). |
+| `make handoff` | The hand-off views of all four revisions in build/flow/handoff/base/, eco/, 1200/ and 1200b/: database, GDS, abstract LEF with supply pins, a Liberty model for each corner and mode, netlist, SPEF and SDC, and a check of their ports ([doc/integration.rst](doc/integration.rst)). |
 | `make check_bumps` | The IR drop check's supply points against the bump map on the routed outline. |
 | `make timing_STAGE utilization_STAGE clock_report image_route eco_image eco_map` | Timing per mode and corner, utilization and Vt shares, insertion delay and skew, and the pictures. |
 
@@ -153,7 +187,9 @@ constrained and every constraint matched in the flow
 (`scripts/report_clock.tcl`, and `scripts/compare_clock.py` for the ECO
 against the base), the ECO's changed instances (`scripts/count_eco_changes.py`),
 the bump map (`scripts/check_bumps.py`), the 1.2 GHz revision's outline,
-macros and pins against the base (`scripts/check_slot.py`), the hand-off views
+macros and pins against the base (`scripts/check_slot.py`), stepping B's compare
+points by simulation (`scripts/compare_points.py`) and its layout changes
+(`scripts/count_layout_changes.py`), the hand-off views
 (`scripts/check_views.tcl`), the scan shift through every chain
 (`tests/scan/`) and the four-state check after reset (`tests/xcheck/`).
 
@@ -175,8 +211,14 @@ Closed:
 - The flow's IR drop figure, now within 0.3 points of sign-off's, and the
   layout tool's 4.4 ps setup gap, traced to its timing of equal gate inputs
   and removed from the project's timing reports (run 012).
-- The hand-off views of all three revisions (`make handoff`) and the
+- The hand-off views of all four revisions (`make handoff`) and the
   integration notes in [doc/integration.rst](doc/integration.rst).
+- Stepping B of the 1.2 GHz revision: specification and review (R14 to R18),
+  the bench patch, the RTL patch (frozen at cc0ed5c), the netlist change and
+  layout stage on the released database, SIGNOFF PASS on
+  signoff/mxu_1200b.toml and its own scripts passing (run 014), with the
+  layout readings of the released 1.2 GHz revision's overflow and `GATE.S.1`
+  markers.
 
 Open, and what limits each:
 
@@ -222,6 +264,20 @@ Open, and what limits each:
 - ECO round 1 changed no wire, so the branch of eco/route.tcl that routes
   touched nets again has never run on this design, and no round repairs
   hold (round 1 checks that hold at FF stays at least 5 ps, and it stayed
-  at 9.4 ps).
+  at 9.4 ps). Stepping B routes its touched nets in a stage of its own
+  (eco/stepping_b/layout.tcl), whose repair branch (threshold swaps and hold
+  buffers) ran only on a test change, since stepping B needed none.
+- The common include no longer lists `apb_prdata[24]` as a constant output,
+  because stepping B drives it. The entry moved into each released
+  configuration, which judges exactly what it judged before.
+- Stepping B's bench learns the edge at which a READ starts from the design
+  and holds every NOP to it, so a design that started both late by the same
+  number of edges would pass. It tries 18 of the 58 unmapped offsets, and a
+  NOP cannot be reset while it runs, because it completes at its start
+  (doc/test.rst, section Stepping B bench).
+- The compare-point check against the released netlist rests on the
+  equivalence checker's list of differences, which its report marks as
+  truncated although it holds all 217 points counted. The simulated
+  comparison finds the same 217.
 
 No sign-off item is pending, so there is no signoff/pending list.
