@@ -196,3 +196,15 @@ Runs
      - 24,693
      - 7,464.8 (base), 7,510.0 (1.2 GHz)
      - 013
+   * - stepping B, functional ECO on the 1.2 GHz database
+     - cc0ed5c (stepping B's patch)
+     - ECO to GDS, sign-off of mxu_1200b
+     - +13.0
+     - 0
+     - +9.3
+     - none (incremental route of 28 nets)
+     - 0
+     - 52,101
+     - 24,693
+     - 7,510.7
+     - 014
