@@ -74,6 +74,10 @@ $(RESULTS)/6_1_fill.odb: $(RESULTS)/eco_1.odb eco/stepping_b/layout.tcl scripts/
 	grep '^ECO' $(STEPPING_B_LOG)/layout.log
 
 # Final report, DEF, netlist, extraction and GDS
+# The layout starts from the released netlist, so the synthesis of the patched RTL is needed only as the
+# reference of the checks and of sign-off.
+final: $(SYNTH_DIR)/mxu.v
+
 $(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb flow/final_report.tcl
 	$(LAYOUT_FLOW) do-6_report
 	$(LAYOUT_FLOW) do-gds
