@@ -1035,7 +1035,8 @@ RTL patch
 The frozen RTL stays in ``rtl/``, so that every released database still
 rebuilds. ``eco/stepping_b/rtl.patch`` is applied by make to a copy in
 ``build/stepping_b/``, and ``design_1200b.json`` names that copy. The patch
-changes two units and adds no register:
+changes two units and adds no register. Stepping B's RTL is frozen at commit
+cc0ed5c, which adds the patch.
 
 .. list-table::
    :header-rows: 1

@@ -110,10 +110,44 @@ added no buffer.
    * - Router violations after the incremental route
      - 0
 
-The 13 fill and decap cells that made room are named in
-``build/flow/reports/asap7/mxu/columns4_1200b/stepping_b/layout_changes.txt``.
-Sign-off's ``frozen`` check does not count fill cells, so they need no
-exception. ``eco_bad_command`` stands at (35.4, 134.2) um in the command unit.
+These 13 fill and decap cells made room for the new cells, and 21 new fill
+and decap cells (named ``ECO_FILL_*``) fill what the new cells left of their
+sites. Sign-off's ``frozen`` check does not count fill cells, so they need no
+exception.
+
+.. list-table:: Fill and decap cells taken out
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - For
+   * - ``FILLER_489_615``
+     - DECAPx10 (RVT)
+     - ``eco_bad_command``
+   * - ``FILLER_508_185``
+     - DECAPx10 (RVT)
+     - ``eco_config_low``
+   * - ``FILLER_511_170``, ``FILLER_511_176``
+     - DECAPx2, FILLERxp5 (LVT)
+     - ``eco_config``
+   * - ``FILLER_542_794``, ``FILLER_542_816``
+     - DECAPx10 (LVT)
+     - ``eco_config_output``
+   * - ``FILLER_547_89``, ``FILLER_547_103``, ``FILLER_547_107``
+     - DECAPx6, DECAPx1, FILLERxp5 (RVT)
+     - ``eco_refuse``
+   * - ``FILLER_548_93``, ``FILLER_548_107``
+     - DECAPx6, DECAPx1 (RVT)
+     - ``eco_start``
+   * - ``FILLER_554_105``
+     - DECAPx10 (RVT)
+     - ``eco_mapped``, ``eco_unmapped``
+   * - ``FILLER_557_114``
+     - DECAPx6 (RVT)
+     - ``eco_unmapped_high``
+
+The decap cells taken out have 72 units of decap width (DECAPx1 counts one)
+of the die's 276,226 (0.03%), and part of that comes back in the new fill. ``eco_bad_command`` stands at (35.4, 134.2) um in the command unit.
 The APB cells stand at x 7.7 to 12.2 um and y 139 to 153 um beside the APB
 slave's registers, and the output buffer at (46.0, 148.5) um, halfway to the
 ``apb_prdata[24]`` pin on the north edge.
@@ -176,6 +210,42 @@ within 0.1 ps (``stepping_b_clock``). The first comparison, held to 0.05 ps,
 failed on the SS insertion at registers (278.4 against 278.5 ps): the clock
 wires are unchanged, but a rerouted signal wire beside one changes its
 coupling. The comparison now allows 0.15 ps.
+
+Metal-only
+----------
+
+Had the change been made in the metal layers alone, the base layers would
+have needed these spare cells before tapeout, near the APB slave (eight)
+and the command unit (one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Count
+     - Serves
+   * - AND2
+     - 3
+     - ``eco_bad_command``, ``eco_start``, ``eco_config``
+   * - AO21
+     - 2
+     - ``eco_unmapped``, ``eco_refuse``
+   * - AND5
+     - 1
+     - ``eco_config_low``
+   * - OR3
+     - 1
+     - ``eco_unmapped_high``
+   * - INV
+     - 1
+     - ``eco_mapped``
+   * - BUF
+     - 1
+     - ``eco_config_output``
+
+The ten reconnected pins and the removed tie cell need no spare. Nine spares
+of five kinds in all, placed as pairs of cells within about 20 um of those
+two units, would have served.
 
 Sign-off
 --------
