@@ -154,7 +154,7 @@ which also gives their versions and which one runs each step.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. About 10 minutes on 8 threads (.ci/run took 10 min 34 s on a clean checkout of baa1f10). |
+| `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. With stepping B's function checks, about 13 minutes on 8 threads (.ci/run took 13 min 26 s on a clean checkout of 9f604ce with an empty HOME, while a `make signoff` shared the machine). |
 | `make signoff` | All four revisions from a clean checkout: the base to GDS, the ECO on its routed database, the 1.2 GHz revision in the base's slot, stepping B on the 1.2 GHz revision's routed database, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml, signoff/mxu_eco.toml, signoff/mxu_1200.toml and signoff/mxu_1200b.toml with `--record`, and the slack into stepping B's changed compare points. About 97 minutes on 8 threads for three revisions (run 013). |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage, at `COLUMNS=4`. Each stage saves its database, and `make clean_STAGE` restarts from it. With `REVISION=1200`, the same for the 1.2 GHz revision (build/flow/results/asap7/mxu/columns4_1200/), which needs the base's routed DEF. |
 | `make stepping_b stepping_b_scripts` | Stepping B from the released 1.2 GHz database: the RTL patch applied to a copy and synthesized, the netlist change, the layout stage and GDS (build/flow/results/asap7/mxu/columns4_1200b/), then its own checks (`make REVISION=1200b stepping_b_checks`): equivalence with its RTL, the compare points against the released netlist, layout changes, insertion and skew against the released revision, utilization, scan shift, the four-state check, the floorplan, bump and slot checks, with their failing cases. |
