@@ -193,7 +193,7 @@ the same way before its RTL patch was written.
      - The frozen RTL stays in ``rtl/``. The change is a patch in ``eco/``
        that make applies to a copy, with a design file of its own.
      - ``make signoff``: released DEFs byte for byte as in release 1.1, four
-       configurations signed off
+       configurations signed off (release run 015)
    * - R17
      - The locked bench sends opcode 00 in the ``presetn`` test and expects
        ``bad_command``, reads 0x18 and 0xFC without an error, and fails an

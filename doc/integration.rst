@@ -532,7 +532,8 @@ views of run 014:
 
 Each of these is far inside the APB budgets of 5 ns for inputs and outputs.
 The workload takes 32.4 mW at SS, the same as the 1.2 GHz revision to within
-0.1 mW (run 014), and the static drop is 2.56% on VDD and 2.04% on VSS. Both
+0.1 mW (run 014, and release run 015 on the same layout), and the static
+drop is 2.56% on VDD and 2.04% on VSS. Both
 are estimates, for the same reason as in the other revisions.
 
 Building and checking the views

@@ -208,3 +208,15 @@ Runs
      - 24,693
      - 7,510.7
      - 014
+   * - release 1.2, all four revisions
+     - a1a36f0, stepping B cc0ed5c (release 7866141)
+     - GDS, ECOs, sign-off of all four
+     - +27.5 (base), +12.8 (ECO), +13.0 (1.2 GHz, stepping B)
+     - 0
+     - +9.4 (base, ECO), +9.3 (1.2 GHz, stepping B)
+     - 8 edges (base), 29 edges (1.2 GHz), none (stepping B, incremental)
+     - 0
+     - 51,631 (base), 52,093 (1.2 GHz), 52,101 (stepping B)
+     - 24,693
+     - 7,464.8 (base), 7,510.0 (1.2 GHz), 7,510.7 (stepping B)
+     - 015

@@ -23,14 +23,16 @@ image_route LAYOUT_IMAGE_WIDTH=600`), which stepping B keeps with nine cells
 added (doc/images/stepping_b_changes.png, `make REVISION=1200b
 stepping_b_map`). The ECO revision's is in doc/images/layout_eco.png.
 
-**Status.** Release 1.1 is commit 1884783. All three revisions are signed
+**Status.** Release 1.2 is commit 7866141. All four revisions are signed
 off there: `make signoff` in a clean checkout of that commit rebuilt the
-base, the ECO and the 1.2 GHz revision and gave SIGNOFF PASS on
-signoff/mxu.toml (base, 1.067 GHz), signoff/mxu_eco.toml (ECO, 1.1 GHz) and
-signoff/mxu_1200.toml (1.2 GHz), with the project's own scripts passing on
-each (release run 013). Release 1.0 (commit 8be06a9, run 009) stays as
-released, and the base's and ECO's layouts are byte for byte the same in
-both releases. See [Closed and open](#closed-and-open).
+base, the ECO, the 1.2 GHz revision and its stepping B and gave SIGNOFF PASS
+on signoff/mxu.toml (base, 1.067 GHz), signoff/mxu_eco.toml (ECO, 1.1 GHz),
+signoff/mxu_1200.toml (1.2 GHz) and signoff/mxu_1200b.toml (1.2 GHz,
+stepping B), with the project's own scripts passing on each (release run
+015). Release 1.1 (commit 1884783, run 013) and release 1.0 (commit
+8be06a9, run 009) stay as released: the base's, the ECO's and the 1.2 GHz
+revision's layouts are byte for byte the same in every release that holds
+them. See [Closed and open](#closed-and-open).
 
 ## Targets and results
 
@@ -42,7 +44,8 @@ figures come from the project's own scripts.
 
 Figures from release run 009 (`make signoff` in a clean checkout of 8be06a9,
 RTL frozen at a1a36f0). Its layout is byte for byte that of release run 006,
-and release run 013 (commit 1884783) gave the same figures.
+and release runs 013 (commit 1884783) and 015 (commit 7866141) gave the
+same figures.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
@@ -65,8 +68,8 @@ and release run 013 (commit 1884783) gave the same figures.
 ### ECO revision, 1.1 GHz (0.909 ns)
 
 Figures from release run 009, the same as those of run 008, which records ECO
-round 1 (eco/round1.tcl) on the routed base, and of release run 013 (commit
-1884783).
+round 1 (eco/round1.tcl) on the routed base, and of release runs 013 (commit
+1884783) and 015 (commit 7866141).
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
@@ -92,7 +95,8 @@ round 1 (eco/round1.tcl) on the routed base, and of release run 013 (commit
 
 Figures from release run 013 (`make signoff` in a clean checkout of
 1884783, RTL frozen at a1a36f0), whose layout is byte for byte that of run
-011, the first layout of this revision.
+011, the first layout of this revision. Release run 015 (commit 7866141)
+gave the same layout and figures.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
@@ -118,12 +122,14 @@ Figures from release run 013 (`make signoff` in a clean checkout of
 
 Figures from run 014 (commit cc0ed5c, with the run's own scripts added by
 the following commits), a functional ECO on the routed database of the
-1.2 GHz revision as released in 1.1. Stepping B's RTL is frozen at cc0ed5c,
+1.2 GHz revision as released in 1.1, and from release run 015 (`make
+signoff` in a clean checkout of 7866141), which gave the same layout and
+figures. Stepping B's RTL is frozen at cc0ed5c,
 the commit of its patch.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
-| Setup at SS, every mode | no negative slack | +13.0 ps (func), +216.4 ps (shift) | sign-off, `slack` |
+| Setup at SS, every mode | no negative slack | +13.0 ps (func), +216.3 ps (shift) | sign-off, `slack` |
 | Hold at SS and FF, every mode | no negative slack | +9.3 ps (FF), +26.3 ps (SS) | sign-off, `slack` |
 | Period | at most 0.833 ns | 0.833 ns | sign-off, `goals` |
 | Clock insertion delay, every corner | at most 350 ps, equal to the 1.2 GHz revision's | SS 278.5 ps at registers, 322.8 ps at SRAM clock pins; TT 204.1 and 239.4 ps; FF 165.8 and 192.2 ps; within 0.1 ps of the 1.2 GHz revision | `make REVISION=1200b stepping_b_clock` |
@@ -154,8 +160,8 @@ which also gives their versions and which one runs each step.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. With stepping B's function checks, about 13 minutes on 8 threads (.ci/run took 13 min 26 s on a clean checkout of 9f604ce with an empty HOME, while a `make signoff` shared the machine). |
-| `make signoff` | All four revisions from a clean checkout: the base to GDS, the ECO on its routed database, the 1.2 GHz revision in the base's slot, stepping B on the 1.2 GHz revision's routed database, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml, signoff/mxu_eco.toml, signoff/mxu_1200.toml and signoff/mxu_1200b.toml with `--record`, and the slack into stepping B's changed compare points. About 97 minutes on 8 threads for three revisions (run 013). |
+| `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. With stepping B's function checks, about 8 to 13 minutes on 8 threads (.ci/run took 7 min 32 s on a clean checkout of 7866141 with an empty HOME, while a `make signoff` shared the machine, and 13 min 26 s on 9f604ce with another build beside it). |
+| `make signoff` | All four revisions from a clean checkout: the base to GDS, the ECO on its routed database, the 1.2 GHz revision in the base's slot, stepping B on the 1.2 GHz revision's routed database, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml, signoff/mxu_eco.toml, signoff/mxu_1200.toml and signoff/mxu_1200b.toml with `--record`, and the slack into stepping B's changed compare points. 61 minutes on 8 threads for the four revisions (run 015). |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage, at `COLUMNS=4`. Each stage saves its database, and `make clean_STAGE` restarts from it. With `REVISION=1200`, the same for the 1.2 GHz revision (build/flow/results/asap7/mxu/columns4_1200/), which needs the base's routed DEF. |
 | `make stepping_b stepping_b_scripts` | Stepping B from the released 1.2 GHz database: the RTL patch applied to a copy and synthesized, the netlist change, the layout stage and GDS (build/flow/results/asap7/mxu/columns4_1200b/), then its own checks (`make REVISION=1200b stepping_b_checks`): equivalence with its RTL, the compare points against the released netlist, layout changes, insertion and skew against the released revision, utilization, scan shift, the four-state check, the floorplan, bump and slot checks, with their failing cases. |
 | `make stepping_b_function` | Stepping B's sources from their patches (`make stepping_b_sources`), then the sign-off command's lock, design, bench, coverage and mutants on signoff/mxu_1200b.toml. Part of `make check`. |
@@ -197,9 +203,11 @@ points by simulation (`scripts/compare_points.py`) and its layout changes
 
 Closed:
 
-- Release 1.1 at commit 1884783: `make signoff` from a clean checkout, all
-  three revisions signed off (run 013). Release 1.0 at commit 8be06a9 (run
-  009) stays as released.
+- Release 1.2 at commit 7866141: `make signoff` from a clean checkout, all
+  four revisions signed off (run 015), the three released layouts byte for
+  byte as in release 1.1 and stepping B's as in run 014. Release 1.1 at
+  commit 1884783 (run 013) and release 1.0 at commit 8be06a9 (run 009) stay
+  as released.
 - The base revision at 0.937 ns, the ECO revision at 0.909 ns and the
   1.2 GHz revision at 0.833 ns, each with SIGNOFF PASS and the project's own
   scripts passing.
@@ -216,7 +224,7 @@ Closed:
 - Stepping B of the 1.2 GHz revision: specification and review (R14 to R18),
   the bench patch, the RTL patch (frozen at cc0ed5c), the netlist change and
   layout stage on the released database, SIGNOFF PASS on
-  signoff/mxu_1200b.toml and its own scripts passing (run 014), with the
+  signoff/mxu_1200b.toml and its own scripts passing (runs 014 and 015), with the
   layout readings of the released 1.2 GHz revision's overflow and `GATE.S.1`
   markers.
 
