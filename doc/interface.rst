@@ -265,14 +265,20 @@ overlaps a COMPUTE.
 * A COMPUTE completes at the edge at which its last position retires.
 * A READ completes at the edge at which its last beat is accepted.
 * A command accepted at edge n can start at edge n+1 at the earliest. The
-  next command starts at the edge after the previous one completes.
-* A READ waits until the results of every earlier COMPUTE marked last are
-  written to the result banks. A READ queued right behind such a COMPUTE
-  therefore returns the new tile.
-* In stepping B, a NOP waits exactly as a READ does, and completes at the
-  edge at which it starts. An unknown command (opcode 11) does not wait: it
-  completes at the edge at which it starts, as soon as the previous command
-  has completed.
+  next command starts at the edge after the previous one completes, or later
+  if it is a READ or a NOP that must wait for result writes.
+* A READ accepted at edge n starts at edge S, the latest of edge n+1, the
+  edge after the previous command completes, and edge W+2, where W is the
+  edge of the last result write of the latest earlier COMPUTE marked last
+  (if there is one). A COMPUTE marked last that completes at edge T writes
+  its last results at edge W = T+4+C, so a READ queued right behind it
+  starts at edge T+C+6 and returns the new tile. The READ's first beat is
+  valid from edge S+2, whatever ``drain_ready`` does, so it can be accepted
+  at edge S+3 at the earliest.
+* In stepping B, a NOP starts at the edge S at which a READ in its place
+  would start, and completes at that same edge. An unknown command (opcode 11)
+  does not wait: it completes at the edge at which it starts, as soon as the
+  previous command has completed.
 * A COMPUTE without ``last`` leaves its accumulators open, and the next
   COMPUTE adds onto them. This is how K above 512 is built.
 

@@ -252,15 +252,18 @@ reference model takes the same setting for command decoding, ``CONFIG`` and
 the outcome of an access at each offset.
 
 The run list is unchanged (twelve runs). On stepping B's RTL all of them pass
-in Verilator in about 2.6 s together.
+in Verilator in 1.6 to 2.4 s together (two runs of the sign-off bench check).
 
-The bench learns when a READ starts, since the specification ties the NOP to
-it but gives no edge. From the first READ with no result write pending it
-takes the edges from the start to the first beat (2), and from the first READ
-right behind a last tile the edges from the last result write to its start
-(2). Every later READ is held to both, and every NOP must complete exactly at
-the edge at which a READ in its place would start, never before the last
-result write.
+The bench holds every READ and every NOP to the start edge S that the
+interface states (Lavender-MXU interface, section Commands, Order), with both
+constants typed in rather than learned from the design. S is the latest of
+the edge after acceptance, the edge after the previous command completes, and
+two edges after the last result write of an earlier COMPUTE marked last, which
+the bench places at T+4+C. A READ fails unless ``drain_valid`` rises at edge
+S+2 exactly, neither earlier nor later. A NOP fails unless its credit shows
+that it completed at S, and the bench stops at the first cycle in which that
+credit is late. In the twelve runs 215 READs and 13 NOPs are timed this way,
+of which 148 READs and 5 NOPs wait for result writes.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +305,9 @@ result write.
      - Reads and writes at 18 offsets from 0x18 to 0xFC, among them
        aliases of ``CTRL``, ``STATUS``, ``CYCLES`` and the base registers
        under a lost address bit 5, 6 or 7, while a tile runs and then with
-       a cycle count and ``bad_command`` held. Each ends with
+       a cycle count and ``bad_command`` held. After each of these two
+       groups the bench tries all 58 unmapped offsets, with a read, a write
+       of all ones and then a write of zeros at each. Every access ends with
        ``apb_pslverr`` after one wait state, and ``apb_prdata`` is not read.
        The base registers, ``CTRL``, ``STATUS`` and every cycle count are
        unchanged afterwards.
@@ -319,23 +324,33 @@ result write.
        test mode and in the register map.
 
 Against the released RTL the patched bench fails all twelve runs at power-on
-(``CONFIG.stepping`` reads 0). With that check set aside in a scratch copy,
+(``CONFIG.stepping`` reads 0). With the stepping set aside in a scratch copy
+(at power-on and in the ``CONFIG`` value that the bench expects),
 ``operands`` fails on ``CONFIG`` in the register map, ``commands`` on
 ``bad_command`` after the NOP alone, and ``reset_apb`` on an unmapped write
 in the first cycle after ``rst_n`` that completes without ``apb_pslverr``.
 With the ``STATUS`` check also set aside, ``commands`` fails on a NOP that
-completes at edge 4455, before the last result write at edge 4462. The
-other nine runs pass there: the cases of ``reset_core`` (a NOP dropped by
-``rst_n``, unmapped accesses in reset) behave alike in stepping 0, and the
-others hold no stepping B case.
+completes at edge 4483, not at its start edge 4492 (last result write at edge
+4490). The other nine runs pass there: the cases of ``reset_core`` (a NOP
+dropped by ``rst_n``, unmapped accesses in reset) behave alike in stepping 0,
+and the others hold no stepping B case.
+
+Each timing and offset check was also run on a scratch copy of stepping B's
+RTL with one line changed. A READ and a NOP that start one edge early behind a
+last tile (the pending results released on the last write itself) fail 11 of
+the twelve runs, the first on a READ whose first beat is valid from edge 529
+rather than 530. A READ that starts one edge late behind another READ fails
+five runs, the first on a READ with no beat valid from edge 2671. A NOP that
+does not wait for result writes fails ``commands`` at edge 4483, and a NOP
+that starts one edge late behind a tile without last fails it on a missing
+credit in cycle 4981. An offset of 0xEC that is not refused fails
+``operands`` in the sweep. The previous version of the patch, which learned
+the READ edges from the design and tried 18 offsets, passed every run on the
+early READ and NOP and on the offset at 0xEC.
 
 Not covered by the stepping B bench:
 
-* The NOP's edge is checked against the READ start that the bench learns
-  from the RTL, so a design in which READ and NOP both started a set number
-  of edges late behind a last tile would pass.
-* 18 of the 58 unmapped offsets, and ``apb_prdata`` on a refused read
-  (undefined by the specification).
+* ``apb_prdata`` on a refused read (undefined by the specification).
 * A NOP dropped by ``rst_n`` while it is the running command, rather than
   waiting: it completes at its start, so no reset can land inside it.
 

@@ -278,11 +278,10 @@ Open, and what limits each:
 - The common include no longer lists `apb_prdata[24]` as a constant output,
   because stepping B drives it. The entry moved into each released
   configuration, which judges exactly what it judged before.
-- Stepping B's bench learns the edge at which a READ starts from the design
-  and holds every NOP to it, so a design that started both late by the same
-  number of edges would pass. It tries 18 of the 58 unmapped offsets, and a
-  NOP cannot be reset while it runs, because it completes at its start
-  (doc/test.rst, section Stepping B bench).
+- Stepping B's bench holds every READ and NOP to the start edge that the
+  interface states and tries all 58 unmapped offsets, but it cannot reset a
+  NOP while it runs, because a NOP completes at its start (netlist checks,
+  section Stepping B bench).
 - The compare-point check against the released netlist rests on the
   equivalence checker's list of differences, which its report marks as
   truncated although it holds all 217 points counted. The simulated
