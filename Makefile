@@ -189,6 +189,22 @@ clock_report: $(RESULTS)/6_final.gds
 	env LIB_FILES="$(FAST_LIBS)" LAYOUT_DB=$(RESULTS)/6_final.odb MODE_SDC=constraints/func.sdc CORNER_NAME=fast \
 	    INSERTION_LIMIT_PS=350 $(LAYOUT_SCRIPT) scripts/report_clock.tcl | grep -E '^CLOCK' | tee $(REPORTS)/clock_fast.txt
 
+# Hold buffers of the routed layout by class, with their area and where they sit
+.PHONY: hold_buffers hold_buffers_fails
+hold_buffers: $(RESULTS)/6_final.gds
+	mkdir -p $(REPORTS)
+	set -o pipefail; $(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/6_final.def SCAN_CHAINS=$(SCAN_CHAINS) \
+	    $(OPENROAD) -no_init -exit scripts/report_hold_buffers.tcl | grep -E '^HOLD' | tee $(REPORTS)/hold_buffers.txt
+
+# Show the hold buffer report failing on a copy of the routed layout with the first hold buffer's input left open
+hold_buffers_fails: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)
+	name=$$(grep -m 1 -oE '^ +- hold[0-9]+ ' $(RESULTS)/6_final.def | awk '{print $$2}'); \
+	    sed -e "s/ ( $$name A )//" $(RESULTS)/6_final.def > $(CHECKS)/bad_hold.def
+	! $(LAYOUT_ENV) LAYOUT_DEF=$(CHECKS)/bad_hold.def SCAN_CHAINS=$(SCAN_CHAINS) \
+	    $(OPENROAD) -no_init -exit scripts/report_hold_buffers.tcl > $(CHECKS)/bad_hold.log
+	grep -E '^HOLD FAILED: hold[0-9]+ has no driver' $(CHECKS)/bad_hold.log
+
 # Sign-off's extraction of the routed base, which the worst-path record and the ECO rounds time with
 BASE_EXTRACTION := $(SIGNOFF_BUILD)/base_extraction
 $(BASE_EXTRACTION)/parasitics/SS.spef: $(RESULTS)/6_final.gds | views
