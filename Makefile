@@ -315,13 +315,15 @@ handoff_check_fails: handoff_check_fails_pin handoff_check_fails_supply handoff_
     handoff_check_fails_1200_supply handoff_check_fails_1200b_pin handoff_check_fails_1200b_supply
 
 # Supply sources of the IR drop setting against the bump map on the routed outline, and a shifted source failing it
+BUMP_SETTINGS := signoff/mxu_slot_bumps.toml
+BUMP_MOVED := 6.16
 .PHONY: check_bumps check_bumps_fails
 check_bumps: $(RESULTS)/6_final.gds
-	python3 scripts/check_bumps.py $(RESULTS)/6_final.def signoff/mxu_common.toml
+	python3 scripts/check_bumps.py $(RESULTS)/6_final.def $(BUMP_SETTINGS)
 
 check_bumps_fails: $(RESULTS)/6_final.gds
 	mkdir -p $(CHECKS)
-	sed -e 's/\["M9", 6.16, 42.0\]/["M9", 6.16, 43.0]/' signoff/mxu_common.toml > $(CHECKS)/bad_bumps.toml
+	sed -e 's/\["M9", $(BUMP_MOVED), 42.0\]/["M9", $(BUMP_MOVED), 43.0]/' $(BUMP_SETTINGS) > $(CHECKS)/bad_bumps.toml
 	! python3 scripts/check_bumps.py $(RESULTS)/6_final.def $(CHECKS)/bad_bumps.toml > $(CHECKS)/bad_bumps.log
 	grep -E '^BUMPS FAIL: 2 points differ' $(CHECKS)/bad_bumps.log
 

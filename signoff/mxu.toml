@@ -1,4 +1,4 @@
-include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml"]
+include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml", "signoff/mxu_slot_bumps.toml"]
 design = "design.json"
 
 [files]
