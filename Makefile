@@ -16,13 +16,16 @@ PLACE_FILES := flow/pins.tcl flow/scan_stitch.tcl flow/place_def.tcl
 
 # Revision
 # base is the 1.067 GHz layout, which the ECO takes to 1.1 GHz. 1200 is the 1.2 GHz layout of its own, in the
-# base's slot: it takes the base's outline and pins from the base's routed DEF.
+# base's slot: it takes the base's outline and pins from the base's routed DEF. compact is the base's netlist in a
+# denser outline, with the base's pins in their order, taken from the base's placed DEF.
 REVISION ?= base
 BASE_VARIANT := columns$(COLUMNS)
 BASE_RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(BASE_VARIANT)
 FAST_VARIANT := columns$(COLUMNS)_1200
 FAST_RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(FAST_VARIANT)
 FAST_PERIOD_PS := 833
+COMPACT_VARIANT := columns$(COLUMNS)_compact
+COMPACT_RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(COMPACT_VARIANT)
 ifeq ($(REVISION),base)
 VARIANT := $(BASE_VARIANT)
 FLOW_CONFIG := flow/config.mk
@@ -45,12 +48,28 @@ FLOW_SETTINGS := flow/config_1200.mk flow/config.mk
 CHECKS_BUILD := $(BUILD)/checks/$(REVISION)
 export CLK_PERIOD_PS := $(FAST_PERIOD_PS)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_1200b.json"))["files"]))')
+else ifeq ($(REVISION),compact)
+VARIANT := $(COMPACT_VARIANT)
+FLOW_CONFIG := flow/config_compact.mk
+FLOW_SETTINGS := flow/config_compact.mk flow/config.mk
+CHECKS_BUILD := $(BUILD)/checks/$(REVISION)
+SLOT_DEF := $(BASE_RESULTS)/3_place.def
+FLOW_OVERRIDES += SLOT_DEF=$(abspath $(SLOT_DEF))
+FLOORPLAN_FILES += flow/config_compact.mk flow/compact_pins.tcl flow/pdn_compact.tcl $(SLOT_DEF)
+PLACE_FILES += flow/place_skip_io.tcl flow/channels.tcl flow/channels_open.tcl
 else
-$(error REVISION is base, 1200 or 1200b, not $(REVISION))
+$(error REVISION is base, 1200, 1200b or compact, not $(REVISION))
 endif
 SYNTH_DIR := $(FLOW_BUILD)/synth/$(VARIANT)
+# The compact revision lays out the base's netlist, synthesized from the same RTL at the same period
+ifeq ($(REVISION),compact)
+SYNTH_DIR := $(FLOW_BUILD)/synth/$(BASE_VARIANT)
+endif
 RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(VARIANT)
 CTS_FILES := flow/clock_tree_pre.tcl flow/clock_tree_post.tcl
+ifeq ($(REVISION),compact)
+CTS_FILES += flow/clock_tree_post_compact.tcl flow/scan_reorder.tcl
+endif
 ROUTE_FILES := flow/route_layers.tcl
 
 include tools/flow.mk
@@ -84,6 +103,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_FILES)
 place: $(RESULTS)/3_place.odb
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_FILES)
+	rm -f $(RESULTS)/scan_chains_place.json
 	$(LAYOUT_FLOW) do-place
 
 # Clock tree and its timing repair
@@ -136,6 +156,8 @@ REPORTS := $(FLOW_BUILD)/reports/asap7/mxu/$(VARIANT)
 FAST_REPORTS := $(FLOW_BUILD)/reports/asap7/mxu/$(FAST_VARIANT)
 CHECKS := $(FLOW_BUILD)/checks/$(VARIANT)
 SCAN_CHAINS := $(RESULTS)/scan_chains.json
+# The compact revision orders its chains again after the clock tree, and keeps the placement's order beside them
+PLACE_SCAN_CHAINS = $(if $(wildcard $(RESULTS)/scan_chains_place.json),$(RESULTS)/scan_chains_place.json,$(SCAN_CHAINS))
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 
 # Timing of a saved stage in both modes at both corners, and in functional mode at the ECO period
@@ -205,6 +227,26 @@ hold_buffers_fails: $(RESULTS)/6_final.gds
 	    $(OPENROAD) -no_init -exit scripts/report_hold_buffers.tcl > $(CHECKS)/bad_hold.log
 	grep -E '^HOLD FAILED: hold[0-9]+ has no driver' $(CHECKS)/bad_hold.log
 
+# IR drop of the placed layout at the bumps, and with the bump map moved by half a pitch
+# The limit keeps 0.3 points of the specification's 3% for the difference from sign-off's IR check, which read the
+# base's VDD 0.26 points higher than the flow did.
+IR_LIMIT_PERCENT := 2.7
+.PHONY: ir_place ir_place_fails
+ir_place: $(RESULTS)/3_place.odb
+	mkdir -p $(REPORTS)/ir $(REPORTS)/ir_shifted
+	env LIB_FILES="$(SLOW_LIBS)" LAYOUT_DB=$(RESULTS)/3_place.odb MODE_SDC=constraints/func.sdc REPORT_DIR=$(REPORTS)/ir \
+	    IR_LIMIT_PERCENT=$(IR_LIMIT_PERCENT) $(LAYOUT_SCRIPT) scripts/report_ir.tcl | grep -E '^IR' | tee $(REPORTS)/ir_place.txt
+	env LIB_FILES="$(SLOW_LIBS)" LAYOUT_DB=$(RESULTS)/3_place.odb MODE_SDC=constraints/func.sdc \
+	    REPORT_DIR=$(REPORTS)/ir_shifted IR_LIMIT_PERCENT=$(IR_LIMIT_PERCENT) BUMP_SHIFT_UM=25 $(LAYOUT_SCRIPT) \
+	    scripts/report_ir.tcl | grep -E '^IR' | tee $(REPORTS)/ir_place_shifted.txt
+
+# Show the IR check failing with the limit set to 1%
+ir_place_fails: $(RESULTS)/3_place.odb
+	mkdir -p $(CHECKS)/ir
+	! env LIB_FILES="$(SLOW_LIBS)" LAYOUT_DB=$(RESULTS)/3_place.odb MODE_SDC=constraints/func.sdc REPORT_DIR=$(CHECKS)/ir \
+	    IR_LIMIT_PERCENT=1 $(LAYOUT_SCRIPT) scripts/report_ir.tcl > $(CHECKS)/bad_ir.log 2>&1
+	grep -E '^IR FAIL VDD: [0-9.]+% .* at most 1.00%' $(CHECKS)/bad_ir.log
+
 # Sign-off's extraction of the routed base, which the worst-path record and the ECO rounds time with
 BASE_EXTRACTION := $(SIGNOFF_BUILD)/base_extraction
 $(BASE_EXTRACTION)/parasitics/SS.spef: $(RESULTS)/6_final.gds | views
@@ -237,7 +279,7 @@ include eco/stepping_b.mk
 final: $(RESULTS)/6_final.gds
 	ls -l $(SYNTH_DIR)/mxu.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(SCAN_CHAINS)
 
-# Views for chip integration, for the base revision and the ECO revision
+# Views for chip integration, for every revision
 # Each timing model is written in a session of its own, because with several corners loaded every model gets the
 # slow corner's clock-to-output. The single extraction corner of the platform serves all three. The top joins the
 # supplies on the M9 straps, which carry nothing but power.
@@ -280,18 +322,21 @@ $(eval $(call handoff_views,base,$(RESULTS),937))
 $(eval $(call handoff_views,eco,$(ECO_RESULTS),909))
 $(eval $(call handoff_views,1200,$(FAST_RESULTS),$(FAST_PERIOD_PS)))
 $(eval $(call handoff_views,1200b,$(STEPPING_B_RESULTS),$(FAST_PERIOD_PS)))
+$(eval $(call handoff_views,compact,$(COMPACT_RESULTS),937))
 
-.PHONY: handoff handoff_base handoff_eco handoff_1200 handoff_1200b handoff_check_fails handoff_check_fails_pin
+.PHONY: handoff handoff_base handoff_eco handoff_1200 handoff_1200b handoff_compact handoff_check_fails handoff_check_fails_pin
 .PHONY: handoff_check_fails_supply handoff_check_fails_1200_pin handoff_check_fails_1200_supply
-.PHONY: handoff_check_fails_1200b_pin handoff_check_fails_1200b_supply
+.PHONY: handoff_check_fails_1200b_pin handoff_check_fails_1200b_supply handoff_check_fails_compact_pin
+.PHONY: handoff_check_fails_compact_supply
 handoff_base: $(HANDOFF)/base/check_views.txt
 handoff_eco: $(HANDOFF)/eco/check_views.txt
 handoff_1200: $(HANDOFF)/1200/check_views.txt
 handoff_1200b: $(HANDOFF)/1200b/check_views.txt
+handoff_compact: $(HANDOFF)/compact/check_views.txt
 
-handoff: handoff_base handoff_eco handoff_1200 handoff_1200b
-	tail -n 1 $(foreach revision,base eco 1200 1200b,$(HANDOFF)/$(revision)/check_views.txt)
-	ls -l $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)/1200 $(HANDOFF)/1200b
+handoff: handoff_base handoff_eco handoff_1200 handoff_1200b handoff_compact
+	tail -n 1 $(foreach revision,base eco 1200 1200b compact,$(HANDOFF)/$(revision)/check_views.txt)
+	ls -l $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)/1200 $(HANDOFF)/1200b $(HANDOFF)/compact
 
 # Show the view check failing on a revision's abstract with one pin removed
 # Arguments: name, pin, verdict that must fail, revision
@@ -310,13 +355,20 @@ $(eval $(call handoff_fault,1200_pin,drain_last,lef-ports,1200))
 $(eval $(call handoff_fault,1200_supply,VDD,lef-supplies,1200))
 $(eval $(call handoff_fault,1200b_pin,apb_pslverr,lef-ports,1200b))
 $(eval $(call handoff_fault,1200b_supply,VSS,lef-supplies,1200b))
+$(eval $(call handoff_fault,compact_pin,cmd_valid,lef-ports,compact))
+$(eval $(call handoff_fault,compact_supply,VDD,lef-supplies,compact))
 
 handoff_check_fails: handoff_check_fails_pin handoff_check_fails_supply handoff_check_fails_1200_pin \
-    handoff_check_fails_1200_supply handoff_check_fails_1200b_pin handoff_check_fails_1200b_supply
+    handoff_check_fails_1200_supply handoff_check_fails_1200b_pin handoff_check_fails_1200b_supply \
+    handoff_check_fails_compact_pin handoff_check_fails_compact_supply
 
 # Supply sources of the IR drop setting against the bump map on the routed outline, and a shifted source failing it
 BUMP_SETTINGS := signoff/mxu_slot_bumps.toml
 BUMP_MOVED := 6.16
+ifeq ($(REVISION),compact)
+BUMP_SETTINGS := signoff/mxu_compact.toml
+BUMP_MOVED := 3.0
+endif
 .PHONY: check_bumps check_bumps_fails
 check_bumps: $(RESULTS)/6_final.gds
 	python3 scripts/check_bumps.py $(RESULTS)/6_final.def $(BUMP_SETTINGS)
@@ -331,7 +383,7 @@ check_bumps_fails: $(RESULTS)/6_final.gds
 check_floorplan: $(RESULTS)/3_place.odb
 	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/2_floorplan.def HOLD_TO_TARGET=1 \
 	    $(OPENROAD) -no_init -exit scripts/report_utilization.tcl | grep -E '^(UTILIZATION|CELLS)'
-	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/3_place.def SCAN_CHAINS=$(SCAN_CHAINS) \
+	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/3_place.def SCAN_CHAINS=$(PLACE_SCAN_CHAINS) \
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl | grep -E '^(PASS|FAIL|FLOORPLAN)'
 
 # The same checks on the routed layout, where the routing layers count
@@ -353,7 +405,7 @@ define floorplan_fault
 check_floorplan_fails_$(1): $(RESULTS)/3_place.odb
 	mkdir -p $(CHECKS)
 	python3 scripts/bad_layout.py $(RESULTS)/3_place.def $(CHECKS)/bad_$(1).def $(2) '$(3)'
-	! $(LAYOUT_ENV) LAYOUT_DEF=$(CHECKS)/bad_$(1).def SCAN_CHAINS=$(SCAN_CHAINS) \
+	! $(LAYOUT_ENV) LAYOUT_DEF=$(CHECKS)/bad_$(1).def SCAN_CHAINS=$(PLACE_SCAN_CHAINS) \
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/bad_$(1).log
 	grep -E '^FAIL +$(4) ' $(CHECKS)/bad_$(1).log
 endef
@@ -364,7 +416,7 @@ $(eval $(call floorplan_fault,supply,supply-open,VDD,supplies))
 check_floorplan_fails_chain: $(RESULTS)/3_place.odb
 	mkdir -p $(CHECKS)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); f = d["chains"][2]["flops"]; f[3], f[4] = f[4], f[3]; \
-	    json.dump(d, open(sys.argv[2], "w"))' $(SCAN_CHAINS) $(CHECKS)/bad_scan_chains.json
+	    json.dump(d, open(sys.argv[2], "w"))' $(PLACE_SCAN_CHAINS) $(CHECKS)/bad_scan_chains.json
 	! $(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/3_place.def SCAN_CHAINS=$(CHECKS)/bad_scan_chains.json \
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/bad_chain.log
 	grep -E '^FAIL +scan-chains ' $(CHECKS)/bad_chain.log
@@ -400,8 +452,14 @@ image_route: $(RESULTS)/6_final.gds
 	    $(OPENROAD) -no_init -exit scripts/layout_image.tcl | grep Wrote
 
 # Constraints and taps of the placement against the sign-off limits
+EARLY_CONFIG := signoff/mxu.toml
+EARLY_OUT := $(FLOW_BUILD)/signoff_early
+ifeq ($(REVISION),compact)
+EARLY_CONFIG := signoff/mxu_compact.toml
+EARLY_OUT := $(FLOW_BUILD)/signoff_early_compact
+endif
 early: $(RESULTS)/3_place.odb views
-	signoff run signoff/mxu.toml -j $(THREADS) --early $(RESULTS)/3_place.def --out $(FLOW_BUILD)/signoff_early
+	signoff run $(EARLY_CONFIG) -j $(THREADS) --early $(RESULTS)/3_place.def --out $(EARLY_OUT)
 
 # RTL, testbench and mutants
 .PHONY: function views signoff signoff_scripts
@@ -418,12 +476,20 @@ stepping_b_function: stepping_b_sources
 	signoff run signoff/mxu_1200b.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_BUILD)/stepping_b_function
 
-# Checks of a landing: function, the flow through placement, equivalence and early sign-off
+# Checks of a landing: function, the flow through placement, equivalence and early sign-off, then the compact
+# revision's floorplan and placement with their checks
 check: function stepping_b_function check_floorplan check_floorplan_fails check_constraints check_constraints_fails \
     equivalence xcheck scan early
+	$(MAKE) --no-print-directory REVISION=compact compact_check
 
-# Both revisions from a clean checkout to GDS, the ECO included, the project's own scripts on each, then the sign-off
-# command on each configuration
+# The compact revision through placement: starting utilization, floorplan, pin and scan checks, constraints, the IR
+# drop at the bumps and the early sign-off, each check also on a bad input
+.PHONY: compact_check
+compact_check: check_floorplan check_floorplan_fails utilization_start_fails check_constraints ir_place ir_place_fails \
+    early
+
+# Every revision from a clean checkout to GDS, the ECOs included, the project's own scripts on each, then the
+# sign-off command on each configuration
 signoff_scripts: final
 	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(NETLIST_BUILD)/6_final.v
 	$(MAKE) --no-print-directory xcheck
@@ -462,15 +528,58 @@ revision_scripts: final
 	$(MAKE) --no-print-directory clock_report utilization_route utilization_slvt_fails check_route check_bumps \
 	    check_bumps_fails check_slot check_slot_fails
 
+# The compact revision, built and checked by a make of its own from the base's placed pins
+.PHONY: revision_compact revision_compact_scripts compact_scripts utilization_start_fails clock_report_fails
+ifeq ($(REVISION),base)
+$(COMPACT_RESULTS)/6_final.gds: $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory REVISION=compact finish
+
+revision_compact: $(COMPACT_RESULTS)/6_final.gds
+
+revision_compact_scripts: revision_compact hold_buffers
+	$(MAKE) --no-print-directory REVISION=compact compact_scripts
+endif
+
+# Show the starting utilization failing against the base's target of 50%
+utilization_start_fails: $(RESULTS)/3_place.odb
+	mkdir -p $(CHECKS)
+	sed -e 's/^export TARGET_UTILIZATION = .*/export TARGET_UTILIZATION = 50/' $(FLOW_CONFIG) > $(CHECKS)/bad_target.mk
+	! env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=$(CHECKS)/bad_target.mk LAYOUT_DEF=$(RESULTS)/2_floorplan.def \
+	    HOLD_TO_TARGET=1 $(OPENROAD) -no_init -exit scripts/report_utilization.tcl > $(CHECKS)/bad_target.log 2>&1
+	grep -E '^UTILIZATION FAILED: [0-9.]+ points from the target of 50%' $(CHECKS)/bad_target.log
+
+# Show the insertion limit failing at each corner with the limit set to 100 ps
+clock_report_fails: clock_report
+	mkdir -p $(CHECKS)
+	for run in slow:SLOW typical:TT fast:FF; do \
+	    IFS=: read corner tag <<< "$$run"; \
+	    libs="$(SLOW_LIBS)"; [ $$tag = SLOW ] || libs="$${libs//_SS_/_$${tag}_}"; \
+	    ! env LIB_FILES="$$libs" LAYOUT_DB=$(RESULTS)/6_final.odb MODE_SDC=constraints/func.sdc CORNER_NAME=$$corner \
+	        INSERTION_LIMIT_PS=100 $(LAYOUT_SCRIPT) scripts/report_clock.tcl > $(CHECKS)/bad_clock_$$corner.log 2>&1; \
+	    grep -m 1 -E '^CLOCK FAILED: .* above 100 ps' $(CHECKS)/bad_clock_$$corner.log; \
+	done
+
+# The project's own scripts on the compact revision, each also run on a bad input: scan shift and the four-state
+# check on its routed netlist, its equivalence with the RTL, insertion and skew at every corner, starting and routed
+# utilization and Vt shares, hold buffers by class, the IR drop at placement, the floorplan, pin, layer and bump checks
+compact_scripts: final
+	$(MAKE) --no-print-directory scan scan-fails SCAN_NETLIST=$(NETLIST_BUILD)/6_final.v
+	$(MAKE) --no-print-directory xcheck-netlist xcheck-fails XCHECK_NETLIST=$(NETLIST_BUILD)/6_final.v
+	$(MAKE) --no-print-directory equivalence equivalence-fails EQUIVALENCE_NETLIST=$(NETLIST_BUILD)/6_final.v
+	$(MAKE) --no-print-directory clock_report clock_report_fails utilization_route utilization_slvt_fails \
+	    check_floorplan check_floorplan_fails utilization_start_fails check_route check_route_fails check_bumps \
+	    check_bumps_fails hold_buffers hold_buffers_fails ir_place ir_place_fails image_route
+
 # A release run writes its figures to runs/signoff.csv, which is then committed; SIGNOFF_RECORD= leaves it as it is
 SIGNOFF_RECORD ?= --record
 signoff: final views signoff_scripts eco eco_scripts revision_1200 revision_1200_scripts stepping_b_sources stepping_b \
-    stepping_b_scripts handoff handoff_check_fails
+    stepping_b_scripts revision_compact revision_compact_scripts handoff handoff_check_fails
 	status=0; \
 	    signoff run signoff/mxu.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu || status=1; \
 	    signoff run signoff/mxu_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_eco || status=1; \
 	    signoff run signoff/mxu_1200.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_1200 || status=1; \
 	    signoff run signoff/mxu_1200b.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_1200b || status=1; \
+	    signoff run signoff/mxu_compact.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_compact || status=1; \
 	    $(MAKE) --no-print-directory REVISION=1200b stepping_b_endpoints stepping_b_endpoints_fails || status=1; \
 	    exit $$status
 

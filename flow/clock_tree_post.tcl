@@ -45,8 +45,9 @@ if {![llength $leaves]} {
 # Hanging the pins on a leaf net itself loaded one leaf with several macros and their wires, which slowed its edge
 # to 500 ps and clocked the macros up to 300 ps after the registers. A buffer of the leaf's own level keeps the
 # macros near the registers' arrival. Each feed takes one SRAM at most, since eight on one branch delayed them by
-# 70 ps.
+# 70 ps, unless SRAM_FEED_SHARE allows more.
 set micron [$block getDbUnitsPerMicron]
+set share [expr {[info exists ::env(SRAM_FEED_SHARE)] ? $::env(SRAM_FEED_SHARE) : 1}]
 set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set sram_pins [dict create]
 foreach pin $::sram_clock_pins {
@@ -62,7 +63,7 @@ dict for {name terminals} $sram_pins {
     set best ""
     foreach leaf $leaves {
         lassign $leaf net leaf_x leaf_y
-        if {[[[[$net getFirstOutput] getInst] findITerm A] getNet] in $fed} {
+        if {[llength [lsearch -all -exact $fed [[[[$net getFirstOutput] getInst] findITerm A] getNet]]] >= $share} {
             continue
         }
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]

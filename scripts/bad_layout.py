@@ -10,7 +10,7 @@ import sys
 def pin_south(text, pin):
     die = re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text, re.M)
     middle = (int(die.group(1)) + int(die.group(3))) // 2
-    pattern = re.compile(r"(^\s*- " + re.escape(pin) + r" \+ NET .*?\+ PLACED \( )-?\d+ -?\d+( \) )\w+( ;)", re.M | re.S)
+    pattern = re.compile(r"(^\s*- " + re.escape(pin) + r" \+ NET .*?\+ (?:PLACED|FIXED) \( )-?\d+ -?\d+( \) )\w+( ;)", re.M | re.S)
     return pattern.subn(lambda found: f"{found.group(1)}{middle} {die.group(2)}{found.group(2)}N{found.group(3)}", text, 1)
 
 
