@@ -57,9 +57,9 @@ foreach entry $pins {
     dict lappend edges $edge [list $along $name $layer [expr {($x1 - $x0) / $micron}] [expr {($y1 - $y0) / $micron}]]
 }
 
-# Place each edge's pins at the base's place scaled to the outline, on the next free track in order
-# A pin whose scaled place is taken moves along to the next track, so the order holds where the base packed its pins
-# at the track pitch.
+# Place each edge's pins at the base's place scaled to the outline, in order and at least two tracks apart
+# A pin whose scaled place is taken moves along to the next free track, so the order holds where the base packed its
+# pins at two tracks, the pin placer's minimum.
 set placed 0
 dict for {edge entries} $edges {
     set entries [lsort -real -index 0 $entries]
@@ -80,7 +80,7 @@ dict for {edge entries} $edges {
             utl::error FLW 944 "the $edge edge runs out of tracks at pin $name"
         }
         set position [lindex $tracks $index]
-        set next [expr {$index + 1}]
+        set next [expr {$index + 2}]
         switch $edge {
             north { set centre [list $position [expr {$side - $height / 2.0}]] }
             west { set centre [list [expr {$width / 2.0}] $position] }
