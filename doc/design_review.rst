@@ -226,3 +226,68 @@ cell left dead by the change is kept connected or removed as a listed
 exception (the tie cell of ``apb_prdata[24]``). No spare-cell plan is made,
 because no cell is added that does not serve the function. The ECO's record
 only says what a metal-only change would have needed.
+
+Compact revision review
+-----------------------
+
+The plan for the compact revision (specification, section The compact
+revision) was reviewed in one round by one reviewer who had no part in it and
+read only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - The plan held detailed routing until a global route with no edge over
+       capacity. The base (4 edges after repair) and the 1.2 GHz revision (9)
+       never met that, because M6 is the only horizontal layer over the
+       operand banks, and both routed clean. The gate would force the fallback
+       outline for a cause that utilization does not change.
+     - serious
+     - The gate is a global route after repair with no more edges over
+       capacity than the base's, each traced to its cause, aiming at none.
+       Channels and gaps are sized from the base's pin-net cells and the nets
+       that cross the band on M6.
+     - Run 016: edges before and after repair for each of five attempts
+       (47, 4, 4, 1 and 2 after repair), each remaining edge traced, and 0
+       router violations after detailed routing
+   * - R20
+     - On a 138.24 um die the VSS bumps at 150 um fall off the tile. VSS keeps
+       9 bumps of 16 and none east or north of 100 um, where the result banks
+       and drain registers sit. Scaling the base's 2.00% gives about 3.4%,
+       over the 3% limit.
+     - serious
+     - The grid is sized for the compact bump map before placement, with the
+       flow's IR check and 0.3 points of margin, and read again with the bump
+       map moved by half a pitch. M9 straps lie under every bump column.
+     - ``make REVISION=compact ir_place`` (map as planned and moved by
+       25 um), and sign-off ``ir`` of ``mxu_compact`` per rail (run 016,
+       release run 017)
+   * - R21
+     - "No larger hold margin than the router's timing gap" would cut the
+       10 ps margin to 8 ps. An end repaired to +8 ps on an arc that the
+       router reads 8 ps high, with the extraction difference (flow +10.5
+       against sign-off +9.4 ps in the base), fails hold at FF.
+     - serious
+     - The hold repair margin stays at 10 ps. Hold buffers are reduced only by
+       removing their causes (chain order along the clock tree's leaves, the
+       SRAM clock feed).
+     - Sign-off hold at FF of ``mxu_compact``, and ``make hold_buffers`` on
+       the base and the compact (run 016)
+
+Minor findings: the specification states that the locked compact limits
+replace the 50% starting utilization for this revision alone, and the
+floorplan check reads the target from each revision's flow settings. The
+cells fill about 59% of the rows outside the macros and keep-outs at the start
+and about 63% routed, above the base's placement density of 0.62, so the
+density is set from those figures (0.70). The grid's sparse M7 straps are
+named in the specification. Two items were left to the designers: the area
+limit leaves two rows of margin (498 rows give 19,260 um2), and tiles abutted
+at 138.24 um see the bump map at varying offsets, which the grid's strap under
+every 25 um column serves.

@@ -5,7 +5,9 @@ Lavender-MXU is a hard block of 157.14 x 157.14 um in the ASAP7 kit, with
 16 SRAM macros inside, two clocks (``clk`` and ``pclk``) and its supplies on
 an M9 mesh. It ships in four revisions with the same ports, pins, outline,
 macro placement and bump map, so each drops into the same slot of the
-array.
+array. A fifth, compact revision has the base's function and ports in a
+138.24 um square for a smaller die, with pins, bump map and grid of its own
+(see `Compact revision`_).
 This page tells you how to place it, power it, clock it and time it at the
 top. The ports, commands and registers are described in the interface guide,
 and the layout in the specification.
@@ -38,6 +40,11 @@ and the layout in the specification.
      - build/flow/handoff/1200b/
      - a functional ECO of the 1.2 GHz layout of release 1.1 (run 014),
        release 1.2 (run 015)
+   * - Compact
+     - 1.067 GHz (0.937 ns)
+     - build/flow/handoff/compact/
+     - a layout of its own from the frozen RTL at 65% starting utilization
+       (run 016), release 1.3 (run 017)
 
 Every revision runs ``pclk`` at 100 MHz. Each folder holds the same set of
 views. The 1.2 GHz revision has its own cells, clock tree and wiring, so its
@@ -536,14 +543,122 @@ The workload takes 32.4 mW at SS, the same as the 1.2 GHz revision to within
 drop is 2.56% on VDD and 2.04% on VSS. Both
 are estimates, for the same reason as in the other revisions.
 
+Compact revision
+----------------
+
+The compact revision is the base's netlist laid out again in a 138.24 um
+square (19,110 um2, 22.6% less than the base's 24,693 um2) for the next
+part's smaller die. Its ports, functions, clocks, modes and port budgets are
+the base's, and software sees the base exactly. It does not fit the base's
+slot: the outline, the pin positions, the bump map and the grid differ, so
+the top places it in a slot of its own.
+
+**Outline.** The die is 138.24 x 138.24 um with the core 2.16 um inside each
+edge. The operand banks stand in the same four columns at the same offsets
+from the south-west corner of the core, and the result banks along the east
+edge.
+
+**Pins.** Each edge keeps the base's ports in the base's order, on the same
+layers and with the same shapes, at the base's positions scaled by 0.8797 and
+at least 0.096 um apart. The south edge has no pin.
+
+.. list-table:: Pin spans (um from the die's corner)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Base
+     - Compact
+   * - West
+     - M4
+     - 142
+     - 39.0 to 107.2
+     - 34.3 to 94.3
+   * - East
+     - M4
+     - 131
+     - 61.6 to 118.2
+     - 54.2 to 104.0
+   * - North
+     - M5
+     - 171
+     - 0.8 to 156.3
+     - 0.7 to 137.8
+
+**Bumps and grid.** The bump map keeps its rule: each rail on a 50 um pitch
+from the tile's origin, VSS at 0, 50 and 100 um in x and y, VDD at 25, 75 and
+125 um. On this die VSS has 9 bumps (none east or north of 100 um) and VDD 9.
+Under every 25 um bump column lies a pair of 1.6 um M9 straps, VSS 3.0 um and
+VDD 5.6 um east of the column, so each 16 um pad lies over a strap of its
+rail, also when abutted tiles see the map at another offset. The abstract
+gives VDD and VSS six M9 straps each. Sign-off reads a static drop of
+2.69% on VDD and 2.38% on VSS at SS (run 016), and the flow read
+2.31% and 2.12% with the map moved by 25 um in x and y. Both are estimates.
+
+**Clocks and timing models.** The tree is the compact layout's own.
+Insertion at SS is at most 293.7 ps at the registers and 327.3 ps at the SRAM
+clock pins (350 allowed), and the reference register
+of the SDC arrives at 253.8 ps at SS against 229.4 ps in the base, so the
+models' clock-to-output arcs are longer and the input hold arcs larger. The
+largest entries of each table of the functional models:
+
+.. list-table:: Timing model arcs (ps, largest table entry)
+   :header-rows: 1
+
+   * - Arc
+     - Base, SS
+     - Compact, SS
+     - Base, FF
+     - Compact, FF
+   * - ``clk`` to ``drain_data``
+     - 711
+     - 791
+     - 347
+     - 386
+   * - ``clk`` to ``drain_valid``
+     - 809
+     - 879
+     - 431
+     - 440
+   * - ``clk`` to ``fill_ready``
+     - 767
+     - 811
+     - 429
+     - 436
+   * - ``fill_data`` hold to ``clk``
+     - 176
+     - 208
+     - 117
+     - 128
+   * - ``cmd_data`` hold to ``clk``
+     - 183
+     - 193
+     - 117
+     - 120
+   * - ``drain_ready`` setup to ``clk``
+     - 140
+     - 241
+     - 99
+     - 132
+
+Every output arc stays inside the port budgets, which sign-off checks on the
+block (worst output setup slack +115 ps at SS). The ``pclk`` side changes by
+less than 20 ps.
+
+**Power.** The workload takes 30.4 mW at SS (base 30.4 mW), of which
+17.6 mW is the assumed macro power. This is an estimate for the same reason as
+in the other revisions.
+
 Building and checking the views
 -------------------------------
 
-``make handoff`` writes the views of all four revisions and checks each.
+``make handoff`` writes the views of all five revisions and checks each.
 The base views come from the routed database of the flow. The ECO views need
 the ECO's routed database, which ``make eco`` writes, and the 1.2 GHz views
 that revision's, which ``make revision_1200`` writes. Stepping B's views
-need its final database, which ``make stepping_b`` writes. ``make handoff_base``
+need its final database, which ``make stepping_b`` writes, and the compact
+views the compact layout, which ``make revision_compact`` writes. ``make handoff_base``
 builds the base alone. Each model is written in a session of its own, because with
 several corners loaded the fast model gets the slow clock-to-output. The SDC
 is generated from the mode's constraints and the clock arrivals that these
@@ -580,5 +695,6 @@ The check compares the views with the routed DEF and fails on any fault.
 ``make handoff_check_fails`` runs the check on the base abstract with
 ``fill_valid`` removed and with ``VSS`` removed, and on the 1.2 GHz abstract
 with ``drain_last`` removed and with ``VDD`` removed, and on stepping B's
-abstract with ``apb_pslverr`` removed and with ``VSS`` removed, and passes only
-when ``lef-ports`` and ``lef-supplies`` fail.
+abstract with ``apb_pslverr`` removed and with ``VSS`` removed, and on the
+compact abstract with ``cmd_valid`` removed and with ``VDD`` removed, and
+passes only when ``lef-ports`` and ``lef-supplies`` fail.

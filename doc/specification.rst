@@ -1135,3 +1135,244 @@ INV and one BUF, nine cells of the kinds above, one near the command unit and
 eight near the APB slave. The ten reconnected pins and the removed tie cell
 need no spare. No spare cells are placed in the released layout, because every
 cell in it must serve the function.
+
+The compact revision
+--------------------
+
+The compact revision lays out the base's function in a smaller die for the
+accelerator's next part, which carries the same 512 tiles at 1.067 GHz
+beside 8,533 MT/s memory parts. Its RTL is the one frozen at a1a36f0 with four
+columns (stepping 0), and software sees the base exactly. The clocks, modes,
+port budgets and every target of the base hold for it, with one exception:
+its starting utilization is 65%, not 50%, and its die area must stay at or
+below 19,300 um2. It is not a drop-in for the base's slot, since its outline,
+pin positions and bump map differ. Figures in this section come from run 016
+(its fifth attempt, the layout of commit 6b36f8d) unless another run is
+named.
+
+Outline
+~~~~~~~
+
+The floorplan script's rule is unchanged but for the target. The starting
+content is the base's:
+
+.. list-table:: Starting content and outline at 65%
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Synthesized cells, flip-flops at scan size (7,321)
+     - 6,879.4
+   * - Macros
+     - 4,628.1
+   * - Taps, estimate at this side
+     - 106.1
+   * - Total
+     - 11,613.6
+   * - Core at 65%
+     - 17,867, a side of 133.67 um
+   * - Core, rounded up to 496 rows of 0.27 um
+     - 133.92 x 133.92 um, 17,934.6
+   * - Die, with the 2.16 um margin
+     - 138.24 x 138.24 um, 19,110.3
+
+The die is 22.6% smaller than the base's 24,693 um2. The limit of 19,300 um2
+leaves two rows of margin (498 rows give 19,260 um2). The floorplan check
+reads the target from the revision's flow settings and holds the starting
+utilization to one point of 65%. It read 65.1% (cells 6,914.4, taps 131.6,
+macros 4,628.1 um2).
+
+The rows outside the macros and their 1 um keep-outs cover about 11,975 um2,
+so the cells and taps fill about 59% of them at the start (41% in the base)
+and 63% once routed (44% in the base). The placement density
+(``PLACE_DENSITY``) is therefore 0.70, not the base's 0.62. The band's
+channels are held to 20% of their area (below), which leaves about two thirds
+of the other rows filled at the start, and 0.70 gives the clock tree and
+repair buffers a few points on top.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The base's band of four columns of three operand banks is 105.3 um tall, so
+in the 133.92 um core it leaves 28.6 um above it, against 47.5 um in the
+base. That strip is 55.3 um wide (1,580 um2) and takes the command queue,
+register slice, APB slave and the weight stream's northern part, whose cells
+take about 770 um2 in the base's routed layout, about half the strip. The
+band therefore keeps its columns, order and orientation: weights in the two
+outer columns, activations in the two inner ones, every bank mirrored with
+its pins facing east, and the result banks stacked at the east edge with
+their pins facing the drain logic. An arrangement with the groups
+interleaved, so that the write data shared by the two groups crosses one
+column instead of two, was placed and gave more global-route overflow (run
+016), because the activation read data then crosses two columns.
+
+Channels and gaps
+~~~~~~~~~~~~~~~~~
+
+The channels between the columns (7 um, 7.19 um once the macros snap to the
+pin tracks) and the gaps between stacked banks (5 um) keep the base's sizes.
+In the base's routed layout the three channels held 1,318 to 1,925 cells,
+195 to 240 um2 or 26 to 32% of their area, among them 58 to 532 hold buffers
+at the pin faces. 240 um2 in a 105.3 um channel at 40% fill needs 5.7 um, so
+7 um holds the pin nets with room to spare. Across the band, M6 is the only
+horizontal layer over the banks. A column carries about 1,400 M6 tracks clear
+of the grid's straps, and at most 444 nets cross one (``scripts/report_band.py``
+on the base), so the crossings do not set the size either.
+
+What does matter is the logic that the placer puts in the channels. At 65%
+it filled them to 32 to 43%, and global routing then overflowed M6 at the
+pin faces, where the pin escapes, the crossings and the hold buffers meet. A
+soft partial blockage over each channel (``CHANNEL_DENSITY``, 20%) holds
+general logic back during global placement and is taken off before detailed
+placement, so repair buffers can still go in. The channels end at 9 to 13%
+routed.
+
+Pins
+~~~~
+
+Each edge keeps the base's ports in the base's order. The pins take the
+base's positions scaled by 138.24 / 157.14 = 0.8797 along their edge and the
+base's layer and shape, and a pin whose place is taken moves to the next free
+track, at least two tracks (0.096 um) from the one before, the pin placer's
+minimum in the base.
+
+.. list-table:: Pins of the compact revision
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - West (fill)
+     - M4
+     - 142
+     - 34.3 to 94.3
+   * - East (drain)
+     - M4
+     - 131
+     - 54.2 to 104.0
+   * - North (command, APB, clocks, resets, test)
+     - M5
+     - 171
+     - 0.7 to 137.8
+   * - South
+     - 
+     - 0
+     - 
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built with the base's settings. Two changes remove causes of
+hold buffers. Once the tree stands, each scan chain is ordered again along
+its leaves: its flops keep their chain, so the chains stay balanced and
+within one clock domain, but they are taken leaf by leaf, each leaf's flops
+nearest first. Neighbours on one leaf net see the same edge, so their shift
+path needs no hold buffer. The base's chains had 41.6% of their neighbours on
+one leaf, and every one of its 816 scan-shift hold buffers sat between
+neighbours on different leaves. The buffers and inverter pairs that repair
+had put on scan paths are taken off first. Second, two SRAMs may share one
+clock feed (``SRAM_FEED_SHARE``), because the leaf buffers near the weight
+columns are few: with one SRAM a feed, their feeds ran up to 93 um and they
+were clocked up to 21 ps after their registers at FF.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The hold repair margin stays at 10 ps. It covers both the router's timing of
+equal inputs and the difference between the flow's parasitics and sign-off's
+extraction (+10.5 against +9.4 ps in the base), and a smaller one would fail
+hold at FF. ``make hold_buffers`` counts them by class:
+
+.. list-table:: Hold buffers by class (base: release 1.2; compact: run 016)
+   :header-rows: 1
+
+   * - Class
+     - Base
+     - 1.2 GHz
+     - Compact
+   * - Scan shift paths
+     - 816
+     - 1,212
+     - 220
+   * - Register to macro input
+     - 865
+     - 870
+     - 929
+   * - Macro output to register
+     - 0
+     - 0
+     - 0
+   * - Other
+     - 1,016
+     - 1,159
+     - 1,071
+   * - Total (area)
+     - 2,697 (230.2 um2)
+     - 3,241 (270.2 um2)
+     - 2,220 (188.6 um2)
+
+Of the base's other class, about half are on the fill and command inputs,
+whose minimum input delay of 0 against the tree's insertion needs them, and
+two fifths on the write data that reaches the operand banks through one AO32
+gate. Neither cause changes with the outline.
+
+Power grid
+~~~~~~~~~~
+
+The bump map keeps its rule, 50 um per rail from the tile's origin, VSS at 0,
+50 and 100 um and VDD at 25, 75 and 125 um in x and y. On the 138.24 um die
+the VSS column and row at 150 um fall off the tile, so VSS keeps 9 bumps of
+16 and none east or north of 100 um, while VDD keeps its 9. Scaled from the
+base, VSS could have reached 3.4%.
+
+The grid keeps the base's layers, M1 and M2 rails, M5 and M6 straps, sparse
+M7 straps joining M6 to M8, and M8 and M9 for power alone. Only M9 changes:
+instead of pairs every 21.6 um, a pair of 1.6 um straps lies under every
+25 um bump column, VSS 3.0 um and VDD 5.6 um east of it. Each pad (16 um)
+then lies over a strap of its own rail, also for a tile that sees the map
+moved by half a pitch, as tiles abutted at 138.24 um do. The base's open item
+of two bump columns beyond their strap does not arise.
+
+The grid was read before routing with the flow's IR check on the placed
+layout (``make REVISION=compact ir_place``), at a limit of 2.7%, which keeps
+0.3 points for the flow's gap to sign-off (the base's VDD read 2.20% in the
+flow and 2.46% in sign-off), once with the map as planned and once moved by
+25 um in x and y. Sign-off's ``ir`` at 3% per rail is the bar. The figures
+are in the outcome below.
+
+Outcome
+~~~~~~~
+
+.. list-table:: Compact revision against the plan (run 016)
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Outcome
+   * - Die area
+     - 19,110 um2, at most 19,300
+     - 19,110 um2
+   * - Utilization, start and routed
+     - 65%, about 68%
+     - 65.1%, 68.0%
+   * - Global-route edges over capacity after repair
+     - no more than the base's 4, aiming at none
+     - 2, each one track, traced
+   * - Hold buffers
+     - fewer than the base's 2,697
+     - 2,220
+   * - Setup at SS, hold at FF (sign-off)
+     - no negative slack
+     - +21.2 ps, +10.1 ps
+   * - Insertion at SS, registers and SRAM clock pins
+     - at most 350 ps
+     - 293.7 ps, 327.3 ps
+   * - Static IR drop, VDD and VSS (sign-off, estimate)
+     - at most 3%
+     - 2.69%, 2.38%
+   * - Power on the workload (estimate)
+     - about the base's 30.4 mW
+     - 30.4 mW
+
+Run 016 records the five layout attempts, what each changed and why.

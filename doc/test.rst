@@ -144,8 +144,11 @@ The timing ECO (``make eco``) and the routed layouts have checks of their own,
 which ``make signoff`` runs on every revision. The 1.2 GHz revision runs the
 checks of the base on its own layout (``make revision_1200_scripts``, which
 calls ``make REVISION=1200 revision_scripts``), with the equivalence, scan
-and four-state checks on its routed netlist, in ``build/checks/1200/``. Each prints its figures and a
-``PASS`` or ``FAIL`` line.
+and four-state checks on its routed netlist, in ``build/checks/1200/``. The
+compact revision does the same with ``make revision_compact_scripts``, which
+calls ``make REVISION=compact compact_scripts`` and runs every check below that
+applies to it together with its failing case, in ``build/checks/compact/``.
+Each prints its figures and a ``PASS`` or ``FAIL`` line.
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +174,21 @@ and four-state checks on its routed netlist, in ``build/checks/1200/``. Each pri
      - The floorplan, layer, scan-chain, bump map, scan shift and four-state
        checks pass on the ECO revision, as on the base.
    * - ``check_bumps``
-     - The supply points of the IR drop setting in signoff/mxu_common.toml
-       are those that the bump map gives on the routed layout's M9 straps.
+     - The supply points of the IR drop setting (signoff/mxu_slot_bumps.toml,
+       or signoff/mxu_compact.toml for the compact revision) are those that
+       the bump map gives on the routed layout's M9 straps.
+   * - ``ir_place``
+     - The flow's static IR drop on the placed layout, fed at the bump map's
+       points on the M9 straps, is at most 2.7% on each rail, with the map as
+       planned and moved by 25 um in x and y. The 0.3 points below the
+       specification's 3% cover the flow's gap to sign-off.
+   * - ``hold_buffers``
+     - Every hold buffer of the routed layout traces to a driver and loads,
+       and the classes (scan shift, register to macro, macro to register,
+       other) add up to the total. It prints their counts, area and places.
+   * - ``utilization_start_fails`` and ``check_floorplan``
+     - The starting utilization is within one point of the revision's
+       ``TARGET_UTILIZATION`` (50%, or 65% for the compact revision).
    * - ``clock_report``
      - Insertion at the registers and SRAM clock pins is at most 350 ps at
        SS, TT and FF.
@@ -227,7 +243,9 @@ others a few seconds.
      - Two points differ
    * - ``handoff_check_fails``
      - The base abstract without ``fill_valid``, and without ``VSS``; the
-       1.2 GHz abstract without ``drain_last``, and without ``VDD``
+       1.2 GHz abstract without ``drain_last``, and without ``VDD``;
+       stepping B's without ``apb_pslverr`` and ``VSS``; the compact
+       abstract without ``cmd_valid``, and without ``VDD``
      - A missing port, and a missing supply pin
    * - ``utilization_slvt_fails``
      - The routed layout held to an SLVT limit of 1%
@@ -235,6 +253,18 @@ others a few seconds.
    * - ``check_slot_fails``
      - The 1.2 GHz revision's DEF with one register file moved onto another
      - One macro differs from the base
+   * - ``ir_place_fails``
+     - The placed layout held to a drop of 1%
+     - VDD above the limit
+   * - ``hold_buffers_fails``
+     - The routed DEF with the first hold buffer's input left open
+     - A hold buffer with no driver
+   * - ``utilization_start_fails``
+     - The compact floorplan held to the base's target of 50%
+     - 15 points from the target
+   * - ``clock_report_fails``
+     - The insertion limit set to 100 ps at SS, TT and FF
+     - Insertion above the limit at each corner
 
 Stepping B bench
 ----------------

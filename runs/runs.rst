@@ -220,3 +220,15 @@ Runs
      - 24,693
      - 7,464.8 (base), 7,510.0 (1.2 GHz), 7,510.7 (stepping B)
      - 015
+   * - compact revision, five layout attempts at 65% starting utilization
+     - a1a36f0 (layout 6b36f8d)
+     - GDS, sign-off without record
+     - +21.2
+     - 0
+     - +10.1
+     - 10 edges first route, 2 after repair (attempts 1 to 4: 47, 4, 4, 1 after repair)
+     - 0
+     - 51,317
+     - 19,110
+     - 7,427.6
+     - 016

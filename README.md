@@ -14,14 +14,19 @@ timing ECO on the base's routed database. The 1.2 GHz revision (0.833 ns) is
 synthesized and laid out anew from the frozen RTL in the base's outline and
 pins. Stepping B of the 1.2 GHz revision changes what software sees (opcode
 00 is a NOP fence, unmapped APB offsets are refused, `CONFIG` gives the
-stepping) by a functional ECO on that revision's routed database.
+stepping) by a functional ECO on that revision's routed database. A fifth,
+compact revision lays out the base's function at 1.067 GHz in a 138.24 um
+square (19,110 um2, 22.6% below the base's 24,693 um2) at 65% starting
+utilization, with pins in the base's order, a bump map and a grid of its own,
+for a smaller die. It does not fit the base's slot.
 
-![Routed layout of the 1.2 GHz revision](doc/images/layout_1200.png)
+![Routed layout of the compact revision](doc/images/layout_compact.png)
 
-The picture is the 1.2 GHz revision's routed layout (`make REVISION=1200
-image_route LAYOUT_IMAGE_WIDTH=600`), which stepping B keeps with nine cells
-added (doc/images/stepping_b_changes.png, `make REVISION=1200b
-stepping_b_map`). The ECO revision's is in doc/images/layout_eco.png.
+The picture is the compact revision's routed layout (`make REVISION=compact
+image_route LAYOUT_IMAGE_WIDTH=600`). The 1.2 GHz revision's is in
+doc/images/layout_1200.png, which stepping B keeps with nine cells added
+(doc/images/stepping_b_changes.png), and the ECO revision's in
+doc/images/layout_eco.png.
 
 **Status.** Release 1.2 is commit 7866141. All four revisions are signed
 off there: `make signoff` in a clean checkout of that commit rebuilt the
@@ -32,7 +37,10 @@ stepping B), with the project's own scripts passing on each (release run
 015). Release 1.1 (commit 1884783, run 013) and release 1.0 (commit
 8be06a9, run 009) stay as released: the base's, the ECO's and the 1.2 GHz
 revision's layouts are byte for byte the same in every release that holds
-them. See [Closed and open](#closed-and-open).
+them. The compact revision (run 016, layout of commit 6b36f8d) passes every
+check of sign-off on signoff/mxu_compact.toml but the record of a release
+run, and the project's own scripts pass on it. See
+[Closed and open](#closed-and-open).
 
 ## Targets and results
 
@@ -54,7 +62,7 @@ same figures.
 | Clock insertion delay, SS | at most 350 ps | 259.6 ps at registers, 308.3 ps at SRAM clock pins | `make clock_report` |
 | Clock skew, SS | | 24.0 ps late to late | `make clock_report` |
 | SLVT share of cells | at most 32% | 3.8% | `make utilization_route` |
-| Static IR drop per rail, SS | at most 3% | VDD 2.46%, VSS 2.00% | sign-off, `ir` (bumps as in signoff/mxu_common.toml) |
+| Static IR drop per rail, SS | at most 3% | VDD 2.46%, VSS 2.00% | sign-off, `ir` (bumps as in signoff/mxu_slot_bumps.toml) |
 | Die area, 50% starting utilization in a square outline | at most 24,700 um2 | 24,693 um2 (157.14 um square), 50.1% at the floorplan, 52.4% routed | sign-off, `goals`; `make check_floorplan` |
 | Cells | about 48,000 (ceiling 96,000) | 45,619 synthesized, 51,631 routed | sign-off, `size`, `placement` |
 | Dense K=256 tile | at most 256 cycles | 256 | sign-off, `goals` (testbench `dense`) |
@@ -149,6 +157,34 @@ the commit of its patch.
 | Scan shift, all 11 chains, and no X after reset | pass | pass on the routed netlist | `make REVISION=1200b stepping_b_checks` |
 | Power on the workload at 0.833 ns | | 32.4 mW | sign-off, `power` |
 
+### Compact revision, 1.067 GHz (0.937 ns), 65% starting utilization
+
+Figures from run 016, attempt 5 (the layout of commit 6b36f8d, RTL frozen at
+a1a36f0, the base's synthesized netlist). Against the base, the die is
+19,110 um2 against 24,693 um2 (22.6% smaller) and the workload takes
+30.4 mW against 30.4 mW.
+
+| Target | Limit | Result | Measured by |
+|---|---|---|---|
+| Setup at SS, every mode | no negative slack | +21.2 ps (func), +304.0 ps (shift) | sign-off, `slack` |
+| Hold at SS and FF, every mode | no negative slack | +10.1 ps (FF), +27.2 ps (SS) | sign-off, `slack` |
+| Clock insertion delay, every corner | at most 350 ps | SS 293.7 ps at registers, 327.3 ps at SRAM clock pins; TT 215.5 and 239.3 ps; FF 171.1 and 189.9 ps | `make REVISION=compact clock_report` |
+| Clock skew, every corner | port registers within 5% of the period (46.9 ps) of their mean | late to late 31.8 ps (SS), 22.6 ps (TT), 19.2 ps (FF); port registers within 6.8 ps (SS) | `make REVISION=compact clock_report`; sign-off, `clocks` |
+| SLVT share of cells | at most 32% | 3.8% (LVT 15.7%, RVT 80.5%) | `make REVISION=compact utilization_route` |
+| Static IR drop per rail, SS | at most 3% | VDD 2.69%, VSS 2.38% (bumps in signoff/mxu_compact.toml); the flow at placement 2.25% and 2.04%, and 2.31% and 2.12% with the bump map moved by 25 um | sign-off, `ir`; `make REVISION=compact ir_place` |
+| Die area, 65% starting utilization in a square outline | at most 19,300 um2 | 19,110 um2 (138.24 um square), 65.1% at the floorplan, 68.0% routed | sign-off, `goals`; `make REVISION=compact check_floorplan` |
+| Cells | about 48,000 (ceiling 96,000) | 45,619 synthesized (the base's netlist), 51,317 routed | sign-off, `size`, `placement` |
+| Hold buffers | fewer than the base's 2,697 | 2,220 (188.6 um2): 220 on scan shift paths (base 816), 929 register to macro (865), 0 macro to register (0), 1,071 other (1,016) | `make REVISION=compact hold_buffers` |
+| Global route after repair | no more edges over capacity than the base's 4 | 2, each one track, traced to their nets (run 016) | the flow's log, `scripts/trace_overflow.tcl` |
+| Pins: fill west, drain east, command and APB north, none south | the base's order on each edge | 444 signal pins, in the base's order | `make REVISION=compact check_floorplan` |
+| Dense K=256 tile, K=256 at 50% density | 256 and 160 cycles | 256, 134 | sign-off, `goals` |
+| DRC, LVS, routing | clean | 0 violations (14 stock-block rules not judged), LVS clean, 0 router violations | sign-off, `drc`, `lvs`, `routing` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | sign-off, `coverage`, `mutants` |
+| Equivalence with the frozen RTL | proved | routed netlist proved; sign-off's equiv and rtl pass | `make REVISION=compact compact_scripts`; sign-off, `equiv`, `rtl` |
+| Scan shift, all 11 chains, and no X after reset | pass | pass on the routed netlist | `make REVISION=compact compact_scripts` |
+| Supply points on the bump map | as the compact bump map | pass | `make REVISION=compact check_bumps` |
+| Power on the workload | | 30.4 mW | sign-off, `power` |
+
 The block is flat, so there is no flat timing across a hierarchy to check.
 
 ## Using the repository
@@ -160,16 +196,18 @@ which also gives their versions and which one runs each step.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout. With stepping B's function checks, about 8 to 13 minutes on 8 threads (.ci/run took 7 min 32 s on a clean checkout of 7866141 with an empty HOME, while a `make signoff` shared the machine, and 13 min 26 s on 9f604ce with another build beside it). |
-| `make signoff` | All four revisions from a clean checkout: the base to GDS, the ECO on its routed database, the 1.2 GHz revision in the base's slot, stepping B on the 1.2 GHz revision's routed database, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml, signoff/mxu_eco.toml, signoff/mxu_1200.toml and signoff/mxu_1200b.toml with `--record`, and the slack into stepping B's changed compare points. 61 minutes on 8 threads for the four revisions (run 015). |
+| `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout; then the compact revision's floorplan and placement with its utilization, floorplan, constraint and IR checks, their failing cases, and its early checks (`make REVISION=compact compact_check`). About 8 to 14 minutes on 8 threads (.ci/run took 13 min 31 s on a clean checkout of 93d8b9a with an empty HOME, while a sign-off run shared the machine). |
+| `make signoff` | All five revisions from a clean checkout: the base to GDS, the ECO on its routed database, the 1.2 GHz revision in the base's slot, stepping B on the 1.2 GHz revision's routed database, the compact revision, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml, signoff/mxu_eco.toml, signoff/mxu_1200.toml, signoff/mxu_1200b.toml and signoff/mxu_compact.toml with `--record`, and the slack into stepping B's changed compare points. 61 minutes on 8 threads for the four revisions of release 1.2 (run 015). |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage, at `COLUMNS=4`. Each stage saves its database, and `make clean_STAGE` restarts from it. With `REVISION=1200`, the same for the 1.2 GHz revision (build/flow/results/asap7/mxu/columns4_1200/), which needs the base's routed DEF. |
 | `make stepping_b stepping_b_scripts` | Stepping B from the released 1.2 GHz database: the RTL patch applied to a copy and synthesized, the netlist change, the layout stage and GDS (build/flow/results/asap7/mxu/columns4_1200b/), then its own checks (`make REVISION=1200b stepping_b_checks`): equivalence with its RTL, the compare points against the released netlist, layout changes, insertion and skew against the released revision, utilization, scan shift, the four-state check, the floorplan, bump and slot checks, with their failing cases. |
 | `make stepping_b_function` | Stepping B's sources from their patches (`make stepping_b_sources`), then the sign-off command's lock, design, bench, coverage and mutants on signoff/mxu_1200b.toml. Part of `make check`. |
+| `make revision_compact revision_compact_scripts` | The compact revision to GDS (build/flow/results/asap7/mxu/columns4_compact/, `REVISION=compact` for its stages), then its own checks (`make REVISION=compact compact_scripts`): scan shift, the four-state check and equivalence on its routed netlist, insertion and skew at SS, TT and FF, starting and routed utilization with the SLVT limit, the floorplan, pin, layer and bump checks, the hold-buffer report and the IR check at placement, each with its failing case. About 4 minutes on 8 threads. |
+| `make hold_buffers`, `make ir_place` | Hold buffers of a routed layout by class, with area and place; the flow's IR drop of a placed layout at the bump map's points, as planned and moved by half a pitch. |
 | `make revision_1200 revision_1200_scripts` | The 1.2 GHz revision to GDS, then its own checks: scan shift, the four-state check and equivalence on its routed netlist, insertion and skew at SS, TT and FF, utilization with the SLVT limit, the floorplan, bump and slot checks, with their failing cases. |
 | `make worst_paths` | The worst setup and hold ends of the routed base on sign-off's extraction, at 0.937, 0.909 and 0.833 ns, by class (runs 007 and 010). |
 | `make eco` | Copies the routed base and runs the ECO rounds in eco/, the routing of touched nets, the final database and GDS (build/flow/results/asap7/mxu/columns4_eco/). |
 | `make eco_scripts` | The ECO's own checks: changed-instance count, equivalence of each round, insertion against the base, utilization and Vt shares, floorplan and bump checks, scan shift and the four-state check, with their failing cases. |
-| `make handoff` | The hand-off views of all four revisions in build/flow/handoff/base/, eco/, 1200/ and 1200b/: database, GDS, abstract LEF with supply pins, a Liberty model for each corner and mode, netlist, SPEF and SDC, and a check of their ports ([doc/integration.rst](doc/integration.rst)). |
+| `make handoff` | The hand-off views of all five revisions in build/flow/handoff/base/, eco/, 1200/, 1200b/ and compact/: database, GDS, abstract LEF with supply pins, a Liberty model for each corner and mode, netlist, SPEF and SDC, and a check of their ports ([doc/integration.rst](doc/integration.rst)). |
 | `make check_bumps` | The IR drop check's supply points against the bump map on the routed outline. |
 | `make timing_STAGE utilization_STAGE clock_report image_route eco_image eco_map` | Timing per mode and corner, utilization and Vt shares, insertion delay and skew, and the pictures. |
 
@@ -192,7 +230,10 @@ constrained and every constraint matched in the flow
 (`scripts/check_constraints.tcl`), clock insertion delay and skew
 (`scripts/report_clock.tcl`, and `scripts/compare_clock.py` for the ECO
 against the base), the ECO's changed instances (`scripts/count_eco_changes.py`),
-the bump map (`scripts/check_bumps.py`), the 1.2 GHz revision's outline,
+the bump map (`scripts/check_bumps.py`), hold buffers by class
+(`scripts/report_hold_buffers.tcl`), the flow's IR drop at the bumps
+(`scripts/report_ir.tcl`), the operand band's channels and M6 crossings
+(`scripts/report_band.py`), the 1.2 GHz revision's outline,
 macros and pins against the base (`scripts/check_slot.py`), stepping B's compare
 points by simulation (`scripts/compare_points.py`) and its layout changes
 (`scripts/count_layout_changes.py`), the hand-off views
@@ -227,6 +268,15 @@ Closed:
   signoff/mxu_1200b.toml and its own scripts passing (runs 014 and 015), with the
   layout readings of the released 1.2 GHz revision's overflow and `GATE.S.1`
   markers.
+- Stepping B's bench now holds every READ and NOP to the start edge that the
+  interface guide states, and tries all 58 unmapped offsets.
+- The compact revision: specification (section The compact revision) and
+  review (R19 to R21), the layout in five attempts (run 016) with global
+  route overflow after repair at 2 edges against the base's 4 and hold
+  buffers at 2,220 against 2,697, every target met with sign-off passing all
+  but the release record, and the project's own scripts and views passing.
+  Its grid has a strap of each rail under every bump column, so its bumps
+  feed their straps directly.
 
 Open, and what limits each:
 
@@ -276,8 +326,18 @@ Open, and what limits each:
   (eco/stepping_b/layout.tcl), whose repair branch (threshold swaps and hold
   buffers) ran only on a test change, since stepping B needed none.
 - The common include no longer lists `apb_prdata[24]` as a constant output,
-  because stepping B drives it. The entry moved into each released
-  configuration, which judges exactly what it judged before.
+  because stepping B drives it, nor the base slot's bump points, because the
+  compact revision has its own. Both moved into the released configurations
+  (the bump points into signoff/mxu_slot_bumps.toml), which judge exactly
+  what they judged before.
+- The compact revision's register-to-macro hold buffers (929) are not fewer
+  than the base's (865). Feeding the SRAM clocks one level higher in the tree
+  cut them to 516 but raised register skew from 29.7 to 43.8 ps at SS, so
+  only the sharing of feeds was taken (run 016). Two global-route edges stay
+  over capacity after repair, one track each, at an activation bank's pin
+  face and in the activation staging's fan-out; both routed clean.
+- The compact revision's shifted bump map was read with the flow's IR check
+  on the placed layout only, not with sign-off's.
 - Stepping B's bench holds every READ and NOP to the start edge that the
   interface states and tries all 58 unmapped offsets, but it cannot reset a
   NOP while it runs, because a NOP completes at its start (netlist checks,
