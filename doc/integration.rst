@@ -23,28 +23,29 @@ and the layout in the specification.
      - 1.067 GHz (0.937 ns)
      - build/flow/handoff/base/
      - release run 006 (commit d38388d), release 1.0 (run 009, commit
-       8be06a9) and release 1.1 (run 013, commit 1884783), byte for byte the
-       same
+       8be06a9), release 1.1 (run 013, commit 1884783), release 1.2 (run 015,
+       commit 7866141) and release 1.3 (run 017, commit 93d8130), byte for
+       byte the same
    * - ECO
      - 1.1 GHz (0.909 ns)
      - build/flow/handoff/eco/
-     - the timing ECO of the base layout (run 008), release 1.0 (run 009,
-       commit 8be06a9) and release 1.1 (run 013, commit 1884783)
+     - the timing ECO of the base layout (run 008), releases 1.0 to 1.3
+       (runs 009, 013, 015 and 017)
    * - 1.2 GHz
      - 1.2 GHz (0.833 ns)
      - build/flow/handoff/1200/
      - a layout of its own from the frozen RTL in the base's outline and
-       pins (run 011), and release 1.1 (run 013, commit 1884783)
+       pins (run 011), releases 1.1 to 1.3 (runs 013, 015 and 017)
    * - 1.2 GHz, stepping B
      - 1.2 GHz (0.833 ns)
      - build/flow/handoff/1200b/
      - a functional ECO of the 1.2 GHz layout of release 1.1 (run 014),
-       release 1.2 (run 015)
+       releases 1.2 and 1.3 (runs 015 and 017)
    * - Compact
      - 1.067 GHz (0.937 ns)
      - build/flow/handoff/compact/
      - a layout of its own from the frozen RTL at 65% starting utilization
-       (run 016), release 1.3 (run 017)
+       (run 016), release 1.3 (run 017, commit 93d8130)
 
 Every revision runs ``pclk`` at 100 MHz. Each folder holds the same set of
 views. The 1.2 GHz revision has its own cells, clock tree and wiring, so its

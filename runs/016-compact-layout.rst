@@ -220,7 +220,9 @@ checks, the hold-buffer report, the IR check and the view check.
 Not checked
 -----------
 
-The shifted bump map was read with the flow's IR check only, on the placed
+The grid was chosen before placement, but the flow's IR check needs placed
+cells, so it was first read on the placed layout, not on the floorplan. The
+shifted bump map was read with the flow's IR check only, on the placed
 layout. The channel limit, the feed sharing and the strap offsets were not
 swept beyond the values above. The DRC deck ran on 40 of 196 windows, and 16
 stock-block rules are not judged.

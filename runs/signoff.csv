@@ -44,6 +44,21 @@ mxu_1200b,setup_slack_ns,0.012967
 mxu_1200b,synth_cells,45158
 mxu_1200b,timed_endpoints,32433
 mxu_1200b,wire_length_um,353512
+mxu_compact,bench_dense_cycles,256
+mxu_compact,bench_sparse_cycles,134
+mxu_compact,cell_area_um2,7427.59
+mxu_compact,core_area_um2,17934.6
+mxu_compact,die_area_um2,19110.3
+mxu_compact,excepted_endpoints,954
+mxu_compact,exceptions,19
+mxu_compact,hold_slack_ns,0.010093
+mxu_compact,max_delays_ns,0.937
+mxu_compact,period_ns,0.937
+mxu_compact,power_mw,30.4473
+mxu_compact,setup_slack_ns,0.021206
+mxu_compact,synth_cells,45619
+mxu_compact,timed_endpoints,32431
+mxu_compact,wire_length_um,359892
 mxu_eco,bench_dense_cycles,256
 mxu_eco,bench_sparse_cycles,134
 mxu_eco,cell_area_um2,7464.8

@@ -28,19 +28,17 @@ doc/images/layout_1200.png, which stepping B keeps with nine cells added
 (doc/images/stepping_b_changes.png), and the ECO revision's in
 doc/images/layout_eco.png.
 
-**Status.** Release 1.2 is commit 7866141. All four revisions are signed
+**Status.** Release 1.3 is commit 93d8130. All five revisions are signed
 off there: `make signoff` in a clean checkout of that commit rebuilt the
-base, the ECO, the 1.2 GHz revision and its stepping B and gave SIGNOFF PASS
-on signoff/mxu.toml (base, 1.067 GHz), signoff/mxu_eco.toml (ECO, 1.1 GHz),
-signoff/mxu_1200.toml (1.2 GHz) and signoff/mxu_1200b.toml (1.2 GHz,
-stepping B), with the project's own scripts passing on each (release run
-015). Release 1.1 (commit 1884783, run 013) and release 1.0 (commit
-8be06a9, run 009) stay as released: the base's, the ECO's and the 1.2 GHz
-revision's layouts are byte for byte the same in every release that holds
-them. The compact revision (run 016, layout of commit 6b36f8d) passes every
-check of sign-off on signoff/mxu_compact.toml but the record of a release
-run, and the project's own scripts pass on it. See
-[Closed and open](#closed-and-open).
+base, the ECO, the 1.2 GHz revision, its stepping B and the compact revision
+and gave SIGNOFF PASS on signoff/mxu.toml (base, 1.067 GHz),
+signoff/mxu_eco.toml (ECO, 1.1 GHz), signoff/mxu_1200.toml (1.2 GHz),
+signoff/mxu_1200b.toml (1.2 GHz, stepping B) and signoff/mxu_compact.toml
+(compact, 1.067 GHz), with the project's own scripts passing on each
+(release run 017). The four layouts of release 1.2 (commit 7866141, run 015)
+are byte for byte the same in release 1.3, as are those of release 1.1
+(commit 1884783, run 013) and release 1.0 (commit 8be06a9, run 009) that
+they hold. See [Closed and open](#closed-and-open).
 
 ## Targets and results
 
@@ -52,8 +50,8 @@ figures come from the project's own scripts.
 
 Figures from release run 009 (`make signoff` in a clean checkout of 8be06a9,
 RTL frozen at a1a36f0). Its layout is byte for byte that of release run 006,
-and release runs 013 (commit 1884783) and 015 (commit 7866141) gave the
-same figures.
+and release runs 013 (commit 1884783), 015 (commit 7866141) and 017 (commit
+93d8130) gave the same figures.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
@@ -77,7 +75,7 @@ same figures.
 
 Figures from release run 009, the same as those of run 008, which records ECO
 round 1 (eco/round1.tcl) on the routed base, and of release runs 013 (commit
-1884783) and 015 (commit 7866141).
+1884783), 015 (commit 7866141) and 017 (commit 93d8130).
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
@@ -103,8 +101,8 @@ round 1 (eco/round1.tcl) on the routed base, and of release runs 013 (commit
 
 Figures from release run 013 (`make signoff` in a clean checkout of
 1884783, RTL frozen at a1a36f0), whose layout is byte for byte that of run
-011, the first layout of this revision. Release run 015 (commit 7866141)
-gave the same layout and figures.
+011, the first layout of this revision. Release runs 015 (commit 7866141)
+and 017 (commit 93d8130) gave the same layout and figures.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
@@ -130,9 +128,9 @@ gave the same layout and figures.
 
 Figures from run 014 (commit cc0ed5c, with the run's own scripts added by
 the following commits), a functional ECO on the routed database of the
-1.2 GHz revision as released in 1.1, and from release run 015 (`make
-signoff` in a clean checkout of 7866141), which gave the same layout and
-figures. Stepping B's RTL is frozen at cc0ed5c,
+1.2 GHz revision as released in 1.1, and from release runs 015 (`make
+signoff` in a clean checkout of 7866141) and 017 (commit 93d8130), which
+gave the same layout and figures. Stepping B's RTL is frozen at cc0ed5c,
 the commit of its patch.
 
 | Target | Limit | Result | Measured by |
@@ -160,9 +158,11 @@ the commit of its patch.
 ### Compact revision, 1.067 GHz (0.937 ns), 65% starting utilization
 
 Figures from run 016, attempt 5 (the layout of commit 6b36f8d, RTL frozen at
-a1a36f0, the base's synthesized netlist). Against the base, the die is
-19,110 um2 against 24,693 um2 (22.6% smaller) and the workload takes
-30.4 mW against 30.4 mW.
+a1a36f0, the base's synthesized netlist), and from release run 017 (`make
+signoff` in a clean checkout of 93d8130), which gave the same layout and
+figures. Against the base, the die is 19,110 um2 against 24,693 um2 (22.6%
+smaller) and the workload takes 30.45 mW against 30.41 mW (estimates). Run
+017 holds the full comparison with the base.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
@@ -196,8 +196,8 @@ which also gives their versions and which one runs each step.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout; then the compact revision's floorplan and placement with its utilization, floorplan, constraint and IR checks, their failing cases, and its early checks (`make REVISION=compact compact_check`). About 8 to 14 minutes on 8 threads (.ci/run took 13 min 31 s on a clean checkout of 93d8b9a with an empty HOME, while a sign-off run shared the machine). |
-| `make signoff` | All five revisions from a clean checkout: the base to GDS, the ECO on its routed database, the 1.2 GHz revision in the base's slot, stepping B on the 1.2 GHz revision's routed database, the compact revision, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml, signoff/mxu_eco.toml, signoff/mxu_1200.toml, signoff/mxu_1200b.toml and signoff/mxu_compact.toml with `--record`, and the slack into stepping B's changed compare points. 61 minutes on 8 threads for the four revisions of release 1.2 (run 015). |
+| `make check` | The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout; then the compact revision's floorplan and placement with its utilization, floorplan, constraint and IR checks, their failing cases, and its early checks (`make REVISION=compact compact_check`). About 8 to 14 minutes on 8 threads (.ci/run took 13 min 31 s on a clean checkout of 93d8b9a and 12 min 2 s on 93d8130 with an empty HOME, each while a sign-off run shared the machine). |
+| `make signoff` | All five revisions from a clean checkout: the base to GDS, the ECO on its routed database, the 1.2 GHz revision in the base's slot, stepping B on the 1.2 GHz revision's routed database, the compact revision, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml, signoff/mxu_eco.toml, signoff/mxu_1200.toml, signoff/mxu_1200b.toml and signoff/mxu_compact.toml with `--record`, and the slack into stepping B's changed compare points. 83 minutes on 8 threads (run 017). |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage, at `COLUMNS=4`. Each stage saves its database, and `make clean_STAGE` restarts from it. With `REVISION=1200`, the same for the 1.2 GHz revision (build/flow/results/asap7/mxu/columns4_1200/), which needs the base's routed DEF. |
 | `make stepping_b stepping_b_scripts` | Stepping B from the released 1.2 GHz database: the RTL patch applied to a copy and synthesized, the netlist change, the layout stage and GDS (build/flow/results/asap7/mxu/columns4_1200b/), then its own checks (`make REVISION=1200b stepping_b_checks`): equivalence with its RTL, the compare points against the released netlist, layout changes, insertion and skew against the released revision, utilization, scan shift, the four-state check, the floorplan, bump and slot checks, with their failing cases. |
 | `make stepping_b_function` | Stepping B's sources from their patches (`make stepping_b_sources`), then the sign-off command's lock, design, bench, coverage and mutants on signoff/mxu_1200b.toml. Part of `make check`. |
@@ -244,11 +244,11 @@ points by simulation (`scripts/compare_points.py`) and its layout changes
 
 Closed:
 
-- Release 1.2 at commit 7866141: `make signoff` from a clean checkout, all
-  four revisions signed off (run 015), the three released layouts byte for
-  byte as in release 1.1 and stepping B's as in run 014. Release 1.1 at
-  commit 1884783 (run 013) and release 1.0 at commit 8be06a9 (run 009) stay
-  as released.
+- Release 1.3 at commit 93d8130: `make signoff` from a clean checkout, all
+  five revisions signed off (run 017), the four layouts of release 1.2 byte
+  for byte as released there and the compact layout as in run 016.
+- Release 1.2 at commit 7866141 (run 015), release 1.1 at commit 1884783
+  (run 013) and release 1.0 at commit 8be06a9 (run 009) stay as released.
 - The base revision at 0.937 ns, the ECO revision at 0.909 ns and the
   1.2 GHz revision at 0.833 ns, each with SIGNOFF PASS and the project's own
   scripts passing.
@@ -273,8 +273,8 @@ Closed:
 - The compact revision: specification (section The compact revision) and
   review (R19 to R21), the layout in five attempts (run 016) with global
   route overflow after repair at 2 edges against the base's 4 and hold
-  buffers at 2,220 against 2,697, every target met with sign-off passing all
-  but the release record, and the project's own scripts and views passing.
+  buffers at 2,220 against 2,697, every target met, SIGNOFF PASS in release
+  1.3 (run 017), and the project's own scripts and views passing.
   Its grid has a strap of each rail under every bump column, so its bumps
   feed their straps directly.
 
@@ -282,25 +282,28 @@ Open, and what limits each:
 
 - Sign-off's rtl check rests 1,381 of 24,181 compare points (the activation
   stream's mask-bank byte ends) on 20,000 random cycles rather than a proof,
-  in the base and ECO revisions, and 1,365 in the 1.2 GHz revision. The
-  project's equivalence check against the RTL is a full proof for the base's
-  placed netlist (`make equivalence`), the ECO's netlists (`make
-  eco_equivalence`) and the 1.2 GHz revision's routed netlist, and sign-off's
-  equiv check proves each routed netlist equal to its synthesized one.
+  in the base and ECO revisions, 1,365 in the 1.2 GHz revision and 1,371 in
+  the compact revision. The project's equivalence check against the RTL is a
+  full proof for the base's placed netlist (`make equivalence`), the ECO's
+  netlists (`make eco_equivalence`) and the 1.2 GHz and compact revisions'
+  routed netlists, and sign-off's equiv check proves each routed netlist
+  equal to its synthesized one.
 - DRC judges 245 of the deck's 258 rules in the base and ECO revisions and
   244 in the 1.2 GHz revision. The markers in the rules that stock blocks
   break too are not judged (25,302 in 13 rules, and 26,456 in 14 with
-  `GATE.S.1` in the 1.2 GHz revision), and the deck runs on 52 of the die's
-  256 windows.
+  `GATE.S.1` in the 1.2 GHz revision, 21,178 in 14 in the compact
+  revision), and the deck runs on 52 of the die's 256 windows (40 of 196 in
+  the compact revision).
 - SRAM timing, power and IR drop rest on the kit's typical-only SRAM views,
   so those figures are estimates. At 1.2 GHz the macros' own power would rise
   with the clock if their dynamic part does, which would take the VDD drop to
   about 2.8% (an open estimate).
-- Two bump columns of the bump map lie beyond their strap: the VSS bumps at
-  x = 150 um, 14.24 um from the strap at 135.76 um, and the VDD bumps at
-  x = 125 um, 8.24 um from the strap at 116.76 um. The IR check feeds those
-  straps as if a connection above M9 reached them (integration notes,
-  section Power).
+- In the base's slot, two bump columns of the bump map lie beyond their
+  strap: the VSS bumps at x = 150 um, 14.24 um from the strap at 135.76 um,
+  and the VDD bumps at x = 125 um, 8.24 um from the strap at 116.76 um. The
+  IR check feeds those straps as if a connection above M9 reached them
+  (integration notes, section Power). The compact revision's grid has a strap
+  of each rail under every bump column, so it does not have this item.
 - The timing models hold no path exception, so the top must bound the
   crossings between `clk` and `pclk`, the resets and `scan_out` in `func`
   itself (integration notes, section What the timing models leave out). The
@@ -337,7 +340,9 @@ Open, and what limits each:
   over capacity after repair, one track each, at an activation bank's pin
   face and in the activation staging's fan-out; both routed clean.
 - The compact revision's shifted bump map was read with the flow's IR check
-  on the placed layout only, not with sign-off's.
+  on the placed layout only, not with sign-off's, and the grid, chosen
+  before placement, was first read on the placed layout, since the flow's IR
+  check needs placed cells.
 - Stepping B's bench holds every READ and NOP to the start edge that the
   interface states and tries all 58 unmapped offsets, but it cannot reset a
   NOP while it runs, because a NOP completes at its start (netlist checks,
