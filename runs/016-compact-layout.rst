@@ -224,5 +224,5 @@ The grid was chosen before placement, but the flow's IR check needs placed
 cells, so it was first read on the placed layout, not on the floorplan. The
 shifted bump map was read with the flow's IR check only, on the placed
 layout. The channel limit, the feed sharing and the strap offsets were not
-swept beyond the values above. The DRC deck ran on 40 of 196 windows, and 16
+swept beyond the values above. The DRC deck ran on 40 of 196 windows, and 14
 stock-block rules are not judged.
