@@ -23,13 +23,15 @@ SYNTH_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* FAx1_*
 
 # Synthesize one column count
-$(SYNTH_DIR)/mxu.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk
+# The low-power revision's script adds clock gates on register enables.
+SYNTH_SCRIPT ?= tools/synth.tcl
+$(SYNTH_DIR)/mxu.v: $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) tools/flow.mk
 	mkdir -p $(SYNTH_DIR)
 	env SYNTH_OUT=$(SYNTH_DIR) COLUMNS=$(COLUMNS) NUM_CORES=$(THREADS) RTL_FILES="$(RTL_FILES)" \
 	    SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	    TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	    PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/func.sdc \
-	    $(SYNTHESIS_TOOL) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+	    $(SYNTHESIS_TOOL) $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Run stages of the layout flow on the router
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

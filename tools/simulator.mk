@@ -22,3 +22,12 @@ bench-simulator-%:
 	status=$$?; \
 	tail -n 1 $(BENCH_BUILD)/$*.log; \
 	test $$status -eq 0 && test "$$(tail -n 1 $(BENCH_BUILD)/$*.log)" = "BENCH PASS"
+
+# Ports of the tile on the workload, for the router's power pricing
+WORKLOAD_VCD := $(BUILD)/power/workload_ports.vcd
+$(WORKLOAD_VCD): $(BENCH_RTL) $(sort $(wildcard tb/macros/*.sv)) tb/mxu_tb.sv tests/power/dump_ports.sv
+	mkdir -p $(@D) $(BENCH_BUILD)
+	poppy sim --top mxu_tb --top dump_ports --timescale 1ns/1ps --threads 1 --build-threads 2 --cache $(BENCH_BUILD)/cache \
+	    $(BENCH_SOURCES) tests/power/dump_ports.sv +test=workload +period_ns=$(BENCH_PERIOD_NS) +vcd=$@ \
+	    > $(@D)/workload_ports.log 2>&1
+	test "$$(tail -n 1 $(@D)/workload_ports.log)" = "BENCH PASS"
