@@ -1335,11 +1335,19 @@ moved by half a pitch, as tiles abutted at 138.24 um do. The base's open item
 of two bump columns beyond their strap does not arise.
 
 The grid was read before routing with the flow's IR check on the placed
-layout (``make REVISION=compact ir_place``), at a limit of 2.7%, which keeps
-0.3 points for the flow's gap to sign-off (the base's VDD read 2.20% in the
-flow and 2.46% in sign-off), once with the map as planned and once moved by
-25 um in x and y. Sign-off's ``ir`` at 3% per rail is the bar. The figures
-are in the outcome below.
+layout (``make REVISION=compact ir_place``), once with the map as planned and
+once moved by 25 um in x and y. Sign-off's ``ir`` at 3% per rail is the bar,
+and the flow's figure reads below it by an amount that depends on the stage
+you read it at. On the placed layout, where the clock tree, the SRAM clock
+buffers and the hold buffers are not yet placed, it read up to 0.44 points
+low (the compact's VDD, 2.25% against 2.69%). From the clock tree on it read
+up to 0.38 points low, because the two solvers differ most in the west
+band's channels, where sign-off finds its worst point (run 018).
+Keep 0.5 points of margin when you read the flow's figure at placement, a
+limit of 2.5% per rail, and 0.4 points (2.6%) when you read it on a layout
+with its clock tree. The released grid read at most 2.31% at placement (with
+the map moved) and 2.31% with its clock tree. The sign-off figures are in
+the outcome below.
 
 Outcome
 ~~~~~~~
