@@ -26,6 +26,8 @@ FAST_RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(FAST_VARIANT)
 FAST_PERIOD_PS := 833
 COMPACT_VARIANT := columns$(COLUMNS)_compact
 COMPACT_RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(COMPACT_VARIANT)
+LOWPOWER_VARIANT := columns$(COLUMNS)_lowpower
+LOWPOWER_RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(LOWPOWER_VARIANT)
 ifeq ($(REVISION),base)
 VARIANT := $(BASE_VARIANT)
 FLOW_CONFIG := flow/config.mk
@@ -57,20 +59,39 @@ SLOT_DEF := $(BASE_RESULTS)/3_place.def
 FLOW_OVERRIDES += SLOT_DEF=$(abspath $(SLOT_DEF))
 FLOORPLAN_FILES += flow/config_compact.mk flow/compact_pins.tcl flow/pdn_compact.tcl $(SLOT_DEF)
 PLACE_FILES += flow/place_skip_io.tcl flow/channels.tcl flow/channels_open.tcl
+else ifeq ($(REVISION),lowpower)
+VARIANT := $(LOWPOWER_VARIANT)
+FLOW_CONFIG := flow/config_lowpower.mk
+FLOW_SETTINGS := flow/config_lowpower.mk flow/config.mk
+CHECKS_BUILD := $(BUILD)/checks/$(REVISION)
+SLOT_DEF := $(BASE_RESULTS)/3_place.def
+FLOW_OVERRIDES += SLOT_DEF=$(abspath $(SLOT_DEF))
+FLOORPLAN_FILES += flow/config_lowpower.mk flow/slot_pins.tcl flow/pdn_lowpower.tcl flow/clock_gate_test_enable.tcl \
+    $(SLOT_DEF)
+PLACE_FILES += flow/place_skip_io.tcl flow/power_test_hook.tcl tools/power_test.tcl $(BUILD)/power/workload_ports.vcd
+FLOW_OVERRIDES += POWER_TEST_VCD=$(abspath $(BUILD)/power/workload_ports.vcd) POWER_TEST_TCL=$(abspath tools/power_test.tcl)
 else
-$(error REVISION is base, 1200, 1200b or compact, not $(REVISION))
+$(error REVISION is base, 1200, 1200b, compact or lowpower, not $(REVISION))
 endif
 SYNTH_DIR := $(FLOW_BUILD)/synth/$(VARIANT)
-# The compact revision lays out the base's netlist, synthesized from the same RTL at the same period
+# The compact revision lays out the base's netlist, synthesized from the same RTL at the same period. The low-power
+# revision's netlist also gates the clock of register enables.
 ifeq ($(REVISION),compact)
 SYNTH_DIR := $(FLOW_BUILD)/synth/$(BASE_VARIANT)
 endif
+ifeq ($(REVISION),lowpower)
+SYNTH_SCRIPT := tools/synth_lowpower.tcl
+endif
 RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(VARIANT)
 CTS_FILES := flow/clock_tree_pre.tcl flow/clock_tree_post.tcl
-ifeq ($(REVISION),compact)
+ifneq ($(filter compact lowpower,$(REVISION)),)
 CTS_FILES += flow/clock_tree_post_compact.tcl flow/scan_reorder.tcl
 endif
 ROUTE_FILES := flow/route_layers.tcl
+ifeq ($(REVISION),lowpower)
+CTS_FILES += flow/clock_tree_pre_lowpower.tcl
+ROUTE_FILES += flow/recover_power.tcl
+endif
 
 include tools/flow.mk
 include tools/simulator.mk
@@ -202,14 +223,25 @@ utilization_slvt_fails: $(RESULTS)/5_route.odb
 
 # Clock insertion and skew on the routed layout, against the specification's 350 ps at every corner
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+# The low-power revision's thinner tree also holds skew to the port registers' 5% of the period and the clock slew
+# to sign-off's 60 ps at TT.
+CLOCK_LIMITS :=
+TYPICAL_CLOCK_LIMITS :=
+ifeq ($(REVISION),lowpower)
+CLOCK_LIMITS := SKEW_LIMIT_PS=46.9
+TYPICAL_CLOCK_LIMITS := CLOCK_SLEW_LIMIT_PS=60
+endif
 clock_report: $(RESULTS)/6_final.gds
 	mkdir -p $(REPORTS)
 	env LIB_FILES="$(SLOW_LIBS)" LAYOUT_DB=$(RESULTS)/6_final.odb MODE_SDC=constraints/func.sdc CORNER_NAME=slow \
-	    INSERTION_LIMIT_PS=350 $(LAYOUT_SCRIPT) scripts/report_clock.tcl | grep -E '^CLOCK' | tee $(REPORTS)/clock_slow.txt
+	    INSERTION_LIMIT_PS=350 $(CLOCK_LIMITS) $(LAYOUT_SCRIPT) scripts/report_clock.tcl | grep -E '^CLOCK' \
+	    | tee $(REPORTS)/clock_slow.txt
 	env LIB_FILES="$(TYPICAL_LIBS)" LAYOUT_DB=$(RESULTS)/6_final.odb MODE_SDC=constraints/func.sdc CORNER_NAME=typical \
-	    INSERTION_LIMIT_PS=350 $(LAYOUT_SCRIPT) scripts/report_clock.tcl | grep -E '^CLOCK' | tee $(REPORTS)/clock_typical.txt
+	    INSERTION_LIMIT_PS=350 $(CLOCK_LIMITS) $(TYPICAL_CLOCK_LIMITS) $(LAYOUT_SCRIPT) scripts/report_clock.tcl \
+	    | grep -E '^CLOCK' | tee $(REPORTS)/clock_typical.txt
 	env LIB_FILES="$(FAST_LIBS)" LAYOUT_DB=$(RESULTS)/6_final.odb MODE_SDC=constraints/func.sdc CORNER_NAME=fast \
-	    INSERTION_LIMIT_PS=350 $(LAYOUT_SCRIPT) scripts/report_clock.tcl | grep -E '^CLOCK' | tee $(REPORTS)/clock_fast.txt
+	    INSERTION_LIMIT_PS=350 $(CLOCK_LIMITS) $(LAYOUT_SCRIPT) scripts/report_clock.tcl | grep -E '^CLOCK' \
+	    | tee $(REPORTS)/clock_fast.txt
 
 # Hold buffers of the routed layout by class, with their area and where they sit
 .PHONY: hold_buffers hold_buffers_fails
@@ -228,9 +260,10 @@ hold_buffers_fails: $(RESULTS)/6_final.gds
 	grep -E '^HOLD FAILED: hold[0-9]+ has no driver' $(CHECKS)/bad_hold.log
 
 # IR drop of the placed layout at the bumps, and with the bump map moved by half a pitch
-# The limit keeps 0.3 points of the specification's 3% for the difference from sign-off's IR check, which read the
-# base's VDD 0.26 points higher than the flow did.
-IR_LIMIT_PERCENT := 2.7
+# The limits keep 0.5 points of the specification's 3% at placement and 0.4 points on a layout with its clock tree,
+# since sign-off's IR check read the compact's VDD up to 0.44 and 0.38 points above the flow's at those stages.
+IR_LIMIT_PERCENT := 2.5
+IR_ROUTE_LIMIT_PERCENT := 2.6
 .PHONY: ir_place ir_place_fails
 ir_place: $(RESULTS)/3_place.odb
 	mkdir -p $(REPORTS)/ir $(REPORTS)/ir_shifted
@@ -323,20 +356,23 @@ $(eval $(call handoff_views,eco,$(ECO_RESULTS),909))
 $(eval $(call handoff_views,1200,$(FAST_RESULTS),$(FAST_PERIOD_PS)))
 $(eval $(call handoff_views,1200b,$(STEPPING_B_RESULTS),$(FAST_PERIOD_PS)))
 $(eval $(call handoff_views,compact,$(COMPACT_RESULTS),937))
+$(eval $(call handoff_views,lowpower,$(LOWPOWER_RESULTS),937))
 
 .PHONY: handoff handoff_base handoff_eco handoff_1200 handoff_1200b handoff_compact handoff_check_fails handoff_check_fails_pin
 .PHONY: handoff_check_fails_supply handoff_check_fails_1200_pin handoff_check_fails_1200_supply
 .PHONY: handoff_check_fails_1200b_pin handoff_check_fails_1200b_supply handoff_check_fails_compact_pin
-.PHONY: handoff_check_fails_compact_supply
+.PHONY: handoff_check_fails_compact_supply handoff_lowpower handoff_check_fails_lowpower_pin
+.PHONY: handoff_check_fails_lowpower_supply
 handoff_base: $(HANDOFF)/base/check_views.txt
 handoff_eco: $(HANDOFF)/eco/check_views.txt
 handoff_1200: $(HANDOFF)/1200/check_views.txt
 handoff_1200b: $(HANDOFF)/1200b/check_views.txt
 handoff_compact: $(HANDOFF)/compact/check_views.txt
+handoff_lowpower: $(HANDOFF)/lowpower/check_views.txt
 
-handoff: handoff_base handoff_eco handoff_1200 handoff_1200b handoff_compact
-	tail -n 1 $(foreach revision,base eco 1200 1200b compact,$(HANDOFF)/$(revision)/check_views.txt)
-	ls -l $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)/1200 $(HANDOFF)/1200b $(HANDOFF)/compact
+handoff: handoff_base handoff_eco handoff_1200 handoff_1200b handoff_compact handoff_lowpower
+	tail -n 1 $(foreach revision,base eco 1200 1200b compact lowpower,$(HANDOFF)/$(revision)/check_views.txt)
+	ls -l $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)/1200 $(HANDOFF)/1200b $(HANDOFF)/compact $(HANDOFF)/lowpower
 
 # Show the view check failing on a revision's abstract with one pin removed
 # Arguments: name, pin, verdict that must fail, revision
@@ -357,10 +393,13 @@ $(eval $(call handoff_fault,1200b_pin,apb_pslverr,lef-ports,1200b))
 $(eval $(call handoff_fault,1200b_supply,VSS,lef-supplies,1200b))
 $(eval $(call handoff_fault,compact_pin,cmd_valid,lef-ports,compact))
 $(eval $(call handoff_fault,compact_supply,VDD,lef-supplies,compact))
+$(eval $(call handoff_fault,lowpower_pin,drain_valid,lef-ports,lowpower))
+$(eval $(call handoff_fault,lowpower_supply,VSS,lef-supplies,lowpower))
 
 handoff_check_fails: handoff_check_fails_pin handoff_check_fails_supply handoff_check_fails_1200_pin \
     handoff_check_fails_1200_supply handoff_check_fails_1200b_pin handoff_check_fails_1200b_supply \
-    handoff_check_fails_compact_pin handoff_check_fails_compact_supply
+    handoff_check_fails_compact_pin handoff_check_fails_compact_supply handoff_check_fails_lowpower_pin \
+    handoff_check_fails_lowpower_supply
 
 # Supply sources of the IR drop setting against the bump map on the routed outline, and a shifted source failing it
 BUMP_SETTINGS := signoff/mxu_slot_bumps.toml
@@ -368,6 +407,9 @@ BUMP_MOVED := 6.16
 ifeq ($(REVISION),compact)
 BUMP_SETTINGS := signoff/mxu_compact.toml
 BUMP_MOVED := 3.0
+endif
+ifeq ($(REVISION),lowpower)
+BUMP_SETTINGS := signoff/mxu_lowpower.toml
 endif
 .PHONY: check_bumps check_bumps_fails
 check_bumps: $(RESULTS)/6_final.gds
@@ -477,10 +519,11 @@ stepping_b_function: stepping_b_sources
 	    --out $(SIGNOFF_BUILD)/stepping_b_function
 
 # Checks of a landing: function, the flow through placement, equivalence and early sign-off, then the compact
-# revision's floorplan and placement with their checks
+# revision's floorplan and placement with their checks, and the low-power revision's floorplan with its strap check
 check: function stepping_b_function check_floorplan check_floorplan_fails check_constraints check_constraints_fails \
     equivalence xcheck scan early
 	$(MAKE) --no-print-directory REVISION=compact compact_check
+	$(MAKE) --no-print-directory REVISION=lowpower lowpower_check
 
 # The compact revision through placement: starting utilization, floorplan, pin and scan checks, constraints, the IR
 # drop at the bumps and the early sign-off, each check also on a bad input
@@ -548,15 +591,19 @@ utilization_start_fails: $(RESULTS)/3_place.odb
 	    HOLD_TO_TARGET=1 $(OPENROAD) -no_init -exit scripts/report_utilization.tcl > $(CHECKS)/bad_target.log 2>&1
 	grep -E '^UTILIZATION FAILED: [0-9.]+ points from the target of 50%' $(CHECKS)/bad_target.log
 
-# Show the insertion limit failing at each corner with the limit set to 100 ps
+# Show the insertion limit failing at each corner with the limit set to 100 ps, and for the low-power revision the
+# skew and slew limits with 5 and 10 ps
 clock_report_fails: clock_report
 	mkdir -p $(CHECKS)
 	for run in slow:SLOW typical:TT fast:FF; do \
 	    IFS=: read corner tag <<< "$$run"; \
 	    libs="$(SLOW_LIBS)"; [ $$tag = SLOW ] || libs="$${libs//_SS_/_$${tag}_}"; \
 	    ! env LIB_FILES="$$libs" LAYOUT_DB=$(RESULTS)/6_final.odb MODE_SDC=constraints/func.sdc CORNER_NAME=$$corner \
-	        INSERTION_LIMIT_PS=100 $(LAYOUT_SCRIPT) scripts/report_clock.tcl > $(CHECKS)/bad_clock_$$corner.log 2>&1; \
+	        INSERTION_LIMIT_PS=100 $(if $(CLOCK_LIMITS),SKEW_LIMIT_PS=5 CLOCK_SLEW_LIMIT_PS=10) $(LAYOUT_SCRIPT) \
+	        scripts/report_clock.tcl > $(CHECKS)/bad_clock_$$corner.log 2>&1; \
 	    grep -m 1 -E '^CLOCK FAILED: .* above 100 ps' $(CHECKS)/bad_clock_$$corner.log; \
+	    $(if $(CLOCK_LIMITS),grep -m 1 -E '^CLOCK FAILED: .* skew late to late, above 5 ps' $(CHECKS)/bad_clock_$$corner.log;) \
+	    $(if $(CLOCK_LIMITS),grep -m 1 -E '^CLOCK FAILED: .* slew of .* above 10 ps' $(CHECKS)/bad_clock_$$corner.log;) \
 	done
 
 # The project's own scripts on the compact revision, each also run on a bad input: scan shift and the four-state
@@ -570,16 +617,91 @@ compact_scripts: final
 	    check_floorplan check_floorplan_fails utilization_start_fails check_route check_route_fails check_bumps \
 	    check_bumps_fails hold_buffers hold_buffers_fails ir_place ir_place_fails image_route
 
+# The low-power revision, built and checked by a make of its own from the base's placed pins
+.PHONY: revision_lowpower revision_lowpower_scripts lowpower_scripts lowpower_check check_straps check_straps_fails
+.PHONY: ir_route
+ifeq ($(REVISION),base)
+$(LOWPOWER_RESULTS)/6_final.gds: $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory REVISION=lowpower finish
+
+revision_lowpower: $(LOWPOWER_RESULTS)/6_final.gds
+
+revision_lowpower_scripts: revision_lowpower
+	$(MAKE) --no-print-directory REVISION=lowpower lowpower_scripts
+endif
+
+# M9 straps of the floorplan under every bump column of the slot's map
+# Each rail's bumps stand every 50 um from the tile's origin, VSS at 0 and VDD at 25 um, and each 16 um pad must
+# sit over a strap of its own rail.
+BUMP_COLUMNS := VSS 0,50,100,150 VDD 25,75,125
+BUMP_HALF_PAD_UM := 8
+check_straps: $(RESULTS)/2_floorplan.odb
+	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/2_floorplan.def BUMP_COLUMNS="$(BUMP_COLUMNS)" BUMP_HALF_PAD_UM=$(BUMP_HALF_PAD_UM) \
+	    $(OPENROAD) -no_init -exit scripts/check_straps.tcl | grep -E '^STRAPS'
+
+# Show the strap check failing on a copy of the floorplan without the VDD strap under the bumps at x = 125 um
+check_straps_fails: $(RESULTS)/2_floorplan.odb
+	mkdir -p $(CHECKS)
+	python3 scripts/bad_layout.py $(RESULTS)/2_floorplan.def $(CHECKS)/bad_straps.def strap-remove VDD:125.0
+	! $(LAYOUT_ENV) LAYOUT_DEF=$(CHECKS)/bad_straps.def BUMP_COLUMNS="$(BUMP_COLUMNS)" \
+	    BUMP_HALF_PAD_UM=$(BUMP_HALF_PAD_UM) $(OPENROAD) -no_init -exit scripts/check_straps.tcl > $(CHECKS)/bad_straps.log
+	grep -E '^STRAPS FAIL: the VDD bumps at x = 125 um have no VDD strap' $(CHECKS)/bad_straps.log
+
+# IR drop of the routed layout at the bumps
+ir_route: $(RESULTS)/6_final.gds
+	mkdir -p $(REPORTS)/ir_route
+	env LIB_FILES="$(SLOW_LIBS)" LAYOUT_DB=$(RESULTS)/6_final.odb MODE_SDC=constraints/func.sdc REPORT_DIR=$(REPORTS)/ir_route \
+	    IR_LIMIT_PERCENT=$(IR_ROUTE_LIMIT_PERCENT) $(LAYOUT_SCRIPT) scripts/report_ir.tcl | grep -E '^IR' \
+	    | tee $(REPORTS)/ir_route.txt
+
+# The low-power revision's floorplan with its strap check, for a landing
+lowpower_check: check_straps check_straps_fails
+
+# The project's own scripts on the low-power revision, each also run on a bad input: scan shift and the four-state
+# check on its routed netlist, its equivalence with the RTL, insertion, skew and clock slew at every corner,
+# starting and routed utilization and Vt shares, hold buffers by class, the IR drop at placement and routed, the
+# floorplan, strap, pin, layer, slot and bump checks
+lowpower_scripts: final
+	$(MAKE) --no-print-directory scan scan-fails SCAN_NETLIST=$(NETLIST_BUILD)/6_final.v
+	$(MAKE) --no-print-directory xcheck-netlist xcheck-fails XCHECK_NETLIST=$(NETLIST_BUILD)/6_final.v
+	$(MAKE) --no-print-directory equivalence equivalence-fails EQUIVALENCE_NETLIST=$(NETLIST_BUILD)/6_final.v
+	$(MAKE) --no-print-directory clock_report clock_report_fails utilization_route utilization_slvt_fails \
+	    check_floorplan check_floorplan_fails check_straps check_straps_fails check_route check_route_fails \
+	    check_bumps check_bumps_fails check_slot check_slot_fails hold_buffers hold_buffers_fails ir_place \
+	    ir_place_fails ir_route image_route
+
+# Power breakdown of a signed-off layout, from sign-off's own power table, activity, parasitics and netlist
+SIGNOFF_DIR ?= $(SIGNOFF_BUILD)/mxu
+POWER_BUILD := $(BUILD)/power/$(notdir $(SIGNOFF_DIR))
+.PHONY: power_breakdown power_breakdown_fails
+power_breakdown: $(SIGNOFF_DIR)/report.json
+	mkdir -p $(POWER_BUILD)
+	python3 scripts/report_power.py $(SIGNOFF_DIR) --csv $(POWER_BUILD)/breakdown.csv | tee $(POWER_BUILD)/breakdown.txt
+
+# Show the power breakdown failing on a copy of the sign-off folder with one instance row cut short
+power_breakdown_fails: $(SIGNOFF_DIR)/report.json
+	rm -rf $(POWER_BUILD)/bad
+	mkdir -p $(POWER_BUILD)/bad/power
+	for path in report.json activity layout parasitics; do ln -s $(abspath $(SIGNOFF_DIR))/$$path $(POWER_BUILD)/bad/$$path; done
+	sed -e '1000s/\t[^\t]*$$//' $(SIGNOFF_DIR)/power/instances.tsv > $(POWER_BUILD)/bad/power/instances.tsv
+	status=0; python3 scripts/report_power.py $(POWER_BUILD)/bad > $(POWER_BUILD)/bad.log || status=$$?; test $$status -eq 1
+	grep -E '^POWER FAIL: instances.tsv line 1000: expected 6 fields, found 5$$' $(POWER_BUILD)/bad.log
+
 # A release run writes its figures to runs/signoff.csv, which is then committed; SIGNOFF_RECORD= leaves it as it is
 SIGNOFF_RECORD ?= --record
 signoff: final views signoff_scripts eco eco_scripts revision_1200 revision_1200_scripts stepping_b_sources stepping_b \
-    stepping_b_scripts revision_compact revision_compact_scripts handoff handoff_check_fails
+    stepping_b_scripts revision_compact revision_compact_scripts revision_lowpower revision_lowpower_scripts handoff \
+    handoff_check_fails
 	status=0; \
 	    signoff run signoff/mxu.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu || status=1; \
 	    signoff run signoff/mxu_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_eco || status=1; \
 	    signoff run signoff/mxu_1200.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_1200 || status=1; \
 	    signoff run signoff/mxu_1200b.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_1200b || status=1; \
 	    signoff run signoff/mxu_compact.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_compact || status=1; \
+	    signoff run signoff/mxu_lowpower.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_lowpower \
+	        || status=1; \
+	    $(MAKE) --no-print-directory power_breakdown power_breakdown_fails SIGNOFF_DIR=$(SIGNOFF_BUILD)/mxu || status=1; \
+	    $(MAKE) --no-print-directory power_breakdown SIGNOFF_DIR=$(SIGNOFF_BUILD)/mxu_lowpower || status=1; \
 	    $(MAKE) --no-print-directory REVISION=1200b stepping_b_endpoints stepping_b_endpoints_fails || status=1; \
 	    exit $$status
 

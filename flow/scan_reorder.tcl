@@ -45,11 +45,11 @@ proc scan_source {net} {
     set inversions 0
     for {set level 0} {$level < 16} {incr level} {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
             break
         }
         set above [[[$driver getInst] findITerm A] getNet]
-        set inverter [string match INV* [[[$driver getInst] getMaster] getName]]
+        set inverter [regexp {^(CK)?INV} [[[$driver getInst] getMaster] getName]]
         if {!$inverter && [llength [$above getBTerms]]} {
             break
         }

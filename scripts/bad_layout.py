@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Copy of a DEF with one fault, for checks that must fail: a pin on the south edge, a macro moved onto
-another, the VDD pins of every cell left open, a signal wire lifted from the top signal layer to the next, or a
-share of the standard cells swapped to SLVT."""
+another, the VDD pins of every cell left open, a signal wire lifted from the top signal layer to the next, a
+share of the standard cells swapped to SLVT, or one M9 strap of a supply net taken out."""
 
 import re
 import sys
@@ -57,9 +57,24 @@ def vt_swap_percent(text, percent):
     return "".join(pieces), 1
 
 
+def strap_remove(text, place):
+    net, x = place.split(":")
+    x = round(float(x) * 1000)
+    section = re.search(r"^SPECIALNETS \d+ ;.*?^END SPECIALNETS", text, re.M | re.S)
+    start = re.compile(r"^\s*- " + re.escape(net) + r" \(", re.M).search(text, section.start())
+    if not start:
+        return text, 0
+    end = re.compile(r";\s*$", re.M).search(text, start.end())
+    strap = re.compile(r"^\s*NEW M9 \d+ \+ SHAPE STRIPE \( " + str(x) + r" -?\d+ \) \( " + str(x) + r" -?\d+ \)\n", re.M)
+    found = strap.search(text, start.end(), end.start())
+    if not found:
+        return text, 0
+    return text[:found.start()] + text[found.end():], 1
+
+
 source, target, fault, name = sys.argv[1:5]
 faults = {"pin-south": pin_south, "macro-overlap": macro_overlap, "supply-open": supply_open, "layer-up": layer_up,
-          "vt-swap-percent": vt_swap_percent}
+          "vt-swap-percent": vt_swap_percent, "strap-remove": strap_remove}
 text = open(source).read()
 spoiled, count = faults[fault](text, name)
 if count != 1:

@@ -23,14 +23,23 @@ foreach library [[ord::get_db] getLibs] {
 # Measure the rising-edge arrival at every register and macro clock pin of each clock
 # Arrivals carry the late and early derates, so insertion is the late figure and skew spans early to late.
 set limit $::env(INSERTION_LIMIT_PS)
+set slew_limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT_PS)] ? $::env(CLOCK_SLEW_LIMIT_PS) : ""}]
+set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : ""}]
 set failures 0
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set late {}
     set early {}
     set macro_late {}
+    set slew 0.0
+    set slew_pin ""
     foreach pin [all_registers -clock $clock -clock_pins] {
         set cell [get_property [get_property [get_cells -of_objects $pin] liberty_cell] name]
+        set pin_slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+        if {$pin_slew > $slew} {
+            set slew $pin_slew
+            set slew_pin [get_full_name $pin]
+        }
         set latest [get_property $pin arrival_max_rise]
         set earliest [get_property $pin arrival_min_rise]
         if {$cell in $macro_masters} {
@@ -55,13 +64,23 @@ foreach clock [all_clocks] {
         puts [format "CLOCK %s %s: %d macro clock pins from %.1f to %.1f ps" $name $::env(CORNER_NAME) \
             [llength $macro_late] [tcl::mathfunc::min {*}$macro_late] [tcl::mathfunc::max {*}$macro_late]]
     }
+    puts [format "CLOCK %s %s: slew at most %.1f ps at register, gate and macro clock pins (%s)" $name \
+        $::env(CORNER_NAME) $slew $slew_pin]
     set latest [tcl::mathfunc::max $insertion {*}$macro_late]
     if {$latest > $limit} {
         puts [format "CLOCK FAILED: %s reaches a register or macro at %.1f ps, above %s ps" $name $latest $limit]
+        incr failures
+    }
+    if {$skew_limit ne "" && $local > $skew_limit} {
+        puts [format "CLOCK FAILED: %s has %.1f ps of skew late to late, above %s ps" $name $local $skew_limit]
+        incr failures
+    }
+    if {$slew_limit ne "" && $slew > $slew_limit} {
+        puts [format "CLOCK FAILED: %s has a slew of %.1f ps at %s, above %s ps" $name $slew $slew_pin $slew_limit]
         incr failures
     }
 }
 if {$failures} {
     exit 1
 }
-puts "CLOCK PASSED: insertion at registers and macros at most $limit ps"
+puts "CLOCK PASSED: insertion at registers and macros at most $limit ps[expr {$skew_limit eq "" ? "" : ", skew at most $skew_limit ps"}][expr {$slew_limit eq "" ? "" : ", clock slew at most $slew_limit ps"}]"
