@@ -602,7 +602,7 @@ clock_report_fails: clock_report
 	        INSERTION_LIMIT_PS=100 $(if $(CLOCK_LIMITS),SKEW_LIMIT_PS=5 CLOCK_SLEW_LIMIT_PS=10) $(LAYOUT_SCRIPT) \
 	        scripts/report_clock.tcl > $(CHECKS)/bad_clock_$$corner.log 2>&1; \
 	    grep -m 1 -E '^CLOCK FAILED: .* above 100 ps' $(CHECKS)/bad_clock_$$corner.log; \
-	    $(if $(CLOCK_LIMITS),grep -m 1 -E '^CLOCK FAILED: .* skew late to late, above 5 ps' $(CHECKS)/bad_clock_$$corner.log;) \
+	    $(if $(CLOCK_LIMITS),grep -m 1 -E '^CLOCK FAILED: .* skew late to late. above 5 ps' $(CHECKS)/bad_clock_$$corner.log;) \
 	    $(if $(CLOCK_LIMITS),grep -m 1 -E '^CLOCK FAILED: .* slew of .* above 10 ps' $(CHECKS)/bad_clock_$$corner.log;) \
 	done
 

@@ -265,10 +265,13 @@ read only the requirements and the plan.
      - serious
      - The grid is sized for the compact bump map before placement, with the
        flow's IR check and 0.3 points of margin, and read again with the bump
-       map moved by half a pitch. M9 straps lie under every bump column.
+       map moved by half a pitch. M9 straps lie under every bump column. Run
+       018 found the flow 0.44 points below sign-off at placement, so the
+       margin is now 0.5 points at placement and 0.4 points from the clock
+       tree on.
      - ``make REVISION=compact ir_place`` (map as planned and moved by
        25 um), and sign-off ``ir`` of ``mxu_compact`` per rail (run 016,
-       release run 017)
+       release run 017); the gap by stage in run 018
    * - R21
      - "No larger hold margin than the router's timing gap" would cut the
        10 ps margin to 8 ps. An end repaired to +8 ps on an arc that the
@@ -291,3 +294,57 @@ named in the specification. Two items were left to the designers: the area
 limit leaves two rows of margin (498 rows give 19,260 um2), and tiles abutted
 at 138.24 um see the bump map at varying offsets, which the grid's strap under
 every 25 um column serves.
+
+Low-power revision review
+-------------------------
+
+The plan for the low-power revision (specification, section The low-power
+revision) was reviewed in one round by one reviewer who had no part in it and
+read only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - The plan judged ideas at placement and after the clock tree, where
+       only the flow's power report exists. That report clocks every register
+       at the full rate and read 19.4 mW of cells on the base (clock tree 5.0,
+       sequential 8.9, logic 5.5 mW) against sign-off's 12.8 mW (2.7, 4.2,
+       5.9 mW). A change that removes 30% of the tree's power reads 1.5 mW
+       saved in the flow and at most 0.8 mW in sign-off.
+     - serious
+     - Ideas are judged only with the workload's activity: each attempt is
+       routed and read with sign-off's power check on an output folder of its
+       own. The flow's report is not annotated, so it is not used.
+     - Power by class against the base's, from sign-off's power check and
+       ``make power_breakdown``, for each attempt (run 019) and the release
+       (run 020)
+   * - R23
+     - The plan put one strap under each of the base's two bump columns that
+       miss their strap. The M9 mesh is laid as VDD and VSS pairs, and the
+       grid builder refuses a strap of one net at an odd offset, which the
+       compact's first grid showed (one VDD strap left on M9, 6.14% at
+       placement).
+     - serious
+     - Each new strap goes in as a pair at the mesh's spacing (2.6 um), and
+       the floorplan's strap check counts each net's M9 straps and their
+       positions before placement.
+     - ``make REVISION=lowpower check_straps`` and its failing case (a grid
+       without the VDD strap at 125 um), in ``make check``; flow IR at
+       placement and routed, and sign-off ``ir`` per rail (runs 019 and 020)
+
+Minor findings, taken into the plan: the goal subtracts the assumed 17.6 mW
+rather than the macros' figure, because the timer books the switching of the
+macros' 1,024 read-data nets to the macros and the layout can shorten those
+wires. Hold buffers come to about 0.35 mW on the base (230 um2), and the
+compact revision cut them by 477 while its power rose by 0.04 mW, so they rank
+last among the levers. Sign-off's clock slew limit is 60 ps at TT, which the
+flow does not time, so the tree is built to about 75 ps at SS and its TT slew
+read after each tree. An RTL change for power would keep the six-edge and
+three-edge latencies and ``CONFIG`` reading stepping 0.

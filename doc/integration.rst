@@ -651,6 +651,90 @@ less than 20 ps.
 17.6 mW is the assumed macro power. This is an estimate for the same reason as
 in the other revisions.
 
+Low-power revision
+------------------
+
+The low-power revision drops into the base's slot unchanged. Its outline,
+core, pins (positions, layers, shapes and order), macro placement, bump map,
+ports, functions, clocks, modes and port budgets are the base's, and software
+sees the base exactly. Its netlist is its own: 25 more clock gates, on
+register enables that synthesis found, and a clock tree, placement and
+sizing made for power. What differs for you is below.
+
+**Grid.** The abstract gives VDD and VSS nine M9 straps each, the base's
+seven and one pair more under each of two bump columns: VSS at 121.6 to
+123.2 um with VDD at 124.2 to 125.8 um, and VSS at 149.2 to 150.8 um with
+VDD at 151.8 to 153.4 um. Every bump of the slot's map now lies over a strap
+of its own rail, so the base's need for a connection above M9 at the VDD
+bumps at x = 125 um and the VSS bumps at x = 150 um does not arise. Sign-off
+reads a static drop of 2.41% on VDD and 2.07% on VSS at SS (run 019), against
+the base's 2.46% and 2.00%. Both are estimates.
+
+**Clocks and timing models.** The tree is the revision's own. Insertion at
+SS is at most 285.0 ps at the registers and 289.7 ps at the SRAM clock pins
+(350 allowed), and the reference register of the SDC
+(``compute.u_array.g_lane[3].g_column[3].u_pe.product[4]$_DFF_P_/CLK``)
+arrives at 246.1 ps at SS, 173.1 ps at TT and 132.9 ps at FF, against 229.4,
+170.1 and 136.9 ps in the base. The largest entries of each table of the
+functional models, rise and fall together:
+
+.. list-table:: Timing model arcs (ps, largest table entry)
+   :header-rows: 1
+
+   * - Arc
+     - Base, SS
+     - Low-power, SS
+     - Base, FF
+     - Low-power, FF
+   * - ``clk`` to ``drain_data``
+     - 711
+     - 633
+     - 347
+     - 304
+   * - ``clk`` to ``drain_valid``
+     - 809
+     - 765
+     - 431
+     - 367
+   * - ``clk`` to ``fill_ready``
+     - 767
+     - 875
+     - 429
+     - 435
+   * - ``fill_data`` hold to ``clk``
+     - 176
+     - 182
+     - 123
+     - 105
+   * - ``cmd_data`` hold to ``clk``
+     - 192
+     - 189
+     - 126
+     - 103
+   * - ``drain_ready`` setup to ``clk``
+     - 149
+     - 251
+     - 121
+     - 157
+
+Every output arc stays inside the port budgets, which sign-off checks on the
+block (worst output setup slack +114.6 ps at SS). If your top was timed with
+the base's models, time it again with these: ``fill_ready`` leaves up to
+108 ps later at SS, and ``drain_ready`` needs up to 102 ps more setup.
+
+**Power.** The workload takes 28.7 mW at SS against the base's 30.4 mW. The
+cells take 11.07 mW against 12.81 mW: the clock tree and gates 1.95 mW
+(base 2.65), the flip-flops 3.79 mW (4.21) and the logic with hold and
+repair buffers 5.29 mW (5.91), of which leakage is 0.20 mW (0.31). The
+macros take the same assumed 17.6 mW, so a supply planned for the base
+serves. These are estimates, for the same reason as in the other revisions.
+
+**Scan.** The chains keep their ports and lengths (11 chains, ten of 727 or
+726 flops and one of 57), but their order follows the clock tree's leaves,
+so the patterns of the base do not apply. The 25 new clock gates take their
+test enable from ``scan_en``, as the RTL's gates do, so shift clocks every
+register.
+
 Building and checking the views
 -------------------------------
 

@@ -3,8 +3,8 @@ Lavender-MXU results
 
 Lavender-MXU is one tile of an inference accelerator's matrix unit, a
 dual-sparse INT8 matrix product on an array of 8 lanes by 4 columns with 16
-SRAM macros, built as one flat block in the ASAP7 kit. It ships in five
-revisions. Four of them have the same outline, pins, macro placement and bump
+SRAM macros, built as one flat block in the ASAP7 kit. It ships in six
+revisions. Five of them have the same outline, pins, macro placement and bump
 map, so each drops into the same slot of the array:
 
 * The base runs at 1.067 GHz (0.937 ns).
@@ -15,13 +15,17 @@ map, so each drops into the same slot of the array:
 * Stepping B of the 1.2 GHz revision changes what software sees by a
   functional ECO on that revision's routed database. Opcode 00 is a NOP
   fence, unmapped APB offsets are refused, and ``CONFIG`` gives the stepping.
+* The low-power revision runs the base's function at 1.067 GHz with 11.07 mW
+  of cell power on the workload against the base's 12.81 mW, from a netlist
+  with clock gates on register enables and a layout made for power, with an
+  M9 strap pair under each bump column that the base's mesh misses.
 
-The fifth, compact revision lays out the base's function at 1.067 GHz in a
+The sixth, compact revision lays out the base's function at 1.067 GHz in a
 138.24 um square (19,110 um2, 22.6% below the base's 24,693 um2) at 65%
 starting utilization, with pins in the base's order and a bump map and grid
 of its own, for a smaller die. It does not fit the base's slot.
 
-This page holds every figure of the five revisions, how each is measured and
+This page holds every figure of the six revisions, how each is measured and
 what is still open. A figure names the run that made it. SRAM timing, power
 and IR drop rest on the kit's typical-only SRAM views and are estimates.
 "Sign-off" names a check of the sign-off command. The other figures come from
@@ -31,7 +35,10 @@ Releases
 --------
 
 Release 1.3 is commit 93d8130, recorded in commit d79b175. All five revisions
-are signed off there. ``make signoff`` in a clean checkout of that commit
+of that release are signed off there. Release 1.4 adds the low-power
+revision, whose layout of run 019 passed every sign-off check but
+``record``, which needs the row that a release run writes, and is signed off
+with all six by ``make signoff`` in a clean checkout (release run 020). ``make signoff`` in a clean checkout of that commit
 rebuilt the base, the ECO, the 1.2 GHz revision, its stepping B and the
 compact revision and gave SIGNOFF PASS on every configuration, with the
 project's own scripts passing on each (release run 017).
@@ -63,6 +70,10 @@ project's own scripts passing on each (release run 017).
      - 1.067 GHz (0.937 ns)
      - signoff/mxu_compact.toml
      - run 016
+   * - Low-power
+     - 1.067 GHz (0.937 ns)
+     - signoff/mxu_lowpower.toml
+     - run 019
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +102,8 @@ project's own scripts passing on each (release run 017).
 The four layouts of release 1.2 are byte for byte the same in release 1.3,
 as are those of releases 1.1 and 1.0 that they hold.
 
-The README shows the compact revision's routed layout. The 1.2 GHz
+The README shows the low-power revision's routed layout, and the compact
+revision's is in doc/images/layout_compact.png. The 1.2 GHz
 revision's is in doc/images/layout_1200.png, which stepping B keeps with nine
 cells added (doc/images/stepping_b_changes.png), and the ECO revision's is in
 doc/images/layout_eco.png.
@@ -526,6 +538,105 @@ global-route edges over capacity after repair (4) it gives.
 
 The block is flat, so there is no flat timing across a hierarchy to check.
 
+Low-power revision, 1.067 GHz
+-----------------------------
+
+Figures from run 019, attempt 4 (the settings of commit 63f5120, RTL frozen at
+a1a36f0, the revision's own netlist with clock gates on register enables),
+read with the full sign-off run on that layout and the project's own scripts.
+Against the base, the cells take 11.07 mW on the workload against 12.81 mW
+(13.6% less) and the whole block 28.7 mW against 30.4 mW (estimates). Run 019
+gives the breakdown by class against the base's and the three attempts
+before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+     - Measured by
+   * - Cell power on the workload (power less the macros' assumed 17.6 mW)
+     - at most 11.5 mW
+     - 11.07 mW: clock 1.95, sequential 3.79, combinational 5.29 mW; leakage 0.20 mW
+     - sign-off, ``power`` and ``goals``; ``make power_breakdown``
+   * - Setup at SS, every mode
+     - no negative slack
+     - +20.0 ps (func), +161.5 ps (shift); the flow's routed +13.0 ps, at least 10 ps
+     - sign-off, ``slack``; the flow's final report
+   * - Hold at SS and FF, every mode
+     - no negative slack
+     - +8.8 ps (FF), +35.4 ps (SS)
+     - sign-off, ``slack``
+   * - Clock insertion delay, every corner
+     - at most 350 ps
+     - SS 285.0 ps at registers, 289.7 ps at SRAM clock pins; TT 202.9 and 204.5 ps; FF 157.6 and 157.5 ps
+     - ``make REVISION=lowpower clock_report``
+   * - Clock skew, every corner
+     - at most 46.9 ps late to late; port registers within 46.9 ps of their mean
+     - 38.1 ps (SS), 29.7 ps (TT), 26.5 ps (FF); port registers within 16.0 ps (SS)
+     - ``make REVISION=lowpower clock_report``; sign-off, ``clocks``
+   * - Clock slew at TT
+     - at most 60 ps
+     - 47.0 ps at register clock pins (sign-off); 57.6 ps at an SRAM read clock pin (the flow)
+     - sign-off, ``clocks``; ``make REVISION=lowpower clock_report``
+   * - SLVT share of cells
+     - at most 32%
+     - 2.2% (LVT 16.6%, RVT 81.2%)
+     - ``make REVISION=lowpower utilization_route``
+   * - Static IR drop per rail, SS
+     - at most 3%
+     - VDD 2.41%, VSS 2.07% (bumps in signoff/mxu_lowpower.toml); the flow 2.24% and 1.72% at placement (2.20% and 1.83% with the map moved by 25 um), 2.16% and 1.83% routed
+     - sign-off, ``ir``; ``make REVISION=lowpower ir_place ir_route``
+   * - M9 straps under the bump columns
+     - every column of each rail over a strap of its rail
+     - 9 straps each, VSS columns at 6.16, 49.36, 92.56 and 150.0 um, VDD at 30.36, 73.56 and 125.0 um
+     - ``make REVISION=lowpower check_straps``
+   * - Slot: outline, core, macros, pins
+     - the base's
+     - 0 changes against the routed base
+     - sign-off, ``frozen``; ``make REVISION=lowpower check_slot``
+   * - Utilization
+     - 50% starting
+     - 50.0% at the floorplan, 50.6% routed
+     - ``make REVISION=lowpower check_floorplan``, ``utilization_route``
+   * - Cells
+     - about 48,000 (ceiling 96,000)
+     - 45,576 synthesized, 50,767 routed; 194 clock gates
+     - sign-off, ``size``, ``placement``
+   * - Hold buffers
+     - none set
+     - 1,814 (150.6 um2): 247 on scan shift paths (base 816), 507 register to macro (865), 0 macro to register (0), 1,060 other (1,016)
+     - ``make REVISION=lowpower hold_buffers``
+   * - Global route after repair
+     - none set
+     - 2 edges over capacity (base 4), each one track, 14 before repair (base 8)
+     - the flow's log, ``scripts/trace_overflow.tcl``
+   * - Dense K=256 tile, K=256 at 50% density
+     - 256 and 160 cycles
+     - 256, 134
+     - sign-off, ``goals``
+   * - DRC, LVS, routing
+     - clean
+     - 0 violations (13 stock-block rules not judged, 26,114 markers, 52 of 256 windows), LVS clean, 0 router violations
+     - sign-off, ``drc``, ``lvs``, ``routing``
+   * - Coverage, mutants
+     - 90% lines and branches; 85% and 70% of mutants
+     - 100%, 100%; 30 of 30, 19 of 20
+     - sign-off, ``coverage``, ``mutants``
+   * - Equivalence with the frozen RTL
+     - proved
+     - synthesized netlist proved (scan_en at 0); routed netlist proved; sign-off's equiv and rtl pass, 1,356 of 24,181 compare points on random cycles
+     - ``make REVISION=lowpower lowpower_scripts``; sign-off, ``equiv``, ``rtl``
+   * - Scan shift, all 11 chains, and no X after reset
+     - pass
+     - pass, with the 25 new gates' test enables on ``scan_en``
+     - ``make REVISION=lowpower lowpower_scripts``
+   * - Views
+     - the view check passes
+     - 14 checks pass, and fail on an abstract without ``drain_valid`` and one without ``VSS``
+     - ``make handoff_lowpower``, ``handoff_check_fails``
+
 How the figures are measured
 ----------------------------
 
@@ -592,6 +703,17 @@ The make targets below rebuild the layouts and run these scripts.
 Closed
 ------
 
+* The low-power revision: specification (section The low-power revision)
+  and review (R22 and R23), the base's power broken down by class (``make
+  power_breakdown``), the layout in four attempts (run 019) with 11.07 mW of
+  cell power against the goal of 11.5 mW and the base's 12.81 mW, every other
+  target met, every sign-off check passing on its layout but ``record``
+  before its first release run, the project's own scripts and views passing, and an M9 strap pair under each bump column that the base's mesh
+  misses.
+* The reading of release 1.3 (run 018): the flow's IR gap to sign-off by
+  stage, with the margins corrected, and the causes of the compact
+  revision's later clock (one more tree level, and the shared SRAM feeds) and
+  longer wire (placement's long logic nets in and above the west band).
 * Release 1.3 at commit 93d8130: ``make signoff`` from a clean checkout, all
   five revisions signed off (run 017), the four layouts of release 1.2 byte
   for byte as released there and the compact layout as in run 016.
@@ -653,8 +775,9 @@ Each item below says what limits it.
   strap: the VSS bumps at x = 150 um, 14.24 um from the strap at 135.76 um,
   and the VDD bumps at x = 125 um, 8.24 um from the strap at 116.76 um. The
   IR check feeds those straps as if a connection above M9 reached them
-  (integration notes, section Power). The compact revision's grid has a strap
-  of each rail under every bump column, so it does not have this item.
+  (integration notes, section Power). The compact and low-power revisions'
+  grids have a strap of each rail under every bump column, so they do not
+  have this item.
 * The timing models hold no path exception, so the top must bound the
   crossings between ``clk`` and ``pclk``, the resets and ``scan_out`` in
   ``func`` itself (integration notes, section What the timing models leave
@@ -669,8 +792,12 @@ Each item below says what limits it.
 * The flow's own repair keeps the router's default timing of equal gate
   inputs, which reads setup up to 8 ps low and hold up to 8 ps high on single
   arcs. The repair's 10 ps hold margin covers it (run 012).
-* The flow's IR figure reads 0.2 to 0.26 points below sign-off's, so a grid
-  planned on it needs 0.3 points of margin (run 012).
+* The flow's IR figure reads below sign-off's by up to 0.44 points on the
+  placed layout and up to 0.38 points from the clock tree on (the compact
+  revision's VDD, run 018), where run 012 had found 0.2 to 0.26 points on the
+  routed base. A grid planned at placement therefore keeps 0.5 points of
+  margin (2.5% per rail) and one read on a layout with its clock tree 0.4
+  points (2.6%). The rule rests on two layouts.
 * The abstract blocks M1 to M8 over the whole die, so the top cannot route
   over the block below M9.
 * ECO round 1 changed no wire, so the branch of eco/route.tcl that routes
@@ -702,5 +829,27 @@ Each item below says what limits it.
   equivalence checker's list of differences, which its report marks as
   truncated although it holds all 217 points counted. The simulated
   comparison finds the same 217.
+
+* The low-power revision's skew at SS rose from the base's 24.0 ps to
+  38.1 ps, because the smaller clock gates drive trees of their own behind
+  them. It stays inside the port registers' 46.9 ps (run 019).
+* Synthesis gates 328 of the 899 free-running register bits that have an
+  enable. About 355 bits keep their multiplexer because their enable takes in
+  the core reset, which comes from its port through the reset synchronizer's
+  bypass multiplexer, and the 128 APB counter bits because their enable
+  crosses from ``pclk``. Gating those would take an RTL change, which the
+  breakdown did not call for once the goal was met.
+* The new clock gates' test enables are checked by scan shift in simulation
+  (all 11 chains pass), not by the equivalence check, which holds ``scan_en``
+  at 0.
+* The shares of the power-priced placement and of recovery in the low-power
+  revision's third attempt were not measured apart, since both went in
+  together, and the flow's power report was not annotated with the
+  workload's activity, so every attempt was judged by sign-off's power check
+  alone (run 019).
+* The clock report counts the SRAMs' read clock pins, not their write clock
+  pins. In the compact revision the latest write clock pin arrives 0.7 ps
+  after the latest read clock pin (328.0 against 327.3 ps at SS, run 018),
+  still under 350 ps.
 
 No sign-off item is pending, so there is no signoff/pending list.

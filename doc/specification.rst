@@ -1384,3 +1384,308 @@ Outcome
      - 30.4 mW
 
 Run 016 records the five layout attempts, what each changed and why.
+
+The low-power revision
+----------------------
+
+The low-power revision keeps the base's function at 1.067 GHz in the base's
+slot of the array, for a part whose power budget needs less from each of its
+512 tiles. It drops into the slot unchanged: the 157.14 um outline and core,
+the 16 macros, the 444 signal pins and the bump map are the base's. On the
+workload of the locked testbench at SS and 0.937 ns, the power beyond the
+macros' assumed 17.6 mW (12 x 1.2 mW + 4 x 0.8 mW) must be at most 11.5 mW,
+against the base's 12.8 mW. Every other target of the base holds. The RTL
+is the one frozen at a1a36f0 with four columns (stepping 0) and does not
+change. The revision's netlist is its own, synthesized from that RTL with
+clock gates on register enables and proved equal to it. Figures in this
+section come from sign-off's power check on the base's release layout
+(run 017) and on the attempts of run 019, unless another run is named. Power
+figures rest on the macros' typical-only views and are estimates.
+
+Only sign-off's power check, or a report annotated with the workload's
+activity, can judge an idea. The flow's own power report clocks every
+register at the full rate and read 19.4 mW of cells on the base (clock tree
+5.0, sequential 8.9, logic 5.5 mW), so it overrates a change to the clock
+tree by about a factor of two. Each attempt was therefore routed and read
+with ``signoff run signoff/mxu_lowpower.toml --only power`` on an output
+folder of its own, about 4 minutes after a layout of about 6 minutes.
+
+Breakdown of the base
+~~~~~~~~~~~~~~~~~~~~~
+
+``make power_breakdown`` (``scripts/report_power.py``) splits sign-off's
+per-instance table by class. It traces the clock network from ``clk`` and
+``pclk`` through buffers and clock gates, and gives each logic cell the unit
+of the nearest register, clock gate or macro input that its output reaches.
+The classes add up to sign-off's figure to 0.01 mW or the script fails.
+
+.. list-table:: Base, cell power on the workload by class (mW, run 017)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - Clock buffers above the gates (toggle every cycle)
+     - 186
+     - 0.53
+     - 1.22
+     - 0.00
+     - 1.76
+   * - Clock buffers behind the gates
+     - 271
+     - 0.12
+     - 0.15
+     - 0.01
+     - 0.28
+   * - Clock gates (92 ICGx8DC, 58 in SLVT)
+     - 169
+     - 0.33
+     - 0.23
+     - 0.05
+     - 0.62
+   * - Flip-flops, free-running
+     - 1,367
+     - 1.56
+     - 0.15
+     - 0.02
+     - 1.74
+   * - Flip-flops behind a gate
+     - 5,958
+     - 1.97
+     - 0.48
+     - 0.03
+     - 2.47
+   * - Hold buffers
+     - 2,697
+     - 0.20
+     - 0.14
+     - 0.00
+     - 0.35
+   * - Repair buffers
+     - 2,310
+     - 0.09
+     - 0.47
+     - 0.02
+     - 0.58
+   * - Logic
+     - 38,673
+     - 1.96
+     - 2.85
+     - 0.18
+     - 4.99
+   * - Macros' read-data nets
+     - 16
+     - 0.00
+     - 0.05
+     - 0.00
+     - 0.05
+   * - All cells
+     -
+     - 6.77
+     - 5.74
+     - 0.31
+     - 12.81
+
+Sign-off groups the same figures as clock 2.65 mW (buffers and gates),
+sequential 4.21 mW and combinational 5.91 mW. The logic divides into the
+array (1.75 mW), the activation stream (0.91 mW), the operand buffers' write
+data (0.66 mW), the steering (0.62 mW), the scheduler (0.59 mW) and the
+weight stream (0.43 mW). Leakage is 2% of the total, so threshold voltage
+matters through internal power, not leakage. The macros' read-data nets
+carry only 0.05 mW, so the layout cannot gain much there.
+
+Two findings set the plan. A free-running flip-flop spends about 1.14 uW of
+internal power on the workload, one behind a gate about 0.33 uW, and 899 of
+the 1,367 free-running
+flip-flops hold their value through a multiplexer whose select is an enable.
+The clock gates cost 0.62 mW because repair sized 92 of them to ICGx8DC and
+58 into SLVT: a gate's clock pin and internal stage toggle every cycle.
+
+Levers
+~~~~~~
+
+Each lever's saving was estimated before it was tried. The first and fifth
+come from the base's layout re-timed with sign-off's parasitics and activity
+and one change made in place (all gates as ICGx3 in RVT, all clock buffers as
+BUFx4, all flip-flops as SDFHx1 in RVT). The others are counts times the
+per-cell figures above.
+
+.. list-table:: Levers in order of expected saving
+   :header-rows: 1
+
+   * - Lever
+     - Expected
+     - Basis
+   * - Clock gates at x3 or below and out of SLVT
+     - 0.3 to 0.4 mW
+     - the base with every gate as ICGx3 in RVT read 12.39 mW, 0.42 mW less,
+       before the buffers that smaller gates need behind them
+   * - Power recovery on paths with slack
+     - 0.2 to 0.4 mW
+     - 5 to 10% of the logic's 4.99 mW; the platform bars the fractional
+       sizes (xp), which leaves most logic at its smallest allowed cell
+   * - Clock gates on the free-running registers' enables, in synthesis
+     - 0.24 to 0.32 mW
+     - 328 bits behind 25 new gates, 1.14 uW a bit less the enable's duty,
+       less 1.5 uW a gate
+   * - A thinner clock tree
+     - 0.1 to 0.2 mW
+     - every clock buffer as BUFx4 bounds it at 0.24 mW; the trunk's 30
+       BUFx12 cost 0.46 mW
+   * - Placement that prices the workload's activity and lines up each gate's
+       registers
+     - 0.1 to 0.3 mW
+     - the logic's switching (2.85 mW) and the nets behind the gates
+   * - Scan chains ordered along the clock leaves
+     - about 0.05 mW
+     - hold buffers on the chains toggle with the registers' outputs; the
+       compact revision cut them from 816 to 220
+   * - Flip-flop sizes and Vt
+     - 0.06 and 0.04 mW
+     - all flip-flops as SDFHx1, and all in RVT; left to recovery
+
+The RTL stays as it is. The measured waste that the RTL holds, free-running
+registers with an enable, is removed by synthesis without a change to the
+text, so the condition for an RTL change is not met.
+
+Netlist
+~~~~~~~
+
+``tools/synth_lowpower.tcl`` is the base's synthesis with clock gating of
+register enables that no RTL gate covers, in sets of at least four bits with
+an ICGx3 in RVT. A gate costs about 1.5 uW on the free clock, and a bit
+behind it saves at most 1.14 - 0.33 = 0.81 uW, and only in cycles with its
+enable low, so smaller sets keep their multiplexer. The synchronizers keep
+their free clock. Synthesis gates 328 bits behind 25 gates: the command
+queue's 200 entry bits, the activation and weight streams' bitmap rows (64
+and 32 bits) and the drain's row and beat counters (32 bits). It keeps the
+multiplexer of about 355 bits whose enable takes in the core reset from its
+port, and of the APB counters, whose enable crosses from ``pclk``. The new
+gates' test enables are tied low by synthesis, and the floorplan's first step
+(``flow/clock_gate_test_enable.tcl``) moves them to ``scan_en``, so that scan
+shift clocks their registers. The netlist has 45,592 cells against the base's
+45,635, and the equivalence check proves it equal to the RTL, with
+``scan_en`` at 0.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from BUFx8, BUFx6f and BUFx4, with a BUFx6f at the root of
+the clock and of each tree behind a gate. A BUFx12 root put 110 BUFx12 behind
+the gates in the first attempt, where they cost 0.27 mW. Clock gates stay at
+x3 or below and out of SLVT, so a gate drives its registers through a few
+small buffers at the gated rate instead of one large gate at the full rate.
+
+The tree is built to a slew of 75 ps at SS. Sign-off bounds clock slew at
+60 ps at TT, which the flow does not time. The base's insertion at TT is
+0.745 of that at SS (193.4 against 259.6 ps), so 60 ps at TT corresponds to
+about 80 ps at SS, and 75 ps leaves 5 ps for routing. The TT slew is read
+with ``make clock_report`` after each tree, with a limit of 60 ps, and the
+skew at every corner with a limit of 46.9 ps, the port registers' 5% of the
+period. Insertion stays under 350 ps at every corner.
+
+The SRAM clock pins hang on the register tree as in the base, two SRAMs to a
+feed, since the thinner tree has fewer ungated branches near the west band.
+The scan chains are ordered along the clock leaves after the tree, as in the
+compact revision.
+
+Placement and recovery
+~~~~~~~~~~~~~~~~~~~~~~
+
+Placement, the clock tree and repair price the power of the workload's own
+port activity (``build/power/workload_ports.vcd``, the ports of the workload
+test), which also lines up the registers of each clock gate. This is the
+router's own pricing, set in each step by ``tools/power_test.tcl``. It acts
+on the logic's wires, above all the activation stream's staged operands,
+which fan out across the array to three lanes' steering logic in four window
+slots, and on the nets behind the gates.
+
+Power recovery runs on the global route (``flow/recover_power.tcl``). It
+downsizes and raises the threshold of cells with slack, and it may use the
+fractional sizes that the platform bars to ease congestion, since the core is
+only 52% full. Recovery may spend slack but not margin: the flow's routed
+setup slack at SS stays at least 10 ps, because the flow reads about 5 ps
+below sign-off. The repair keeps about 11 ps beyond its margin for the wires
+to come, and in the third attempt a recovery that left 9.0 ps on the global
+route read 8.0 ps routed, so the margin is 1 ps. Hold is repaired again after
+recovery with the base's 10 ps.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the base's, with one change. The base's mesh puts VSS and VDD
+M9 straps in pairs, 1.6 um wide and 1.0 um apart (2.6 um centre to centre),
+every 21.6 um. Two of the bump map's columns miss their strap: the VDD bumps
+at x = 125 um, whose nearest VDD strap is at 116.76 um, 8.24 um from the
+pad's centre and past its 8 um half-width, and the VSS bumps at x = 150 um,
+whose nearest VSS strap is at 135.76 um. Each column gets a pair at the
+mesh's spacing, with its own rail under the bump: VSS at 122.4 um and VDD at
+125.0 um, and VSS at 150.0 um and VDD at 152.6 um. The grid builder refuses
+a strap of one net alone at an offset off the mesh's pitch, which is why
+each goes in as a pair. Every bump then lands on its own rail, and the
+sign-off supply points stand at the bumps (``signoff/mxu_lowpower.toml``).
+
+``make REVISION=lowpower check_straps`` counts each net's M9 straps on the
+floorplan before placement, 9 of each, and fails unless every bump column of
+each rail has a strap of its rail under its pad. It fails on the base's grid,
+on the two columns above. IR drop is read with the flow's check at placement
+(limit 2.5%) and on the routed layout (limit 2.6%), and with sign-off's
+``ir`` at 3% per rail.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+From the levers, cell power should fall from 12.8 mW to about 11.0 to
+11.5 mW, with the clock network near 2.0 mW and the flip-flops near 3.9 mW.
+Setup at SS keeps at least 10 ps in the flow, and insertion about the base's
+(260 to 290 ps). The hold buffers should be fewer than the base's 2,697,
+since the chains follow the clock leaves. The grid's new straps should lower
+the IR drop of the east columns.
+
+Outcome
+~~~~~~~
+
+.. list-table:: Low-power revision against the plan (run 019, attempt 4)
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Outcome
+   * - Cell power on the workload (sign-off, estimate)
+     - at most 11.5 mW, about 11.0 to 11.5 mW
+     - 11.07 mW (base 12.81 mW)
+   * - Clock, sequential, combinational (sign-off)
+     - clock network near 2.0 mW, flip-flops near 3.9 mW
+     - 1.95, 3.79, 5.29 mW (base 2.65, 4.21, 5.91 mW)
+   * - Setup at SS, hold at FF (sign-off)
+     - no negative slack
+     - +20.0 ps, +8.8 ps
+   * - Flow's routed setup at SS
+     - at least 10 ps
+     - +13.0 ps
+   * - Insertion at SS, registers and SRAM clock pins
+     - at most 350 ps
+     - 285.0 ps, 289.7 ps
+   * - Clock slew at TT (sign-off's clocks check)
+     - at most 60 ps
+     - 47.0 ps at a register (57.6 ps at an SRAM clock pin in the flow)
+   * - Port registers from their mean at SS
+     - within 46.9 ps
+     - 16.0 ps
+   * - Hold buffers
+     - fewer than the base's 2,697
+     - 1,814
+   * - Static IR drop, VDD and VSS (sign-off, estimate)
+     - at most 3%
+     - 2.41%, 2.07%
+   * - SLVT share
+     - at most 32%
+     - 2.2%
+
+The first three attempts and what each changed are in run 019. The skew at
+SS rose from 24.0 ps in the base to 38.1 ps, because the smaller gates need
+trees behind them of their own depth. The IR drop's worst VDD point is an
+SRAM clock buffer in the west band's channels, as in the base.

@@ -148,6 +148,8 @@ and four-state checks on its routed netlist, in ``build/checks/1200/``. The
 compact revision does the same with ``make revision_compact_scripts``, which
 calls ``make REVISION=compact compact_scripts`` and runs every check below that
 applies to it together with its failing case, in ``build/checks/compact/``.
+The low-power revision runs its own set with ``make revision_lowpower_scripts``
+(``make REVISION=lowpower lowpower_scripts``), in ``build/checks/lowpower/``.
 Each prints its figures and a ``PASS`` or ``FAIL`` line.
 
 .. list-table::
@@ -177,11 +179,25 @@ Each prints its figures and a ``PASS`` or ``FAIL`` line.
      - The supply points of the IR drop setting (signoff/mxu_slot_bumps.toml,
        or signoff/mxu_compact.toml for the compact revision) are those that
        the bump map gives on the routed layout's M9 straps.
-   * - ``ir_place``
-     - The flow's static IR drop on the placed layout, fed at the bump map's
-       points on the M9 straps, is at most 2.7% on each rail, with the map as
-       planned and moved by 25 um in x and y. The 0.3 points below the
-       specification's 3% cover the flow's gap to sign-off.
+   * - ``ir_place``, ``ir_route``
+     - The flow's static IR drop, fed at the bump map's points on the M9
+       straps, is at most 2.5% on each rail on the placed layout, with the map
+       as planned and moved by 25 um in x and y, and at most 2.6% on the
+       routed layout. The 0.5 and 0.4 points below the specification's 3%
+       cover the flow's gap to sign-off at those stages (run 018).
+   * - ``check_straps``
+     - On the low-power floorplan, before placement, each supply net has as
+       many M9 straps as the other, and every bump column of each rail (VSS at
+       0, 50, 100 and 150 um, VDD at 25, 75 and 125 um) has a strap of its
+       rail within the pad's 8 um half-width. It prints each net's count and
+       positions.
+   * - ``power_breakdown``
+     - Sign-off's power table, activity, parasitics and netlist of a
+       configuration (``SIGNOFF_DIR``) parse in full, and the classes (clock
+       buffers above and behind the gates, gates, flip-flops by unit, hold and
+       repair buffers, logic by unit, the macros' read-data nets) add up to
+       sign-off's cell power within 0.01 mW. It prints the classes and the
+       busiest nets.
    * - ``hold_buffers``
      - Every hold buffer of the routed layout traces to a driver and loads,
        and the classes (scan shift, register to macro, macro to register,
@@ -191,12 +207,15 @@ Each prints its figures and a ``PASS`` or ``FAIL`` line.
        ``TARGET_UTILIZATION`` (50%, or 65% for the compact revision).
    * - ``clock_report``
      - Insertion at the registers and SRAM clock pins is at most 350 ps at
-       SS, TT and FF.
+       SS, TT and FF. For the low-power revision, skew late to late is also at
+       most 46.9 ps at every corner, and the clock slew at register, gate and
+       SRAM clock pins at most 60 ps at TT.
    * - ``utilization_STAGE``
      - SLVT is at most 32% of the logic cells (``SLVT_LIMIT_PERCENT``).
    * - ``check_slot``
-     - The 1.2 GHz revision's routed DEF has the base's outline, rows,
-       macro placements and orientations, and signal pin shapes and places.
+     - The routed DEFs of the 1.2 GHz and low-power revisions have the base's
+       outline, rows, macro placements and orientations, and signal pin shapes
+       and places.
    * - ``handoff``
      - The views of each revision match its routed layout (Lavender-MXU
        integration, section Building and checking the views).
@@ -245,7 +264,8 @@ others a few seconds.
      - The base abstract without ``fill_valid``, and without ``VSS``; the
        1.2 GHz abstract without ``drain_last``, and without ``VDD``;
        stepping B's without ``apb_pslverr`` and ``VSS``; the compact
-       abstract without ``cmd_valid``, and without ``VDD``
+       abstract without ``cmd_valid``, and without ``VDD``; the low-power
+       abstract without ``drain_valid``, and without ``VSS``
      - A missing port, and a missing supply pin
    * - ``utilization_slvt_fails``
      - The routed layout held to an SLVT limit of 1%
@@ -263,8 +283,18 @@ others a few seconds.
      - The compact floorplan held to the base's target of 50%
      - 15 points from the target
    * - ``clock_report_fails``
-     - The insertion limit set to 100 ps at SS, TT and FF
-     - Insertion above the limit at each corner
+     - The insertion limit set to 100 ps at SS, TT and FF, and for the
+       low-power revision the skew limit to 5 ps and the slew limit to 10 ps
+     - Insertion above the limit at each corner, and skew and slew above
+       theirs
+   * - ``check_straps_fails``
+     - The low-power floorplan without the VDD strap at 125 um
+     - The VDD bumps at x = 125 um without a strap, and the rails' counts
+       unequal
+   * - ``power_breakdown_fails``
+     - A copy of the base's sign-off folder with one row of the power table
+       cut short
+     - The line and the missing field named
 
 Stepping B bench
 ----------------

@@ -244,3 +244,27 @@ Runs
      - 24,693; 19,110 (compact)
      - 7,464.8 (base), 7,510.0 (1.2 GHz), 7,510.7 (stepping B), 7,427.6 (compact)
      - 017
+   * - reading of release 1.3: IR gap by stage, compact clock and wire
+     - a1a36f0 (release 93d8130)
+     - no layout built
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 018
+   * - low-power revision, four layout attempts in the base's slot
+     - a1a36f0, own netlist with clock gates on enables (layout 63f5120)
+     - GDS, sign-off without record
+     - +20.0
+     - 0
+     - +8.8
+     - 14 edges first route, 2 after repair (attempts 1 to 3: 9, 16, 10 after repair)
+     - 0
+     - 50,767
+     - 24,693
+     - 7,041.0
+     - 019

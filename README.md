@@ -9,22 +9,29 @@ operand buffers, commands over a 64-bit credit link, and results leave over a
 128-bit drain link. An APB3 port reaches the registers. The block is flat,
 with 16 SRAM macros, in the ASAP7 kit.
 
-Four revisions share one outline, pin set, macro placement and bump map, so
+Five revisions share one outline, pin set, macro placement and bump map, so
 each drops into the same slot of the array: the base at 1.067 GHz, an ECO
 revision at 1.1 GHz made by a timing ECO on the base's routed database, a
-1.2 GHz revision laid out anew from the frozen RTL, and its stepping B, a
-functional ECO that changes what software sees. A fifth, compact revision
-lays out the base's function at 1.067 GHz in a 138.24 um square for a smaller
-die and does not fit the base's slot.
+1.2 GHz revision laid out anew from the frozen RTL, its stepping B, a
+functional ECO that changes what software sees, and a low-power revision of
+the base's function at 1.067 GHz that spends 11.07 mW in its cells on the
+workload against the base's 12.81 mW (13.6% less), from a netlist with clock
+gates on register enables and a layout priced by the workload's activity. A
+further compact revision lays out the base's function at 1.067 GHz in a
+138.24 um square for a smaller die and does not fit the base's slot.
 
-<img src="doc/images/layout_compact.png" alt="Routed layout of the compact revision" width="360">
+<img src="doc/images/layout_lowpower.png" alt="Routed layout of the low-power revision" width="360">
 
-The picture shows the compact revision's routed layout
-(`make REVISION=compact image_route LAYOUT_IMAGE_WIDTH=600`).
+The picture shows the low-power revision's routed layout
+(`make REVISION=lowpower image_route LAYOUT_IMAGE_WIDTH=600`). The compact
+revision's is in doc/images/layout_compact.png.
 
 **Status.** Release 1.3 is commit 93d8130, recorded in commit d79b175
-(run 017). `make signoff` in a clean checkout of 93d8130 gave SIGNOFF PASS on
-all five revisions, and the project's own scripts passed on each. See
+(run 017), with SIGNOFF PASS on its five revisions. The low-power revision's
+layout of run 019 (attempt 4, 11.07 mW of cells against the 11.5 mW goal)
+passed every sign-off check but `record`, which needs the row that a release
+run writes, and release 1.4, which adds it to the five, is signed off by
+`make signoff` from a clean checkout in run 020. See
 [Closed and open](#closed-and-open).
 
 ## Targets and results
@@ -38,41 +45,50 @@ or from a project script. Every figure, with each mode and corner, is in
 
 | Target | Limit | Base, 1.067 GHz | ECO, 1.1 GHz | 1.2 GHz | Stepping B, 1.2 GHz | Compact, 1.067 GHz | Low-power | Measured by |
 |---|---|---|---|---|---|---|---|---|
-| Period | the revision's clock | 0.937 ns (run 009) | 0.909 ns (run 009) | 0.833 ns (run 013) | 0.833 ns (run 014) | 0.937 ns (run 016) | in progress | sign-off (`goals`) |
-| Setup slack at SS, worst mode | no negative slack | +27.5 ps (run 009) | +12.8 ps (run 009) | +13.0 ps (run 013) | +13.0 ps (run 014) | +21.2 ps (run 016) | in progress | sign-off (`slack`) |
-| Hold slack at SS and FF, worst corner | no negative slack | +9.4 ps (run 009) | +9.4 ps (run 009) | +9.3 ps (run 013) | +9.3 ps (run 014) | +10.1 ps (run 016) | in progress | sign-off (`slack`) |
-| Port registers from their mean arrival at SS (port budgets) | within 5% of the period | pass (run 009) | pass (run 009) | 11.6 ps of 41.7 ps (run 013) | 11.6 ps of 41.7 ps (run 014) | 6.8 ps of 46.9 ps (run 016) | in progress | sign-off (`clocks`) |
-| Clock insertion at SS, registers / SRAM clock pins | at most 350 ps | 259.6 / 308.3 ps (run 009) | 259.6 / 308.3 ps (run 009) | 278.4 / 322.8 ps (run 013) | 278.5 / 322.8 ps (run 014) | 293.7 / 327.3 ps (run 016) | in progress | project script |
-| Clock skew at SS, late to late | none set | 24.0 ps (run 009) | 24.0 ps (run 009) | 33.8 ps (run 013) | 33.8 ps (run 014) | 31.8 ps (run 016) | in progress | project script |
-| SLVT share of cells | at most 32% | 3.8% (run 009) | 4.7% (run 009) | 7.8% (run 013) | 7.8% (run 014) | 3.8% (run 016) | in progress | project script |
-| Static IR drop at SS, VDD / VSS (estimate) | at most 3% per rail | 2.46% / 2.00% (run 009) | 2.48% / 2.02% (run 009) | 2.56% / 2.04% (run 013) | 2.56% / 2.04% (run 014) | 2.69% / 2.38% (run 016) | in progress | sign-off (`ir`) |
-| Utilization, floorplan / routed | 50% starting (compact 65%) | 50.1% / 52.4% (run 009) | the base's floorplan | 50.0% / 52.6% (run 013) | the 1.2 GHz floorplan / 52.6% (run 015) | 65.1% / 68.0% (run 016) | in progress | project script |
-| Die area | at most 24,700 um2 (compact 19,300 um2) | 24,693 um2 (run 009) | 24,693 um2 (run 009) | 24,693 um2 (run 013) | 24,693 um2 (run 014) | 19,110 um2 (run 016) | in progress | sign-off (`goals`) |
-| Cells, synthesized / routed | about 48,000 (ceiling 96,000) | 45,619 / 51,631 (run 009) | the base's netlist / 51,631 (run 009) | 45,373 / 52,093 (run 013) | 45,158 / 52,101 (run 014) | 45,619 / 51,317 (run 016) | in progress | sign-off (`size`, `placement`) |
-| Power on the workload (estimate) | none set | 30.4 mW (run 009) | 30.9 mW (run 009) | 32.4 mW (run 013) | 32.4 mW (run 014) | 30.4 mW (run 016) | in progress | sign-off (`power`) |
-| Routing layers | signals up to M7, M8 and M9 for power alone | pass (run 009) | pass (run 009) | pass (run 013) | pass (run 015) | pass (run 016) | in progress | project script |
-| DRC, LVS, routing | clean | clean, 13 stock-block rules not judged (run 009) | clean, 13 not judged (run 009) | clean, 14 not judged (run 013) | clean, 14 not judged (run 014) | clean, 14 not judged (run 016) | in progress | sign-off (`drc`, `lvs`, `routing`) |
-| Bench cycles, dense K=256 / K=256 at 50% density | at most 256 / 160 | 256 / 134 (run 009) | 256 / 134 (run 009) | 256 / 134 (run 013) | 256 / 134 (run 014) | 256 / 134 (run 016) | in progress | sign-off (`goals`) |
-| Coverage, lines / branches | at least 90% | 100% / 100% (run 009) | 100% / 100% (run 009) | 100% / 100% (run 013) | 99.7% / 99.5% (run 014) | 100% / 100% (run 016) | in progress | sign-off (`coverage`) |
-| Mutants killed, two sets | 85% and 70% | 30 of 30, 19 of 20 (run 009) | 30 of 30, 19 of 20 (run 009) | 30 of 30, 19 of 20 (run 013) | 30 of 30, 19 of 20 (run 014) | 30 of 30, 19 of 20 (run 016) | in progress | sign-off (`mutants`) |
-| Equivalence with the RTL | proved | pass (run 009) | proved (run 009) | proved (run 013) | proved (run 014) | proved (run 016) | in progress | sign-off (`equiv`, `rtl`) and project script |
-| Scan shift through all 11 chains, no X after reset | pass | pass (run 009) | pass (run 009) | pass (run 013) | pass (run 014) | pass (run 016) | in progress | project script |
-| Supply points on the bump map | as the bump map | pass (run 009) | pass (run 009) | pass (run 013) | pass (run 015) | pass, own map (run 016) | in progress | project script |
-| Slot: outline, core, macros, pins | as the base | reference | 0 changes (run 009) | 0 changes (run 013) | 0 changes, one listed exception (run 014) | own outline, pins in the base's order (run 016) | in progress | sign-off (`frozen`) and project script |
-| ECO changes | ECO at most 3% of the base's cells, stepping B changed cones only | n/a | 422 swaps, 0.82% (run 009) | n/a | 9 cells added, 1 removed (run 014) | n/a | in progress | project script |
-| Hold buffers | compact fewer than the base's | 2,697 (run 017) | n/a | n/a | n/a | 2,220 (run 016) | in progress | project script |
-| Global-route edges over capacity after repair | compact no more than the base's | 4 (run 017) | n/a | n/a | n/a | 2 (run 016) | in progress | project script (the flow's log) |
+| Period | the revision's clock | 0.937 ns (run 009) | 0.909 ns (run 009) | 0.833 ns (run 013) | 0.833 ns (run 014) | 0.937 ns (run 016) | 0.937 ns (run 019) | sign-off (`goals`) |
+| Setup slack at SS, worst mode | no negative slack | +27.5 ps (run 009) | +12.8 ps (run 009) | +13.0 ps (run 013) | +13.0 ps (run 014) | +21.2 ps (run 016) | +20.0 ps (run 019) | sign-off (`slack`) |
+| Hold slack at SS and FF, worst corner | no negative slack | +9.4 ps (run 009) | +9.4 ps (run 009) | +9.3 ps (run 013) | +9.3 ps (run 014) | +10.1 ps (run 016) | +8.8 ps (run 019) | sign-off (`slack`) |
+| Port registers from their mean arrival at SS (port budgets) | within 5% of the period | pass (run 009) | pass (run 009) | 11.6 ps of 41.7 ps (run 013) | 11.6 ps of 41.7 ps (run 014) | 6.8 ps of 46.9 ps (run 016) | 16.0 ps of 46.9 ps (run 019) | sign-off (`clocks`) |
+| Clock insertion at SS, registers / SRAM clock pins | at most 350 ps | 259.6 / 308.3 ps (run 009) | 259.6 / 308.3 ps (run 009) | 278.4 / 322.8 ps (run 013) | 278.5 / 322.8 ps (run 014) | 293.7 / 327.3 ps (run 016) | 285.0 / 289.7 ps (run 019) | project script |
+| Clock skew at SS, late to late | none set | 24.0 ps (run 009) | 24.0 ps (run 009) | 33.8 ps (run 013) | 33.8 ps (run 014) | 31.8 ps (run 016) | 38.1 ps, at most 46.9 ps (run 019) | project script |
+| Clock slew at TT, worst register clock pin | at most 60 ps | 30.2 ps (run 015) | 30.2 ps (run 015) | 31.1 ps (run 015) | 31.1 ps (run 015) | 31.8 ps (run 016) | 47.0 ps (run 019) | sign-off (`clocks`) |
+| SLVT share of cells | at most 32% | 3.8% (run 009) | 4.7% (run 009) | 7.8% (run 013) | 7.8% (run 014) | 3.8% (run 016) | 2.2% (run 019) | project script |
+| Static IR drop at SS, VDD / VSS (estimate) | at most 3% per rail | 2.46% / 2.00% (run 009) | 2.48% / 2.02% (run 009) | 2.56% / 2.04% (run 013) | 2.56% / 2.04% (run 014) | 2.69% / 2.38% (run 016) | 2.41% / 2.07% (run 019) | sign-off (`ir`) |
+| Utilization, floorplan / routed | 50% starting (compact 65%) | 50.1% / 52.4% (run 009) | the base's floorplan | 50.0% / 52.6% (run 013) | the 1.2 GHz floorplan / 52.6% (run 015) | 65.1% / 68.0% (run 016) | 50.0% / 50.6% (run 019) | project script |
+| Die area | at most 24,700 um2 (compact 19,300 um2) | 24,693 um2 (run 009) | 24,693 um2 (run 009) | 24,693 um2 (run 013) | 24,693 um2 (run 014) | 19,110 um2 (run 016) | 24,693 um2 (run 019) | sign-off (`goals`) |
+| Cells, synthesized / routed | about 48,000 (ceiling 96,000) | 45,619 / 51,631 (run 009) | the base's netlist / 51,631 (run 009) | 45,373 / 52,093 (run 013) | 45,158 / 52,101 (run 014) | 45,619 / 51,317 (run 016) | 45,576 / 50,767 (run 019) | sign-off (`size`, `placement`) |
+| Power on the workload (estimate) | none set | 30.4 mW (run 009) | 30.9 mW (run 009) | 32.4 mW (run 013) | 32.4 mW (run 014) | 30.4 mW (run 016) | 28.7 mW (run 019) | sign-off (`power`) |
+| Cell power on the workload, beyond the macros' assumed 17.6 mW (estimate) | low-power at most 11.5 mW | 12.81 mW (run 017) | 13.29 mW (run 009) | 14.82 mW (run 013) | 14.82 mW (run 014) | 12.85 mW (run 016) | 11.07 mW (run 019) | sign-off (`power`, `goals`) |
+| Routing layers | signals up to M7, M8 and M9 for power alone | pass (run 009) | pass (run 009) | pass (run 013) | pass (run 015) | pass (run 016) | pass (run 019) | project script |
+| DRC, LVS, routing | clean | clean, 13 stock-block rules not judged (run 009) | clean, 13 not judged (run 009) | clean, 14 not judged (run 013) | clean, 14 not judged (run 014) | clean, 14 not judged (run 016) | clean, 13 not judged (run 019) | sign-off (`drc`, `lvs`, `routing`) |
+| Bench cycles, dense K=256 / K=256 at 50% density | at most 256 / 160 | 256 / 134 (run 009) | 256 / 134 (run 009) | 256 / 134 (run 013) | 256 / 134 (run 014) | 256 / 134 (run 016) | 256 / 134 (run 019) | sign-off (`goals`) |
+| Coverage, lines / branches | at least 90% | 100% / 100% (run 009) | 100% / 100% (run 009) | 100% / 100% (run 013) | 99.7% / 99.5% (run 014) | 100% / 100% (run 016) | 100% / 100% (run 019) | sign-off (`coverage`) |
+| Mutants killed, two sets | 85% and 70% | 30 of 30, 19 of 20 (run 009) | 30 of 30, 19 of 20 (run 009) | 30 of 30, 19 of 20 (run 013) | 30 of 30, 19 of 20 (run 014) | 30 of 30, 19 of 20 (run 016) | 30 of 30, 19 of 20 (run 019) | sign-off (`mutants`) |
+| Equivalence with the RTL | proved | pass (run 009) | proved (run 009) | proved (run 013) | proved (run 014) | proved (run 016) | proved, own netlist (run 019) | sign-off (`equiv`, `rtl`) and project script |
+| Scan shift through all 11 chains, no X after reset | pass | pass (run 009) | pass (run 009) | pass (run 013) | pass (run 014) | pass (run 016) | pass (run 019) | project script |
+| Supply points on the bump map | as the bump map | pass (run 009) | pass (run 009) | pass (run 013) | pass (run 015) | pass, own map (run 016) | pass, a strap under every column (run 019) | project script |
+| Slot: outline, core, macros, pins | as the base | reference | 0 changes (run 009) | 0 changes (run 013) | 0 changes, one listed exception (run 014) | own outline, pins in the base's order (run 016) | 0 changes (run 019) | sign-off (`frozen`) and project script |
+| ECO changes | ECO at most 3% of the base's cells, stepping B changed cones only | n/a | 422 swaps, 0.82% (run 009) | n/a | 9 cells added, 1 removed (run 014) | n/a | n/a | project script |
+| Hold buffers | compact fewer than the base's | 2,697 (run 017) | n/a | n/a | n/a | 2,220 (run 016) | 1,814 (run 019) | project script |
+| Global-route edges over capacity after repair | compact no more than the base's | 4 (run 017) | n/a | n/a | n/a | 2 (run 016) | 2 (run 019) | project script (the flow's log) |
 
 ## Closed and open
 
-All five revisions are signed off in release 1.3, and the layouts of
-releases 1.0, 1.1 and 1.2 are byte for byte the same in it. Every target in
-the table is met. The open items are limits of the checks rather than
-failures. Sign-off's rtl check rests about 1,400 of 24,181 compare points
-on random simulation rather than a proof, DRC samples windows and does not
-judge the rules that stock blocks break too, SRAM figures are estimates, two bump columns of the
-base's slot lie beyond their strap, and the timing models hold no path
-exception. The full lists are in [doc/results.rst](doc/results.rst).
+Every target in the table is met for every revision. The low-power revision
+meets its power goal with 0.43 mW to spare, from smaller clock gates and a
+thinner tree, 328 free-running register bits behind 25 new clock gates, and
+placement and recovery priced by the workload's activity (run 019); its grid
+has a strap of each rail under every bump column of the slot's map. The open
+items are limits of the checks rather than failures. Sign-off's rtl check
+rests about 1,400 of 24,181 compare points on random simulation rather than
+a proof, DRC samples windows and does not judge the rules that stock blocks
+break too, SRAM and power figures are estimates, two bump columns of the
+base's own slot grid lie beyond their strap, and the timing models hold no
+path exception. The low-power revision's skew at SS is 38.1 ps against the
+base's 24.0 ps, inside the port registers' 46.9 ps, and 355 free-running
+register bits keep their enable multiplexer, since their enable takes in the
+core reset from its port. The full lists are in
+[doc/results.rst](doc/results.rst).
 
 ## Tools
 
@@ -87,10 +103,11 @@ what it does not.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, as CI (`.ci/run`) runs it. It checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, runs the flow through placement with its checks and their failing cases, equivalence, scan and the four-state check and the sign-off command's early checks, and then does the same through placement for the compact revision. About 8 to 14 minutes on 8 threads. |
-| `make signoff` | All five revisions from a clean checkout, the project's own scripts on each, the hand-off views, then `signoff` on the five configurations in signoff/. 83 minutes on 8 threads (run 017). |
-| `make synth floorplan place cts grt route final` | The base flow stage by stage. Each stage saves its database. Add `REVISION=1200` or `REVISION=compact` for those revisions. Stepping B is built by `make stepping_b`. |
-| `make handoff` | The hand-off views of all five revisions in build/flow/handoff/. |
+| `make check` | The test command, as CI (`.ci/run`) runs it. It checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, runs the flow through placement with its checks and their failing cases, equivalence, scan and the four-state check and the sign-off command's early checks, then does the same through placement for the compact revision, and builds the low-power revision's floorplan with its strap check and failing case. About 12 to 14 minutes on 8 threads. |
+| `make signoff` | All six revisions from a clean checkout, the project's own scripts on each, the hand-off views, then `signoff` on the six configurations in signoff/ and the power breakdown of the base and the low-power revision. 83 minutes on 8 threads for five (run 017). |
+| `make synth floorplan place cts grt route final` | The base flow stage by stage. Each stage saves its database. Add `REVISION=1200`, `REVISION=compact` or `REVISION=lowpower` for those revisions. Stepping B is built by `make stepping_b`. |
+| `make handoff` | The hand-off views of all six revisions in build/flow/handoff/. |
+| `make power_breakdown SIGNOFF_DIR=build/signoff/NAME` | Sign-off's power of a configuration split by class (clock tree above and behind the gates, gates, flip-flops by unit, hold and repair buffers, logic by unit) with the busiest nets. |
 
 Build output goes to `build/`. The results of every revision, the commands
 behind each figure and the open items are in
