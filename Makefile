@@ -583,13 +583,18 @@ revision_compact_scripts: revision_compact hold_buffers
 	$(MAKE) --no-print-directory REVISION=compact compact_scripts
 endif
 
-# Show the starting utilization failing against the base's target of 50%
+# Show the starting utilization failing against another revision's target: the base's 50% for the compact
+# revision, the compact's 65% for the others
+BAD_TARGET := 65
+ifeq ($(REVISION),compact)
+BAD_TARGET := 50
+endif
 utilization_start_fails: $(RESULTS)/3_place.odb
 	mkdir -p $(CHECKS)
-	sed -e 's/^export TARGET_UTILIZATION = .*/export TARGET_UTILIZATION = 50/' $(FLOW_CONFIG) > $(CHECKS)/bad_target.mk
+	{ echo 'export TARGET_UTILIZATION = $(BAD_TARGET)'; cat $(FLOW_SETTINGS); } > $(CHECKS)/bad_target.mk
 	! env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=$(CHECKS)/bad_target.mk LAYOUT_DEF=$(RESULTS)/2_floorplan.def \
 	    HOLD_TO_TARGET=1 $(OPENROAD) -no_init -exit scripts/report_utilization.tcl > $(CHECKS)/bad_target.log 2>&1
-	grep -E '^UTILIZATION FAILED: [0-9.]+ points from the target of 50%' $(CHECKS)/bad_target.log
+	grep -E '^UTILIZATION FAILED: [0-9.]+ points from the target of $(BAD_TARGET)%' $(CHECKS)/bad_target.log
 
 # Show the insertion limit failing at each corner with the limit set to 100 ps, and for the low-power revision the
 # skew and slew limits with 5 and 10 ps
@@ -666,7 +671,8 @@ lowpower_scripts: final
 	$(MAKE) --no-print-directory xcheck-netlist xcheck-fails XCHECK_NETLIST=$(NETLIST_BUILD)/6_final.v
 	$(MAKE) --no-print-directory equivalence equivalence-fails EQUIVALENCE_NETLIST=$(NETLIST_BUILD)/6_final.v
 	$(MAKE) --no-print-directory clock_report clock_report_fails utilization_route utilization_slvt_fails \
-	    check_floorplan check_floorplan_fails check_straps check_straps_fails check_route check_route_fails \
+	    check_floorplan check_floorplan_fails utilization_start_fails check_straps check_straps_fails check_route \
+	    check_route_fails \
 	    check_bumps check_bumps_fails check_slot check_slot_fails hold_buffers hold_buffers_fails ir_place \
 	    ir_place_fails ir_route image_route
 

@@ -280,7 +280,8 @@ others a few seconds.
      - The routed DEF with the first hold buffer's input left open
      - A hold buffer with no driver
    * - ``utilization_start_fails``
-     - The compact floorplan held to the base's target of 50%
+     - The compact floorplan held to the base's target of 50%, and the
+       low-power floorplan to the compact's 65%
      - 15 points from the target
    * - ``clock_report_fails``
      - The insertion limit set to 100 ps at SS, TT and FF, and for the
