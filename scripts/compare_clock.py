@@ -6,6 +6,7 @@ import sys
 
 LINE = re.compile(r"^CLOCK (\S+) (\S+): (\d+) registers, insertion ([0-9.]+) ps .*, skew ([0-9.]+) ps late to late")
 MACROS = re.compile(r"^CLOCK (\S+) (\S+): (\d+) macro clock pins from ([0-9.]+) to ([0-9.]+) ps")
+SLEW = re.compile(r"^CLOCK (\S+) (\S+): slew at most ([0-9.]+) ps at ")
 
 
 def read_report(path):
@@ -20,6 +21,9 @@ def read_report(path):
             found = MACROS.match(line)
             if found:
                 figures[(found.group(1), "macros")] = float(found.group(5))
+                continue
+            # Skip the clock slew line, which the report judges itself and an ECO need not keep
+            if SLEW.match(line):
                 continue
             if not line.startswith("CLOCK PASSED"):
                 sys.exit(f"compare_clock: unparsed line in {path}: {line.rstrip()}")
