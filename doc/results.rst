@@ -34,14 +34,13 @@ the project's own scripts, and their make target is given.
 Releases
 --------
 
-Release 1.3 is commit 93d8130, recorded in commit d79b175. All five revisions
-of that release are signed off there. Release 1.4 adds the low-power
-revision, whose layout of run 019 passed every sign-off check but
-``record``, which needs the row that a release run writes, and is signed off
-with all six by ``make signoff`` in a clean checkout (release run 020). ``make signoff`` in a clean checkout of that commit
-rebuilt the base, the ECO, the 1.2 GHz revision, its stepping B and the
-compact revision and gave SIGNOFF PASS on every configuration, with the
-project's own scripts passing on each (release run 017).
+Release 1.4 is commit 24e32d6, recorded in the commit that adds run 020. It
+adds the low-power revision. ``make signoff`` in a clean checkout of that
+commit rebuilt all six revisions and gave SIGNOFF PASS on every
+configuration, with the project's own scripts passing on each, the five
+layouts of release 1.3 byte for byte the same and the low-power layout that
+of run 019's fourth attempt (release run 020). Release 1.3 is commit 93d8130,
+recorded in commit d79b175 (release run 017).
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +97,10 @@ project's own scripts passing on each (release run 017).
      - 93d8130
      - 017
      - all five
+   * - 1.4
+     - 24e32d6
+     - 020
+     - all six
 
 The four layouts of release 1.2 are byte for byte the same in release 1.3,
 as are those of releases 1.1 and 1.0 that they hold.
@@ -703,12 +706,15 @@ The make targets below rebuild the layouts and run these scripts.
 Closed
 ------
 
+* Release 1.4 at commit 24e32d6: ``make signoff`` from a clean checkout, all
+  six revisions signed off (run 020), the five layouts of release 1.3 byte
+  for byte as released there and the low-power layout as in run 019.
 * The low-power revision: specification (section The low-power revision)
   and review (R22 and R23), the base's power broken down by class (``make
   power_breakdown``), the layout in four attempts (run 019) with 11.07 mW of
   cell power against the goal of 11.5 mW and the base's 12.81 mW, every other
-  target met, every sign-off check passing on its layout but ``record``
-  before its first release run, the project's own scripts and views passing, and an M9 strap pair under each bump column that the base's mesh
+  target met, SIGNOFF PASS in release 1.4 (run 020), the project's own
+  scripts and views passing, and an M9 strap pair under each bump column that the base's mesh
   misses.
 * The reading of release 1.3 (run 018): the flow's IR gap to sign-off by
   stage, with the margins corrected, and the causes of the compact

@@ -1578,6 +1578,10 @@ the clock and of each tree behind a gate. A BUFx12 root put 110 BUFx12 behind
 the gates in the first attempt, where they cost 0.27 mW. Clock gates stay at
 x3 or below and out of SLVT, so a gate drives its registers through a few
 small buffers at the gated rate instead of one large gate at the full rate.
+Each of the 80 PE gates with 32 registers then needs a few buffers behind it
+(four or five in the first attempt), so the tree comes to about 500 buffers
+against the base's 457, with fewer and smaller ones above the gates (the
+base has 186 there, 30 of them BUFx12).
 
 The tree is built to a slew of 75 ps at SS. Sign-off bounds clock slew at
 60 ps at TT, which the flow does not time. The base's insertion at TT is
@@ -1675,6 +1679,9 @@ Outcome
    * - Port registers from their mean at SS
      - within 46.9 ps
      - 16.0 ps
+   * - Clock buffers above and behind the gates
+     - about 500 (base 186 and 271)
+     - 128 and 395 (BUFx8 10, BUFx6f 324, BUFx4 189)
    * - Hold buffers
      - fewer than the base's 2,697
      - 1,814

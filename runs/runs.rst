@@ -268,3 +268,15 @@ Runs
      - 24,693
      - 7,041.0
      - 019
+   * - release 1.4, all six revisions
+     - a1a36f0, stepping B cc0ed5c, low-power netlist of its own (release 24e32d6)
+     - GDS, ECOs, sign-off of all six
+     - +27.5 (base), +12.8 (ECO), +13.0 (1.2 GHz, stepping B), +21.2 (compact), +20.0 (low-power)
+     - 0
+     - +9.4 (base, ECO), +9.3 (1.2 GHz, stepping B), +10.1 (compact), +8.8 (low-power)
+     - 8 edges (base), 29 edges (1.2 GHz), 10 edges (compact, 2 after repair), 14 edges (low-power, 2 after repair), none (stepping B, incremental)
+     - 0
+     - 51,631 (base), 52,093 (1.2 GHz), 52,101 (stepping B), 51,317 (compact), 50,767 (low-power)
+     - 24,693; 19,110 (compact)
+     - 7,464.8 (base), 7,510.0 (1.2 GHz), 7,510.7 (stepping B), 7,427.6 (compact), 7,041.0 (low-power)
+     - 020

@@ -74,3 +74,19 @@ mxu_eco,setup_slack_ns,0.01279
 mxu_eco,synth_cells,45619
 mxu_eco,timed_endpoints,32431
 mxu_eco,wire_length_um,347008
+mxu_lowpower,bench_dense_cycles,256
+mxu_lowpower,bench_sparse_cycles,134
+mxu_lowpower,cell_area_um2,7041
+mxu_lowpower,cell_power_mw,11.0666
+mxu_lowpower,core_area_um2,23354
+mxu_lowpower,die_area_um2,24693
+mxu_lowpower,excepted_endpoints,954
+mxu_lowpower,exceptions,19
+mxu_lowpower,hold_slack_ns,0.008783
+mxu_lowpower,max_delays_ns,0.937
+mxu_lowpower,period_ns,0.937
+mxu_lowpower,power_mw,28.6666
+mxu_lowpower,setup_slack_ns,0.019955
+mxu_lowpower,synth_cells,45576
+mxu_lowpower,timed_endpoints,32481
+mxu_lowpower,wire_length_um,347366

@@ -26,12 +26,13 @@ The picture shows the low-power revision's routed layout
 (`make REVISION=lowpower image_route LAYOUT_IMAGE_WIDTH=600`). The compact
 revision's is in doc/images/layout_compact.png.
 
-**Status.** Release 1.3 is commit 93d8130, recorded in commit d79b175
-(run 017), with SIGNOFF PASS on its five revisions. The low-power revision's
-layout of run 019 (attempt 4, 11.07 mW of cells against the 11.5 mW goal)
-passed every sign-off check but `record`, which needs the row that a release
-run writes, and release 1.4, which adds it to the five, is signed off by
-`make signoff` from a clean checkout in run 020. See
+**Status.** Release 1.4 is commit 24e32d6, recorded in the commit that adds
+run 020. `make signoff` in a clean checkout of 24e32d6 rebuilt all six
+revisions and gave SIGNOFF PASS on each, with the project's own scripts
+passing on each and the five layouts of release 1.3 (commit 93d8130, run 017)
+byte for byte the same. The low-power revision's cells take 11.07 mW on the
+workload against the base's 12.81 mW and the goal of 11.5 mW. The figures in
+the table come from the runs named, and release run 020 gave the same. See
 [Closed and open](#closed-and-open).
 
 ## Targets and results
@@ -104,7 +105,7 @@ what it does not.
 | Command | What it does |
 |---|---|
 | `make check` | The test command, as CI (`.ci/run`) runs it. It checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, runs the flow through placement with its checks and their failing cases, equivalence, scan and the four-state check and the sign-off command's early checks, then does the same through placement for the compact revision, and builds the low-power revision's floorplan with its strap check and failing case. About 12 to 14 minutes on 8 threads. |
-| `make signoff` | All six revisions from a clean checkout, the project's own scripts on each, the hand-off views, then `signoff` on the six configurations in signoff/ and the power breakdown of the base and the low-power revision. 83 minutes on 8 threads for five (run 017). |
+| `make signoff` | All six revisions from a clean checkout, the project's own scripts on each, the hand-off views, then `signoff` on the six configurations in signoff/ and the power breakdown of the base and the low-power revision. 94 minutes on 8 threads (run 020). |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage. Each stage saves its database. Add `REVISION=1200`, `REVISION=compact` or `REVISION=lowpower` for those revisions. Stepping B is built by `make stepping_b`. |
 | `make handoff` | The hand-off views of all six revisions in build/flow/handoff/. |
 | `make power_breakdown SIGNOFF_DIR=build/signoff/NAME` | Sign-off's power of a configuration split by class (clock tree above and behind the gates, gates, flip-flops by unit, hold and repair buffers, logic by unit) with the busiest nets. |
