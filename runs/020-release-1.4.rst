@@ -16,6 +16,13 @@ stepping B's changed compare points with its failing case. The make exited
 with status 0. SRAM timing, power and IR drop rest on the kit's
 typical-only SRAM views and are estimates.
 
+A first release run on e2ddd3f stopped after 6 minutes in the ECO's clock
+comparison, which met the clock report's new slew line as an unparsed line
+(``compare_clock: unparsed line in .../clock_slow.txt: CLOCK clk slow: slew
+at most 84.4 ps ...``) and failed as a check that cannot read its input
+must. Commit 24e32d6 has the comparison skip that line, and the run above
+started again from an empty build folder.
+
 All six configurations passed::
 
     SIGNOFF PASS mxu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
