@@ -733,9 +733,13 @@ Closed
 * The 1.2 GHz revision's starting point (run 010), plan (specification,
   section The 1.2 GHz revision) and first layout (run 011), which met every
   target on the first attempt.
-* The flow's IR drop figure, now within 0.3 points of sign-off's, and the
-  layout tool's 4.4 ps setup gap, traced to its timing of equal gate inputs
-  and removed from the project's timing reports (run 012).
+* The flow's IR drop figure, within 0.3 points of sign-off's on the routed
+  base, and the layout tool's 4.4 ps setup gap, traced to its timing of equal
+  gate inputs and removed from the project's timing reports (run 012). Run
+  018 found gaps up to 0.44 points at placement and 0.38 points from the
+  clock tree on, on the compact revision, so the flow's figure now needs 0.5
+  points of margin at placement and 0.4 points on a layout with its clock
+  tree (limits of 2.5% and 2.6%).
 * The hand-off views of all revisions (``make handoff``) and the integration
   notes.
 * Stepping B of the 1.2 GHz revision: specification and review (R14 to R18),
