@@ -308,6 +308,9 @@ include eco/eco.mk
 # Stepping B, a functional ECO of the 1.2 GHz revision
 include eco/stepping_b.mk
 
+# The grid's metal-only change of the four layouts in the base's slot built with the base's grid
+include eco/grid.mk
+
 # Final DEF, GDS and netlist, with the synthesized netlist and the scan chains
 final: $(RESULTS)/6_final.gds
 	ls -l $(SYNTH_DIR)/mxu.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(SCAN_CHAINS)

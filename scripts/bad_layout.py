@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Copy of a DEF with one fault, for checks that must fail: a pin on the south edge, a macro moved onto
 another, the VDD pins of every cell left open, a signal wire lifted from the top signal layer to the next, a
-share of the standard cells swapped to SLVT, or one M9 strap of a supply net taken out."""
+share of the standard cells swapped to SLVT, one M9 strap of a supply net taken out, a supply pin's shapes over
+one M9 strap taken out, the first special wire of a supply net on a layer taken out, or a supply via moved by 1 um."""
 
 import re
 import sys
@@ -72,9 +73,66 @@ def strap_remove(text, place):
     return text[:found.start()] + text[found.end():], 1
 
 
+def pin_remove(text, place):
+    # The pin's shapes are given from its placed origin, so the strap's centre is found from there
+    net, x = place.split(":")
+    x = round(float(x) * 1000)
+    section = re.search(r"^PINS \d+ ;.*?^END PINS", text, re.M | re.S)
+    pin = re.compile(r"^\s*- " + re.escape(net) + r" \+ NET .*?;\n", re.M | re.S).search(text, section.start(), section.end())
+    if not pin:
+        return text, 0
+    body = pin.group(0)
+    origin = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N ;", body)
+    if not origin:
+        return text, 0
+    shape = re.compile(r"^\s*\+ LAYER M9 \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \)\n", re.M)
+    kept = []
+    count = 0
+    for line in body.splitlines(keepends=True):
+        found = shape.match(line)
+        if found and (int(found.group(1)) + int(found.group(2))) // 2 + int(origin.group(1)) == x:
+            count += 1
+            continue
+        kept.append(line)
+    if not count:
+        return text, 0
+    return text[:pin.start()] + "".join(kept) + text[pin.end():], 1
+
+
+def special_remove(text, place):
+    net, layer = place.split(":")
+    section = re.search(r"^SPECIALNETS \d+ ;.*?^END SPECIALNETS", text, re.M | re.S)
+    start = re.compile(r"^\s*- " + re.escape(net) + r" \(", re.M).search(text, section.start())
+    if not start:
+        return text, 0
+    end = re.compile(r";\s*$", re.M).search(text, start.end())
+    wire = re.compile(r"^\s*NEW " + re.escape(layer) + r" \d+ \+ SHAPE STRIPE \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)\n", re.M)
+    found = wire.search(text, start.end(), end.start())
+    if not found:
+        return text, 0
+    return text[:found.start()] + text[found.end():], 1
+
+
+def via_shift(text, place):
+    # Move the first via of the net at the given x by 1 um in y
+    net, x = place.split(":")
+    x = round(float(x) * 1000)
+    section = re.search(r"^SPECIALNETS \d+ ;.*?^END SPECIALNETS", text, re.M | re.S)
+    start = re.compile(r"^\s*- " + re.escape(net) + r" \(", re.M).search(text, section.start())
+    if not start:
+        return text, 0
+    end = re.compile(r";\s*$", re.M).search(text, start.end())
+    via = re.compile(r"^(\s*NEW \S+ 0 \+ SHAPE STRIPE \( " + str(x) + r" )(-?\d+)( \) \S+\n)", re.M)
+    found = via.search(text, start.end(), end.start())
+    if not found:
+        return text, 0
+    return text[:found.start()] + found.group(1) + str(int(found.group(2)) + 1000) + found.group(3) + text[found.end():], 1
+
+
 source, target, fault, name = sys.argv[1:5]
 faults = {"pin-south": pin_south, "macro-overlap": macro_overlap, "supply-open": supply_open, "layer-up": layer_up,
-          "vt-swap-percent": vt_swap_percent, "strap-remove": strap_remove}
+          "vt-swap-percent": vt_swap_percent, "strap-remove": strap_remove, "pin-remove": pin_remove,
+          "special-remove": special_remove, "via-shift": via_shift}
 text = open(source).read()
 spoiled, count = faults[fault](text, name)
 if count != 1:

@@ -1,4 +1,4 @@
-# M9 straps under the bumps
+# M9 straps under the bumps, and with STRAP_PINS set a supply pin over each strap
 
 source [file dirname [info script]]/read_layout.tcl
 
@@ -25,6 +25,39 @@ foreach net [$block getNets] {
     set centres($name) [lsort -real -unique $centres($name)]
     puts [format "STRAPS %s: %d on M9 at %s um" $name [llength $centres($name)] \
         [join [lmap x $centres($name) {format %.2f $x}] " "]]
+}
+
+# With STRAP_PINS set, find a pin shape of the net's supply terminal over each of its M9 straps, as the grid builder
+# makes, and count the pins on M9
+if {[info exists ::env(STRAP_PINS)] && $::env(STRAP_PINS)} {
+    foreach name [lsort [array names centres]] {
+        set bterm [$block findBTerm $name]
+        set pins {}
+        if {$bterm ne "NULL"} {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX]} {
+                        lappend pins [expr {([$box xMin] + [$box xMax]) / 2 / $micron}]
+                    }
+                }
+            }
+        }
+        set pins [lsort -real -unique $pins]
+        foreach x $centres($name) {
+            if {$x ni $pins} {
+                puts [format "STRAPS FAIL: the %s strap at %.2f um has no %s pin on M9" $name $x $name]
+                incr failures
+            }
+        }
+        foreach x $pins {
+            if {$x ni $centres($name)} {
+                puts [format "STRAPS FAIL: the %s pin at %.2f um lies on no %s strap" $name $x $name]
+                incr failures
+            }
+        }
+        puts [format "STRAPS %s: %d supply pins on M9, over %d of %d straps" $name [llength $pins] \
+            [llength [lmap x $centres($name) {expr {$x in $pins ? $x : [continue]}}]] [llength $centres($name)]]
+    }
 }
 
 # Pair the rails' counts

@@ -1,0 +1,133 @@
+# The grid's metal-only change in the base's slot
+#
+# The four layouts of the slot built with the base's grid (base, ECO, 1.2 GHz, stepping B) get the low-power grid's
+# two M9 strap pairs under the bump columns at x = 125 um (VDD) and 150 um (VSS), with V8 vias to the M8 straps of
+# their own net and a supply pin shape over each, by a change of the M9 and V8 masks alone. Each changed layout is a
+# flow variant of its own, <start variant>_grid, beside its start, which stays as released: everything that builds
+# or checks a start layout keeps reading it.
+
+GRID_SUFFIX := _grid
+GRID_FILES := eco/grid_straps.tcl flow/final_report.tcl
+STRAP_SETTINGS := signoff/mxu_slot_straps.toml
+SLOT_BUMP_SETTINGS := signoff/mxu_slot_bumps.toml
+GRID_CHECKS := $(FLOW_BUILD)/checks/grid
+
+# The stage, on a start layout's routed database after its last stage, then the final report, DEF, netlist,
+# extraction and GDS of the changed layout
+# Arguments: name, start results, changed variant
+define grid_stage
+$(FLOW_BUILD)/results/asap7/mxu/$(3)/6_1_fill.odb: $(2)/6_final.gds eco/grid_straps.tcl
+	mkdir -p $$(@D) $(FLOW_BUILD)/reports/asap7/mxu/$(3)
+	cp $(2)/6_1_fill.sdc $$(@D)/6_1_fill.sdc
+	if [ -e $(2)/scan_chains.json ]; then cp $(2)/scan_chains.json $$(@D)/; fi
+	env GRID_IN=$(2)/6_final.odb GRID_OUT=$$@ $(LAYOUT_SCRIPT) eco/grid_straps.tcl \
+	    > $(FLOW_BUILD)/reports/asap7/mxu/$(3)/grid_straps.log 2>&1 \
+	    || { tail -n 5 $(FLOW_BUILD)/reports/asap7/mxu/$(3)/grid_straps.log; exit 1; }
+	grep '^GRID' $(FLOW_BUILD)/reports/asap7/mxu/$(3)/grid_straps.log
+
+$(FLOW_BUILD)/results/asap7/mxu/$(3)/6_final.gds: $(FLOW_BUILD)/results/asap7/mxu/$(3)/6_1_fill.odb flow/final_report.tcl
+	$(LAYOUT_FLOW) FLOW_VARIANT=$(3) do-6_report
+	$(LAYOUT_FLOW) FLOW_VARIANT=$(3) do-gds
+
+.PHONY: grid_$(1)
+grid_$(1): $(FLOW_BUILD)/results/asap7/mxu/$(3)/6_final.gds
+endef
+
+# The project's own checks of one changed layout, each also run on a bad input
+# Arguments: name, start results, changed variant
+define grid_checks
+GRID_$(1) := $(FLOW_BUILD)/results/asap7/mxu/$(3)
+.PHONY: grid_checks_$(1)
+grid_checks_$(1): $(FLOW_BUILD)/results/asap7/mxu/$(3)/6_final.gds
+	mkdir -p $(GRID_CHECKS)/$(1)
+	@echo "== $(1): M9 straps and supply pins under every bump column, on the changed layout"
+	$(LAYOUT_ENV) LAYOUT_DEF=$$(GRID_$(1))/6_final.def BUMP_COLUMNS="$$(BUMP_COLUMNS)" BUMP_HALF_PAD_UM=$$(BUMP_HALF_PAD_UM) \
+	    STRAP_PINS=1 $(OPENROAD) -no_init -exit scripts/check_straps.tcl | grep -E '^STRAPS'
+	@echo "== $(1): the strap check failing on the start layout, and on the changed one with a new strap's pin taken out"
+	! $(LAYOUT_ENV) LAYOUT_DEF=$(2)/6_final.def BUMP_COLUMNS="$$(BUMP_COLUMNS)" BUMP_HALF_PAD_UM=$$(BUMP_HALF_PAD_UM) \
+	    STRAP_PINS=1 $(OPENROAD) -no_init -exit scripts/check_straps.tcl > $(GRID_CHECKS)/$(1)/start_straps.log
+	grep -E '^STRAPS FAIL: the VSS bumps at x = 150 um have no VSS strap' $(GRID_CHECKS)/$(1)/start_straps.log
+	grep -E '^STRAPS FAIL: the VDD bumps at x = 125 um have no VDD strap' $(GRID_CHECKS)/$(1)/start_straps.log
+	python3 scripts/bad_layout.py $$(GRID_$(1))/6_final.def $(GRID_CHECKS)/$(1)/bad_pin.def pin-remove VSS:150.0
+	! $(LAYOUT_ENV) LAYOUT_DEF=$(GRID_CHECKS)/$(1)/bad_pin.def BUMP_COLUMNS="$$(BUMP_COLUMNS)" \
+	    BUMP_HALF_PAD_UM=$$(BUMP_HALF_PAD_UM) STRAP_PINS=1 $(OPENROAD) -no_init -exit scripts/check_straps.tcl \
+	    > $(GRID_CHECKS)/$(1)/bad_pin.log
+	grep -E '^STRAPS FAIL: the VSS strap at 150.00 um has no VSS pin' $(GRID_CHECKS)/$(1)/bad_pin.log
+	@echo "== $(1): supply points of the start layout with the slot's old points, of the changed one with the new"
+	python3 scripts/check_bumps.py $(2)/6_final.def $(SLOT_BUMP_SETTINGS)
+	python3 scripts/check_bumps.py $$(GRID_$(1))/6_final.def $(STRAP_SETTINGS)
+	@echo "== $(1): the bump check failing on each layout with the other's points"
+	! python3 scripts/check_bumps.py $(2)/6_final.def $(STRAP_SETTINGS) > $(GRID_CHECKS)/$(1)/start_new_points.log
+	grep -E '^BUMPS FAIL: 36 points differ' $(GRID_CHECKS)/$(1)/start_new_points.log
+	! python3 scripts/check_bumps.py $$(GRID_$(1))/6_final.def $(SLOT_BUMP_SETTINGS) > $(GRID_CHECKS)/$(1)/grid_old_points.log
+	grep -E '^BUMPS FAIL: 36 points differ' $(GRID_CHECKS)/$(1)/grid_old_points.log
+	@echo "== $(1): the changed layout against its start, where only M9 and V8 shapes and the supply pins may differ"
+	python3 scripts/compare_grid.py metal-only $(2)/6_final.def $$(GRID_$(1))/6_final.def \
+	    | tee $(GRID_CHECKS)/$(1)/metal_only.txt
+	@echo "== $(1): the comparison failing on a changed layout with one M8 strap of VDD taken out"
+	python3 scripts/bad_layout.py $$(GRID_$(1))/6_final.def $(GRID_CHECKS)/$(1)/bad_m8.def special-remove VDD:M8
+	! python3 scripts/compare_grid.py metal-only $(2)/6_final.def $(GRID_CHECKS)/$(1)/bad_m8.def \
+	    > $(GRID_CHECKS)/$(1)/bad_m8.log
+	grep -E '^GRID FAIL: VDD M8 ' $(GRID_CHECKS)/$(1)/bad_m8.log
+	@echo "== $(1): the comparison failing on a changed layout with one new V8 via of VDD moved off its M8 strap"
+	python3 scripts/bad_layout.py $$(GRID_$(1))/6_final.def $(GRID_CHECKS)/$(1)/bad_v8.def via-shift VDD:125.0
+	! python3 scripts/compare_grid.py metal-only $(2)/6_final.def $(GRID_CHECKS)/$(1)/bad_v8.def \
+	    > $(GRID_CHECKS)/$(1)/bad_v8.log
+	grep -E '^GRID FAIL: VDD V8 via at 125000 [0-9]+: its M8 landing lies outside the M8 straps' $(GRID_CHECKS)/$(1)/bad_v8.log
+endef
+
+# The stage and checks of each revision
+# The base and the ECO revision are changed in the base's make, the 1.2 GHz revision and stepping B in makes of
+# their own, with their own flow settings; every check runs in the base's make.
+.PHONY: grid grid_checks grid_pattern grid_pattern_fails grid_frozen
+ifeq ($(REVISION),base)
+GRID_FAST_RESULTS := $(FAST_RESULTS)$(GRID_SUFFIX)
+GRID_STEPPING_B_RESULTS := $(STEPPING_B_RESULTS)$(GRID_SUFFIX)
+$(eval $(call grid_stage,base,$(RESULTS),$(VARIANT)$(GRID_SUFFIX)))
+$(eval $(call grid_stage,eco,$(ECO_RESULTS),$(ECO_VARIANT)$(GRID_SUFFIX)))
+
+$(GRID_FAST_RESULTS)/6_final.gds: $(FAST_RESULTS)/6_final.gds $(GRID_FILES)
+	$(MAKE) --no-print-directory REVISION=1200 grid_1200
+
+$(GRID_STEPPING_B_RESULTS)/6_final.gds: $(STEPPING_B_RESULTS)/6_final.gds $(GRID_FILES)
+	$(MAKE) --no-print-directory REVISION=1200b grid_1200b
+
+$(eval $(call grid_checks,base,$(RESULTS),$(VARIANT)$(GRID_SUFFIX)))
+$(eval $(call grid_checks,eco,$(ECO_RESULTS),$(ECO_VARIANT)$(GRID_SUFFIX)))
+$(eval $(call grid_checks,1200,$(FAST_RESULTS),$(FAST_VARIANT)$(GRID_SUFFIX)))
+$(eval $(call grid_checks,1200b,$(STEPPING_B_RESULTS),$(STEPPING_B_VARIANT)$(GRID_SUFFIX)))
+
+grid: grid_base grid_eco $(GRID_FAST_RESULTS)/6_final.gds $(GRID_STEPPING_B_RESULTS)/6_final.gds
+
+# The M9 and V8 supply shapes and supply pins of the five layouts in the slot, against the base's
+GRID_PATTERN_LAYOUTS = base=$(RESULTS)$(GRID_SUFFIX)/6_final.def eco=$(ECO_RESULTS)$(GRID_SUFFIX)/6_final.def \
+    1200=$(GRID_FAST_RESULTS)/6_final.def 1200b=$(GRID_STEPPING_B_RESULTS)/6_final.def \
+    lowpower=$(LOWPOWER_RESULTS)/6_final.def
+grid_pattern: grid $(LOWPOWER_RESULTS)/6_final.gds
+	mkdir -p $(GRID_CHECKS)
+	python3 scripts/compare_grid.py pattern $(GRID_PATTERN_LAYOUTS) | tee $(GRID_CHECKS)/pattern.txt
+
+# Show the comparison failing with the low-power layout's VDD strap at 125 um taken out
+grid_pattern_fails: grid $(LOWPOWER_RESULTS)/6_final.gds
+	mkdir -p $(GRID_CHECKS)
+	python3 scripts/bad_layout.py $(LOWPOWER_RESULTS)/6_final.def $(GRID_CHECKS)/bad_pattern.def strap-remove VDD:125.0
+	! python3 scripts/compare_grid.py pattern $(subst $(LOWPOWER_RESULTS)/6_final.def,$(GRID_CHECKS)/bad_pattern.def,$(GRID_PATTERN_LAYOUTS)) \
+	    > $(GRID_CHECKS)/bad_pattern.log
+	grep -E '^GRID pattern lowpower: lacks VDD wire M9 ' $(GRID_CHECKS)/bad_pattern.log
+	grep -E '^GRID FAIL: 1 M9 and V8 supply shapes differ' $(GRID_CHECKS)/bad_pattern.log
+
+# Sign-off's frozen check of the change on the three revisions whose own configuration keeps another [frozen]
+# table; the base's configuration holds the metal-only table itself.
+grid_frozen: grid views
+	status=0; \
+	for name in eco 1200 1200b; do \
+	    signoff run signoff/mxu_$${name}_metal.toml -j $(THREADS) --only frozen --out $(SIGNOFF_BUILD)/mxu_$${name}_metal \
+	        || status=1; \
+	done; exit $$status
+
+grid_checks: grid_checks_base grid_checks_eco grid_checks_1200 grid_checks_1200b grid_pattern grid_pattern_fails
+endif
+
+ifneq ($(filter 1200 1200b,$(REVISION)),)
+$(eval $(call grid_stage,$(REVISION),$(RESULTS),$(VARIANT)$(GRID_SUFFIX)))
+endif
