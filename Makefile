@@ -281,9 +281,12 @@ ir_place_fails: $(RESULTS)/3_place.odb
 	grep -E '^IR FAIL VDD: [0-9.]+% .* at most 1.00%' $(CHECKS)/bad_ir.log
 
 # Sign-off's extraction of the routed base, which the worst-path record and the ECO rounds time with
+# The base's configuration signs off the layout with the grid's metal-only change; the extraction reads the start
+# layout, as released, in its place.
 BASE_EXTRACTION := $(SIGNOFF_BUILD)/base_extraction
 $(BASE_EXTRACTION)/parasitics/SS.spef: $(RESULTS)/6_final.gds | views
-	signoff run signoff/mxu.toml -j $(THREADS) --only parasitics --out $(BASE_EXTRACTION)
+	signoff run signoff/mxu.toml -j $(THREADS) -D results=$(RESULTS) --only parasitics --out $(BASE_EXTRACTION)
+	grep -m 1 -F '$(RESULTS)/6_final.def' $(BASE_EXTRACTION)/layout/export.log
 
 # Worst setup and hold ends of the routed base, at 0.937, 0.909 and 0.833 ns, and the flow's hold slack against sign-off's
 .PHONY: worst_paths

@@ -1,10 +1,17 @@
-include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml", "signoff/mxu_slot_bumps.toml"]
+include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml", "signoff/mxu_slot_straps.toml", "signoff/mxu_metal_only.toml"]
 design = "design.json"
+
+# Results of the base with the grid's metal-only change, and of its start layout as released
+# make reads the start layout with -D results=build/flow/results/asap7/mxu/columns4 for the extraction that times
+# the ECO and the worst-path record.
+[vars]
+results = "build/flow/results/asap7/mxu/columns4_grid"
+start = "build/flow/results/asap7/mxu/columns4"
 
 [files]
 synth = "build/flow/synth/columns4/mxu.v"
-def = "build/flow/results/asap7/mxu/columns4/6_final.def"
-gds = "build/flow/results/asap7/mxu/columns4/6_final.gds"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 # Modes
 [[mode]]

@@ -1,12 +1,17 @@
-include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml", "signoff/mxu_slot_bumps.toml"]
+include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml", "signoff/mxu_slot_straps.toml"]
 name = "mxu_1200"
 design = "design.json"
+
+# Results of the 1.2 GHz revision with the grid's metal-only change; the change is judged against its start layout by
+# signoff/mxu_1200_metal.toml
+[vars]
+results = "build/flow/results/asap7/mxu/columns4_1200_grid"
 
 # The 1.2 GHz revision is synthesized and laid out anew from the frozen RTL
 [files]
 synth = "build/flow/synth/columns4_1200/mxu.v"
-def = "build/flow/results/asap7/mxu/columns4_1200/6_final.def"
-gds = "build/flow/results/asap7/mxu/columns4_1200/6_final.gds"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 # Modes
 # The core clock runs at 0.833 ns, and the port budgets follow as shares of the period.

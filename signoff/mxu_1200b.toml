@@ -1,12 +1,17 @@
-include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml", "signoff/mxu_slot_bumps.toml"]
+include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml", "signoff/mxu_slot_straps.toml"]
 name = "mxu_1200b"
 design = "design_1200b.json"
+
+# Results of the stepping B revision with the grid's metal-only change; the change is judged against its start layout by
+# signoff/mxu_1200b_metal.toml
+[vars]
+results = "build/flow/results/asap7/mxu/columns4_1200b_grid"
 
 # Stepping B changes the function, so the synthesized patched RTL is the reference for the routed netlist
 [files]
 synth = "build/flow/synth/columns4_1200b/mxu.v"
-def = "build/flow/results/asap7/mxu/columns4_1200b/6_final.def"
-gds = "build/flow/results/asap7/mxu/columns4_1200b/6_final.gds"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 # Modes
 # The core clock runs at 0.833 ns, and the port budgets follow as shares of the period.

@@ -1,12 +1,17 @@
-include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml", "signoff/mxu_slot_bumps.toml"]
+include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml", "signoff/mxu_slot_straps.toml"]
 name = "mxu_eco"
 design = "design.json"
+
+# Results of the ECO revision with the grid's metal-only change; the change is judged against its start layout by
+# signoff/mxu_eco_metal.toml
+[vars]
+results = "build/flow/results/asap7/mxu/columns4_eco_grid"
 
 # The ECO keeps the base's function, so the base's synthesized netlist stays the reference
 [files]
 synth = "build/flow/synth/columns4/mxu.v"
-def = "build/flow/results/asap7/mxu/columns4_eco/6_final.def"
-gds = "build/flow/results/asap7/mxu/columns4_eco/6_final.gds"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 # Modes
 # The core clock runs at 0.909 ns, and the port budgets follow as shares of the period.
