@@ -28,6 +28,8 @@ COMPACT_VARIANT := columns$(COLUMNS)_compact
 COMPACT_RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(COMPACT_VARIANT)
 LOWPOWER_VARIANT := columns$(COLUMNS)_lowpower
 LOWPOWER_RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(LOWPOWER_VARIANT)
+# A layout with the grid's metal-only change stands beside its start in a flow variant of its own
+GRID_SUFFIX := _grid
 ifeq ($(REVISION),base)
 VARIANT := $(BASE_VARIANT)
 FLOW_CONFIG := flow/config.mk
@@ -243,6 +245,36 @@ clock_report: $(RESULTS)/6_final.gds
 	    INSERTION_LIMIT_PS=350 $(CLOCK_LIMITS) $(LAYOUT_SCRIPT) scripts/report_clock.tcl | grep -E '^CLOCK' \
 	    | tee $(REPORTS)/clock_fast.txt
 
+# Clock slew at the register and the SRAM clock pins of the six signed-off layouts, at TT and SS, on sign-off's own
+# extraction of each (its typical and slow parasitics); sign-off's clock check reads register clock pins alone.
+# It reads the parasitics of the sign-off runs, so it runs after make signoff.
+SRAM_SLEW_RUNS = mxu:$(BASE_RESULTS)$(GRID_SUFFIX):937 mxu_eco:$(BASE_RESULTS)_eco$(GRID_SUFFIX):909 \
+    mxu_1200:$(FAST_RESULTS)$(GRID_SUFFIX):$(FAST_PERIOD_PS) mxu_1200b:$(FAST_RESULTS)b$(GRID_SUFFIX):$(FAST_PERIOD_PS) \
+    mxu_compact:$(COMPACT_RESULTS):937 mxu_lowpower:$(LOWPOWER_RESULTS):937
+.PHONY: sram_clock_slew sram_clock_slew_fails
+sram_clock_slew:
+	mkdir -p $(FLOW_BUILD)/reports
+	for run in $(SRAM_SLEW_RUNS); do \
+	    IFS=: read config results period <<< "$$run"; \
+	    for corner in TT SS; do \
+	        libs="$(SLOW_LIBS)"; \
+	        env LIB_FILES="$${libs//_SS_/_$${corner}_}" LAYOUT_DB=$$results/6_final.odb MODE_SDC=constraints/func.sdc \
+	            CLK_PERIOD_PS=$$period CORNER_NAME=$$corner INSERTION_LIMIT_PS=350 \
+	            SPEF_FILE=$(SIGNOFF_BUILD)/$$config/parasitics/$$corner.spef $(LAYOUT_SCRIPT) scripts/report_clock.tcl \
+	            | grep -E '^CLOCK (clk|FAILED)' | sed "s/^/$$config /"; \
+	    done; \
+	done | tee $(FLOW_BUILD)/reports/sram_clock_slew.txt
+	test $$(grep -c 'at macro clock pins' $(FLOW_BUILD)/reports/sram_clock_slew.txt) -eq 12
+
+# Show the report failing on the base's layout with a clock slew limit of 10 ps at TT
+sram_clock_slew_fails:
+	mkdir -p $(CHECKS)
+	libs="$(SLOW_LIBS)"; ! env LIB_FILES="$${libs//_SS_/_TT_}" LAYOUT_DB=$(BASE_RESULTS)$(GRID_SUFFIX)/6_final.odb \
+	    MODE_SDC=constraints/func.sdc CORNER_NAME=TT INSERTION_LIMIT_PS=350 CLOCK_SLEW_LIMIT_PS=10 \
+	    SPEF_FILE=$(SIGNOFF_BUILD)/mxu/parasitics/TT.spef $(LAYOUT_SCRIPT) scripts/report_clock.tcl \
+	    > $(CHECKS)/bad_sram_slew.log 2>&1
+	grep -E '^CLOCK FAILED: clk has a slew of [0-9.]+ ps at .*, above 10 ps' $(CHECKS)/bad_sram_slew.log
+
 # Hold buffers of the routed layout by class, with their area and where they sit
 .PHONY: hold_buffers hold_buffers_fails
 hold_buffers: $(RESULTS)/6_final.gds
@@ -311,9 +343,6 @@ include eco/eco.mk
 # Stepping B, a functional ECO of the 1.2 GHz revision
 include eco/stepping_b.mk
 
-# The grid's metal-only change of the four layouts in the base's slot built with the base's grid
-include eco/grid.mk
-
 # Final DEF, GDS and netlist, with the synthesized netlist and the scan chains
 final: $(RESULTS)/6_final.gds
 	ls -l $(SYNTH_DIR)/mxu.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(SCAN_CHAINS)
@@ -357,10 +386,11 @@ $(HANDOFF)/$(1)/check_views.txt: $(2)/6_final.gds $(HANDOFF_FILES)
 	    VIEW_SDCS="$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/mxu_$(mode).sdc)" \
 	    $(OPENROAD) -no_init -exit scripts/check_views.tcl | grep -E '^(PASS|FAIL|VIEWS)' | tee $$@
 endef
-$(eval $(call handoff_views,base,$(RESULTS),937))
-$(eval $(call handoff_views,eco,$(ECO_RESULTS),909))
-$(eval $(call handoff_views,1200,$(FAST_RESULTS),$(FAST_PERIOD_PS)))
-$(eval $(call handoff_views,1200b,$(STEPPING_B_RESULTS),$(FAST_PERIOD_PS)))
+# The four revisions built with the base's grid hand off their layouts with the grid's metal-only change.
+$(eval $(call handoff_views,base,$(RESULTS)$(GRID_SUFFIX),937))
+$(eval $(call handoff_views,eco,$(ECO_RESULTS)$(GRID_SUFFIX),909))
+$(eval $(call handoff_views,1200,$(FAST_RESULTS)$(GRID_SUFFIX),$(FAST_PERIOD_PS)))
+$(eval $(call handoff_views,1200b,$(STEPPING_B_RESULTS)$(GRID_SUFFIX),$(FAST_PERIOD_PS)))
 $(eval $(call handoff_views,compact,$(COMPACT_RESULTS),937))
 $(eval $(call handoff_views,lowpower,$(LOWPOWER_RESULTS),937))
 
@@ -402,10 +432,23 @@ $(eval $(call handoff_fault,compact_supply,VDD,lef-supplies,compact))
 $(eval $(call handoff_fault,lowpower_pin,drain_valid,lef-ports,lowpower))
 $(eval $(call handoff_fault,lowpower_supply,VSS,lef-supplies,lowpower))
 
+# Show the view check failing on the base's changed layout with the new VSS strap at 150 um left without its pin,
+# and its abstract written from that layout: the abstract then matches the terminal's shapes but not the straps
+.PHONY: handoff_check_fails_straps
+handoff_check_fails_straps: $(HANDOFF)/base/check_views.txt
+	mkdir -p $(CHECKS)
+	python3 scripts/bad_layout.py $(HANDOFF)/base/mxu.def $(CHECKS)/bad_strap_pin.def pin-remove VSS:150.0
+	python3 scripts/abstract_lef.py $(HANDOFF)/base/work/abstract.lef $(CHECKS)/bad_strap_pin.def $(SUPPLY_LAYER) \
+	    $(CHECKS)/bad_strap_pin.lef
+	! $(LAYOUT_ENV) LAYOUT_DEF=$(CHECKS)/bad_strap_pin.def VIEW_LEF=$(CHECKS)/bad_strap_pin.lef SUPPLY_LAYER=$(SUPPLY_LAYER) \
+	    $(OPENROAD) -no_init -exit scripts/check_views.tcl > $(CHECKS)/bad_strap_pin.log
+	grep -E '^PASS +lef-supplies +VSS: 8 of 8 ' $(CHECKS)/bad_strap_pin.log
+	grep -E '^FAIL +lef-straps +VSS: 8 of 9 .* none at 150.00 um' $(CHECKS)/bad_strap_pin.log
+
 handoff_check_fails: handoff_check_fails_pin handoff_check_fails_supply handoff_check_fails_1200_pin \
     handoff_check_fails_1200_supply handoff_check_fails_1200b_pin handoff_check_fails_1200b_supply \
     handoff_check_fails_compact_pin handoff_check_fails_compact_supply handoff_check_fails_lowpower_pin \
-    handoff_check_fails_lowpower_supply
+    handoff_check_fails_lowpower_supply handoff_check_fails_straps
 
 # Supply sources of the IR drop setting against the bump map on the routed outline, and a shifted source failing it
 BUMP_SETTINGS := signoff/mxu_slot_bumps.toml
@@ -699,11 +742,14 @@ power_breakdown_fails: $(SIGNOFF_DIR)/report.json
 	status=0; python3 scripts/report_power.py $(POWER_BUILD)/bad > $(POWER_BUILD)/bad.log || status=$$?; test $$status -eq 1
 	grep -E '^POWER FAIL: instances.tsv line 1000: expected 6 fields, found 5$$' $(POWER_BUILD)/bad.log
 
+# The base, the ECO, the 1.2 GHz revision and stepping B are given the grid's metal-only change after their last
+# stage, checked against their start layouts and signed off on the changed layouts; the metal-only frozen check of
+# the last three runs from configurations of their own.
 # A release run writes its figures to runs/signoff.csv, which is then committed; SIGNOFF_RECORD= leaves it as it is
 SIGNOFF_RECORD ?= --record
 signoff: final views signoff_scripts eco eco_scripts revision_1200 revision_1200_scripts stepping_b_sources stepping_b \
-    stepping_b_scripts revision_compact revision_compact_scripts revision_lowpower revision_lowpower_scripts handoff \
-    handoff_check_fails
+    stepping_b_scripts revision_compact revision_compact_scripts revision_lowpower revision_lowpower_scripts grid \
+    grid_checks handoff handoff_check_fails
 	status=0; \
 	    signoff run signoff/mxu.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu || status=1; \
 	    signoff run signoff/mxu_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_eco || status=1; \
@@ -712,8 +758,13 @@ signoff: final views signoff_scripts eco eco_scripts revision_1200 revision_1200
 	    signoff run signoff/mxu_compact.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_compact || status=1; \
 	    signoff run signoff/mxu_lowpower.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_lowpower \
 	        || status=1; \
+	    $(MAKE) --no-print-directory grid_frozen || status=1; \
+	    $(MAKE) --no-print-directory grid_parasitics grid_parasitics_fails || status=1; \
+	    $(MAKE) --no-print-directory sram_clock_slew sram_clock_slew_fails || status=1; \
 	    $(MAKE) --no-print-directory power_breakdown power_breakdown_fails SIGNOFF_DIR=$(SIGNOFF_BUILD)/mxu || status=1; \
 	    $(MAKE) --no-print-directory power_breakdown SIGNOFF_DIR=$(SIGNOFF_BUILD)/mxu_lowpower || status=1; \
 	    $(MAKE) --no-print-directory REVISION=1200b stepping_b_endpoints stepping_b_endpoints_fails || status=1; \
 	    exit $$status
 
+# The grid's metal-only change of the four layouts in the base's slot built with the base's grid
+include eco/grid.mk

@@ -6,7 +6,6 @@
 # flow variant of its own, <start variant>_grid, beside its start, which stays as released: everything that builds
 # or checks a start layout keeps reading it.
 
-GRID_SUFFIX := _grid
 GRID_FILES := eco/grid_straps.tcl flow/final_report.tcl
 STRAP_SETTINGS := signoff/mxu_slot_straps.toml
 SLOT_BUMP_SETTINGS := signoff/mxu_slot_bumps.toml
@@ -125,7 +124,109 @@ grid_frozen: grid views
 	        || status=1; \
 	done; exit $$status
 
-grid_checks: grid_checks_base grid_checks_eco grid_checks_1200 grid_checks_1200b grid_pattern grid_pattern_fails
+# Insertion and skew of each changed layout at SS, TT and FF, with the project's clock report on the flow's
+# extraction, against its start's
+# The change moves only the coupling of the wires beneath the new straps, so each figure must stay within 1 ps.
+GRID_CLOCK_WITHIN_PS := 1.0
+# Arguments: name, start results, changed results, period in ps
+define grid_clock
+.PHONY: grid_clock_$(1)
+grid_clock_$(1): $(3)/6_final.gds
+	mkdir -p $(GRID_CHECKS)/$(1)
+	for run in slow:SS typical:TT fast:FF; do \
+	    IFS=: read corner tag <<< "$$$$run"; \
+	    libs="$(SLOW_LIBS)"; libs="$$$${libs//_SS_/_$$$${tag}_}"; \
+	    for layout in start:$(2) changed:$(3); do \
+	        IFS=: read kind folder <<< "$$$$layout"; \
+	        env LIB_FILES="$$$$libs" LAYOUT_DB=$$$$folder/6_final.odb MODE_SDC=constraints/func.sdc CLK_PERIOD_PS=$(4) \
+	            CORNER_NAME=$$$$corner INSERTION_LIMIT_PS=350 $(LAYOUT_SCRIPT) scripts/report_clock.tcl | grep -E '^CLOCK' \
+	            > $(GRID_CHECKS)/$(1)/clock_$$$${kind}_$$$$corner.txt; \
+	    done; \
+	    python3 scripts/compare_clock.py --within $(GRID_CLOCK_WITHIN_PS) --labels start,changed \
+	        $(GRID_CHECKS)/$(1)/clock_start_$$$$corner.txt \
+	        $(GRID_CHECKS)/$(1)/clock_changed_$$$$corner.txt | sed "s/^/$(1) $$$$corner: /"; \
+	done | tee $(GRID_CHECKS)/$(1)/clock.txt
+	! grep -q 'CLOCK FAILED' $(GRID_CHECKS)/$(1)/clock.txt
+endef
+$(eval $(call grid_clock,base,$(RESULTS),$(RESULTS)$(GRID_SUFFIX),937))
+$(eval $(call grid_clock,eco,$(ECO_RESULTS),$(ECO_RESULTS)$(GRID_SUFFIX),909))
+$(eval $(call grid_clock,1200,$(FAST_RESULTS),$(GRID_FAST_RESULTS),$(FAST_PERIOD_PS)))
+$(eval $(call grid_clock,1200b,$(STEPPING_B_RESULTS),$(GRID_STEPPING_B_RESULTS),$(FAST_PERIOD_PS)))
+
+# Show the clock comparison failing with a bound of 0.001 ps, below the change that the new straps make
+.PHONY: grid_clock_fails
+grid_clock_fails: grid_clock_base
+	! python3 scripts/compare_clock.py --within 0.001 --labels start,changed $(GRID_CHECKS)/base/clock_start_typical.txt \
+	    $(GRID_CHECKS)/base/clock_changed_typical.txt > $(GRID_CHECKS)/bad_clock.log
+	grep -E '^CLOCK FAILED: [0-9]+ figures of the changed revision differ from the start.s by more than 0.001 ps' \
+	    $(GRID_CHECKS)/bad_clock.log
+
+# The start layouts' hand-off views, as release 1.4 wrote them, and each changed revision's timing models against
+# them
+# The new straps add capacitance to the M7 wires beneath them, where M8 leaves them open, so a model may move by
+# up to 2 ps and a pin's capacitance by up to 0.5 fF.
+GRID_VIEWS_TOLERANCE := --tolerance-ps 2.0 --tolerance-ff 0.5
+$(eval $(call handoff_views,start_base,$(RESULTS),937))
+$(eval $(call handoff_views,start_eco,$(ECO_RESULTS),909))
+$(eval $(call handoff_views,start_1200,$(FAST_RESULTS),$(FAST_PERIOD_PS)))
+$(eval $(call handoff_views,start_1200b,$(STEPPING_B_RESULTS),$(FAST_PERIOD_PS)))
+.PHONY: grid_views grid_views_fails
+grid_views: $(foreach name,base eco 1200 1200b,$(HANDOFF)/start_$(name)/check_views.txt $(HANDOFF)/$(name)/check_views.txt)
+	mkdir -p $(GRID_CHECKS)
+	for name in base eco 1200 1200b; do \
+	    python3 scripts/compare_views.py $(GRID_VIEWS_TOLERANCE) $(HANDOFF)/start_$$name $(HANDOFF)/$$name \
+	        | sed "s/^/$$name: /"; \
+	done | tee $(GRID_CHECKS)/views.txt
+	! grep -q 'VIEWS FAIL' $(GRID_CHECKS)/views.txt
+
+# Show the comparison failing on a copy of the base's views whose slow functional model is the fast one
+grid_views_fails: grid_views
+	rm -rf $(GRID_CHECKS)/bad_views
+	mkdir -p $(GRID_CHECKS)/bad_views
+	cp $(HANDOFF)/base/mxu_*.lib $(GRID_CHECKS)/bad_views/
+	cp $(HANDOFF)/base/mxu_func_FF.lib $(GRID_CHECKS)/bad_views/mxu_func_SS.lib
+	! python3 scripts/compare_views.py $(GRID_VIEWS_TOLERANCE) $(HANDOFF)/start_base $(GRID_CHECKS)/bad_views \
+	    > $(GRID_CHECKS)/bad_views.log
+	grep -E '^VIEWS FAIL: 1 of 6 models move by more than 2.0 ps' $(GRID_CHECKS)/bad_views.log
+
+# Nets whose parasitics changed: the flow's extraction of each start and changed layout, and sign-off's, whose
+# changed layouts' extraction comes from the full sign-off runs
+# Sign-off's extraction of a start layout is its configuration read with -D results=START and --only parasitics;
+# the base's is the extraction that times the ECO.
+GRID_SPEF_LIST := --list 15
+.PHONY: grid_parasitics grid_parasitics_fails
+$(SIGNOFF_BUILD)/start_extraction_eco/parasitics/SS.spef: $(ECO_RESULTS)/6_final.gds | views
+	signoff run signoff/mxu_eco.toml -j $(THREADS) -D results=$(ECO_RESULTS) --only parasitics --out $(@D:/parasitics=)
+$(SIGNOFF_BUILD)/start_extraction_1200/parasitics/SS.spef: $(FAST_RESULTS)/6_final.gds | views
+	signoff run signoff/mxu_1200.toml -j $(THREADS) -D results=$(FAST_RESULTS) --only parasitics --out $(@D:/parasitics=)
+$(SIGNOFF_BUILD)/start_extraction_1200b/parasitics/SS.spef: $(STEPPING_B_RESULTS)/6_final.gds | views
+	signoff run signoff/mxu_1200b.toml -j $(THREADS) -D results=$(STEPPING_B_RESULTS) --only parasitics --out $(@D:/parasitics=)
+GRID_START_SPEF = base=$(BASE_EXTRACTION) eco=$(SIGNOFF_BUILD)/start_extraction_eco \
+    1200=$(SIGNOFF_BUILD)/start_extraction_1200 1200b=$(SIGNOFF_BUILD)/start_extraction_1200b
+grid_parasitics: grid $(foreach name,eco 1200 1200b,$(SIGNOFF_BUILD)/start_extraction_$(name)/parasitics/SS.spef) \
+    $(BASE_EXTRACTION)/parasitics/SS.spef
+	mkdir -p $(GRID_CHECKS)
+	for pair in base:$(RESULTS):mxu eco:$(ECO_RESULTS):mxu_eco 1200:$(FAST_RESULTS):mxu_1200 \
+	        1200b:$(STEPPING_B_RESULTS):mxu_1200b; do \
+	    IFS=: read name start config <<< "$$pair"; \
+	    echo "== $$name: the flow's extraction"; \
+	    python3 scripts/compare_spef.py $(GRID_SPEF_LIST) $$start/6_final.spef $$start$(GRID_SUFFIX)/6_final.spef; \
+	    echo "== $$name: sign-off's extraction"; \
+	    extraction=$$(for item in $(GRID_START_SPEF); do [ $${item%%=*} = $$name ] && echo $${item#*=}; done); \
+	    python3 scripts/compare_spef.py $(GRID_SPEF_LIST) $$extraction/parasitics/SS.spef \
+	        $(SIGNOFF_BUILD)/$$config/parasitics/SS.spef; \
+	done | tee $(GRID_CHECKS)/parasitics.txt
+	test $$(grep -c '^SPEF PASS' $(GRID_CHECKS)/parasitics.txt) -eq 8
+
+# Show the comparison failing on a copy of the base's changed extraction with its first net left out
+grid_parasitics_fails: grid_parasitics
+	awk 'BEGIN { skip = 0 } /^\*D_NET/ && !done { skip = 1; done = 1 } !skip { print } /^\*END/ && skip { skip = 0 }' \
+	    $(RESULTS)$(GRID_SUFFIX)/6_final.spef > $(GRID_CHECKS)/bad.spef
+	! python3 scripts/compare_spef.py $(RESULTS)/6_final.spef $(GRID_CHECKS)/bad.spef > $(GRID_CHECKS)/bad_spef.log
+	grep -E '^SPEF FAIL: 1 nets are in one extraction alone' $(GRID_CHECKS)/bad_spef.log
+
+grid_checks: grid_checks_base grid_checks_eco grid_checks_1200 grid_checks_1200b grid_pattern grid_pattern_fails \
+    grid_clock_base grid_clock_eco grid_clock_1200 grid_clock_1200b grid_clock_fails grid_views grid_views_fails
 endif
 
 ifneq ($(filter 1200 1200b,$(REVISION)),)

@@ -190,6 +190,33 @@ if {$master eq "NULL"} {
             "$name: [expr {[llength $straps] - [llength $missing]}] of [llength $straps] $supply_layer straps,\
             pins on [join $layers {, }]"
     }
+
+    # Cover every strap that the supply nets' special wiring has on the supply layer, whether or not the terminal
+    # carries a pin over it, so that a strap added as a wire alone is not left out of the abstract
+    dict for {name items} $supplies {
+        set net [$block findNet $name]
+        set wires {}
+        if {$net ne "NULL"} {
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia] && [[$box getTechLayer] getName] eq $supply_layer && [$box getDY] > [$box getDX]} {
+                        lappend wires [list $supply_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+            }
+        }
+        set mterm [$master findMTerm $name]
+        set pins [expr {$mterm eq "NULL" ? {} : [pin_shapes $mterm]}]
+        set missing {}
+        foreach wire $wires {
+            if {![covered $wire $pins]} {
+                lappend missing [format %.2f [expr {([lindex $wire 1] + [lindex $wire 3]) / 2.0 / $micron}]]
+            }
+        }
+        verdict lef-straps [expr {[llength $wires] && ![llength $missing]}] \
+            "$name: [expr {[llength $wires] - [llength $missing]}] of [llength $wires] $supply_layer straps of the\
+            wiring under a pin[expr {[llength $missing] ? ", none at [join $missing {, }] um" : ""}]"
+    }
 }
 
 # Read each hand-off SDC with only SDC commands defined, so that a variable, expr, source or proc stops it

@@ -34,9 +34,23 @@ def read_report(path):
 
 # A functional ECO keeps the clock tree, so with --equal every figure must stay within 0.15 ps of the start's.
 # The clock wires stay as they are, but a signal wire routed again beside one changes its coupling, which moved
-# an arrival by up to a tenth of a picosecond.
-equal = "--equal" in sys.argv
-base_path, eco_path = [argument for argument in sys.argv[1:] if argument != "--equal"]
+# an arrival by up to a tenth of a picosecond. --within PS sets that bound instead, for a change that moves only
+# the wires' coupling, such as the grid's metal-only change.
+arguments = sys.argv[1:]
+bound = 0.15
+# --labels START,CHANGED names the two layouts in the output, by default the base and the ECO revision
+labels = ("base", "ECO")
+if "--labels" in arguments:
+    index = arguments.index("--labels")
+    labels = tuple(arguments[index + 1].split(",", 1))
+    del arguments[index:index + 2]
+if "--within" in arguments:
+    index = arguments.index("--within")
+    bound = float(arguments[index + 1])
+    del arguments[index:index + 2]
+    arguments.append("--equal")
+equal = "--equal" in arguments
+base_path, eco_path = [argument for argument in arguments if argument != "--equal"]
 base = read_report(base_path)
 eco = read_report(eco_path)
 longer = 0
@@ -45,16 +59,17 @@ for key in sorted(base):
     if key not in eco:
         sys.exit(f"compare_clock: {eco_path} has no {key[1]} figure for {key[0]}")
     clock, figure = key
-    print(f"CLOCK {clock} {figure}: base {base[key]:.1f} ps, ECO {eco[key]:.1f} ps, change {eco[key] - base[key]:+.1f} ps")
+    print(f"CLOCK {clock} {figure}: {labels[0]} {base[key]:.1f} ps, {labels[1]} {eco[key]:.1f} ps, "
+          f"change {eco[key] - base[key]:+.1f} ps")
     if figure != "skew" and eco[key] > base[key]:
         longer += 1
-    if abs(eco[key] - base[key]) > 0.15:
+    if abs(eco[key] - base[key]) > bound:
         changed += 1
 if equal and changed:
-    print(f"CLOCK FAILED: {changed} figures of the ECO revision differ from the start's")
+    print(f"CLOCK FAILED: {changed} figures of the {labels[1]} revision differ from the start's by more than {bound} ps")
     sys.exit(1)
 if equal:
-    print("CLOCK PASSED: the ECO revision's insertion and skew equal the start's")
+    print(f"CLOCK PASSED: the {labels[1]} revision's insertion and skew are within {bound} ps of the start's")
     sys.exit(0)
 if longer:
     print(f"CLOCK FAILED: the ECO revision's insertion is longer than the base's in {longer} figures")

@@ -7,8 +7,13 @@ read_db $::env(LAYOUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Take the flow's extraction of the layout, or with SPEF_FILE set another extraction, such as sign-off's
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+    read_spef $::env(SPEF_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 
 # List the macro masters, whose clock pins are reported apart
 set macro_masters {}
@@ -33,12 +38,23 @@ foreach clock [all_clocks] {
     set macro_late {}
     set slew 0.0
     set slew_pin ""
+    set macro_slew 0.0
+    set macro_slew_pin ""
+    set register_slew 0.0
+    set register_slew_pin ""
     foreach pin [all_registers -clock $clock -clock_pins] {
         set cell [get_property [get_property [get_cells -of_objects $pin] liberty_cell] name]
         set pin_slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
         if {$pin_slew > $slew} {
             set slew $pin_slew
             set slew_pin [get_full_name $pin]
+        }
+        if {$cell in $macro_masters && $pin_slew > $macro_slew} {
+            set macro_slew $pin_slew
+            set macro_slew_pin [get_full_name $pin]
+        } elseif {$cell ni $macro_masters && $pin_slew > $register_slew} {
+            set register_slew $pin_slew
+            set register_slew_pin [get_full_name $pin]
         }
         set latest [get_property $pin arrival_max_rise]
         set earliest [get_property $pin arrival_min_rise]
@@ -66,6 +82,10 @@ foreach clock [all_clocks] {
     }
     puts [format "CLOCK %s %s: slew at most %.1f ps at register, gate and macro clock pins (%s)" $name \
         $::env(CORNER_NAME) $slew $slew_pin]
+    if {$macro_slew_pin ne ""} {
+        puts [format "CLOCK %s %s: slew at most %.1f ps at macro clock pins (%s), %.1f ps at register and gate clock pins (%s)" \
+            $name $::env(CORNER_NAME) $macro_slew $macro_slew_pin $register_slew $register_slew_pin]
+    }
     set latest [tcl::mathfunc::max $insertion {*}$macro_late]
     if {$latest > $limit} {
         puts [format "CLOCK FAILED: %s reaches a register or macro at %.1f ps, above %s ps" $name $latest $limit]
