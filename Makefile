@@ -761,6 +761,7 @@ signoff: final views signoff_scripts eco eco_scripts revision_1200 revision_1200
 	    $(MAKE) --no-print-directory grid_frozen || status=1; \
 	    $(MAKE) --no-print-directory grid_parasitics grid_parasitics_fails || status=1; \
 	    $(MAKE) --no-print-directory sram_clock_slew sram_clock_slew_fails || status=1; \
+	    $(MAKE) --no-print-directory grid_drc_windows grid_drc_windows_fails || status=1; \
 	    $(MAKE) --no-print-directory power_breakdown power_breakdown_fails SIGNOFF_DIR=$(SIGNOFF_BUILD)/mxu || status=1; \
 	    $(MAKE) --no-print-directory power_breakdown SIGNOFF_DIR=$(SIGNOFF_BUILD)/mxu_lowpower || status=1; \
 	    $(MAKE) --no-print-directory REVISION=1200b stepping_b_endpoints stepping_b_endpoints_fails || status=1; \

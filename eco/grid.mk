@@ -225,6 +225,23 @@ grid_parasitics_fails: grid_parasitics
 	! python3 scripts/compare_spef.py $(RESULTS)/6_final.spef $(GRID_CHECKS)/bad.spef > $(GRID_CHECKS)/bad_spef.log
 	grep -E '^SPEF FAIL: 1 nets are in one extraction alone' $(GRID_CHECKS)/bad_spef.log
 
+# Which of sign-off's sampled DRC windows cover the new straps, in each changed layout's sign-off run
+# It reads the windows of the sign-off runs, so it runs after make signoff. The KLayout module comes with the
+# flow's Python.
+GRID_NEW_STRAPS := --strap 121.6:123.2 --strap 124.2:125.8 --strap 149.2:150.8 --strap 151.8:153.4
+.PHONY: grid_drc_windows grid_drc_windows_fails
+grid_drc_windows:
+	mkdir -p $(GRID_CHECKS)
+	for config in mxu mxu_eco mxu_1200 mxu_1200b; do \
+	    $(PYTHON_EXE) scripts/report_drc_windows.py $(SIGNOFF_BUILD)/$$config/drc $(GRID_NEW_STRAPS) | sed "s/^/$$config: /"; \
+	done | tee $(GRID_CHECKS)/drc_windows.txt
+
+# Show the report failing on a folder without windows
+grid_drc_windows_fails:
+	mkdir -p $(GRID_CHECKS)/no_windows
+	! $(PYTHON_EXE) scripts/report_drc_windows.py $(GRID_CHECKS)/no_windows $(GRID_NEW_STRAPS) > $(GRID_CHECKS)/bad_drc_windows.log
+	grep -E '^DRC FAIL: .* has no window' $(GRID_CHECKS)/bad_drc_windows.log
+
 grid_checks: grid_checks_base grid_checks_eco grid_checks_1200 grid_checks_1200b grid_pattern grid_pattern_fails \
     grid_clock_base grid_clock_eco grid_clock_1200 grid_clock_1200b grid_clock_fails grid_views grid_views_fails
 endif
