@@ -348,3 +348,64 @@ last among the levers. Sign-off's clock slew limit is 60 ps at TT, which the
 flow does not time, so the tree is built to about 75 ps at SS and its TT slew
 read after each tree. An RTL change for power would keep the six-edge and
 three-edge latencies and ``CONFIG`` reading stepping 0.
+
+Review of the grid's metal-only change
+--------------------------------------
+
+The plan for the grid's metal-only change (specification, section The grid's
+metal-only change in the base's slot) carries two review findings. Each is
+listed with its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - The grid builder makes every M9 strap a supply pin, and the abstract
+       takes VDD and VSS from the DEF's pins, then opens M9 elsewhere. Straps
+       added as special wires alone leave each abstract with 7 supply pins per
+       rail: under the VSS pad at x = 150 um no VSS pin at all, under the VDD
+       pad at x = 125 um a 0.56 um sliver. The top would see nothing changed,
+       and its own M9 over the new straps would short a rail, found only by
+       the chip's LVS. The view check compares the abstract with the
+       terminal's shapes, so it would pass.
+     - serious
+     - Each new strap is added as a special wire and as pin shapes of its
+       supply terminal on M9, so each rail has nine M9 supply pins as in the
+       low-power revision. The view check also compares the abstract's supply
+       pins with the layout's M9 straps (``lef-straps``), and the five slot
+       revisions are compared with their pins.
+     - ``make handoff``: 9 of 9 straps per rail in each changed abstract;
+       ``make handoff_check_fails_straps``: the view check failing on a
+       changed DEF with the new VSS strap at 150 um left without its pin while
+       ``lef-supplies`` passes; ``make grid_pattern``: the five revisions'
+       M9 and V8 shapes and supply pins identical, and its failing case
+       (runs 021 and 022)
+   * - R25
+     - Keeping the configuration names and the start DEFs byte for byte makes
+       the changed DEF a new file, but the same configurations drive the
+       rebuild: the base's extraction that times ECO round 1 runs
+       signoff/mxu.toml with ``--only parasitics``, and the slot's bump file
+       is read by the bump checks of the start layouts. In a clean
+       ``make signoff`` the extraction would look for a changed base that does
+       not yet exist, or round 1 would be timed on new parasitics; new supply
+       points in the shared bump file make the bump check on the start base
+       fail with 36 points differing.
+     - serious
+     - The four configurations read their changed layout from a results
+       folder in ``[vars]``, and make runs the base's extraction with it set
+       to the start layout. The ECO count, stepping B's layout count and the
+       bump check with the old points keep reading the start layouts. The new
+       supply points go into an include of their own
+       (``signoff/mxu_slot_straps.toml``), shared with the low-power
+       configuration.
+     - ``make signoff`` from a clean checkout: round 1's 422 swaps and the
+       four start DEFs' md5 equal run 020's, the base extraction's log names
+       the start DEF; ``make grid_checks``: the bump check passing on start
+       and changed layouts with their own points and failing with the
+       other's (run 022)

@@ -3,9 +3,10 @@ Lavender-MXU integration
 
 Lavender-MXU is a hard block of 157.14 x 157.14 um in the ASAP7 kit, with
 16 SRAM macros inside, two clocks (``clk`` and ``pclk``) and its supplies on
-an M9 mesh. It ships in four revisions with the same ports, pins, outline,
-macro placement and bump map, so each drops into the same slot of the
-array. A fifth, compact revision has the base's function and ports in a
+an M9 mesh. It ships in five revisions with the same ports, pins, outline,
+macro placement, bump map and, from release 1.5, M9 power pattern, so each
+drops into the same slot of the array. A sixth, compact revision has the
+base's function and ports in a
 138.24 um square for a smaller die, with pins, bump map and grid of its own
 (see `Compact revision`_).
 This page tells you how to place it, power it, clock it and time it at the
@@ -22,30 +23,38 @@ and the layout in the specification.
    * - Base
      - 1.067 GHz (0.937 ns)
      - build/flow/handoff/base/
-     - release run 006 (commit d38388d), release 1.0 (run 009, commit
-       8be06a9), release 1.1 (run 013, commit 1884783), release 1.2 (run 015,
-       commit 7866141) and release 1.3 (run 017, commit 93d8130), byte for
-       byte the same
+     - release run 006 (commit d38388d), releases 1.0 to 1.4 (runs 009, 013,
+       015, 017 and 020), byte for byte the same; release 1.5 (run 022) adds
+       the grid's metal-only change
    * - ECO
      - 1.1 GHz (0.909 ns)
      - build/flow/handoff/eco/
-     - the timing ECO of the base layout (run 008), releases 1.0 to 1.3
-       (runs 009, 013, 015 and 017)
+     - the timing ECO of the base layout (run 008), releases 1.0 to 1.4
+       (runs 009, 013, 015, 017 and 020); release 1.5 adds the grid's
+       metal-only change
    * - 1.2 GHz
      - 1.2 GHz (0.833 ns)
      - build/flow/handoff/1200/
      - a layout of its own from the frozen RTL in the base's outline and
-       pins (run 011), releases 1.1 to 1.3 (runs 013, 015 and 017)
+       pins (run 011), releases 1.1 to 1.4 (runs 013, 015, 017 and 020);
+       release 1.5 adds the grid's metal-only change
    * - 1.2 GHz, stepping B
      - 1.2 GHz (0.833 ns)
      - build/flow/handoff/1200b/
      - a functional ECO of the 1.2 GHz layout of release 1.1 (run 014),
-       releases 1.2 and 1.3 (runs 015 and 017)
+       releases 1.2 to 1.4 (runs 015, 017 and 020); release 1.5 adds the
+       grid's metal-only change
    * - Compact
      - 1.067 GHz (0.937 ns)
      - build/flow/handoff/compact/
      - a layout of its own from the frozen RTL at 65% starting utilization
-       (run 016), release 1.3 (run 017, commit 93d8130)
+       (run 016), releases 1.3 to 1.5 (runs 017, 020 and 022), byte for
+       byte the same
+   * - Low-power
+     - 1.067 GHz (0.937 ns)
+     - build/flow/handoff/lowpower/
+     - a layout of its own in the base's slot (run 019), releases 1.4 and 1.5
+       (runs 020 and 022), byte for byte the same
 
 Every revision runs ``pclk`` at 100 MHz. Each folder holds the same set of
 views. The 1.2 GHz revision has its own cells, clock tree and wiring, so its
@@ -82,6 +91,17 @@ against the base's routed DEF.
 
 Timing through the SRAM macros rests on their typical-only views, derated by
 10% each way at SS and FF, so it is an estimate in every model.
+
+Release 1.5 changes the base, ECO, 1.2 GHz and stepping B views only where
+the grid's metal-only change reaches them: the abstracts gain the two M9
+strap pairs as supply pins (nine per rail), and the timing models move by the
+coupling of the M7 wires beneath the new straps, at most 1.72 ps in any table
+(a ``scan_in[1]`` constraint in the shift models) and 0.29 fF in a pin's
+capacitance, against release 1.4's models taken at the same breakpoints
+(``make grid_views``, limit 2 ps and 0.5 fF, run 021). The SDCs' budgets are
+unchanged. Clock arrivals move by 0.1 ps at most, which in the base and ECO
+SDCs moves the ``clk`` reference pin to ``product[0]`` of the same PE, at the
+same 229.4 ps at SS (see `Port budgets`_).
 
 Placement and abutment
 ----------------------
@@ -131,84 +151,129 @@ Pins) gives the span that each group takes.
    * - Die
      - M9
      - ``VDD``, ``VSS``
-     - 7 straps each
+     - 9 straps each (7 in the base, ECO, 1.2 GHz and stepping B layouts up
+       to release 1.4)
 
 Power
 -----
 
-You connect VDD and VSS on M9, where the abstract has their only pins. Each
-rail has seven straps of 1.6 um across the full height, on a pitch of
-21.6 um. Below M9 the block's own grid takes the supplies down to the cell
-rails (specification, section Power grid).
+You connect VDD and VSS on M9, where the abstract has their only pins. From
+release 1.5 on, every revision in the slot (base, ECO, 1.2 GHz, stepping B and
+low-power) presents one M9 power pattern, pins included: each rail has nine
+straps of 1.6 um across the full height and a supply pin over each. Seven
+pairs follow the mesh's pitch of 21.6 um, and one pair more stands under each
+of the two bump columns that the mesh misses. Below M9 the block's own grid
+takes the supplies down to the cell rails (specification, section Power
+grid).
 
-.. list-table:: M9 supply straps (x of the strap edges, um)
+.. list-table:: M9 supply straps and pins (x of the strap edges, um), every slot revision from release 1.5
    :header-rows: 1
 
    * - Rail
-     - First strap
-     - Then every
-     - Straps
+     - Mesh straps
+     - Under the bump columns
+     - Straps and pins
    * - VSS
-     - 5.36 to 6.96
-     - 21.6
-     - 7, the last at 134.96 to 136.56
+     - 5.36 to 6.96, then every 21.6 to 134.96 to 136.56
+     - 121.6 to 123.2 and 149.2 to 150.8
+     - 9
    * - VDD
-     - 7.96 to 9.56
-     - 21.6
-     - 7, the last at 137.56 to 139.16
+     - 7.96 to 9.56, then every 21.6 to 137.56 to 139.16
+     - 124.2 to 125.8 and 151.8 to 153.4
+     - 9
+
+The base, ECO, 1.2 GHz and stepping B layouts of release 1.4 had the seven
+mesh pairs alone, and the two columns of bumps at x = 125 um (VDD) and
+x = 150 um (VSS) lay beyond their strap, so those layouts needed a connection
+above M9 from the top. Release 1.5 adds the two strap pairs, their supply
+pins and their V8 vias to those four layouts by a change of the M9 and V8
+masks alone (specification, section The grid's metal-only change in the
+base's slot). Every other mask, the cells, the wiring from M1 to M8, the
+signal pins and the timing stay as released. The top needs no wire above M9:
+each pad of the slot's map lies over a strap of its own rail. The top's own
+M9, if any, must keep clear of all nine straps of each rail, which the
+abstract now shows as pins.
 
 The specification allows a static drop of 3% of each rail at SS. The block
 was signed off with bumps on a 50 um pitch for each rail. VSS bumps lie on the
 50 um grid from the tile's origin and are shared with the neighbours at the
 edges, and VDD bumps are offset by 25 um in x and y. Each bump is a 16 um pad
-that feeds the nearest strap of its rail at three points 8 um apart. Two
-columns of bumps lie beyond their strap: the VSS bumps at x = 150 um feed the
-strap at 135.76 um, 14.24 um away, and the VDD bumps at x = 125 um the strap
-at 116.76 um, 8.24 um away. Both need a connection above M9 that reaches the
-strap, or a strap of your own under the pad. ``make check_bumps`` recomputes
-the supply points from the routed layout and the bump map. With
-these bumps the block itself takes the share below, and whatever lies above
-the straps (bumps, package and the top's own grid) must fit in the rest. If
-your bumps differ, run the IR check again with their positions.
+that feeds the strap of its rail under it at three points 8 um apart.
+``make check_bumps`` recomputes the supply points from the routed layout and
+the bump map (``make grid_checks`` for the four changed layouts). With these
+bumps the block itself takes the share below, and whatever lies above the
+straps (bumps, package and the top's own grid) must fit in the rest. If your
+bumps differ, run the IR check again with their positions.
 
-.. list-table:: Static IR drop at SS, 0.63 V, on the workload (estimates)
+.. list-table:: Static IR drop at SS, 0.63 V, on the workload, with the supply points at the pads (estimates)
    :header-rows: 1
 
    * - Revision
      - Rail
      - Taken by the block
-     - Left of the 3%
+     - Left to the top of the 3%
+     - Release 1.4, fed as if a wire above M9 reached the straps
      - Source
    * - Base, 0.937 ns
      - VDD
-     - 2.46% (15.5 mV)
-     - 0.54% (3.4 mV)
-     - run 006
+     - 2.47% (15.5 mV)
+     - 0.53% (3.4 mV)
+     - 2.46%
+     - run 021
    * - Base, 0.937 ns
-     - VSS
-     - 2.00% (12.6 mV)
-     - 1.00% (6.3 mV)
-     - run 006
-   * - ECO, 0.909 ns
-     - VDD
-     - 2.48% (15.6 mV)
-     - 0.52% (3.3 mV)
-     - run 008
-   * - ECO, 0.909 ns
      - VSS
      - 2.02% (12.7 mV)
      - 0.98% (6.2 mV)
-     - run 008
+     - 2.00%
+     - run 021
+   * - ECO, 0.909 ns
+     - VDD
+     - 2.49% (15.7 mV)
+     - 0.51% (3.2 mV)
+     - 2.48%
+     - run 021
+   * - ECO, 0.909 ns
+     - VSS
+     - 2.05% (12.9 mV)
+     - 0.95% (6.0 mV)
+     - 2.02%
+     - run 021
    * - 1.2 GHz, 0.833 ns
      - VDD
-     - 2.56% (16.2 mV)
-     - 0.44% (2.8 mV)
-     - run 011
+     - 2.57% (16.2 mV)
+     - 0.43% (2.7 mV)
+     - 2.56%
+     - run 021
    * - 1.2 GHz, 0.833 ns
      - VSS
-     - 2.04% (12.8 mV)
-     - 0.96% (6.1 mV)
-     - run 011
+     - 2.05% (12.9 mV)
+     - 0.95% (6.0 mV)
+     - 2.04%
+     - run 021
+   * - Stepping B, 0.833 ns
+     - VDD
+     - STEPB_VDD
+     - STEPB_VDD_LEFT
+     - 2.56%
+     - run 021
+   * - Stepping B, 0.833 ns
+     - VSS
+     - STEPB_VSS
+     - STEPB_VSS_LEFT
+     - 2.04%
+     - run 021
+   * - Low-power, 0.937 ns
+     - VDD
+     - 2.41% (15.2 mV)
+     - 0.59% (3.7 mV)
+     - the same (its own grid had the pairs)
+     - run 019
+   * - Low-power, 0.937 ns
+     - VSS
+     - 2.07% (13.0 mV)
+     - 0.93% (5.9 mV)
+     - the same
+     - run 019
 
 The figures are estimates, because the SRAM macros' views carry only
 placeholder power and sign-off assumed 17.6 mW for the 16 macros.
@@ -358,7 +423,8 @@ environment, a ``BUFx4_ASAP7_75t_R`` on every input and 5 fF on every output.
      - TT
      - FF
    * - ``clk``
-     - ``compute.u_array.g_lane[1].g_column[3].u_pe.product[12]$_DFF_P_/CLK``
+     - ``compute.u_array.g_lane[1].g_column[3].u_pe.product[0]$_DFF_P_/CLK``
+       (``product[12]`` of the same PE up to release 1.4)
      - 229.4
      - 170.1
      - 136.9
@@ -664,11 +730,12 @@ sizing made for power. What differs for you is below.
 **Grid.** The abstract gives VDD and VSS nine M9 straps each, the base's
 seven and one pair more under each of two bump columns: VSS at 121.6 to
 123.2 um with VDD at 124.2 to 125.8 um, and VSS at 149.2 to 150.8 um with
-VDD at 151.8 to 153.4 um. Every bump of the slot's map now lies over a strap
-of its own rail, so the base's need for a connection above M9 at the VDD
-bumps at x = 125 um and the VSS bumps at x = 150 um does not arise. Sign-off
-reads a static drop of 2.41% on VDD and 2.07% on VSS at SS (run 019), against
-the base's 2.46% and 2.00%. Both are estimates.
+VDD at 151.8 to 153.4 um. Every bump of the slot's map lies over a strap of
+its own rail. From release 1.5 the base, ECO, 1.2 GHz and stepping B layouts
+carry the same pairs and pins (see `Power`_), so all five slot revisions
+present one M9 power pattern. Sign-off reads a static drop of 2.41% on VDD
+and 2.07% on VSS at SS (run 019), against the base's 2.47% and 2.02% with the
+same supply points (run 021). Both are estimates.
 
 **Clocks and timing models.** The tree is the revision's own. Insertion at
 SS is at most 285.0 ps at the registers and 289.7 ps at the SRAM clock pins
@@ -769,8 +836,11 @@ The check compares the views with the routed DEF and fails on any fault.
    * - ``lef-south``
      - No signal pin lies on the south edge.
    * - ``lef-supplies``
-     - VDD and VSS each cover every M9 strap of their rail and have no shape
-       on another layer.
+     - VDD and VSS each cover every M9 pin shape that the layout's supply
+       terminal has, and have no shape on another layer.
+   * - ``lef-straps``
+     - VDD and VSS each cover every M9 strap that the layout's supply wiring
+       has, whether or not the terminal has a pin over it.
    * - ``mxu_func``, ``mxu_shift``
      - The SDC reads with nothing but SDC commands defined, and each of its
        queries matches a port, register pin, library cell or clock.
@@ -782,4 +852,9 @@ The check compares the views with the routed DEF and fails on any fault.
 with ``drain_last`` removed and with ``VDD`` removed, and on stepping B's
 abstract with ``apb_pslverr`` removed and with ``VSS`` removed, and on the
 compact abstract with ``cmd_valid`` removed and with ``VDD`` removed, and
-passes only when ``lef-ports`` and ``lef-supplies`` fail.
+on the low-power abstract with ``drain_valid`` removed and with ``VSS``
+removed, and passes only when ``lef-ports`` and ``lef-supplies`` fail. It
+also runs the check on a copy of the base's changed layout whose new VSS
+strap at 150 um has lost its pin, with an abstract written from that copy,
+and passes only when ``lef-supplies`` passes and ``lef-straps`` fails, since
+an abstract that follows the terminal alone would leave that strap out.

@@ -1630,7 +1630,8 @@ mesh's spacing, with its own rail under the bump: VSS at 122.4 um and VDD at
 125.0 um, and VSS at 150.0 um and VDD at 152.6 um. The grid builder refuses
 a strap of one net alone at an offset off the mesh's pitch, which is why
 each goes in as a pair. Every bump then lands on its own rail, and the
-sign-off supply points stand at the bumps (``signoff/mxu_lowpower.toml``).
+sign-off supply points stand at the bumps (``signoff/mxu_slot_straps.toml``,
+which the four revisions with the grid's metal-only change share).
 
 ``make REVISION=lowpower check_straps`` counts each net's M9 straps on the
 floorplan before placement, 9 of each, and fails unless every bump column of
@@ -1696,3 +1697,87 @@ The first three attempts and what each changed are in run 019. The skew at
 SS rose from 24.0 ps in the base to 38.1 ps, because the smaller gates need
 trees behind them of their own depth. The IR drop's worst VDD point is an
 SRAM clock buffer in the west band's channels, as in the base.
+
+The grid's metal-only change in the base's slot
+-----------------------------------------------
+
+The slot's bump map (VSS pads at 0, 50, 100 and 150 um in x and y, VDD pads
+at 25, 75 and 125 um, each 16 um) puts two columns of pads over no strap of
+their rail in the four revisions laid out with the base's grid: base, ECO,
+1.2 GHz and stepping B. The four VSS pads at x = 150 um lie 14.24 um from the
+VSS strap at 135.76 um, and the three VDD pads at x = 125 um 8.24 um from the
+VDD strap at 116.76 um. The grid ends at M9, the block's top supply layer, so
+up to release 1.4 only a wire that the top drew above M9 joined those pads to
+the grid, and the sign-off IR of those revisions fed the straps as if that
+wire were there. The low-power revision, laid out anew in the slot, carries a
+strap pair under each of those columns.
+
+The change gives the four released layouts the same two strap pairs by a
+change of the top two masks alone, M9 and V8:
+
+* M9 straps at the low-power grid's positions and width: VSS at 122.4 um and
+  VDD at 125.0 um, VSS at 150.0 um and VDD at 152.6 um, 1.6 um wide, over the
+  height of the mesh's own M9 straps (0 to 157.14 um).
+* Each new strap goes in twice: as a special wire of its net and as pin
+  shapes of the VDD or VSS terminal on M9 (the strap and a stub at each end),
+  as the grid builder makes every M9 strap of the mesh a pin. Each rail then
+  has nine M9 straps and nine M9 supply pins, as in the low-power revision.
+* A V8 via of the mesh's own M8 to M9 definition (14 by 14 cuts, 1.522 by
+  1.6 um on M8) where a new strap crosses an M8 strap of its own net: 7 for
+  each strap, 28 in all. Each via's M8 landing lies inside the M8 strap that
+  it joins, so the M8 mask does not change.
+
+Every cell, its place and orientation, taps and fill, every wire and via from
+M1 to M8, the netlist, the signal pins, ports, outline and clock tree stay
+as released, and no instance is touched: the ECO revision's count stays at
+422 swaps (0.82%), and software sees no difference (CONFIG is unchanged).
+All five revisions in the slot then present one M9 power pattern, pins
+included, to the top.
+
+How: ``eco/grid_straps.tcl`` is a scripted stage on each routed database,
+after its last stage (the base after routing, the ECO revision after round 1,
+the 1.2 GHz revision after routing, stepping B after its functional ECO). It
+finds the mesh's straps, pins and vias of each net by query and adds the new
+shapes from them. Each changed layout is a flow variant of its own beside its
+start (``columns4_grid``, ``columns4_eco_grid``, ``columns4_1200_grid``,
+``columns4_1200b_grid``), with the flow's final report, DEF, netlist,
+extraction and GDS. Each start database is the released one, its DEF byte
+for byte that of release 1.4, and everything that builds or checks a start
+layout keeps reading it: the base's extraction that times ECO round 1 and the
+worst-path record (``-D results=`` the start's folder), the ECO count,
+stepping B's functional ECO and its layout count, and the bump check with the
+slot's old supply points (``signoff/mxu_slot_bumps.toml``). The four
+configurations read their changed layout from the results folder in
+``[vars]``; the new supply points, at the pads on their own rail's straps,
+are in ``signoff/mxu_slot_straps.toml``, which the low-power configuration
+shares.
+
+Checks: sign-off's frozen check judges each changed layout against its start
+with the metal-only table (``signoff/mxu_metal_only.toml``): netlist,
+base_layers, clock_tree, ports, pins, pin_order and outline, and the layers
+M1 to M8 with V1 to V7. The base's configuration takes that table; the ECO,
+1.2 GHz and stepping B configurations keep their own [frozen] tables (against
+the base, the base and the 1.2 GHz revision) and read the metal-only table
+from ``signoff/mxu_eco_metal.toml``, ``mxu_1200_metal.toml`` and
+``mxu_1200b_metal.toml`` with ``--only frozen``. The project's own checks
+(``make grid_checks``), each seen to fail on a bad input: the strap check
+with supply pins on each changed layout, failing on the start and on a
+changed layout with one new strap's pin removed; the bump check on the start
+layouts with the old points and on the changed ones with the new, each
+failing with the other's 36 points; a comparison of each start and changed
+DEF in which only M9 and V8 shapes and the supply pins' M9 shapes may
+differ, with each new V8 via landing inside an M8 and an M9 strap of its net,
+failing on a removed M8 strap and on a moved via; a comparison of the M9 and
+V8 shapes and supply pins of the five revisions in the slot; insertion and
+skew at SS, TT and FF within 1 ps of the start's; and the timing models
+against the start's within 2 ps and 0.5 fF. Sign-off's DRC samples 52 of the
+die's 256 windows, so the run record lists which windows cover the new
+straps.
+
+Expected figures: M8 covers the new straps over only 3.2 um of every 21.6 um,
+and M7 runs vertically beneath them in the drain columns, so the extraction
+of the M7 wires beneath them changes slightly. IR moves because the supply
+points move to the real pads. Scaled by power from the low-power revision's
+points (2.41% VDD and 2.07% VSS at 28.7 mW), the 1.2 GHz revision may read
+about 2.66% VDD and 2.24% VSS, against 2.56% and 2.04% fed as if, leaving the
+top about 0.34 points on VDD.
