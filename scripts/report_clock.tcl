@@ -82,9 +82,30 @@ foreach clock [all_clocks] {
     }
     puts [format "CLOCK %s %s: slew at most %.1f ps at register, gate and macro clock pins (%s)" $name \
         $::env(CORNER_NAME) $slew $slew_pin]
+    # The SRAMs' write clock pins clock no register of the timer, so they are read from the macros' own pins
+    foreach db_inst [[ord::get_db_block] getInsts] {
+        if {![[$db_inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_cells [$db_inst getName]]] {
+            if {![get_property $pin is_clock] || [get_property $pin direction] ne "input"
+                || $name ni [lmap found [get_property $pin clocks] {get_name $found}]} {
+                continue
+            }
+            set pin_slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+            if {$pin_slew > $macro_slew} {
+                set macro_slew $pin_slew
+                set macro_slew_pin [get_full_name $pin]
+            }
+        }
+    }
     if {$macro_slew_pin ne ""} {
-        puts [format "CLOCK %s %s: slew at most %.1f ps at macro clock pins (%s), %.1f ps at register and gate clock pins (%s)" \
+        puts [format "CLOCK %s %s: slew at most %.1f ps at macro clock pins, read and write (%s), %.1f ps at register and gate clock pins (%s)" \
             $name $::env(CORNER_NAME) $macro_slew $macro_slew_pin $register_slew $register_slew_pin]
+    }
+    if {$macro_slew > $slew} {
+        set slew $macro_slew
+        set slew_pin $macro_slew_pin
     }
     set latest [tcl::mathfunc::max $insertion {*}$macro_late]
     if {$latest > $limit} {
