@@ -458,7 +458,7 @@ BUMP_SETTINGS := signoff/mxu_compact.toml
 BUMP_MOVED := 3.0
 endif
 ifeq ($(REVISION),lowpower)
-BUMP_SETTINGS := signoff/mxu_lowpower.toml
+BUMP_SETTINGS := signoff/mxu_slot_straps.toml
 endif
 .PHONY: check_bumps check_bumps_fails
 check_bumps: $(RESULTS)/6_final.gds
