@@ -252,14 +252,14 @@ bumps differ, run the IR check again with their positions.
      - run 021
    * - Stepping B, 0.833 ns
      - VDD
-     - STEPB_VDD
-     - STEPB_VDD_LEFT
+     - 2.57% (16.2 mV)
+     - 0.43% (2.7 mV)
      - 2.56%
      - run 021
    * - Stepping B, 0.833 ns
      - VSS
-     - STEPB_VSS
-     - STEPB_VSS_LEFT
+     - 2.05% (12.9 mV)
+     - 0.95% (6.0 mV)
      - 2.04%
      - run 021
    * - Low-power, 0.937 ns

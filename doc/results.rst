@@ -20,6 +20,12 @@ map, so each drops into the same slot of the array:
   with clock gates on register enables and a layout made for power, with an
   M9 strap pair under each bump column that the base's mesh misses.
 
+From release 1.5 the base, ECO, 1.2 GHz and stepping B layouts carry the same
+two strap pairs, with their supply pins and V8 vias, by a change of the M9
+and V8 masks alone (the grid's metal-only change), so all five slot
+revisions present one M9 power pattern and every bump of the slot's map lies
+over a strap of its own rail.
+
 The sixth, compact revision lays out the base's function at 1.067 GHz in a
 138.24 um square (19,110 um2, 22.6% below the base's 24,693 um2) at 65%
 starting utilization, with pins in the base's order and a bump map and grid
@@ -33,6 +39,12 @@ the project's own scripts, and their make target is given.
 
 Releases
 --------
+
+Release 1.5 is recorded in the commit that adds run 022; its commit and the
+outcome of its ``make signoff`` are given there and in the README. It adds
+the grid's metal-only change to the base, ECO, 1.2 GHz and stepping B layouts
+(section `The grid's metal-only change`_); the compact and low-power layouts
+and the four start layouts stay byte for byte those of release 1.4.
 
 Release 1.4 is commit 24e32d6, recorded in the commit that adds run 020. It
 adds the low-power revision. ``make signoff`` in a clean checkout of that
@@ -101,6 +113,10 @@ recorded in commit d79b175 (release run 017).
      - 24e32d6
      - 020
      - all six
+   * - 1.5
+     - see run 022
+     - 022
+     - all six, the four slot layouts with the grid's metal-only change
 
 The four layouts of release 1.2 are byte for byte the same in release 1.3,
 as are those of releases 1.1 and 1.0 that they hold.
@@ -589,7 +605,7 @@ before.
      - ``make REVISION=lowpower utilization_route``
    * - Static IR drop per rail, SS
      - at most 3%
-     - VDD 2.41%, VSS 2.07% (bumps in signoff/mxu_lowpower.toml); the flow 2.24% and 1.72% at placement (2.20% and 1.83% with the map moved by 25 um), 2.16% and 1.83% routed
+     - VDD 2.41%, VSS 2.07% (bumps now in signoff/mxu_slot_straps.toml); the flow 2.24% and 1.72% at placement (2.20% and 1.83% with the map moved by 25 um), 2.16% and 1.83% routed
      - sign-off, ``ir``; ``make REVISION=lowpower ir_place ir_route``
    * - M9 straps under the bump columns
      - every column of each rail over a strap of its rail
@@ -640,6 +656,154 @@ before.
      - 14 checks pass, and fail on an abstract without ``drain_valid`` and one without ``VSS``
      - ``make handoff_lowpower``, ``handoff_check_fails``
 
+The grid's metal-only change
+----------------------------
+
+Release 1.5 gives the base, ECO, 1.2 GHz and stepping B layouts the
+low-power grid's two M9 strap pairs (VSS 122.4 / VDD 125.0 um, VSS 150.0 /
+VDD 152.6 um), each strap a special wire and pin shapes of its supply
+terminal, with 28 V8 vias to the M8 straps of its own net (specification,
+section The grid's metal-only change in the base's slot). Figures from run
+021, on copies of the release 1.4 layouts; release run 022 repeats them from
+a clean checkout.
+
+.. list-table:: Against release 1.4 (sign-off on the start and on the changed layout)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+     - 1.2 GHz
+     - Stepping B
+   * - Frozen, metal-only table (sign-off)
+     - 21 of 22 items pass; layer/M8 open (tool row)
+     - the same (mxu_eco_metal)
+     - the same (mxu_1200_metal)
+     - the same (mxu_1200b_metal)
+   * - Verdict of the full sign-off
+     - SIGNOFF OPEN, on the frozen item alone
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - IR drop VDD / VSS, supply points at the pads (estimate)
+     - 2.47% / 2.02%
+     - 2.49% / 2.05%
+     - 2.57% / 2.05%
+     - 2.57% / 2.05%
+   * - Release 1.4, fed as if a wire above M9 reached the straps
+     - 2.46% / 2.00%
+     - 2.48% / 2.02%
+     - 2.56% / 2.04%
+     - 2.56% / 2.04%
+   * - Left to the top of 3%, VDD / VSS
+     - 0.53 / 0.98 points
+     - 0.51 / 0.95 points
+     - 0.43 / 0.95 points
+     - 0.43 / 0.95 points
+   * - Setup at SS, func (release 1.4)
+     - +27.46 ps (+27.46)
+     - +12.79 ps (+12.79)
+     - +13.01 ps (+12.97)
+     - +13.01 ps (+12.97)
+   * - Hold, worst corner (release 1.4)
+     - +9.44 ps (+9.44)
+     - +9.44 ps (+9.44)
+     - +9.35 ps (+9.35)
+     - +9.32 ps (+9.32)
+   * - Port registers from their mean at SS
+     - 9.82 ps (9.87)
+     - 9.82 ps (9.87)
+     - 11.65 ps (11.66)
+     - 11.65 ps (11.66)
+   * - Insertion and skew at SS, TT and FF (project script)
+     - each within 0.1 ps of release 1.4's
+     - the same
+     - the same
+     - the same
+   * - Timing models against release 1.4's
+     - at most 1.72 ps, 0.29 fF
+     - at most 1.72 ps, 0.29 fF
+     - at most 1.20 ps, 0.13 fF
+     - at most 1.20 ps, 0.13 fF
+   * - Nets whose sign-off parasitics changed
+     - 305, at most +0.18 fF (+3.7%)
+     - 305, the same
+     - 235, at most +0.16 fF (+2.0%)
+     - 235, the same
+   * - DRC (sign-off)
+     - clean
+     - clean
+     - clean
+     - clean
+
+Every other setup and hold figure, per mode and corner, is the start's to
+0.01 ps, but setup at FF and TT in the 1.2 GHz layouts (the 1.2 GHz
+revision's TT from +144.6 to +143.5 ps and FF from +196.0 to +197.0 ps,
+stepping B's FF from +195.7 to +196.0 ps) and at SS (+0.04 ps in both), where
+the wires beneath the new straps gained a little capacitance. Power is unchanged. The plan expected the 1.2 GHz revision near
+2.66% on VDD and 2.24% on VSS; it reads 2.57% and 2.05%, because the worst
+points of both rails lie in the west band's channels, far from the two
+columns whose supply points moved.
+
+Checks of the change, each also run on a bad input (``make grid_checks``):
+the strap check with supply pins (9 straps and 9 pins per rail on each
+changed layout); the bump check, start layouts with the old points and
+changed layouts with the new; the DEF comparison of start and changed
+layout (components, nets, signal pins, vias and every shape from M1 to M8 the
+same, 2 M9 straps, 6 M9 pin shapes and 14 V8 vias added per rail, each via
+landing within an M8 and an M9 strap of its net); the five slot layouts' M9
+and V8 supply shapes and pins, identical; insertion and skew; the timing
+models. ``make handoff`` gives 9 of 9 straps per rail in each abstract, and
+the view check's ``lef-straps`` item fails on a changed layout whose new
+strap lost its pin.
+
+DRC windows: sign-off's DRC draws 52 of the die's 256 windows. In the base's
+run, 6 cover the pair at 122.4 / 125.0 um (5 with V8 cuts) and none the pair
+at 150.0 / 152.6 um; two further draws (``--seed 1`` and ``--seed 2``)
+covered the second pair in one window each, without its V8 vias, and passed
+(run 021). ``make grid_drc_windows`` lists the windows of each revision's
+run.
+
+SRAM clock slew
+---------------
+
+Sign-off's clock check reads the slew at register clock pins (60 ps at TT).
+The clock report with sign-off's own extraction (``make sram_clock_slew``)
+also reads every clock input of the SRAMs, read and write:
+
+.. list-table:: Clock slew at the worst pin, sign-off's parasitics
+   :header-rows: 1
+
+   * - Revision
+     - TT, SRAM clock pins
+     - TT, registers
+     - SS, SRAM clock pins
+     - Run
+   * - Base, ECO
+     - 57.0 ps (a read clock pin; write clock pins at most 56.3 ps)
+     - 30.2 ps
+     - 84.4 ps
+     - 021
+   * - 1.2 GHz, stepping B
+     - 56.9 ps
+     - 31.1 ps
+     - 84.3 ps
+     - 021
+   * - Compact
+     - read in release run 022
+     - read in release run 022
+     - read in release run 022
+     - 022
+   * - Low-power
+     - read in release run 022
+     - read in release run 022
+     - read in release run 022
+     - 022
+
+No SRAM clock pin is over 60 ps at TT, though the worst read clock pins stand
+3 ps under the bar; the flow's own figures (57.0 and
+57.6 ps) agree with these.
+
 How the figures are measured
 ----------------------------
 
@@ -675,7 +839,7 @@ The make targets below rebuild the layouts and run these scripts.
    * - Command
      - What it does
    * - ``make check``
-     - The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout; then the compact revision's floorplan and placement with its utilization, floorplan, constraint and IR checks, their failing cases, and its early checks (``make REVISION=compact compact_check``). About 8 to 14 minutes on 8 threads (.ci/run took 13 min 31 s on a clean checkout of 93d8b9a and 12 min 2 s on 93d8130 with an empty HOME, each while a sign-off run shared the machine).
+     - The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout; then the compact revision's floorplan and placement with its utilization, floorplan, constraint and IR checks, their failing cases, and its early checks (``make REVISION=compact compact_check``); and the low-power revision's floorplan with its strap check and failing case (``make REVISION=lowpower lowpower_check``). 11.6 minutes (693 s) on 8 threads for .ci/run with an empty HOME on a clean checkout of 6a45ee0, the machine otherwise idle (run 021). Timed step by step in make's order on a clean checkout of 71ea319, with one small sign-off run beside it: function 134 s, stepping_b_function 154 s, check_floorplan (synthesis, floorplan, placement) 69 s, check_floorplan_fails 31 s, check_constraints and its failing case 5 s, equivalence 18 s, xcheck 2 s, scan 3 s, early 84 s, the compact revision's checks 173 s, the low-power revision's floorplan and strap check 38 s; 711 s in all. The earlier figures (13 min 31 s and 12 min 2 s on 93d8130, each while a sign-off run shared that machine) came before the low-power step's 38 s was added. The 22 and 19 minutes of the last two CI runs of release 1.4 were not repeated here; no step of this breakdown explains them, and those runs may have shared the machine.
    * - ``make signoff``
      - All five revisions from a clean checkout: the base to GDS, the ECO on its routed database, the 1.2 GHz revision in the base's slot, stepping B on the 1.2 GHz revision's routed database, the compact revision, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml, signoff/mxu_eco.toml, signoff/mxu_1200.toml, signoff/mxu_1200b.toml and signoff/mxu_compact.toml with ``--record``, and the slack into stepping B's changed compare points. 83 minutes on 8 threads (run 017).
    * - ``make synth floorplan place cts grt route final``
@@ -697,7 +861,13 @@ The make targets below rebuild the layouts and run these scripts.
    * - ``make eco_scripts``
      - The ECO's own checks: changed-instance count, equivalence of each round, insertion against the base, utilization and Vt shares, floorplan and bump checks, scan shift and the four-state check, with their failing cases.
    * - ``make handoff``
-     - The hand-off views of all five revisions in build/flow/handoff/base/, eco/, 1200/, 1200b/ and compact/: database, GDS, abstract LEF with supply pins, a Liberty model for each corner and mode, netlist, SPEF and SDC, and a check of their ports (integration notes).
+     - The hand-off views of all six revisions in build/flow/handoff/base/, eco/, 1200/, 1200b/, compact/ and lowpower/ (the first four from the layouts with the grid's metal-only change): database, GDS, abstract LEF with supply pins, a Liberty model for each corner and mode, netlist, SPEF and SDC, and a check of their ports and supply straps (integration notes).
+   * - ``make grid``
+     - The grid's metal-only change (eco/grid_straps.tcl) on the routed base, ECO, 1.2 GHz and stepping B databases, each into a results folder of its own beside its start (columns4_grid, columns4_eco_grid, columns4_1200_grid, columns4_1200b_grid), with the final report and GDS.
+   * - ``make grid_checks``
+     - The checks of the change on each of the four: straps and supply pins, supply points old and new, the DEF comparison with its start, the five slot layouts' M9 and V8 pattern, insertion and skew against the start, and the timing models against the start layouts' views (build/flow/handoff/start_*), each with its failing case.
+   * - ``make grid_frozen grid_parasitics grid_drc_windows sram_clock_slew``
+     - After the sign-off runs: the metal-only frozen check of the ECO, 1.2 GHz and stepping B revisions (``--only frozen``), the nets whose parasitics changed in the flow's and sign-off's extraction, the DRC windows over the new straps, and the SRAM and register clock slew at TT and SS on sign-off's extraction of all six revisions.
    * - ``make check_bumps``
      - The IR drop check's supply points against the bump map on the routed outline.
    * - ``make timing_STAGE utilization_STAGE clock_report image_route eco_image eco_map``
@@ -706,6 +876,17 @@ The make targets below rebuild the layouts and run these scripts.
 Closed
 ------
 
+* The grid's metal-only change: specification (section The grid's metal-only
+  change in the base's slot) and review (R24 and R25), the stage on the four
+  slot layouts, their checks with failing cases, the hand-off views with nine
+  supply pins per rail and the view check against the straps, sign-off of the
+  four changed layouts (run 021), and release 1.5 (run 022). Every bump of the
+  slot's map now lies over a strap of its own rail in all five slot
+  revisions, and the integration notes no longer ask the top for a wire above
+  M9.
+* The SRAM clock pins' slew at TT and SS on sign-off's extraction, read and
+  write clock pins, for all six revisions (``make sram_clock_slew``): at most
+  57.0 ps at TT in the slot layouts.
 * Release 1.4 at commit 24e32d6: ``make signoff`` from a clean checkout, all
   six revisions signed off (run 020), the five layouts of release 1.3 byte
   for byte as released there and the low-power layout as in run 019.
@@ -781,13 +962,21 @@ Each item below says what limits it.
   so those figures are estimates. At 1.2 GHz the macros' own power would rise
   with the clock if their dynamic part does, which would take the VDD drop to
   about 2.8% (an open estimate).
-* In the base's slot, two bump columns of the bump map lie beyond their
-  strap: the VSS bumps at x = 150 um, 14.24 um from the strap at 135.76 um,
-  and the VDD bumps at x = 125 um, 8.24 um from the strap at 116.76 um. The
-  IR check feeds those straps as if a connection above M9 reached them
-  (integration notes, section Power). The compact and low-power revisions'
-  grids have a strap of each rail under every bump column, so they do not
-  have this item.
+* Sign-off's frozen check cannot judge the grid's metal-only change as a
+  change of M9 and V8 alone: it lists each new V8 via as a change of M8, the
+  layer of the via's lower landing, though the landing lies within the M8
+  strap that it joins (run 021). The item stays open as a 'tool:' row of
+  signoff/pending for the base's configuration and the three metal-only
+  configurations, so the base's full sign-off is SIGNOFF OPEN on it alone;
+  the project's DEF comparison (``make grid_checks``) stands in. The other 21
+  items of the metal-only table pass on all four.
+* Sign-off's DRC draws 52 of 256 windows. The V8 vias of the strap pair at
+  150.0 / 152.6 um lay in no drawn window of run 021's three draws; they are
+  of the same definition, on the same M8 straps, as those of the pair at
+  122.4 / 125.0 um, which were drawn and passed.
+* The IR left to the top on VDD is 0.43 points at 1.2 GHz (run 021), and
+  about 0.1 point if the macros' power rises with the clock (the open
+  estimate below).
 * The timing models hold no path exception, so the top must bound the
   crossings between ``clk`` and ``pclk``, the resets and ``scan_out`` in
   ``func`` itself (integration notes, section What the timing models leave
@@ -857,9 +1046,10 @@ Each item below says what limits it.
   together, and the flow's power report was not annotated with the
   workload's activity, so every attempt was judged by sign-off's power check
   alone (run 019).
-* The clock report counts the SRAMs' read clock pins, not their write clock
-  pins. In the compact revision the latest write clock pin arrives 0.7 ps
-  after the latest read clock pin (328.0 against 327.3 ps at SS, run 018),
-  still under 350 ps.
+* The clock report's insertion counts the SRAMs' read clock pins, not their
+  write clock pins (its slew line reads both). In the compact revision the
+  latest write clock pin arrives 0.7 ps after the latest read clock pin
+  (328.0 against 327.3 ps at SS, run 018), still under 350 ps.
 
-No sign-off item is pending, so there is no signoff/pending list.
+signoff/pending holds the four 'tool:' rows of the frozen item above and
+nothing else.

@@ -210,9 +210,11 @@ grid_parasitics: grid $(foreach name,eco 1200 1200b,$(SIGNOFF_BUILD)/start_extra
 	        1200b:$(STEPPING_B_RESULTS):mxu_1200b; do \
 	    IFS=: read name start config <<< "$$pair"; \
 	    echo "== $$name: the flow's extraction"; \
-	    python3 scripts/compare_spef.py $(GRID_SPEF_LIST) $$start/6_final.spef $$start$(GRID_SUFFIX)/6_final.spef; \
+	    python3 scripts/compare_spef.py $(GRID_SPEF_LIST) $${start}/6_final.spef $${start}$(GRID_SUFFIX)/6_final.spef; \
 	    echo "== $$name: sign-off's extraction"; \
-	    extraction=$$(for item in $(GRID_START_SPEF); do [ $${item%%=*} = $$name ] && echo $${item#*=}; done); \
+	    extraction=; for item in $(GRID_START_SPEF); do \
+	        if [ $${item%%=*} = $$name ]; then extraction=$${item#*=}; fi; \
+	    done; \
 	    python3 scripts/compare_spef.py $(GRID_SPEF_LIST) $$extraction/parasitics/SS.spef \
 	        $(SIGNOFF_BUILD)/$$config/parasitics/SS.spef; \
 	done | tee $(GRID_CHECKS)/parasitics.txt

@@ -9,8 +9,9 @@ operand buffers, commands over a 64-bit credit link, and results leave over a
 128-bit drain link. An APB3 port reaches the registers. The block is flat,
 with 16 SRAM macros, in the ASAP7 kit.
 
-Five revisions share one outline, pin set, macro placement and bump map, so
-each drops into the same slot of the array: the base at 1.067 GHz, an ECO
+Five revisions share one outline, pin set, macro placement, bump map and,
+from release 1.5, one M9 power pattern, so each drops into the same slot of
+the array: the base at 1.067 GHz, an ECO
 revision at 1.1 GHz made by a timing ECO on the base's routed database, a
 1.2 GHz revision laid out anew from the frozen RTL, its stepping B, a
 functional ECO that changes what software sees, and a low-power revision of
@@ -54,7 +55,7 @@ or from a project script. Every figure, with each mode and corner, is in
 | Clock skew at SS, late to late | none set | 24.0 ps (run 009) | 24.0 ps (run 009) | 33.8 ps (run 013) | 33.8 ps (run 014) | 31.8 ps (run 016) | 38.1 ps, at most 46.9 ps (run 019) | project script |
 | Clock slew at TT, worst register clock pin | at most 60 ps | 30.2 ps (run 015) | 30.2 ps (run 015) | 31.1 ps (run 015) | 31.1 ps (run 015) | 31.8 ps (run 016) | 47.0 ps (run 019) | sign-off (`clocks`) |
 | SLVT share of cells | at most 32% | 3.8% (run 009) | 4.7% (run 009) | 7.8% (run 013) | 7.8% (run 014) | 3.8% (run 016) | 2.2% (run 019) | project script |
-| Static IR drop at SS, VDD / VSS (estimate) | at most 3% per rail | 2.46% / 2.00% (run 009) | 2.48% / 2.02% (run 009) | 2.56% / 2.04% (run 013) | 2.56% / 2.04% (run 014) | 2.69% / 2.38% (run 016) | 2.41% / 2.07% (run 019) | sign-off (`ir`) |
+| Static IR drop at SS, VDD / VSS, supply points at the pads (estimate) | at most 3% per rail | 2.47% / 2.02% (run 021) | 2.49% / 2.05% (run 021) | 2.57% / 2.05% (run 021) | 2.57% / 2.05% (run 021) | 2.69% / 2.38% (run 016) | 2.41% / 2.07% (run 019) | sign-off (`ir`) |
 | Utilization, floorplan / routed | 50% starting (compact 65%) | 50.1% / 52.4% (run 009) | the base's floorplan | 50.0% / 52.6% (run 013) | the 1.2 GHz floorplan / 52.6% (run 015) | 65.1% / 68.0% (run 016) | 50.0% / 50.6% (run 019) | project script |
 | Die area | at most 24,700 um2 (compact 19,300 um2) | 24,693 um2 (run 009) | 24,693 um2 (run 009) | 24,693 um2 (run 013) | 24,693 um2 (run 014) | 19,110 um2 (run 016) | 24,693 um2 (run 019) | sign-off (`goals`) |
 | Cells, synthesized / routed | about 48,000 (ceiling 96,000) | 45,619 / 51,631 (run 009) | the base's netlist / 51,631 (run 009) | 45,373 / 52,093 (run 013) | 45,158 / 52,101 (run 014) | 45,619 / 51,317 (run 016) | 45,576 / 50,767 (run 019) | sign-off (`size`, `placement`) |
@@ -67,7 +68,8 @@ or from a project script. Every figure, with each mode and corner, is in
 | Mutants killed, two sets | 85% and 70% | 30 of 30, 19 of 20 (run 009) | 30 of 30, 19 of 20 (run 009) | 30 of 30, 19 of 20 (run 013) | 30 of 30, 19 of 20 (run 014) | 30 of 30, 19 of 20 (run 016) | 30 of 30, 19 of 20 (run 019) | sign-off (`mutants`) |
 | Equivalence with the RTL | proved | pass (run 009) | proved (run 009) | proved (run 013) | proved (run 014) | proved (run 016) | proved, own netlist (run 019) | sign-off (`equiv`, `rtl`) and project script |
 | Scan shift through all 11 chains, no X after reset | pass | pass (run 009) | pass (run 009) | pass (run 013) | pass (run 014) | pass (run 016) | pass (run 019) | project script |
-| Supply points on the bump map | as the bump map | pass (run 009) | pass (run 009) | pass (run 013) | pass (run 015) | pass, own map (run 016) | pass, a strap under every column (run 019) | project script |
+| Supply points on the bump map | every pad over a strap of its rail | pass, a strap under every column (run 021) | pass, the same (run 021) | pass, the same (run 021) | pass, the same (run 021) | pass, own map (run 016) | pass, a strap under every column (run 019) | project script |
+| Grid's metal-only change against release 1.4 | M9 and V8 alone | 2 strap pairs, 12 pin shapes, 28 V8 vias; M1 to M8 as released (run 021) | the same (run 021) | the same (run 021) | the same (run 021) | n/a | its own grid, the same M9 and V8 pattern (run 021) | sign-off (`frozen`, one tool row) and project script |
 | Slot: outline, core, macros, pins | as the base | reference | 0 changes (run 009) | 0 changes (run 013) | 0 changes, one listed exception (run 014) | own outline, pins in the base's order (run 016) | 0 changes (run 019) | sign-off (`frozen`) and project script |
 | ECO changes | ECO at most 3% of the base's cells, stepping B changed cones only | n/a | 422 swaps, 0.82% (run 009) | n/a | 9 cells added, 1 removed (run 014) | n/a | n/a | project script |
 | Hold buffers | compact fewer than the base's | 2,697 (run 017) | n/a | n/a | n/a | 2,220 (run 016) | 1,814 (run 019) | project script |
@@ -75,17 +77,28 @@ or from a project script. Every figure, with each mode and corner, is in
 
 ## Closed and open
 
-Every target in the table is met for every revision. The low-power revision
-meets its power goal with 0.43 mW to spare, from smaller clock gates and a
-thinner tree, 328 free-running register bits behind 25 new clock gates, and
-placement and recovery priced by the workload's activity (run 019); its grid
-has a strap of each rail under every bump column of the slot's map. The open
+Every target in the table is met for every revision. From release 1.5 the
+base, ECO, 1.2 GHz and stepping B layouts carry the low-power grid's two M9
+strap pairs under the bump columns at x = 125 um (VDD) and 150 um (VSS), with
+their supply pins and V8 vias, added by a change of the M9 and V8 masks alone
+(`make grid`, run 021), so every pad of the slot's map lies over a strap of
+its own rail and the top needs no wire above M9. The IR drop with the supply
+points at the pads leaves the top 0.43 to 0.53 points on VDD (run 021). The
+low-power revision meets its power goal with 0.43 mW to spare (run 019).
+
+Open: sign-off's frozen check lists each new V8 via as a change of M8, the
+layer of its lower landing, though the landing lies inside the M8 strap that
+it joins. That item stands as a `tool:` row in signoff/pending for the base's
+configuration and the three metal-only configurations, so the base's full
+sign-off reads SIGNOFF OPEN on it alone; the project's own DEF comparison
+(`make grid_checks`: every wire and via from M1 to M8 as released, each new
+via landing within M8 and M9 straps of its net) stands in. The other open
 items are limits of the checks rather than failures. Sign-off's rtl check
 rests about 1,400 of 24,181 compare points on random simulation rather than
-a proof, DRC samples windows and does not judge the rules that stock blocks
-break too, SRAM and power figures are estimates, two bump columns of the
-base's own slot grid lie beyond their strap, and the timing models hold no
-path exception. The low-power revision's skew at SS is 38.1 ps against the
+a proof, DRC samples windows (the new V8 vias of the pair at 150 um were in
+none drawn) and does not judge the rules that stock blocks break too, SRAM
+and power figures are estimates, and the timing models hold no path
+exception. The low-power revision's skew at SS is 38.1 ps against the
 base's 24.0 ps, inside the port registers' 46.9 ps, and 355 free-running
 register bits keep their enable multiplexer, since their enable takes in the
 core reset from its port. The full lists are in
@@ -104,8 +117,9 @@ what it does not.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, as CI (`.ci/run`) runs it. It checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, runs the flow through placement with its checks and their failing cases, equivalence, scan and the four-state check and the sign-off command's early checks, then does the same through placement for the compact revision, and builds the low-power revision's floorplan with its strap check and failing case. About 12 to 14 minutes on 8 threads. |
-| `make signoff` | All six revisions from a clean checkout, the project's own scripts on each, the hand-off views, then `signoff` on the six configurations in signoff/ and the power breakdown of the base and the low-power revision. 94 minutes on 8 threads (run 020). |
+| `make check` | The test command, as CI (`.ci/run`) runs it. It checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, runs the flow through placement with its checks and their failing cases, equivalence, scan and the four-state check and the sign-off command's early checks, then does the same through placement for the compact revision, and builds the low-power revision's floorplan with its strap check and failing case. 11.6 minutes on 8 threads with an empty HOME on a clean checkout of 6a45ee0, the machine otherwise idle (run 021); the steps are timed in doc/results.rst. |
+| `make signoff` | All six revisions from a clean checkout, the project's own scripts on each, the grid's metal-only change on the four slot layouts built with the base's grid with its checks, the hand-off views, then `signoff` on the six configurations in signoff/ (the four slot layouts changed), the three metal-only frozen checks, the parasitics, DRC-window and SRAM clock slew reports, and the power breakdown of the base and the low-power revision. Its time is in the release run record. |
+| `make grid grid_checks` | The grid's metal-only change on the routed base, ECO, 1.2 GHz and stepping B databases, each into a results folder of its own beside its start, and its checks against the start layouts, each with its failing case. |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage. Each stage saves its database. Add `REVISION=1200`, `REVISION=compact` or `REVISION=lowpower` for those revisions. Stepping B is built by `make stepping_b`. |
 | `make handoff` | The hand-off views of all six revisions in build/flow/handoff/. |
 | `make power_breakdown SIGNOFF_DIR=build/signoff/NAME` | Sign-off's power of a configuration split by class (clock tree above and behind the gates, gates, flip-flops by unit, hold and repair buffers, logic by unit) with the busiest nets. |
