@@ -182,6 +182,13 @@ grid).
      - 124.2 to 125.8 and 151.8 to 153.4
      - 9
 
+.. image:: images/grid_base.png
+   :width: 400
+   :alt: M8 and M9 supply straps of the slot revisions from release 1.5
+
+The picture shows the M8 and M9 straps of the base from release 1.5, which
+the other slot revisions share (``make grid_image``).
+
 The base, ECO, 1.2 GHz and stepping B layouts of release 1.4 had the seven
 mesh pairs alone, and the two columns of bumps at x = 125 um (VDD) and
 x = 150 um (VSS) lay beyond their strap, so those layouts needed a connection

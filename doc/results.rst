@@ -745,6 +745,15 @@ the wires beneath the new straps gained a little capacitance. Power is unchanged
 points of both rails lie in the west band's channels, far from the two
 columns whose supply points moved.
 
+.. image:: images/grid_base.png
+   :width: 400
+   :alt: M8 and M9 supply straps of the base with the grid's metal-only change
+
+The picture (``make grid_image``) shows the base's M8 (horizontal) and M9
+(vertical) supply straps with the change, over the macros' outlines: nine M9
+pairs, the two added ones at 122.4 / 125.0 um and 150.0 / 152.6 um in the
+east (run 021).
+
 Checks of the change, each also run on a bad input (``make grid_checks``):
 the strap check with supply pins (9 straps and 9 pins per rail on each
 changed layout); the bump check, start layouts with the old points and

@@ -244,6 +244,12 @@ grid_drc_windows_fails:
 	! $(PYTHON_EXE) scripts/report_drc_windows.py $(GRID_CHECKS)/no_windows $(GRID_NEW_STRAPS) > $(GRID_CHECKS)/bad_drc_windows.log
 	grep -E '^DRC FAIL: .* has no window' $(GRID_CHECKS)/bad_drc_windows.log
 
+# Picture of the base's M8 and M9 supply straps with the change, as committed in doc/images/grid_base.png
+.PHONY: grid_image
+grid_image: $(RESULTS)$(GRID_SUFFIX)/6_final.gds
+	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)$(GRID_SUFFIX)/6_final.def LAYOUT_IMAGE=$(FLOW_BUILD)/grid_base.png \
+	    LAYOUT_IMAGE_WIDTH=600 LAYOUT_IMAGE_SUPPLY=1 $(OPENROAD) -no_init -exit scripts/layout_image.tcl | grep Wrote
+
 grid_checks: grid_checks_base grid_checks_eco grid_checks_1200 grid_checks_1200b grid_pattern grid_pattern_fails \
     grid_clock_base grid_clock_eco grid_clock_1200 grid_clock_1200b grid_clock_fails grid_views grid_views_fails
 endif
