@@ -769,7 +769,8 @@ strap lost its pin.
 DRC windows: sign-off's DRC draws 52 of the die's 256 windows. In the base's
 run, 6 cover the pair at 122.4 / 125.0 um (5 with V8 cuts) and none the pair
 at 150.0 / 152.6 um; two further draws (``--seed 1`` and ``--seed 2``)
-covered the second pair in one window each, without its V8 vias, and passed
+covered the second pair in one window each, without its V8 vias, and a
+fourth (``--seed 4``) in windows 39 and 40 with their V8 cuts; all passed
 (run 021). ``make grid_drc_windows`` lists the windows of each revision's
 run.
 
@@ -979,10 +980,10 @@ Each item below says what limits it.
   configurations, so the base's full sign-off is SIGNOFF OPEN on it alone;
   the project's DEF comparison (``make grid_checks``) stands in. The other 21
   items of the metal-only table pass on all four.
-* Sign-off's DRC draws 52 of 256 windows. The V8 vias of the strap pair at
-  150.0 / 152.6 um lay in no drawn window of run 021's three draws; they are
-  of the same definition, on the same M8 straps, as those of the pair at
-  122.4 / 125.0 um, which were drawn and passed.
+* Sign-off's DRC draws 52 of 256 windows, so the new straps are judged only
+  where a draw falls: for the base, both pairs with their V8 vias over five
+  draws (run 021); for the ECO, 1.2 GHz and stepping B layouts, the windows
+  of their own release runs alone (``make grid_drc_windows``).
 * The IR left to the top on VDD is 0.43 points at 1.2 GHz (run 021), and
   about 0.1 point if the macros' power rises with the clock (the open
   estimate below).

@@ -25,8 +25,8 @@ start layouts, in the working tree at commits 258c957 to 6a45ee0:
   runs fails, as it should, since the new supply points lie on straps that
   the start layouts lack; release 1.4's IR figures are those of runs 009,
   013 and 014);
-* ``signoff run signoff/mxu.toml --only drc --seed 1`` and ``--seed 2``,
-  for more DRC windows over the new straps;
+* ``signoff run signoff/mxu.toml --only drc --seed N`` for N = 1 to 4, for
+  more DRC windows over the new straps;
 * ``scripts/compare_spef.py``, ``scripts/compare_signoff.py`` and the clock
   report with sign-off's parasitics (``SPEF_FILE``) by hand, as make
   ``grid_parasitics`` and ``sram_clock_slew`` run them.
@@ -276,7 +276,7 @@ DRC windows over the new straps
 -------------------------------
 
 ``scripts/report_drc_windows.py`` on the base's sign-off (default draw) and
-the two extra draws:
+four extra draws:
 
 * default: windows 18, 23, 26, 30, 32 and 37, all at x 117.3 to 128.3 um
   over the pair at 122.4 / 125.0 um, with V8 cuts in 23, 26, 30, 32 and 37;
@@ -287,10 +287,16 @@ the two extra draws:
 * ``--seed 2``: 5 windows, four over the first pair (V8 cuts in 29 and 31)
   and window 41 over the second pair, without a V8 via.
 
-The ECO, 1.2 GHz and stepping B sign-offs draw their own windows (listed by
-``make grid_drc_windows`` in run 022). Both draws passed. The V8 vias of the
-second pair were not in any drawn window; they use the same via definition on
-the same M8 straps as those of the first pair.
+* ``--seed 3``: 3 windows, all over the first pair;
+* ``--seed 4``: 5 windows, among them windows 39 (x 146.7 to 157.1, y 68.1
+  to 79.2 um) and 40 (y 87.8 to 98.8 um) over the second pair, each with 196
+  V8 cuts under both of its straps, and window 38 without.
+
+Every draw passed, so each new strap pair has been judged with its V8 vias
+in at least one drawn window. The ECO, 1.2 GHz and stepping B sign-offs draw
+their own windows (6, 7 and 7 over the new straps in this run, listed by
+``make grid_drc_windows``; the 1.2 GHz layouts' window 40 covers the second
+pair without a via).
 
 SRAM clock slew on sign-off's parasitics
 ----------------------------------------

@@ -95,8 +95,9 @@ sign-off reads SIGNOFF OPEN on it alone; the project's own DEF comparison
 via landing within M8 and M9 straps of its net) stands in. The other open
 items are limits of the checks rather than failures. Sign-off's rtl check
 rests about 1,400 of 24,181 compare points on random simulation rather than
-a proof, DRC samples windows (the new V8 vias of the pair at 150 um were in
-none drawn) and does not judge the rules that stock blocks break too, SRAM
+a proof, DRC samples windows (five draws covered both new strap pairs of the
+base with their vias, run 021) and does not judge the rules that stock blocks
+break too, SRAM
 and power figures are estimates, and the timing models hold no path
 exception. The low-power revision's skew at SS is 38.1 ps against the
 base's 24.0 ps, inside the port registers' 46.9 ps, and 355 free-running
