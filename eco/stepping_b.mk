@@ -163,7 +163,7 @@ stepping_b_endpoints:
 	    libs="$(SLOW_LIBS)"; \
 	    endpoints="$(STEPPING_B_ENDPOINTS)"; [ $$revision = 1200b ] && endpoints="$$endpoints apb_prdata[24]"; \
 	    env LIB_FILES="$${libs//_SS_/_$${corner}_}" \
-	        LAYOUT_DB=$(FLOW_BUILD)/results/asap7/mxu/columns4_$$revision$(GRID_SUFFIX)/6_final.odb \
+	        LAYOUT_DB=$(FLOW_BUILD)/results/asap7/mxu/columns4_$${revision}$(GRID_SUFFIX)/6_final.odb \
 	        MODE_SDC=constraints/func.sdc SPEF_FILE=$(SIGNOFF_BUILD)/mxu_$$revision/parasitics/$$corner.spef \
 	        CHECK=$$check CORNER_NAME=$$corner ENDPOINTS="$$endpoints" $(LAYOUT_SCRIPT) scripts/report_endpoints.tcl \
 	        | grep -E '^ENDPOINT' | sed "s/^/$$revision /"; \
