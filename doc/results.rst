@@ -40,11 +40,18 @@ the project's own scripts, and their make target is given.
 Releases
 --------
 
-Release 1.5 is recorded in the commit that adds run 022; its commit and the
-outcome of its ``make signoff`` are given there and in the README. It adds
+Release 1.5 is commit 4e628f1, recorded in the commit that adds run 022. It
+adds
 the grid's metal-only change to the base, ECO, 1.2 GHz and stepping B layouts
 (section `The grid's metal-only change`_); the compact and low-power layouts
 and the four start layouts stay byte for byte those of release 1.4.
+``make signoff`` in a clean checkout of 4e628f1 gave SIGNOFF PASS on five
+configurations and SIGNOFF OPEN on the base's, on the frozen check's tool row
+alone, with every project check passing; the make exited with status 2 at
+its last report (the slack into stepping B's changed compare points), whose
+rule named a wrong folder. Commit 83a42bd mends that rule, and the report
+then passed on the same build (run 022). A second release run on 83a42bd
+from a clean checkout was started and is not recorded.
 
 Release 1.4 is commit 24e32d6, recorded in the commit that adds run 020. It
 adds the low-power revision. ``make signoff`` in a clean checkout of that
@@ -114,7 +121,7 @@ recorded in commit d79b175 (release run 017).
      - 020
      - all six
    * - 1.5
-     - see run 022
+     - 4e628f1
      - 022
      - all six, the four slot layouts with the grid's metal-only change
 
@@ -800,19 +807,20 @@ also reads every clock input of the SRAMs, read and write:
      - 84.3 ps
      - 021
    * - Compact
-     - read in release run 022
-     - read in release run 022
-     - read in release run 022
+     - 56.5 ps (a write clock pin)
+     - 32.0 ps
+     - 83.9 ps
      - 022
    * - Low-power
-     - read in release run 022
-     - read in release run 022
-     - read in release run 022
+     - 57.7 ps (a read clock pin)
+     - 47.0 ps
+     - 85.2 ps
      - 022
 
-No SRAM clock pin is over 60 ps at TT, though the worst read clock pins stand
-3 ps under the bar; the flow's own figures (57.0 and
-57.6 ps) agree with these.
+No SRAM clock pin is over 60 ps at TT; the worst, the low-power revision's,
+stands 2.3 ps under the bar. The flow's own figures (57.0 ps in the base,
+57.6 ps in the low-power revision) agree with these to 0.1 ps. Release run
+022 gave the same figures for the base, ECO, 1.2 GHz and stepping B.
 
 How the figures are measured
 ----------------------------
@@ -890,7 +898,8 @@ Closed
   change in the base's slot) and review (R24 and R25), the stage on the four
   slot layouts, their checks with failing cases, the hand-off views with nine
   supply pins per rail and the view check against the straps, sign-off of the
-  four changed layouts (run 021), and release 1.5 (run 022). Every bump of the
+  four changed layouts (run 021), and release 1.5 at commit 4e628f1 (run 022,
+  with the endpoint report's rule mended in 83a42bd). Every bump of the
   slot's map now lies over a strap of its own rail in all five slot
   revisions, and the integration notes no longer ask the top for a wire above
   M9.

@@ -9,7 +9,7 @@ mxu,exceptions,19
 mxu,hold_slack_ns,0.009442
 mxu,max_delays_ns,0.937
 mxu,period_ns,0.937
-mxu,power_mw,30.4139
+mxu,power_mw,30.4138
 mxu,setup_slack_ns,0.027461
 mxu,synth_cells,45619
 mxu,timed_endpoints,32431
@@ -25,7 +25,7 @@ mxu_1200,hold_slack_ns,0.009346
 mxu_1200,max_delays_ns,1.77
 mxu_1200,period_ns,0.833
 mxu_1200,power_mw,32.4164
-mxu_1200,setup_slack_ns,0.012967
+mxu_1200,setup_slack_ns,0.013006
 mxu_1200,synth_cells,45373
 mxu_1200,timed_endpoints,32431
 mxu_1200,wire_length_um,353408
@@ -40,7 +40,7 @@ mxu_1200b,hold_slack_ns,0.009322
 mxu_1200b,max_delays_ns,1.77
 mxu_1200b,period_ns,0.833
 mxu_1200b,power_mw,32.4165
-mxu_1200b,setup_slack_ns,0.012967
+mxu_1200b,setup_slack_ns,0.013006
 mxu_1200b,synth_cells,45158
 mxu_1200b,timed_endpoints,32433
 mxu_1200b,wire_length_um,353512
@@ -70,7 +70,7 @@ mxu_eco,hold_slack_ns,0.009442
 mxu_eco,max_delays_ns,1.846
 mxu_eco,period_ns,0.909
 mxu_eco,power_mw,30.8923
-mxu_eco,setup_slack_ns,0.01279
+mxu_eco,setup_slack_ns,0.012791
 mxu_eco,synth_cells,45619
 mxu_eco,timed_endpoints,32431
 mxu_eco,wire_length_um,347008

@@ -27,18 +27,27 @@ The picture shows the low-power revision's routed layout
 (`make REVISION=lowpower image_route LAYOUT_IMAGE_WIDTH=600`). The compact
 revision's is in doc/images/layout_compact.png.
 
-**Status.** Release 1.4 is commit 24e32d6, recorded in the commit that adds
-run 020. `make signoff` in a clean checkout of 24e32d6 rebuilt all six
-revisions and gave SIGNOFF PASS on each, with the project's own scripts
-passing on each and the five layouts of release 1.3 (commit 93d8130, run 017)
-byte for byte the same. The low-power revision's cells take 11.07 mW on the
-workload against the base's 12.81 mW and the goal of 11.5 mW. The figures in
-the table come from the runs named, and release run 020 gave the same. See
-[Closed and open](#closed-and-open).
+**Status.** Release 1.5 is commit 4e628f1, recorded in the commit that adds
+run 022. It gives the base, ECO, 1.2 GHz and stepping B layouts the
+low-power grid's two M9 strap pairs under the slot's bump columns at
+x = 125 um and 150 um, with their supply pins and V8 vias, by a change of the
+M9 and V8 masks alone, so all five slot revisions present one M9 power
+pattern and every pad lies over a strap of its own rail. `make signoff` in a
+clean checkout of 4e628f1 rebuilt all six revisions (the four start layouts,
+the compact and the low-power layouts byte for byte those of release 1.4,
+commit 24e32d6, run 020) and gave SIGNOFF PASS on five configurations and
+SIGNOFF OPEN on the base's, on one frozen item that sign-off misjudges and
+signoff/pending holds as a `tool:` row (see [Closed and open](#closed-and-open)).
+Every project check passed, but the make exited with status 2 at its last
+report, the slack into stepping B's changed compare points, whose rule named
+a wrong folder; commit 83a42bd mends it, and that report then passed on the
+same build. A repeat of the release run from a clean checkout of 83a42bd is
+not recorded. The figures in the table come from the runs named; release run
+022 gave the same.
 
 ## Targets and results
 
-Each figure names the run that made it. Release run 017 gave the same
+Each figure names the run that made it. Release run 022 gave the same
 figures for every revision. Figures that rest on the kit's typical-only SRAM
 views (SRAM timing, power and IR drop) are estimates. The last column says
 whether a figure comes from the sign-off command (its check in parentheses)
@@ -54,6 +63,7 @@ or from a project script. Every figure, with each mode and corner, is in
 | Clock insertion at SS, registers / SRAM clock pins | at most 350 ps | 259.6 / 308.3 ps (run 009) | 259.6 / 308.3 ps (run 009) | 278.4 / 322.8 ps (run 013) | 278.5 / 322.8 ps (run 014) | 293.7 / 327.3 ps (run 016) | 285.0 / 289.7 ps (run 019) | project script |
 | Clock skew at SS, late to late | none set | 24.0 ps (run 009) | 24.0 ps (run 009) | 33.8 ps (run 013) | 33.8 ps (run 014) | 31.8 ps (run 016) | 38.1 ps, at most 46.9 ps (run 019) | project script |
 | Clock slew at TT, worst register clock pin | at most 60 ps | 30.2 ps (run 015) | 30.2 ps (run 015) | 31.1 ps (run 015) | 31.1 ps (run 015) | 31.8 ps (run 016) | 47.0 ps (run 019) | sign-off (`clocks`) |
+| Clock slew at TT, worst SRAM clock pin, read or write (sign-off's parasitics) | none set (60 ps for register clock pins) | 57.0 ps (run 022) | 57.0 ps (run 022) | 56.9 ps (run 022) | 56.9 ps (run 022) | 56.5 ps (run 022) | 57.7 ps (run 022) | project script |
 | SLVT share of cells | at most 32% | 3.8% (run 009) | 4.7% (run 009) | 7.8% (run 013) | 7.8% (run 014) | 3.8% (run 016) | 2.2% (run 019) | project script |
 | Static IR drop at SS, VDD / VSS, supply points at the pads (estimate) | at most 3% per rail | 2.47% / 2.02% (run 021) | 2.49% / 2.05% (run 021) | 2.57% / 2.05% (run 021) | 2.57% / 2.05% (run 021) | 2.69% / 2.38% (run 016) | 2.41% / 2.07% (run 019) | sign-off (`ir`) |
 | Utilization, floorplan / routed | 50% starting (compact 65%) | 50.1% / 52.4% (run 009) | the base's floorplan | 50.0% / 52.6% (run 013) | the 1.2 GHz floorplan / 52.6% (run 015) | 65.1% / 68.0% (run 016) | 50.0% / 50.6% (run 019) | project script |
@@ -119,7 +129,7 @@ what it does not.
 | Command | What it does |
 |---|---|
 | `make check` | The test command, as CI (`.ci/run`) runs it. It checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, runs the flow through placement with its checks and their failing cases, equivalence, scan and the four-state check and the sign-off command's early checks, then does the same through placement for the compact revision, and builds the low-power revision's floorplan with its strap check and failing case. 11.6 minutes on 8 threads with an empty HOME on a clean checkout of 6a45ee0, the machine otherwise idle (run 021); the steps are timed in doc/results.rst. |
-| `make signoff` | All six revisions from a clean checkout, the project's own scripts on each, the grid's metal-only change on the four slot layouts built with the base's grid with its checks, the hand-off views, then `signoff` on the six configurations in signoff/ (the four slot layouts changed), the three metal-only frozen checks, the parasitics, DRC-window and SRAM clock slew reports, and the power breakdown of the base and the low-power revision. Its time is in the release run record. |
+| `make signoff` | All six revisions from a clean checkout, the project's own scripts on each, the grid's metal-only change on the four slot layouts built with the base's grid with its checks, the hand-off views, then `signoff` on the six configurations in signoff/ (the four slot layouts changed), the three metal-only frozen checks, the parasitics, DRC-window and SRAM clock slew reports, and the power breakdown of the base and the low-power revision. 119 minutes on 8 threads (run 022). |
 | `make grid grid_checks` | The grid's metal-only change on the routed base, ECO, 1.2 GHz and stepping B databases, each into a results folder of its own beside its start, and its checks against the start layouts, each with its failing case. |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage. Each stage saves its database. Add `REVISION=1200`, `REVISION=compact` or `REVISION=lowpower` for those revisions. Stepping B is built by `make stepping_b`. |
 | `make handoff` | The hand-off views of all six revisions in build/flow/handoff/. |
