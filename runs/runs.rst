@@ -280,3 +280,27 @@ Runs
      - 24,693; 19,110 (compact)
      - 7,464.8 (base), 7,510.0 (1.2 GHz), 7,510.7 (stepping B), 7,427.6 (compact), 7,041.0 (low-power)
      - 020
+   * - the grid's metal-only change on copies of release 1.4
+     - a1a36f0, stepping B cc0ed5c, low-power netlist of its own (4e628f1 and before)
+     - M9 and V8 change of four routed layouts, sign-off of the four
+     - +27.5 (base), +12.8 (ECO), +13.0 (1.2 GHz, stepping B)
+     - 0
+     - +9.4 (base, ECO), +9.3 (1.2 GHz, stepping B)
+     - none (no routing)
+     - 0
+     - as release 1.4
+     - 24,693
+     - as release 1.4
+     - 021
+   * - release 1.5, all six revisions
+     - a1a36f0, stepping B cc0ed5c, low-power netlist of its own (release 4e628f1)
+     - GDS, ECOs, the grid's metal-only change, sign-off of all six
+     - +27.5 (base), +12.8 (ECO), +13.0 (1.2 GHz, stepping B), +21.2 (compact), +20.0 (low-power)
+     - 0
+     - +9.4 (base, ECO), +9.3 (1.2 GHz, stepping B), +10.1 (compact), +8.8 (low-power)
+     - as release 1.4
+     - 0
+     - as release 1.4
+     - 24,693; 19,110 (compact)
+     - as release 1.4
+     - 022
