@@ -218,7 +218,36 @@ Each prints its figures and a ``PASS`` or ``FAIL`` line.
        and places.
    * - ``handoff``
      - The views of each revision match its routed layout (Lavender-MXU
-       integration, section Building and checking the views).
+       integration, section Building and checking the views), and each
+       abstract's supply pins cover every M9 strap of the layout's supply
+       wiring (``lef-straps``).
+   * - ``grid_checks_NAME`` (base, eco, 1200, 1200b)
+     - On each layout with the grid's metal-only change: every bump column of
+       each rail has a strap of its rail under its pad, and each M9 strap a
+       supply pin on it (``check_straps`` with ``STRAP_PINS``); the supply
+       points of the start layout follow signoff/mxu_slot_bumps.toml and those
+       of the changed one signoff/mxu_slot_straps.toml; the changed DEF equals
+       its start but for M9 and V8 shapes and the supply pins' M9 shapes, and
+       each new V8 via lands within an M8 and an M9 strap of its net
+       (``scripts/compare_grid.py metal-only``).
+   * - ``grid_pattern``
+     - The M9 and V8 supply shapes and M9 supply pins of the five slot layouts
+       are the same (``scripts/compare_grid.py pattern``).
+   * - ``grid_clock_NAME``
+     - Insertion and skew of each changed layout at SS, TT and FF are within
+       1 ps of its start's.
+   * - ``grid_views``
+     - Each changed revision's timing models are within 2 ps and 0.5 fF of the
+       start layout's, each table taken at the start's breakpoints.
+   * - ``grid_parasitics``
+     - Both extractions of each start and changed layout read net by net, with
+       the same nets; it lists the nets whose parasitics changed.
+   * - ``grid_drc_windows``
+     - Every window GDS of sign-off's DRC reads; it lists those over a new
+       strap, with their V8 cuts.
+   * - ``sram_clock_slew``
+     - The clock report reads all six signed-off layouts at TT and SS on
+       sign-off's parasitics, with the slew of every SRAM clock input.
 
 ``make worst_paths`` is a report, not a check: it lists the worst setup and
 hold ends of the routed base on sign-off's extraction, and the flow's hold
@@ -292,6 +321,35 @@ others a few seconds.
      - The low-power floorplan without the VDD strap at 125 um
      - The VDD bumps at x = 125 um without a strap, and the rails' counts
        unequal
+   * - ``grid_checks_NAME``
+     - The start DEF; the changed DEF with the new VSS strap's pin at 150 um
+       removed; each DEF with the other's supply points; the changed DEF with
+       one M8 strap of VDD removed, and with a new V8 via moved by 1 um
+     - No strap under the bumps at 125 and 150 um; a strap without its pin;
+       36 points differ; an M8 change; a via landing outside the M8 straps
+   * - ``grid_pattern_fails``
+     - The low-power DEF without its VDD strap at 125 um
+     - One shape differs
+   * - ``grid_clock_fails``
+     - The base's start and changed clock reports at TT held within 0.001 ps
+     - A figure differs by more than the bound
+   * - ``grid_views_fails``
+     - The base's changed views with the fast functional model under the slow
+       one's name
+     - One model moves by more than 2 ps
+   * - ``grid_parasitics_fails``
+     - The base's changed extraction without its first net
+     - A net in one extraction alone
+   * - ``grid_drc_windows_fails``
+     - A folder with no window
+     - No window
+   * - ``sram_clock_slew_fails``
+     - The base's changed layout held to a clock slew of 10 ps at TT
+     - Slew above the limit at an SRAM clock pin
+   * - ``handoff_check_fails_straps``
+     - The base's changed DEF with the new VSS strap's pin removed, and an
+       abstract written from it
+     - ``lef-supplies`` passes and ``lef-straps`` fails
    * - ``power_breakdown_fails``
      - A copy of the base's sign-off folder with one row of the power table
        cut short
