@@ -1781,3 +1781,16 @@ points move to the real pads. Scaled by power from the low-power revision's
 points (2.41% VDD and 2.07% VSS at 28.7 mW), the 1.2 GHz revision may read
 about 2.66% VDD and 2.24% VSS, against 2.56% and 2.04% fed as if, leaving the
 top about 0.34 points on VDD.
+
+Outcome: the change added, on each of the four layouts, 2 M9 straps, 6 M9
+pin shapes and 14 V8 vias per rail and nothing else (runs 021 and 022).
+Sign-off reads 2.47% / 2.02% (base), 2.49% / 2.05% (ECO) and 2.57% / 2.05%
+(1.2 GHz and stepping B) on VDD / VSS with the supply points at the pads,
+0.01 to 0.03 points above release 1.4's figures fed as if, since the worst
+points of both rails lie in the west band, far from the columns whose points
+moved; the 1.2 GHz revision leaves the top 0.43 points on VDD. Setup and
+hold moved by at most 1.1 ps (the 1.2 GHz revision's setup at TT), and the
+timing models by at most 1.72 ps. Sign-off's frozen check passes 21 of the 22
+items of the metal-only table and lists the new V8 vias under M8, the layer
+of their lower landing; that item stays open as a 'tool:' row, with the
+project's DEF comparison standing in.
