@@ -28,6 +28,8 @@ COMPACT_VARIANT := columns$(COLUMNS)_compact
 COMPACT_RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(COMPACT_VARIANT)
 LOWPOWER_VARIANT := columns$(COLUMNS)_lowpower
 LOWPOWER_RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(LOWPOWER_VARIANT)
+REGFILE_VARIANT := columns$(COLUMNS)_regfile
+REGFILE_RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(REGFILE_VARIANT)
 # A layout with the grid's metal-only change stands beside its start in a flow variant of its own
 GRID_SUFFIX := _grid
 ifeq ($(REVISION),base)
@@ -72,14 +74,27 @@ FLOORPLAN_FILES += flow/config_lowpower.mk flow/slot_pins.tcl flow/pdn_lowpower.
     $(SLOT_DEF)
 PLACE_FILES += flow/place_skip_io.tcl flow/power_test_hook.tcl tools/power_test.tcl $(BUILD)/power/workload_ports.vcd
 FLOW_OVERRIDES += POWER_TEST_VCD=$(abspath $(BUILD)/power/workload_ports.vcd) POWER_TEST_TCL=$(abspath tools/power_test.tcl)
+else ifeq ($(REVISION),regfile)
+VARIANT := $(REGFILE_VARIANT)
+FLOW_CONFIG := flow/config_regfile.mk
+FLOW_SETTINGS := flow/config_regfile.mk flow/config.mk
+CHECKS_BUILD := $(BUILD)/checks/$(REVISION)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_regfile.json"))["files"]))')
+SLOT_DEF := $(BASE_RESULTS)/3_place.def
+FLOW_OVERRIDES += SLOT_DEF=$(abspath $(SLOT_DEF))
+FLOORPLAN_FILES += flow/config_regfile.mk flow/slot_pins.tcl flow/pdn_lowpower.tcl $(SLOT_DEF)
+PLACE_FILES += flow/place_skip_io.tcl
 else
-$(error REVISION is base, 1200, 1200b, compact or lowpower, not $(REVISION))
+$(error REVISION is base, 1200, 1200b, compact, lowpower or regfile, not $(REVISION))
 endif
 SYNTH_DIR := $(FLOW_BUILD)/synth/$(VARIANT)
 # The compact revision lays out the base's netlist, synthesized from the same RTL at the same period. The low-power
 # revision's netlist also gates the clock of register enables.
 ifeq ($(REVISION),compact)
 SYNTH_DIR := $(FLOW_BUILD)/synth/$(BASE_VARIANT)
+endif
+ifeq ($(REVISION),regfile)
+SYNTH_DIR := $(FLOW_BUILD)/synth/$(REGFILE_VARIANT)
 endif
 ifeq ($(REVISION),lowpower)
 SYNTH_SCRIPT := tools/synth_lowpower.tcl
@@ -233,6 +248,9 @@ ifeq ($(REVISION),lowpower)
 CLOCK_LIMITS := SKEW_LIMIT_PS=46.9
 TYPICAL_CLOCK_LIMITS := CLOCK_SLEW_LIMIT_PS=60
 endif
+ifeq ($(REVISION),regfile)
+TYPICAL_CLOCK_LIMITS := CLOCK_SLEW_LIMIT_PS=60
+endif
 clock_report: $(RESULTS)/6_final.gds
 	mkdir -p $(REPORTS)
 	env LIB_FILES="$(SLOW_LIBS)" LAYOUT_DB=$(RESULTS)/6_final.odb MODE_SDC=constraints/func.sdc CORNER_NAME=slow \
@@ -245,26 +263,26 @@ clock_report: $(RESULTS)/6_final.gds
 	    INSERTION_LIMIT_PS=350 $(CLOCK_LIMITS) $(LAYOUT_SCRIPT) scripts/report_clock.tcl | grep -E '^CLOCK' \
 	    | tee $(REPORTS)/clock_fast.txt
 
-# Clock slew at the register and the SRAM clock pins of the six signed-off layouts, at TT and SS, on sign-off's own
-# extraction of each (its typical and slow parasitics); sign-off's clock check reads register clock pins alone.
-# It reads the parasitics of the sign-off runs, so it runs after make signoff.
+# Clock slew at the register and the SRAM clock pins of the seven signed-off layouts, at TT and SS, on sign-off's own
+# extraction of each (its typical and slow parasitics), held to 60 ps at TT; sign-off's clock check reads register
+# clock pins alone. It reads the parasitics of the sign-off runs, so it runs after make signoff.
 SRAM_SLEW_RUNS = mxu:$(BASE_RESULTS)$(GRID_SUFFIX):937 mxu_eco:$(BASE_RESULTS)_eco$(GRID_SUFFIX):909 \
     mxu_1200:$(FAST_RESULTS)$(GRID_SUFFIX):$(FAST_PERIOD_PS) mxu_1200b:$(FAST_RESULTS)b$(GRID_SUFFIX):$(FAST_PERIOD_PS) \
-    mxu_compact:$(COMPACT_RESULTS):937 mxu_lowpower:$(LOWPOWER_RESULTS):937
+    mxu_compact:$(COMPACT_RESULTS):937 mxu_lowpower:$(LOWPOWER_RESULTS):937 mxu_regfile:$(REGFILE_RESULTS):937
 .PHONY: sram_clock_slew sram_clock_slew_fails
 sram_clock_slew:
 	mkdir -p $(FLOW_BUILD)/reports
 	for run in $(SRAM_SLEW_RUNS); do \
 	    IFS=: read config results period <<< "$$run"; \
 	    for corner in TT SS; do \
-	        libs="$(SLOW_LIBS)"; \
+	        libs="$(SLOW_LIBS)"; limit=; [ $$corner = TT ] && limit=CLOCK_SLEW_LIMIT_PS=60; \
 	        env LIB_FILES="$${libs//_SS_/_$${corner}_}" LAYOUT_DB=$$results/6_final.odb MODE_SDC=constraints/func.sdc \
-	            CLK_PERIOD_PS=$$period CORNER_NAME=$$corner INSERTION_LIMIT_PS=350 \
+	            CLK_PERIOD_PS=$$period CORNER_NAME=$$corner INSERTION_LIMIT_PS=350 $$limit \
 	            SPEF_FILE=$(SIGNOFF_BUILD)/$$config/parasitics/$$corner.spef $(LAYOUT_SCRIPT) scripts/report_clock.tcl \
 	            | grep -E '^CLOCK (clk|FAILED)' | sed "s/^/$$config /"; \
 	    done; \
 	done | tee $(FLOW_BUILD)/reports/sram_clock_slew.txt
-	test $$(grep -c 'at macro clock pins' $(FLOW_BUILD)/reports/sram_clock_slew.txt) -eq 12
+	test $$(grep -c 'at macro clock pins' $(FLOW_BUILD)/reports/sram_clock_slew.txt) -eq 14
 
 # Show the report failing on the base's layout with a clock slew limit of 10 ps at TT
 sram_clock_slew_fails:
@@ -393,22 +411,26 @@ $(eval $(call handoff_views,1200,$(FAST_RESULTS)$(GRID_SUFFIX),$(FAST_PERIOD_PS)
 $(eval $(call handoff_views,1200b,$(STEPPING_B_RESULTS)$(GRID_SUFFIX),$(FAST_PERIOD_PS)))
 $(eval $(call handoff_views,compact,$(COMPACT_RESULTS),937))
 $(eval $(call handoff_views,lowpower,$(LOWPOWER_RESULTS),937))
+$(eval $(call handoff_views,regfile,$(REGFILE_RESULTS),937))
 
 .PHONY: handoff handoff_base handoff_eco handoff_1200 handoff_1200b handoff_compact handoff_check_fails handoff_check_fails_pin
 .PHONY: handoff_check_fails_supply handoff_check_fails_1200_pin handoff_check_fails_1200_supply
 .PHONY: handoff_check_fails_1200b_pin handoff_check_fails_1200b_supply handoff_check_fails_compact_pin
 .PHONY: handoff_check_fails_compact_supply handoff_lowpower handoff_check_fails_lowpower_pin
-.PHONY: handoff_check_fails_lowpower_supply
+.PHONY: handoff_check_fails_lowpower_supply handoff_regfile handoff_check_fails_regfile_pin
+.PHONY: handoff_check_fails_regfile_supply
 handoff_base: $(HANDOFF)/base/check_views.txt
 handoff_eco: $(HANDOFF)/eco/check_views.txt
 handoff_1200: $(HANDOFF)/1200/check_views.txt
 handoff_1200b: $(HANDOFF)/1200b/check_views.txt
 handoff_compact: $(HANDOFF)/compact/check_views.txt
 handoff_lowpower: $(HANDOFF)/lowpower/check_views.txt
+handoff_regfile: $(HANDOFF)/regfile/check_views.txt
 
-handoff: handoff_base handoff_eco handoff_1200 handoff_1200b handoff_compact handoff_lowpower
-	tail -n 1 $(foreach revision,base eco 1200 1200b compact lowpower,$(HANDOFF)/$(revision)/check_views.txt)
-	ls -l $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)/1200 $(HANDOFF)/1200b $(HANDOFF)/compact $(HANDOFF)/lowpower
+handoff: handoff_base handoff_eco handoff_1200 handoff_1200b handoff_compact handoff_lowpower handoff_regfile
+	tail -n 1 $(foreach revision,base eco 1200 1200b compact lowpower regfile,$(HANDOFF)/$(revision)/check_views.txt)
+	ls -l $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)/1200 $(HANDOFF)/1200b $(HANDOFF)/compact $(HANDOFF)/lowpower \
+	    $(HANDOFF)/regfile
 
 # Show the view check failing on a revision's abstract with one pin removed
 # Arguments: name, pin, verdict that must fail, revision
@@ -431,6 +453,8 @@ $(eval $(call handoff_fault,compact_pin,cmd_valid,lef-ports,compact))
 $(eval $(call handoff_fault,compact_supply,VDD,lef-supplies,compact))
 $(eval $(call handoff_fault,lowpower_pin,drain_valid,lef-ports,lowpower))
 $(eval $(call handoff_fault,lowpower_supply,VSS,lef-supplies,lowpower))
+$(eval $(call handoff_fault,regfile_pin,drain_data[127],lef-ports,regfile))
+$(eval $(call handoff_fault,regfile_supply,VDD,lef-supplies,regfile))
 
 # Show the view check failing on the base's changed layout with the new VSS strap at 150 um left without its pin,
 # and its abstract written from that layout: the abstract then matches the terminal's shapes but not the straps
@@ -448,7 +472,8 @@ handoff_check_fails_straps: $(HANDOFF)/base/check_views.txt
 handoff_check_fails: handoff_check_fails_pin handoff_check_fails_supply handoff_check_fails_1200_pin \
     handoff_check_fails_1200_supply handoff_check_fails_1200b_pin handoff_check_fails_1200b_supply \
     handoff_check_fails_compact_pin handoff_check_fails_compact_supply handoff_check_fails_lowpower_pin \
-    handoff_check_fails_lowpower_supply handoff_check_fails_straps
+    handoff_check_fails_lowpower_supply handoff_check_fails_regfile_pin handoff_check_fails_regfile_supply \
+    handoff_check_fails_straps
 
 # Supply sources of the IR drop setting against the bump map on the routed outline, and a shifted source failing it
 BUMP_SETTINGS := signoff/mxu_slot_bumps.toml
@@ -457,7 +482,7 @@ ifeq ($(REVISION),compact)
 BUMP_SETTINGS := signoff/mxu_compact.toml
 BUMP_MOVED := 3.0
 endif
-ifeq ($(REVISION),lowpower)
+ifneq ($(filter lowpower regfile,$(REVISION)),)
 BUMP_SETTINGS := signoff/mxu_slot_straps.toml
 endif
 .PHONY: check_bumps check_bumps_fails
@@ -471,9 +496,20 @@ check_bumps_fails: $(RESULTS)/6_final.gds
 	grep -E '^BUMPS FAIL: 2 points differ' $(CHECKS)/bad_bumps.log
 
 # Starting utilization on the floorplan, then the placed layout against the floorplan and scan targets
+# The register-file derivative misses the 50% target by about 1.3 points, a listed miss: the slot fixes its outline
+# and its result banks are 321 um2 smaller than the SRAMs. The check stays at 50% and must report that miss.
 check_floorplan: $(RESULTS)/3_place.odb
+ifeq ($(REVISION),regfile)
+	mkdir -p $(CHECKS)
+	! $(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/2_floorplan.def HOLD_TO_TARGET=1 \
+	    $(OPENROAD) -no_init -exit scripts/report_utilization.tcl > $(CHECKS)/utilization_start.log 2>&1
+	grep -E '^(UTILIZATION|CELLS)' $(CHECKS)/utilization_start.log
+	grep -qE '^UTILIZATION FAILED: 1\.[0-9] points from the target of 50%' $(CHECKS)/utilization_start.log
+	echo "UTILIZATION MISS listed: the slot's outline holds the derivative's content at under 50%"
+else
 	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/2_floorplan.def HOLD_TO_TARGET=1 \
 	    $(OPENROAD) -no_init -exit scripts/report_utilization.tcl | grep -E '^(UTILIZATION|CELLS)'
+endif
 	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/3_place.def SCAN_CHAINS=$(PLACE_SCAN_CHAINS) \
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl | grep -E '^(PASS|FAIL|FLOORPLAN)'
 
@@ -568,11 +604,15 @@ stepping_b_function: stepping_b_sources
 	    --out $(SIGNOFF_BUILD)/stepping_b_function
 
 # Checks of a landing: function, the flow through placement, equivalence and early sign-off, then the compact
-# revision's floorplan and placement with their checks, and the low-power revision's floorplan with its strap check
+# revision's floorplan and placement with their checks, the low-power revision's floorplan with its strap check, and
+# the register-file derivative's wrapper proof, sources, floorplan and placement with their checks
 check: function stepping_b_function check_floorplan check_floorplan_fails check_constraints check_constraints_fails \
     equivalence xcheck scan early
 	$(MAKE) --no-print-directory REVISION=compact compact_check
 	$(MAKE) --no-print-directory REVISION=lowpower lowpower_check
+	$(MAKE) --no-print-directory wrapper_proof wrapper_proof_fails wrapper_proof_fails_read_enable regfile_sources \
+	    regfile_sources_fails
+	$(MAKE) --no-print-directory REVISION=regfile regfile_check
 
 # The compact revision through placement: starting utilization, floorplan, pin and scan checks, constraints, the IR
 # drop at the bumps and the early sign-off, each check also on a bad input
@@ -600,15 +640,27 @@ revision_1200_scripts: revision_1200
 endif
 
 # Outline, core, macros and signal pins of this revision against the base's routed DEF
-check_slot: $(RESULTS)/6_final.gds
-	python3 scripts/check_slot.py $(BASE_RESULTS)/6_final.def $(RESULTS)/6_final.def
+# The register-file derivative's result banks are compared with their own arrangement instead, and its placement
+# can be checked against the base's, whose pins and macros are those of its routed layout.
+SLOT_ARRANGEMENT :=
+SLOT_FAULT := '^FAIL +macros +16 in the revision, 16 in the base, 1 differ'
+ifeq ($(REVISION),regfile)
+SLOT_STAGE ?= 3_place
+SLOT_ARRANGEMENT := --results regfile/result_banks.txt
+SLOT_FAULT := '^FAIL +results +4 result banks in the revision, 4 in the arrangement, 1 differ'
+endif
+SLOT_STAGE ?= 6_final
+SLOT_INPUT := $(if $(filter 3_place,$(SLOT_STAGE)),$(RESULTS)/3_place.odb,$(RESULTS)/6_final.gds)
+check_slot: $(SLOT_INPUT)
+	python3 scripts/check_slot.py $(BASE_RESULTS)/$(SLOT_STAGE).def $(RESULTS)/$(SLOT_STAGE).def $(SLOT_ARRANGEMENT)
 
 # Show the slot check failing on a copy with one register file moved onto another
-check_slot_fails: $(RESULTS)/6_final.gds
+check_slot_fails: $(SLOT_INPUT)
 	mkdir -p $(CHECKS)
-	python3 scripts/bad_layout.py $(RESULTS)/6_final.def $(CHECKS)/bad_slot.def macro-overlap fakeregfile_128x64
-	! python3 scripts/check_slot.py $(BASE_RESULTS)/6_final.def $(CHECKS)/bad_slot.def > $(CHECKS)/bad_slot.log
-	grep -E '^FAIL +macros +16 in the revision, 16 in the base, 1 differ' $(CHECKS)/bad_slot.log
+	python3 scripts/bad_layout.py $(RESULTS)/$(SLOT_STAGE).def $(CHECKS)/bad_slot.def macro-overlap fakeregfile_128x64
+	! python3 scripts/check_slot.py $(BASE_RESULTS)/$(SLOT_STAGE).def $(CHECKS)/bad_slot.def $(SLOT_ARRANGEMENT) \
+	    > $(CHECKS)/bad_slot.log
+	grep -E $(SLOT_FAULT) $(CHECKS)/bad_slot.log
 
 # The project's own scripts on a revision laid out anew: scan shift and the four-state check on its routed
 # netlist, its equivalence with the RTL, insertion and skew at every corner, utilization and Vt shares, the
@@ -729,9 +781,13 @@ lowpower_scripts: final
 SIGNOFF_DIR ?= $(SIGNOFF_BUILD)/mxu
 POWER_BUILD := $(BUILD)/power/$(notdir $(SIGNOFF_DIR))
 .PHONY: power_breakdown power_breakdown_fails
+# Sign-off's power check cannot run on the register-file derivative (signoff/pending), so its breakdown sums sign-off's
+# instance table with the 16 register files' assumed 19.2 mW instead of comparing with sign-off's figures.
+POWER_OPTIONS := $(if $(filter mxu_regfile,$(notdir $(SIGNOFF_DIR))),--macro-mw 19.2 --without-figures)
 power_breakdown: $(SIGNOFF_DIR)/report.json
 	mkdir -p $(POWER_BUILD)
-	python3 scripts/report_power.py $(SIGNOFF_DIR) --csv $(POWER_BUILD)/breakdown.csv | tee $(POWER_BUILD)/breakdown.txt
+	python3 scripts/report_power.py $(SIGNOFF_DIR) $(POWER_OPTIONS) --csv $(POWER_BUILD)/breakdown.csv \
+	    | tee $(POWER_BUILD)/breakdown.txt
 
 # Show the power breakdown failing on a copy of the sign-off folder with one instance row cut short
 power_breakdown_fails: $(SIGNOFF_DIR)/report.json
@@ -739,7 +795,8 @@ power_breakdown_fails: $(SIGNOFF_DIR)/report.json
 	mkdir -p $(POWER_BUILD)/bad/power
 	for path in report.json activity layout parasitics; do ln -s $(abspath $(SIGNOFF_DIR))/$$path $(POWER_BUILD)/bad/$$path; done
 	sed -e '1000s/\t[^\t]*$$//' $(SIGNOFF_DIR)/power/instances.tsv > $(POWER_BUILD)/bad/power/instances.tsv
-	status=0; python3 scripts/report_power.py $(POWER_BUILD)/bad > $(POWER_BUILD)/bad.log || status=$$?; test $$status -eq 1
+	status=0; python3 scripts/report_power.py $(POWER_BUILD)/bad $(POWER_OPTIONS) > $(POWER_BUILD)/bad.log || status=$$?; \
+	    test $$status -eq 1
 	grep -E '^POWER FAIL: instances.tsv line 1000: expected 6 fields, found 5$$' $(POWER_BUILD)/bad.log
 
 # The base, the ECO, the 1.2 GHz revision and stepping B are given the grid's metal-only change after their last
@@ -749,7 +806,9 @@ power_breakdown_fails: $(SIGNOFF_DIR)/report.json
 SIGNOFF_RECORD ?= --record
 signoff: final views signoff_scripts eco eco_scripts revision_1200 revision_1200_scripts stepping_b_sources stepping_b \
     stepping_b_scripts revision_compact revision_compact_scripts revision_lowpower revision_lowpower_scripts grid \
-    grid_checks handoff handoff_check_fails
+    grid_checks wrapper_proof wrapper_proof_fails wrapper_proof_fails_read_enable regfile_sources regfile_sources_fails \
+    regfile_function \
+    revision_regfile revision_regfile_scripts handoff handoff_check_fails
 	status=0; \
 	    signoff run signoff/mxu.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu || status=1; \
 	    signoff run signoff/mxu_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_eco || status=1; \
@@ -758,14 +817,109 @@ signoff: final views signoff_scripts eco eco_scripts revision_1200 revision_1200
 	    signoff run signoff/mxu_compact.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_compact || status=1; \
 	    signoff run signoff/mxu_lowpower.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_lowpower \
 	        || status=1; \
+	    signoff run signoff/mxu_regfile.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_regfile \
+	        || status=1; \
 	    $(MAKE) --no-print-directory grid_frozen || status=1; \
 	    $(MAKE) --no-print-directory grid_parasitics grid_parasitics_fails || status=1; \
 	    $(MAKE) --no-print-directory sram_clock_slew sram_clock_slew_fails || status=1; \
 	    $(MAKE) --no-print-directory grid_drc_windows grid_drc_windows_fails || status=1; \
 	    $(MAKE) --no-print-directory power_breakdown power_breakdown_fails SIGNOFF_DIR=$(SIGNOFF_BUILD)/mxu || status=1; \
 	    $(MAKE) --no-print-directory power_breakdown SIGNOFF_DIR=$(SIGNOFF_BUILD)/mxu_lowpower || status=1; \
+	    $(MAKE) --no-print-directory power_breakdown power_breakdown_fails SIGNOFF_DIR=$(SIGNOFF_BUILD)/mxu_regfile \
+	        || status=1; \
 	    $(MAKE) --no-print-directory REVISION=1200b stepping_b_endpoints stepping_b_endpoints_fails || status=1; \
 	    exit $$status
 
 # The grid's metal-only change of the four layouts in the base's slot built with the base's grid
 include eco/grid.mk
+
+# The register-file derivative: the base's function with its result banks on the register file, in the base's slot
+include regfile/regfile.mk
+
+.PHONY: revision_regfile revision_regfile_scripts regfile_scripts regfile_check regfile_banks regfile_pattern
+.PHONY: regfile_pattern_fails check_floorplan_fails_facing regfile_supply_vias regfile_supply_vias_fails
+.PHONY: check_slot_fails_operand
+ifeq ($(REVISION),base)
+$(REGFILE_RESULTS)/6_final.gds: $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory REVISION=regfile finish
+
+revision_regfile: $(REGFILE_RESULTS)/6_final.gds
+
+revision_regfile_scripts: revision_regfile grid $(LOWPOWER_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory REVISION=regfile regfile_scripts
+endif
+
+# Show the floorplan check failing with one result bank mirrored, its pins facing east
+check_floorplan_fails_facing: $(RESULTS)/3_place.odb
+	mkdir -p $(CHECKS)
+	python3 scripts/bad_layout.py $(RESULTS)/3_place.def $(CHECKS)/bad_facing.def macro-flip result_banks
+	! $(LAYOUT_ENV) LAYOUT_DEF=$(CHECKS)/bad_facing.def SCAN_CHAINS=$(PLACE_SCAN_CHAINS) \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/bad_facing.log
+	grep -E '^FAIL +macro-pins +16 macros, 1 facing the wrong way \{drain.result_banks.* faces east' $(CHECKS)/bad_facing.log
+
+# Result banks: the drain's paths into and out of them at SS, hold at FF, and the hold buffers before their inputs
+regfile_banks: $(RESULTS)/6_final.gds
+	mkdir -p $(REPORTS)
+	for corner in SS FF; do \
+	    libs="$(SLOW_LIBS)"; \
+	    env LIB_FILES="$${libs//_SS_/_$${corner}_}" LAYOUT_DB=$(RESULTS)/6_final.odb MODE_SDC=constraints/func.sdc \
+	        RESULT_GROUP_NAME=drain.result_banks $(LAYOUT_SCRIPT) scripts/report_result_banks.tcl | grep -E '^BANKS' \
+	        | sed "s/^/$$corner /"; \
+	done | tee $(REPORTS)/result_banks.txt
+
+# Each bank's M4 supply pins joined to the M5 straps across them
+regfile_supply_vias: $(RESULTS)/6_final.gds
+	mkdir -p $(REPORTS)
+	python3 scripts/count_macro_vias.py $(RESULTS)/6_final.def --lef-dir $(PLATFORM_DIR)/lef --path drain.result_banks \
+	    | tee $(REPORTS)/supply_vias.txt
+
+# Show the count failing on a copy without the VDD vias on one bank's lowest supply bar
+regfile_supply_vias_fails: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)
+	python3 scripts/bad_layout.py $(RESULTS)/6_final.def $(CHECKS)/bad_vias.def bar-vias-remove result_banks
+	! python3 scripts/count_macro_vias.py $(CHECKS)/bad_vias.def --lef-dir $(PLATFORM_DIR)/lef --path drain.result_banks \
+	    > $(CHECKS)/bad_vias.log
+	grep -E '^VIAS FAIL: 1 supply bars of 4 macros have no via to M5' $(CHECKS)/bad_vias.log
+
+# The M9 and V8 supply shapes and supply pins against the five layouts in the slot
+REGFILE_PATTERN_LAYOUTS = base=$(BASE_RESULTS)$(GRID_SUFFIX)/6_final.def lowpower=$(LOWPOWER_RESULTS)/6_final.def \
+    eco=$(BASE_RESULTS)_eco$(GRID_SUFFIX)/6_final.def 1200=$(FAST_RESULTS)$(GRID_SUFFIX)/6_final.def \
+    1200b=$(FAST_RESULTS)b$(GRID_SUFFIX)/6_final.def
+regfile_pattern: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)
+	python3 scripts/compare_grid.py pattern $(REGFILE_PATTERN_LAYOUTS) regfile=$(RESULTS)/6_final.def \
+	    | tee $(CHECKS)/pattern.txt
+
+# Show the comparison failing with the derivative's VSS strap at 150 um taken out
+regfile_pattern_fails: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)
+	python3 scripts/bad_layout.py $(RESULTS)/6_final.def $(CHECKS)/bad_pattern.def strap-remove VSS:150.0
+	! python3 scripts/compare_grid.py pattern $(REGFILE_PATTERN_LAYOUTS) regfile=$(CHECKS)/bad_pattern.def \
+	    > $(CHECKS)/bad_pattern.log
+	grep -E '^GRID pattern regfile: lacks VSS wire M9 ' $(CHECKS)/bad_pattern.log
+
+# Show the slot check failing on the derivative with one operand bank moved onto another
+check_slot_fails_operand: $(SLOT_INPUT)
+	mkdir -p $(CHECKS)
+	python3 scripts/bad_layout.py $(RESULTS)/$(SLOT_STAGE).def $(CHECKS)/bad_slot_operand.def macro-overlap fakeregfile_64x64
+	! python3 scripts/check_slot.py $(BASE_RESULTS)/$(SLOT_STAGE).def $(CHECKS)/bad_slot_operand.def $(SLOT_ARRANGEMENT) \
+	    > $(CHECKS)/bad_slot_operand.log
+	grep -E '^FAIL +macros +12 in the revision, 12 in the base, 1 differ' $(CHECKS)/bad_slot_operand.log
+
+# The derivative's floorplan and placement with their checks, each also on a bad input, for a landing
+regfile_check: check_floorplan check_floorplan_fails check_floorplan_fails_facing check_straps check_straps_fails \
+    check_slot check_slot_fails check_slot_fails_operand
+
+# The project's own scripts on the derivative, each also run on a bad input: scan shift and the four-state check on
+# its routed netlist, its equivalence with its RTL, insertion, skew and clock slew at every corner, utilization and
+# Vt shares, hold buffers by class and at the result banks, the IR drop at placement and routed, the floorplan,
+# strap, pin, layer, slot, bump and grid pattern checks, and the banks' supply vias
+regfile_scripts: final
+	$(MAKE) --no-print-directory scan scan-fails SCAN_NETLIST=$(NETLIST_BUILD)/6_final.v
+	$(MAKE) --no-print-directory xcheck-netlist xcheck-fails XCHECK_NETLIST=$(NETLIST_BUILD)/6_final.v
+	$(MAKE) --no-print-directory equivalence equivalence-fails EQUIVALENCE_NETLIST=$(NETLIST_BUILD)/6_final.v
+	$(MAKE) --no-print-directory clock_report clock_report_fails utilization_route utilization_slvt_fails \
+	    check_floorplan check_floorplan_fails check_floorplan_fails_facing check_straps check_straps_fails check_route \
+	    check_route_fails check_bumps check_bumps_fails check_slot check_slot_fails check_slot_fails_operand SLOT_STAGE=6_final \
+	    hold_buffers hold_buffers_fails regfile_banks regfile_supply_vias regfile_supply_vias_fails ir_place ir_place_fails ir_route \
+	    regfile_pattern regfile_pattern_fails image_route

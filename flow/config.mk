@@ -46,7 +46,9 @@ export ACTIVATION_GROUP_NAME = groups[0].opbuf
 export WEIGHT_GROUP_NAME = groups[1].opbuf
 export MACRO_CHANNEL = 7.0
 export MACRO_GAP = 5.0
+export RESULT_GROUP_NAME = drain.result_banks
 export RESULT_EDGE_GAP = 10.0
+export RESULT_COLUMNS = 1
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 

@@ -10,12 +10,13 @@ set core_top [expr {[$core yMax] / double($micron)}]
 set channel $::env(MACRO_CHANNEL)
 set gap $::env(MACRO_GAP)
 
-# Return the macros of one master whose names hold a text, in name order
+# Return the macros of one master, or of any master if none is given, whose names hold a text, in name order
 proc macros_of {master text} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [string map {\\ {}} [$inst getName]]
-        if {[[$inst getMaster] getName] eq $master && ($text eq "" || [string first $text $name] >= 0)} {
+        if {[[$inst getMaster] isBlock] && ($master eq "" || [[$inst getMaster] getName] eq $master)
+            && ($text eq "" || [string first $text $name] >= 0)} {
             dict set found $name $inst
         }
     }
@@ -105,20 +106,30 @@ foreach column $groups {
 }
 
 # Stack the result banks in the east band, pins facing west
-set results [macros_of fakeram7_128x64 {}]
+# The banks are found by instance path, since the register-file derivative builds them from the value banks' master.
+set results [macros_of "" $::env(RESULT_GROUP_NAME)]
 if {[llength $results] != 4} {
     utl::error FLW 903 "[llength $results] result banks, not 4"
 }
+set columns $::env(RESULT_COLUMNS)
+if {$columns ni {1 2}} {
+    utl::error FLW 904 "RESULT_COLUMNS is $columns, not 1 or 2"
+}
+set per_column [expr {4 / $columns}]
+set result_channel [expr {$columns == 2 ? $::env(RESULT_CHANNEL) : 0.0}]
 set stack 0.0
-foreach inst $results {
+foreach inst [lrange $results 0 [expr {$per_column - 1}]] {
     set stack [expr {$stack + [height_of $inst]}]
 }
-set stack [expr {$stack + 3 * $gap}]
-set x [expr {$core_right - $::env(RESULT_EDGE_GAP) - [width_of [lindex $results 0]]}]
-set y [expr {$core_bottom + ($core_top - $core_bottom - $stack) / 2}]
-foreach inst $results {
-    place_at $inst $x $y R0
-    set y [expr {[[$inst getBBox] yMax] / double($micron) + $gap}]
+set stack [expr {$stack + ($per_column - 1) * $gap}]
+set x [expr {$core_right - $::env(RESULT_EDGE_GAP) - $columns * [width_of [lindex $results 0]] - $result_channel}]
+for {set column 0} {$column < $columns} {incr column} {
+    set y [expr {$core_bottom + ($core_top - $core_bottom - $stack) / 2}]
+    foreach inst [lrange $results [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]] {
+        place_at $inst $x $y R0
+        set y [expr {[[$inst getBBox] yMax] / double($micron) + $gap}]
+    }
+    set x [expr {[[$inst getBBox] xMax] / double($micron) + $result_channel}]
 }
 
 # Report where each macro went

@@ -5,7 +5,8 @@ REGFILE_CHECKS := $(REGFILE_BUILD)/checks
 REGFILE_WRAPPER := regfile/rtl/mxu_sram_1rw_128x64.sv
 REGFILE_PROOF = env WRAPPER=$(1) PROOF_DIR=$(2) timeout 600 yosys -q -l $(2)/yosys.log -c regfile/wrapper_miter.tcl
 
-.PHONY: regfile_sources regfile_sources_fails wrapper_proof wrapper_proof_fails regfile_function
+.PHONY: regfile_sources regfile_sources_fails wrapper_proof wrapper_proof_fails wrapper_proof_fails_read_enable
+.PHONY: regfile_function
 
 # Sources against the base's, where only the result bank wrapper may differ
 regfile_sources:
@@ -40,3 +41,12 @@ wrapper_proof_fails:
 regfile_function: regfile_sources
 	signoff run signoff/mxu_regfile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_BUILD)/regfile_function
+
+# Show the proof failing on the mutant that the locked bench lets through: the read enable inverted
+wrapper_proof_fails_read_enable:
+	mkdir -p $(REGFILE_CHECKS)/inverted_read
+	sed -e 's/\.ren_in(enable & ~write)/.ren_in(~(enable \& ~write))/' $(REGFILE_WRAPPER) > $(REGFILE_CHECKS)/inverted_read.sv
+	! cmp -s $(REGFILE_WRAPPER) $(REGFILE_CHECKS)/inverted_read.sv
+	! $(call REGFILE_PROOF,$(REGFILE_CHECKS)/inverted_read.sv,$(REGFILE_CHECKS)/inverted_read) \
+	    > $(REGFILE_CHECKS)/inverted_read.log
+	grep -E '^FAIL wrapper proof: [0-9]+ of 8256 pairs unproven \(read_data' $(REGFILE_CHECKS)/inverted_read.log

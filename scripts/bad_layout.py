@@ -129,10 +129,39 @@ def via_shift(text, place):
     return text[:found.start()] + found.group(1) + str(int(found.group(2)) + 1000) + found.group(3) + text[found.end():], 1
 
 
+def macro_flip(text, name):
+    # Mirror the first macro whose name holds the text about the y axis, which turns its pins the other way
+    found = re.compile(r"^(\s*- \S*" + re.escape(name) + r"\S* fake\w+ \+ (?:FIXED|PLACED|FIRM) \( -?\d+ -?\d+ \) )N( ;)", re.M).search(text)
+    if not found:
+        return text, 0
+    return text[:found.start()] + found.group(1) + "FN" + found.group(2) + text[found.end():], 1
+
+
+def bar_vias_remove(text, name):
+    # Take away the VDD vias to M5 on the lowest supply bar of the first macro whose name holds the text
+    macro = re.compile(r"^\s*- \S*" + re.escape(name) + r"\S* fake\w+ \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)", re.M).search(text)
+    if not macro:
+        return text, 0
+    left, bottom = int(macro.group(1)), int(macro.group(2))
+    section = re.search(r"^SPECIALNETS \d+ ;.*?^END SPECIALNETS", text, re.M | re.S)
+    start = re.compile(r"^\s*- VDD \(", re.M).search(text, section.start())
+    end = re.compile(r";\s*$", re.M).search(text, start.end())
+    via = re.compile(r"^\s*NEW M4 0 \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) VIA45\S*\n", re.M)
+    found = [match for match in via.finditer(text, start.end(), end.start())
+             if left <= int(match.group(1)) <= left + 8360 and int(match.group(2)) >= bottom]
+    if not found:
+        return text, 0
+    lowest = min(int(match.group(2)) for match in found)
+    for match in reversed([match for match in found if int(match.group(2)) == lowest]):
+        text = text[:match.start()] + text[match.end():]
+    return text, 1
+
+
 source, target, fault, name = sys.argv[1:5]
 faults = {"pin-south": pin_south, "macro-overlap": macro_overlap, "supply-open": supply_open, "layer-up": layer_up,
           "vt-swap-percent": vt_swap_percent, "strap-remove": strap_remove, "pin-remove": pin_remove,
-          "special-remove": special_remove, "via-shift": via_shift}
+          "special-remove": special_remove, "via-shift": via_shift, "macro-flip": macro_flip,
+          "bar-vias-remove": bar_vias_remove}
 text = open(source).read()
 spoiled, count = faults[fault](text, name)
 if count != 1:

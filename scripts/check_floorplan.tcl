@@ -78,6 +78,7 @@ foreach first $macros {
 verdict channels [expr {[llength $narrow] == 0}] "[llength $narrow] macro pairs closer than 5 um [lrange $narrow 0 1]"
 
 # Check that operand banks face east, result banks face west, and the activation group sits inside
+# Result banks are known by instance path, since the register-file derivative builds them from the value banks' master.
 set wrong {}
 set group_x [dict create]
 foreach macro $macros {
@@ -90,19 +91,18 @@ foreach macro $macros {
         }
     }
     set pins_x [expr {[tcl::mathop::+ {*}$pins_x] / double([llength $pins_x])}]
-    set master [[$macro getMaster] getName]
     set center [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set facing [expr {$pins_x > $center ? "east" : "west"}]
     set name [string map {\\ {}} [$macro getName]]
-    if {[string match fakeregfile* $master]} {
+    if {[string first [setting RESULT_GROUP_NAME] $name] >= 0} {
+        set wanted west
+    } else {
         set wanted east
         foreach group {ACTIVATION WEIGHT} {
             if {[string first [setting ${group}_GROUP_NAME] $name] >= 0} {
                 dict lappend group_x $group $center
             }
         }
-    } else {
-        set wanted west
     }
     if {$facing ne $wanted} {
         lappend wrong "$name faces $facing"

@@ -2,6 +2,7 @@
 """Slot check: a revision's routed DEF against the base's, for the outline, the core, the macros and the signal
 pins, which the abutting tiles see."""
 
+import argparse
 import re
 import sys
 
@@ -21,8 +22,9 @@ def read_def(path):
         right = max(int(row[0]) + int(row[3]) * int(row[5]) for row in rows)
         top = max(int(row[1]) for row in rows)
         layout["core"] = f"{len(rows)} rows from ({left} {bottom}) to ({right} {top})"
+        layout["core extent"] = f"rows from ({left} {bottom}) to ({right} {top})"
     else:
-        layout["core"] = None
+        layout["core"] = layout["core extent"] = None
 
     # Collect the macros by name
     macros = {}
@@ -46,10 +48,51 @@ def read_def(path):
     return layout
 
 
-base_path, revision_path = sys.argv[1:3]
-base = read_def(base_path)
-revision = read_def(revision_path)
+def read_arrangement(path):
+    print(f"SLOT reading {path}", flush=True)
+    banks = {}
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 5:
+            sys.exit(f"SLOT FAIL: {path} line {number}: expected name, master, x, y and orientation")
+        name, master, x, y, orient = fields
+        banks[name] = (master, int(x), int(y), orient)
+    return banks
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("base")
+parser.add_argument("revision")
+parser.add_argument("--results", help="places of the result banks, which then need not be the base's")
+parser.add_argument("--result-path", default="drain.result_banks")
+arguments = parser.parse_args()
+base = read_def(arguments.base)
+revision = read_def(arguments.revision)
 failures = 0
+items = ["outline", "core", "macros", "pins"]
+
+# Take the result banks out of the comparison with the base, and compare them with their arrangement
+# Macros of other sizes cut the rows into other pieces, so only the rows' extent is compared.
+if arguments.results:
+    for layout in (base, revision):
+        layout["core"] = layout["core extent"]
+    wanted = read_arrangement(arguments.results)
+    theirs = {name: place for name, place in base["macros"].items() if arguments.result_path in name}
+    ours = {name: place for name, place in revision["macros"].items() if arguments.result_path in name}
+    for name in theirs:
+        del base["macros"][name]
+    for name in ours:
+        del revision["macros"][name]
+    differ = sorted(name for name in set(ours) | set(wanted) if ours.get(name) != wanted.get(name))
+    same = not differ and len(wanted) == 4
+    detail = f"{len(ours)} result banks in the revision, {len(wanted)} in the arrangement, {len(differ)} differ"
+    if differ:
+        detail += f"; first {differ[0]}: {ours.get(differ[0])} against {wanted.get(differ[0])}"
+    print(f"{'PASS' if same else 'FAIL'}  {'results':8s} {detail}")
+    failures += not same
+    items.append("results")
 
 # Compare the outline and the core
 for item in ("outline", "core"):
@@ -70,6 +113,9 @@ for item in ("macros", "pins"):
     failures += not same
 
 if failures:
-    print(f"SLOT FAIL: {failures} of 4 items differ from the base")
+    print(f"SLOT FAIL: {failures} of {len(items)} items differ from the base" + (" or the arrangement" if arguments.results else ""))
     sys.exit(1)
-print("SLOT PASS: outline, core, macros and signal pins as in the base")
+if arguments.results:
+    print("SLOT PASS: outline, core, operand banks and signal pins as in the base, result banks as arranged")
+else:
+    print("SLOT PASS: outline, core, macros and signal pins as in the base")
