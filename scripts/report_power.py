@@ -9,8 +9,8 @@ import os
 import re
 import sys
 
-# Sign-off adds the macros' assumed power (12 x 1.2 and 4 x 0.8 mW) to the total, and the instance table holds
-# only the switching of their read-data nets.
+# Sign-off adds the macros' assumed power (12 x 1.2 and 4 x 0.8 mW, or 16 x 1.2 mW with the result banks on the
+# register file) to the total, and the instance table holds only the switching of their read-data nets.
 MACRO_ASSUMED_MW = 12 * 1.2 + 4 * 0.8
 SUPPLY_V = 0.63
 CLOCK_HZ = 1.067e9
@@ -22,7 +22,7 @@ GROUPS = {"tree": "clock_power_mw", "gate": "clock_power_mw", "flop": "sequentia
           "repair": "combinational_power_mw", "macro": "macro_power_mw"}
 GROUP_NAMES = {"clock_power_mw": "clock buffers and gates", "sequential_power_mw": "flip-flops",
                "combinational_power_mw": "logic, hold and repair buffers",
-               "macro_power_mw": "17.6 plus macro read data"}
+               "macro_power_mw": "assumed macro power plus macro read data"}
 REPAIR = re.compile(r"^(rebuffer|split|input|output|wire|max_length|max_cap|load_slew|fanout)\d+$")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
@@ -182,12 +182,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("signoff_dir")
     parser.add_argument("--csv")
+    parser.add_argument("--macro-mw", type=float, default=MACRO_ASSUMED_MW)
+    parser.add_argument("--without-figures", action="store_true",
+                        help="sum the instance table where sign-off's power check gave no figures")
     args = parser.parse_args()
     folder = args.signoff_dir
+    macro_mw = args.macro_mw
 
     # Read sign-off's own files
     print(f"POWER reading {folder}")
-    figures = read_figures(folder)
+    figures = None if args.without_figures else read_figures(folder)
     rows = read_instances(folder)
     print(f"POWER {len(rows)} instances in power/instances.tsv")
     rates = read_activity(folder)
@@ -299,8 +303,7 @@ def main():
     for name, row in rows.items():
         add(table, classes[name], row)
         groups[GROUPS.get(kinds[name])] += row[4]
-    groups["macro_power_mw"] += MACRO_ASSUMED_MW
-    cell_power = figures["power_mw"] - MACRO_ASSUMED_MW
+    groups["macro_power_mw"] += macro_mw
     total = sum(entry[4] for entry in table.values())
     print(f"POWER {len(table)} classes, {unattributed} logic cells unattributed (they reach no register, "
           "clock gate enable or macro input)")
@@ -334,13 +337,15 @@ def main():
     nets.sort(reverse=True)
 
     # Print the figures, the classes and the busiest nets
-    print("\nSign-off figures (mW)")
-    for key in FIGURES:
-        print(f"  {key:26s} {figures[key]:9.3f}")
-    print(f"  {'cell power (power - 17.6)':26s} {cell_power:9.3f}")
+    if figures:
+        cell_power = figures["power_mw"] - macro_mw
+        print("\nSign-off figures (mW)")
+        for key in FIGURES:
+            print(f"  {key:26s} {figures[key]:9.3f}")
+        print(f"  {f'cell power (power - {macro_mw:.1f})':26s} {cell_power:9.3f}")
     print("\nSign-off groups from the classes (mW)")
     for key, text in GROUP_NAMES.items():
-        print(f"  {key:26s} {groups[key]:9.4f}  {text}, sign-off {figures[key]:.4f}")
+        print(f"  {key:26s} {groups[key]:9.4f}  {text}" + (f", sign-off {figures[key]:.4f}" if figures else ""))
     print(f"\n{'Class':58s} {'count':>6s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'total':>9s}")
     for key in sorted(table):
         entry = table[key]
@@ -370,7 +375,7 @@ def main():
             writer = csv.writer(handle)
             writer.writerow(["section", "name", "count", "internal_mw", "switching_mw", "leakage_mw", "total_mw",
                              "cap_ff", "toggles_per_cycle", "fanout", "driver_cell", "net_class"])
-            for key in FIGURES:
+            for key in FIGURES if figures else []:
                 writer.writerow(["signoff", key, "", "", "", "", f"{figures[key]:.6f}"])
             for key in sorted(table):
                 entry = table[key]
@@ -379,6 +384,12 @@ def main():
                 writer.writerow(["net", net, "", "", f"{power:.6f}", "", "", f"{cap:.3f}", f"{toggles:.4f}",
                                  fanout, cell, kind])
         print(f"POWER wrote {args.csv}")
+
+    # Give the instance table's total where sign-off has no figures to compare
+    if not figures:
+        print(f"POWER TOTAL: {total + macro_mw:.4f} mW, the instance table's {total:.4f} mW and the macros' assumed "
+              f"{macro_mw:.1f} mW; sign-off gave no power figures to compare the classes with")
+        return
 
     # Fail when the classes do not add up
     if abs(total - cell_power) > 0.01:
