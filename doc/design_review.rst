@@ -409,3 +409,68 @@ listed with its fix and the test or run that covers it.
        the start DEF; ``make grid_checks``: the bump check passing on start
        and changed layouts with their own points and failing with the
        other's (run 022)
+
+Review of the register-file derivative
+--------------------------------------
+
+The plan for the register-file derivative (specification, section The
+register-file derivative) carries two review findings. Each is listed with
+its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - The floorplan check decided a macro's facing from its master (every
+       register file faces east, as the operand banks do), and the slot
+       check compared each macro's master, origin and orientation with the
+       base's routed layout. The four result banks become register files at
+       R0 facing west and move, so the floorplan check would report 4 of 16
+       macros facing the wrong way and the slot check 4 differing, and the
+       macro script, looking for the SRAM's master, would stop with its
+       error 903.
+     - serious
+     - The macro script, the floorplan check and the slot check pick the
+       result banks by instance path (``RESULT_GROUP_NAME``). The slot check
+       compares the 12 operand banks with the base's and the result banks
+       with the chosen arrangement (``regfile/result_banks.txt``). Each
+       check fails once on a bad input, and the released revisions' results
+       stay as they were.
+     - ``make REVISION=regfile regfile_check``: the floorplan check passing
+       and failing with one result bank mirrored, the slot check passing and
+       failing with one result bank and with one bitmap bank moved; the
+       base's floorplan DEF byte for byte as before (run 024); the released
+       DEFs byte for byte in the release run of ``make signoff``
+   * - R27
+     - The base's starting content is 6,914 um2 of cells (801 tie cells among
+       them), 148 um2 of taps and 4,628 um2 of macros, 50.1% of the
+       23,354 um2 core. The derivative's macros come to 4,307 um2, with 256
+       more tie cells and a few more taps, about 48.7 to 48.8%. Holding the
+       floorplan check to the derivative's own figure would lower the
+       requirement's 50% through a setting that the project owns.
+     - minor
+     - The check keeps the requirement's 50%. The derivative's figure is a
+       listed miss with its cause (the slot fixes the outline and the
+       register files are 321 um2 smaller than the SRAMs), and the design is
+       neither padded nor cut.
+     - ``make REVISION=regfile check_floorplan``: 48.8%, 1.2 points from
+       50%, reported as the listed miss (run 024); README and results list it
+
+Minor findings, taken into the plan: the 5 um macro spacing leaves one
+column of four result banks 1.7 um at each end, so two columns of two were
+laid out against it and judged at global route (run 024). The equivalence
+tool compares macros at their pins and cannot pair two different macros, so
+the wrappers are proved by a miter with the locked models and equal contents
+as the invariant. Each result bank's feed now drives two clock pins, and
+every SRAM clock pin is held to 60 ps at TT on sign-off's parasitics
+(``make sram_clock_slew``). The requirements name single-port result banks,
+so the specification records this revision's deviation and its reason. A
+read of a row in the cycle after its write, a READ during the drain's
+writes, a row past the end, scan shift, resets and APB behave as in the
+base, which the wrapper proof and the locked bench cover.

@@ -5,7 +5,10 @@ Lavender-MXU is a hard block of 157.14 x 157.14 um in the ASAP7 kit, with
 16 SRAM macros inside, two clocks (``clk`` and ``pclk``) and its supplies on
 an M9 mesh. It ships in five revisions with the same ports, pins, outline,
 macro placement, bump map and, from release 1.5, M9 power pattern, so each
-drops into the same slot of the array. A sixth, compact revision has the
+drops into the same slot of the array. A sixth, the register-file derivative,
+drops into the same slot with the same pins, bumps and M9 pattern, and builds
+its result banks from the register file (see `Register-file derivative`_).
+A seventh, compact revision has the
 base's function and ports in a
 138.24 um square for a smaller die, with pins, bump map and grid of its own
 (see `Compact revision`_).
@@ -55,6 +58,11 @@ and the layout in the specification.
      - build/flow/handoff/lowpower/
      - a layout of its own in the base's slot (run 019), releases 1.4 and 1.5
        (runs 020 and 022), byte for byte the same
+   * - Register-file derivative
+     - 1.067 GHz (0.937 ns)
+     - build/flow/handoff/regfile/
+     - a layout of its own in the base's slot, with register-file result
+       banks (run 024)
 
 Every revision runs ``pclk`` at 100 MHz. Each folder holds the same set of
 views. The 1.2 GHz revision has its own cells, clock tree and wiring, so its
@@ -809,10 +817,94 @@ so the patterns of the base do not apply. The 25 new clock gates take their
 test enable from ``scan_en``, as the RTL's gates do, so shift clocks every
 register.
 
+Register-file derivative
+------------------------
+
+The register-file derivative drops into the base's slot with the base's
+outline, core, pins (positions, layers, shapes and order), bump map and M9
+pattern (nine straps and nine supply pins per rail, as in the other slot
+revisions), the same ports, functions, clocks, modes and port budgets, and
+software sees the base exactly. It is built for a part whose memory list
+holds the two 1R1W register files and no single-port SRAM. What differs for
+you is below.
+
+**Macros.** The four result banks are ``fakeregfile_128x64``, the operand
+value banks' macro, used as a single port, in one column in the east band
+(x 136.674 um, R0, pins facing west). The operand banks stand where the
+base has them.
+
+.. list-table:: Macros of the derivative
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Assumed power
+   * - ``fakeregfile_128x64``
+     - ``groups[0..1].opbuf.value_banks[0..3].sram.macro``,
+       ``drain.result_banks[0..3].sram.macro``
+     - 1.2 mW each, 19.2 mW for the 16 macros
+   * - ``fakeregfile_64x64``
+     - ``groups[0..1].opbuf.bitmap_banks[0..1].sram.macro``
+     - 1.2 mW each
+
+The macros' assumed power is 19.2 mW against the other slot revisions'
+17.6 mW, and the workload takes about 32.3 mW at SS against the base's
+30.4 mW (estimates), so plan the supply for the larger figure.
+
+**IR.** The flow's IR check reads 2.07% on VDD and 2.28% on VSS at the
+slot's supply points on the routed layout. Sign-off's IR check cannot run on
+this revision (results, section Open); the flow's check reads 0.29 and 0.19
+points under sign-off's on the base's layout with the same grid and points,
+so take about 2.4% and 2.5% and leave the top about 0.6 points on VDD and
+0.5 points on VSS. These are estimates.
+
+**Clocks and timing models.** The tree is the revision's own. Insertion at
+SS is at most 280.4 ps at the registers and 325.5 ps at the SRAM clock pins
+(350 allowed), and every SRAM clock pin, read and write, stays at or under
+56.6 ps of slew at TT. The largest entries of the functional models that
+moved the most against the base's:
+
+.. list-table:: Timing model arcs (ps, largest table entry)
+   :header-rows: 1
+
+   * - Arc
+     - Base, SS
+     - Derivative, SS
+     - Base, FF
+     - Derivative, FF
+   * - ``clk`` to ``drain_valid``
+     - 809
+     - 871
+     - 431
+     - 440
+   * - ``clk`` to ``drain_last``
+     - 679
+     - 755
+     - 368
+     - 374
+   * - ``drain_ready`` setup to ``clk``
+     - 149
+     - 279
+     - 121
+     - 150
+   * - ``clk`` to ``drain_data``
+     - 711
+     - 716
+     - 347
+     - 355
+
+Every output arc stays inside the port budgets, which sign-off checks on the
+block. ``drain_ready`` has its worst path into the result banks' read
+enables and needs up to 130 ps more setup at SS than in the base, so time
+your top again with these models.
+
+**Scan.** The chains keep their ports and lengths, but their order is this
+layout's own, so the patterns of the base do not apply.
+
 Building and checking the views
 -------------------------------
 
-``make handoff`` writes the views of all five revisions and checks each.
+``make handoff`` writes the views of all seven revisions and checks each.
 The base views come from the routed database of the flow. The ECO views need
 the ECO's routed database, which ``make eco`` writes, and the 1.2 GHz views
 that revision's, which ``make revision_1200`` writes. Stepping B's views
@@ -858,9 +950,11 @@ The check compares the views with the routed DEF and fails on any fault.
 ``fill_valid`` removed and with ``VSS`` removed, and on the 1.2 GHz abstract
 with ``drain_last`` removed and with ``VDD`` removed, and on stepping B's
 abstract with ``apb_pslverr`` removed and with ``VSS`` removed, and on the
-compact abstract with ``cmd_valid`` removed and with ``VDD`` removed, and
-on the low-power abstract with ``drain_valid`` removed and with ``VSS``
-removed, and passes only when ``lef-ports`` and ``lef-supplies`` fail. It
+compact abstract with ``cmd_valid`` removed and with ``VDD`` removed, on
+the low-power abstract with ``drain_valid`` removed and with ``VSS``
+removed, and on the derivative's abstract with ``drain_data[127]`` removed
+and with ``VDD`` removed, and passes only when ``lef-ports`` and
+``lef-supplies`` fail. It
 also runs the check on a copy of the base's changed layout whose new VSS
 strap at 150 um has lost its pin, with an abstract written from that copy,
 and passes only when ``lef-supplies`` passes and ``lef-straps`` fails, since

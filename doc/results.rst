@@ -3,9 +3,10 @@ Lavender-MXU results
 
 Lavender-MXU is one tile of an inference accelerator's matrix unit, a
 dual-sparse INT8 matrix product on an array of 8 lanes by 4 columns with 16
-SRAM macros, built as one flat block in the ASAP7 kit. It ships in six
-revisions. Five of them have the same outline, pins, macro placement and bump
-map, so each drops into the same slot of the array:
+SRAM macros, built as one flat block in the ASAP7 kit. It ships in seven
+revisions. Six of them have the same outline, pins and bump map, so each
+drops into the same slot of the array, and five of those also the same macro
+placement:
 
 * The base runs at 1.067 GHz (0.937 ns).
 * The ECO revision runs at 1.1 GHz (0.909 ns), by a timing ECO on the base's
@@ -19,6 +20,10 @@ map, so each drops into the same slot of the array:
   of cell power on the workload against the base's 12.81 mW, from a netlist
   with clock gates on register enables and a layout made for power, with an
   M9 strap pair under each bump column that the base's mesh misses.
+* The register-file derivative runs the base's function at 1.067 GHz with
+  its four result banks on the 1R1W register file, the operand value banks'
+  macro, for a part whose memory list has no single-port SRAM. Its result
+  banks stand in one column in the east band.
 
 From release 1.5 the base, ECO, 1.2 GHz and stepping B layouts carry the same
 two strap pairs, with their supply pins and V8 vias, by a change of the M9
@@ -26,12 +31,12 @@ and V8 masks alone (the grid's metal-only change), so all five slot
 revisions present one M9 power pattern and every bump of the slot's map lies
 over a strap of its own rail.
 
-The sixth, compact revision lays out the base's function at 1.067 GHz in a
+The seventh, compact revision lays out the base's function at 1.067 GHz in a
 138.24 um square (19,110 um2, 22.6% below the base's 24,693 um2) at 65%
 starting utilization, with pins in the base's order and a bump map and grid
 of its own, for a smaller die. It does not fit the base's slot.
 
-This page holds every figure of the six revisions, how each is measured and
+This page holds every figure of the seven revisions, how each is measured and
 what is still open. A figure names the run that made it. SRAM timing, power
 and IR drop rest on the kit's typical-only SRAM views and are estimates.
 "Sign-off" names a check of the sign-off command. The other figures come from
@@ -663,6 +668,115 @@ before.
      - 14 checks pass, and fail on an abstract without ``drain_valid`` and one without ``VSS``
      - ``make handoff_lowpower``, ``handoff_check_fails``
 
+Register-file derivative, 1.067 GHz
+-----------------------------------
+
+Figures from run 024 (the settings of commit c7fbb66, the released RTL with
+the register-file result bank wrapper, 8 threads), read with the full
+sign-off run on that layout and the project's own scripts. Sign-off's power
+and IR checks cannot run on it (signoff/pending), so the project's stand-ins
+are given. Figures that touch the macros are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+     - Measured by
+   * - Setup at SS, every mode
+     - no negative slack
+     - +23.0 ps (func), +284.1 ps (shift); the flow's routed +18.3 ps
+     - sign-off, ``slack``; the flow's final report
+   * - Hold at SS and FF, every mode
+     - no negative slack
+     - +6.9 ps (FF, shift), +7.6 ps (FF, func), +28.8 ps (SS)
+     - sign-off, ``slack``
+   * - Clock insertion delay, every corner
+     - at most 350 ps
+     - SS 280.4 ps at registers, 325.5 ps at SRAM clock pins; TT 204.9 and 238.2 ps; FF 165.0 and 190.6 ps
+     - ``make REVISION=regfile clock_report``
+   * - Clock skew, every corner; port registers
+     - none set; port registers within 46.9 ps of their mean
+     - 41.0 ps (SS), 28.7 ps (TT), 24.2 ps (FF); port registers within 12.3 ps (SS)
+     - ``make REVISION=regfile clock_report``; sign-off, ``clocks``
+   * - Clock slew at TT
+     - at most 60 ps, SRAM clock pins included
+     - 30.6 ps at register clock pins (sign-off); 56.6 ps at an SRAM clock pin on sign-off's parasitics
+     - sign-off, ``clocks``; ``make sram_clock_slew``
+   * - SLVT share of cells
+     - at most 32%
+     - 4.0% (LVT 16.5%, RVT 79.5%)
+     - ``make REVISION=regfile utilization_route``
+   * - Static IR drop per rail, SS
+     - at most 3%
+     - sign-off's check cannot run (tool row); the flow 2.42% and 2.23% at placement, 2.07% and 2.28% routed, at the slot's supply points
+     - ``make REVISION=regfile ir_place ir_route``
+   * - Power on the workload
+     - none set
+     - 32.26 mW: the macros' assumed 19.2 mW and 13.06 mW of cells (clock 2.80, sequential 4.22, logic 6.00 mW), from sign-off's instance table
+     - ``make power_breakdown SIGNOFF_DIR=build/signoff/mxu_regfile``
+   * - M9 straps and pattern
+     - the slot's, nine straps and pins per rail
+     - 9 straps each under every bump column; 198 M9 and V8 shapes as the five slot layouts
+     - ``make REVISION=regfile check_straps regfile_pattern``
+   * - Slot: outline, core, operand banks, pins
+     - the base's
+     - 0 changes against the routed base; result banks as in regfile/result_banks.txt
+     - sign-off, ``frozen``; ``make REVISION=regfile check_slot``
+   * - Result banks
+     - R0, pins facing west; every M4 supply bar joined to M5
+     - one column at x 136.674 um; 132 vias per rail and bank, on all 44 bars
+     - ``make REVISION=regfile check_floorplan regfile_supply_vias``
+   * - Utilization
+     - 50% starting
+     - 48.8% at the floorplan, a listed miss; 51.4% routed
+     - ``make REVISION=regfile check_floorplan``, ``utilization_route``
+   * - Cells
+     - about 48,000 (ceiling 96,000)
+     - 45,759 synthesized, 52,678 routed
+     - sign-off, ``size``, ``placement``
+   * - Hold buffers
+     - none set
+     - 3,385 (292.4 um2): 659 on scan shift paths, 1,408 register to macro (1,200 at the result banks), 1,318 other
+     - ``make REVISION=regfile hold_buffers regfile_banks``
+   * - Global route after repair
+     - none set
+     - 4 edges over capacity (base 4), 10 before repair
+     - the flow's log
+   * - Dense K=256 tile, K=256 at 50% density
+     - 256 and 160 cycles
+     - 256, 134
+     - sign-off, ``goals``
+   * - DRC, LVS, routing
+     - clean
+     - 0 violations (13 stock-block rules not judged, 26,288 markers, 52 of 256 windows), LVS clean, 0 router violations
+     - sign-off, ``drc``, ``lvs``, ``routing``
+   * - Coverage, mutants
+     - 90% lines and branches; 85% and 70% of mutants
+     - 100%, 100%; 29 of 30, 19 of 20
+     - sign-off, ``coverage``, ``mutants``
+   * - Wrapper against the released wrapper
+     - proved
+     - 8,256 pairs proven by induction from equal memories, in about 4 s; fails with the enables swapped and with the read enable inverted
+     - ``make wrapper_proof wrapper_proof_fails wrapper_proof_fails_read_enable``
+   * - Sources against the released ones
+     - one file changed
+     - 1 of 19 files differs, every other key equal
+     - ``make regfile_sources regfile_sources_fails``
+   * - Equivalence with the derivative's RTL
+     - proved
+     - routed netlist proved; sign-off's equiv and rtl pass, 1,349 of 24,469 compare points on random cycles
+     - ``make REVISION=regfile regfile_scripts``; sign-off, ``equiv``, ``rtl``
+   * - Scan shift, all 11 chains, and no X after reset
+     - pass
+     - pass
+     - ``make REVISION=regfile regfile_scripts``
+   * - Views
+     - the view check passes
+     - 16 checks pass, nine M9 supply pins per rail; fails on an abstract without ``drain_data[127]`` and one without ``VDD``
+     - ``make handoff_regfile``, ``handoff_check_fails``
+
 The grid's metal-only change
 ----------------------------
 
@@ -886,6 +1000,10 @@ The make targets below rebuild the layouts and run these scripts.
      - The checks of the change on each of the four: straps and supply pins, supply points old and new, the DEF comparison with its start, the five slot layouts' M9 and V8 pattern, insertion and skew against the start, and the timing models against the start layouts' views (build/flow/handoff/start_*), each with its failing case.
    * - ``make grid_frozen grid_parasitics grid_drc_windows sram_clock_slew``
      - After the sign-off runs: the metal-only frozen check of the ECO, 1.2 GHz and stepping B revisions (``--only frozen``), the nets whose parasitics changed in the flow's and sign-off's extraction, the DRC windows over the new straps, and the SRAM and register clock slew at TT and SS on sign-off's extraction of all six revisions.
+   * - ``make revision_regfile revision_regfile_scripts``
+     - The register-file derivative to GDS (build/flow/results/asap7/mxu/columns4_regfile/, ``REVISION=regfile`` for its stages), then its own checks (``make REVISION=regfile regfile_scripts``): scan shift, the four-state check and equivalence on its routed netlist, insertion, skew and clock slew at SS, TT and FF, utilization with the SLVT limit, the floorplan (with the starting utilization's listed miss), strap, layer, bump and slot checks, hold buffers, the result banks' paths and hold buffers, their supply vias, the IR checks and the slot's M9 pattern, each with its failing case.
+   * - ``make wrapper_proof regfile_sources regfile_function``
+     - The result bank wrapper proved against the released one, the derivative's sources against the released ones, and the sign-off command's lock, design, bench, coverage and mutants on signoff/mxu_regfile.toml. The first two and their failing cases are part of ``make check``, with the derivative's floorplan and placement checks (``make REVISION=regfile regfile_check``).
    * - ``make check_bumps``
      - The IR drop check's supply points against the bump map on the routed outline.
    * - ``make timing_STAGE utilization_STAGE clock_report image_route eco_image eco_map``
@@ -962,6 +1080,31 @@ Open
 ----
 
 Each item below says what limits it.
+
+* The register-file derivative's starting utilization is 48.8%, 1.2 points
+  under the requirements' 50%, a listed miss: the slot fixes its outline and
+  its result banks are 321 um2 smaller than the SRAMs, and it is neither
+  padded nor cut (R27). The floorplan check keeps 50% and reports the miss.
+* Sign-off's power and IR checks cannot run on the register-file derivative:
+  they stop on the locked limits' assumed power for ``fakeram7_128x64``, a
+  macro that this layout lacks, and an included key cannot be dropped. Both
+  stand as 'tool:' rows of signoff/pending, so its sign-off is SIGNOFF OPEN
+  on them alone. The stand-ins are the breakdown of sign-off's own power
+  table with the register files' assumed 19.2 mW (32.26 mW) and the flow's
+  IR check at the slot's supply points (2.07% VDD and 2.28% VSS routed),
+  which reads 0.2 to 0.3 points under sign-off on the same grid, so the IR
+  left to the top is about 0.6 points on VDD and 0.5 on VSS, an estimate.
+* The locked bench lets one mutant of the derivative's wrapper through: the
+  read enable inverted in result bank 2, which by reasoning returns a stale
+  row only on the first beat of a READ whose first rows lie in bank 2. No
+  READ of the bench exposes it, and the bench is locked, so this is a listed
+  weakness of the bench; the wrapper proof fails on the mutant
+  (``make wrapper_proof_fails_read_enable``).
+* The register-file derivative has 1,408 register-to-macro hold buffers
+  against the base's 865. 1,200 of them stand in front of 258 inputs of the
+  result banks, about 4.7 each for the macros' 50 ps of hold, and the
+  arrangement of the banks changed that count by 88 at most (run 024). Its
+  hold at FF is +6.9 ps against the base's +9.4 ps.
 
 * Sign-off's rtl check rests 1,381 of 24,181 compare points (the activation
   stream's mask-bank byte ends) on 20,000 random cycles rather than a proof,

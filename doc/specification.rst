@@ -1794,3 +1794,255 @@ timing models by at most 1.72 ps. Sign-off's frozen check passes 21 of the 22
 items of the metal-only table and lists the new V8 vias under M8, the layer
 of their lower landing; that item stays open as a 'tool:' row, with the
 project's DEF comparison standing in.
+
+The register-file derivative
+----------------------------
+
+The accelerator's next part is built from a memory list that holds the two
+1R1W register files, ``fakeregfile_128x64`` and ``fakeregfile_64x64``, and
+not the single-port ``fakeram7_128x64``. The derivative is the base's tile
+with its four result banks on ``fakeregfile_128x64``, the macro of the
+operand value banks, so that it uses two memory types instead of three. It
+runs at 1.067 GHz, drops into the base's slot, and is the base cycle for
+cycle: software, the sequencer and the bench see no difference, and the
+locked bench and cases are the base's. It is revision ``regfile``, laid out
+in ``columns4_regfile`` and signed off with ``signoff/mxu_regfile.toml``.
+
+Deviation from the requirements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements name single-port result banks (Function, the drain). This
+revision alone builds them from the register file, used as a single port,
+because the memory list of the part that it goes into has no single-port
+SRAM. Every other revision keeps the single-port banks.
+
+Memories and the wrapper
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Macros of the derivative
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Assumed power
+   * - ``fakeregfile_128x64`` (value and result banks)
+     - 12
+     - 8.36 x 33.60
+     - 1.2 mW each
+   * - ``fakeregfile_64x64`` (bitmap banks)
+     - 4
+     - 8.36 x 28.00
+     - 1.2 mW each
+
+The macros' assumed power rises from 17.6 to 19.2 mW. The register file's
+210 signal pins (two clocks, two enables, two 7-bit addresses, 64 data in,
+64 mask bits, 64 data out) lie on its west edge on M4, against the SRAM's
+138, and the four result banks together take 321 um2 less than the SRAMs.
+
+Only the result bank wrapper changes. ``regfile/rtl/mxu_sram_1rw_128x64.sv``
+keeps the module name, ports and instance path
+(``drain.result_banks[N].sram.macro``) of the released wrapper, so the
+constraints, scan and scripts that name them carry over. The design file
+``design_regfile.json`` names it in place of ``rtl/mxu_sram_1rw_128x64.sv``,
+and the released ``rtl/`` does not change.
+
+.. list-table:: Wrapper mapping
+   :header-rows: 1
+
+   * - Register file pin
+     - Driven by
+   * - ``rclk``, ``wclk``
+     - ``clk``
+   * - ``ren_in``
+     - ``enable`` and not ``write``
+   * - ``wen_in``
+     - ``enable`` and ``write``
+   * - ``raddr_in``, ``waddr_in``
+     - ``address``
+   * - ``wdata_in``
+     - ``write_data``
+   * - ``wmask_in``
+     - all 64 bits 1
+   * - ``rdata_out``
+     - ``read_data``
+
+The two wrappers behave alike. The single-port SRAM writes the row when
+``enable`` and ``write`` are high, reads it when ``enable`` is high and
+``write`` low, and otherwise holds its read data. The register file writes
+the masked bits when ``wen_in`` is high, reads the row as it stood before the
+edge when ``ren_in`` is high, and holds its read data while ``ren_in`` is
+low. With every mask bit 1 and the enables above, a bank never reads and
+writes at one edge, so the two wrappers with their models change the same
+row to the same value and put out the same data at every edge from equal
+contents. A read in the cycle after a write of the same row sees the write,
+since both clock pins share one feed. ``make wrapper_proof`` proves this with
+a miter of the two wrappers and their models, each memory word and the read
+data register of one equal to the other's as the invariant, by induction, so
+the proof holds for every cycle. The project's equivalence tool compares
+macros at their pins and cannot pair two different macros, so the proof uses
+the open synthesis tool's own equivalence commands (tools/README.rst). It is
+seen to fail on a wrapper with its enables swapped, and on the inverted read
+enable that survives the mutant run (see below). ``make regfile_sources``
+compares the derivative's design file and sources with the released ones
+and finds one file changed, and fails on a design file with a second file
+changed.
+
+The locked bench passes on the derivative's RTL with the base's figures:
+256 cycles for the dense K = 256 tile and 134 for the K = 256 tile at 50%
+density, 100% of lines and branches, 29 of 30 mutants and 19 of 20 in
+control logic killed. The control survivor is the base's own (value slot 2
+loads when nothing enters it). The new survivor inverts the wrapper's read
+enable in result bank 2, so that the bank reads in every cycle except its own
+reads and holds its data through them. Within a READ each read of bank 2 is
+of the row that its address already pointed to in the cycle before, because
+a beat reads two consecutive rows and the beat before holds a row of the
+same group of four. The first beat of a READ is different: the cycle before
+it still holds the previous READ's row counters, so a READ whose first beat
+includes bank 2 returns a stale row unless the old address points at the same
+row. No READ of the locked bench exposes it, so this is a listed weakness of
+the bench, found by reasoning and not by a run. The wrapper proof fails on that
+mutant.
+
+Floorplan
+~~~~~~~~~
+
+The outline is the slot's, not solved from the content: a 157.14 um square
+die, the base's core (2.16 to 154.98 um), the 444 signal pins where and in
+the order the base has them (``flow/slot_pins.tcl`` reads the base's placed
+DEF), the slot's bump map, and the slot's M9 pattern with nine straps and
+nine supply pins per rail (``flow/pdn_lowpower.tcl``). The 12 operand banks
+stand where the base has them.
+
+The four result banks stand in the east band in one column, unmirrored (R0)
+with their pins facing west towards the drain logic, 10 um from the core's
+east edge as in the base. At 33.6 um tall with the 5 um gaps the column is
+149.4 um tall in the 152.82 um core, 1.73 um from its bottom and 1.57 um from
+its top. The drain link's output registers stay between the column and the
+east edge across from the drain pins, reached through the gaps and over the
+banks on M5 to M7, since the register file blocks M1 to M4 alone. The macro
+script (``RESULT_COLUMNS``) also builds two columns of two with a 7 um
+channel for the east column's pins. Both were taken to global route
+(run 024):
+
+.. list-table:: Result bank arrangements at global route (run 024, 4 threads)
+   :header-rows: 1
+
+   * - Figure
+     - One column of four
+     - Two columns of two
+   * - Setup at SS, worst (flow)
+     - +14.0 ps
+     - +10.3 ps
+   * - Setup into the banks / out of the banks at SS
+     - +42.0 / +348.8 ps
+     - +87.9 / +380.0 ps
+   * - Hold at FF, worst / into the banks
+     - +10.8 / +32.2 ps
+     - +8.8 / +22.5 ps
+   * - Hold buffers, in all / in front of the banks' inputs
+     - 3,385 / 1,200
+     - 3,225 / 1,112
+   * - Global-route edges over capacity after repair
+     - 4, all in the west band
+     - 7, all in the west band
+
+Neither arrangement crowds the banks' pin faces, and the paths out of the
+banks into the drain link's registers keep over 340 ps in both. The single
+column is kept for its 3.7 ps of setup slack and because it leaves the array
+15 um more width. The pair of columns saves 88 hold buffers at the banks.
+
+The macro script, the floorplan check and the slot check find the result
+banks by instance path (``RESULT_GROUP_NAME``), since they share their master
+with the value banks. The floorplan check wants them facing west and the
+operand banks facing east, and fails on a layout with one result bank
+mirrored. The slot check compares the 12 operand banks with the base's
+routed layout and the result banks with ``regfile/result_banks.txt``, and
+fails on a layout with one result bank or one bitmap bank moved. Every
+released revision's floorplan is byte for byte as before.
+
+The M5 straps of the macro grid cross each bank's 44 M4 bars per rail:
+``make REVISION=regfile regfile_supply_vias`` counts 132 vias per rail on
+each result bank, at least one on every bar, and fails on a layout without
+the vias of one bar.
+
+Starting utilization is 48.8% (6,928 um2 of cells, 161 um2 of taps and
+4,307 um2 of macros in the 23,354 um2 core), 1.2 points under the
+requirements' 50%. The slot fixes the outline and the register files are
+321 um2 smaller than the SRAMs, so the derivative is neither padded nor cut,
+and the floorplan check keeps 50% and lists the miss.
+
+Clock
+~~~~~
+
+Each result bank has a read and a write clock pin, so the east band holds
+eight SRAM clock pins instead of four. The clock tree script gives each macro
+one buffer that drives both of its clock pins, as for the operand banks. The
+project's clock report holds every SRAM clock pin to 60 ps at TT on
+sign-off's parasitics, as well as insertion to 350 ps at SS.
+
+Power grid and IR
+~~~~~~~~~~~~~~~~~
+
+The grid is the slot's at every layer, the low-power revision's. The east
+band draws 4.8 mW of assumed macro power instead of 3.2 mW. Sign-off's power
+and IR checks cannot run on this layout: the locked limits give the
+single-port SRAM's assumed power, and sign-off stops on a listed macro that
+the layout lacks (signoff/pending). The project's breakdown of sign-off's own
+instance table (``make power_breakdown``) and the flow's IR check at the
+slot's supply points stand in.
+
+Outcome
+~~~~~~~
+
+.. list-table:: Register-file derivative against the plan (run 024)
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Outcome
+   * - Setup at SS, hold at FF and SS (sign-off)
+     - no negative slack
+     - +23.0 ps (func), +6.9 ps (shift at FF), +28.8 ps (SS); base +27.5, +9.4 and +31.5 ps
+   * - Port registers from their mean at SS (sign-off)
+     - within 46.9 ps
+     - 12.3 ps
+   * - Insertion at SS, registers and SRAM clock pins
+     - at most 350 ps
+     - 280.4 ps and 325.5 ps (base 259.6 and 308.3 ps)
+   * - Skew at SS, late to late
+     - reported against the base and the low-power revision
+     - 41.0 ps (base 24.0 ps, low-power 38.1 ps)
+   * - Clock slew at TT, every SRAM clock pin, sign-off's parasitics
+     - at most 60 ps
+     - 56.6 ps (a value bank's read clock pin); registers 30.6 ps
+   * - SLVT share of cells
+     - at most 32%
+     - 4.0%
+   * - Starting utilization
+     - 50% (about 48.7% expected)
+     - 48.8%, a listed miss; 51.4% routed
+   * - IR drop, VDD / VSS, the flow at the slot's supply points
+     - at most 3%, sign-off about 2.69% / 2.31% expected
+     - 2.42% / 2.23% placed, 2.07% / 2.28% routed; sign-off's check cannot run (tool row)
+   * - Power on the workload (sign-off's instance table, estimate)
+     - about 32.0 mW
+     - 32.26 mW: 19.2 mW assumed for the macros, 13.06 mW of cells (base 12.81 mW)
+   * - Hold buffers, in all / in front of the result banks' inputs
+     - read at placement
+     - 3,385 / 1,200 (base 2,697, low-power 1,814)
+   * - Global-route edges over capacity after repair
+     - read at global route
+     - 4, all in the west band (base 4, low-power 2)
+   * - Cells, synthesized / routed
+     - about 48,000
+     - 45,759 / 52,678
+
+Every figure of the layout rests on the macros' typical-only views and is an
+estimate where it touches them. The flow's IR figure read 0.29 points (VDD)
+and 0.19 points (VSS) under sign-off's on the base's changed layout, which
+has the same grid and supply points, so sign-off would read about 2.36% and
+2.47% on this layout, leaving the top about 0.6 and 0.5 points. The VSS
+figure rose against the base's because the worst point moved to the top of
+the result column, at the clock buffer of bank 3, 1.6 um below the core's top
+edge.

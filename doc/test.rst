@@ -149,7 +149,9 @@ compact revision does the same with ``make revision_compact_scripts``, which
 calls ``make REVISION=compact compact_scripts`` and runs every check below that
 applies to it together with its failing case, in ``build/checks/compact/``.
 The low-power revision runs its own set with ``make revision_lowpower_scripts``
-(``make REVISION=lowpower lowpower_scripts``), in ``build/checks/lowpower/``.
+(``make REVISION=lowpower lowpower_scripts``), in ``build/checks/lowpower/``,
+and the register-file derivative with ``make revision_regfile_scripts``
+(``make REVISION=regfile regfile_scripts``), in ``build/checks/regfile/``.
 Each prints its figures and a ``PASS`` or ``FAIL`` line.
 
 .. list-table::
@@ -204,18 +206,50 @@ Each prints its figures and a ``PASS`` or ``FAIL`` line.
        other) add up to the total. It prints their counts, area and places.
    * - ``utilization_start_fails`` and ``check_floorplan``
      - The starting utilization is within one point of the revision's
-       ``TARGET_UTILIZATION`` (50%, or 65% for the compact revision).
+       ``TARGET_UTILIZATION`` (50%, or 65% for the compact revision). For the
+       register-file derivative the check keeps 50% and must fail at 1.0 to
+       1.9 points under it, the listed miss (48.8%); any other figure stops
+       the target.
    * - ``clock_report``
      - Insertion at the registers and SRAM clock pins is at most 350 ps at
        SS, TT and FF. For the low-power revision, skew late to late is also at
        most 46.9 ps at every corner, and the clock slew at register, gate and
-       SRAM clock pins at most 60 ps at TT.
+       SRAM clock pins at most 60 ps at TT; for the register-file derivative
+       the same slew limit.
    * - ``utilization_STAGE``
      - SLVT is at most 32% of the logic cells (``SLVT_LIMIT_PERCENT``).
    * - ``check_slot``
      - The routed DEFs of the 1.2 GHz and low-power revisions have the base's
        outline, rows, macro placements and orientations, and signal pin shapes
-       and places.
+       and places. For the register-file derivative the 12 operand banks are
+       compared with the base's, the result banks (found by instance path)
+       with regfile/result_banks.txt, and the rows by their extent, since
+       other macros cut them into other pieces; ``make check`` runs it on the
+       placed layouts.
+   * - ``check_floorplan`` (``REVISION=regfile``)
+     - As for the base, with the result banks found by instance path
+       (``RESULT_GROUP_NAME``) facing west and every other macro east.
+   * - ``regfile_banks``
+     - The result banks' inputs and outputs are timed at SS and FF on the
+       routed layout; it prints the worst path into and out of the banks, the
+       worst hold into them and the hold buffers in front of their inputs,
+       followed back through buffers and inverters.
+   * - ``regfile_supply_vias``
+     - Every M4 supply bar of each result bank has a via to the M5 straps
+       across it; it prints the vias per rail and bank.
+   * - ``regfile_pattern``
+     - The derivative's M9 and V8 supply shapes and supply pins are those of
+       the five slot layouts.
+   * - ``wrapper_proof``
+     - The register-file result bank wrapper, on the locked register-file
+       model, is proved equal to the released wrapper on the locked SRAM
+       model: every memory bit and read data bit of one paired with the
+       other's (8,256 pairs, the count checked) and proved from equal pairs
+       one clock earlier, so from equal contents for every cycle. An unproven
+       pair, a missing status line or a time-out fails.
+   * - ``regfile_sources``
+     - The derivative's design file and sources differ from the released
+       ones in exactly one file, the result bank wrapper, and in no other key.
    * - ``handoff``
      - The views of each revision match its routed layout (Lavender-MXU
        integration, section Building and checking the views), and each
@@ -246,8 +280,9 @@ Each prints its figures and a ``PASS`` or ``FAIL`` line.
      - Every window GDS of sign-off's DRC reads; it lists those over a new
        strap, with their V8 cuts.
    * - ``sram_clock_slew``
-     - The clock report reads all six signed-off layouts at TT and SS on
-       sign-off's parasitics, with the slew of every SRAM clock input.
+     - The clock report reads all seven signed-off layouts at TT and SS on
+       sign-off's parasitics, with the slew of every SRAM clock input, held
+       to 60 ps at TT.
 
 ``make worst_paths`` is a report, not a check: it lists the worst setup and
 hold ends of the routed base on sign-off's extraction, and the flow's hold
@@ -352,8 +387,34 @@ others a few seconds.
      - ``lef-supplies`` passes and ``lef-straps`` fails
    * - ``power_breakdown_fails``
      - A copy of the base's sign-off folder with one row of the power table
-       cut short
+       cut short, and the same for the register-file derivative's folder
      - The line and the missing field named
+   * - ``wrapper_proof_fails``
+     - The register-file result bank wrapper with its read and write enables
+       swapped
+     - All 8,256 pairs unproven
+   * - ``wrapper_proof_fails_read_enable``
+     - The same wrapper with its read enable inverted, the mutant that the
+       locked bench lets through
+     - The 64 read data pairs unproven
+   * - ``regfile_sources_fails``
+     - The derivative's design file with a processing element changed as well
+     - Two of 19 files differ, where one is expected
+   * - ``check_floorplan_fails_facing`` (``REVISION=regfile``)
+     - The derivative's placement with result bank 0 mirrored
+     - One macro facing the wrong way
+   * - ``check_slot_fails``, ``check_slot_fails_operand`` (``REVISION=regfile``)
+     - The derivative's layout with result bank 1 moved onto bank 0, and with
+       bitmap bank 1 of group 0 moved
+     - One result bank differs from the arrangement; one operand bank differs
+       from the base
+   * - ``regfile_supply_vias_fails``
+     - The derivative's routed DEF without the VDD vias on result bank 0's
+       lowest supply bar
+     - One supply bar without a via to M5
+   * - ``regfile_pattern_fails``
+     - The derivative's DEF without its VSS strap at 150 um
+     - The strap missing against the base
 
 Stepping B bench
 ----------------

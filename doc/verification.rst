@@ -307,6 +307,32 @@ no defined output, so no test at the ports can catch them.
      - They clear one edge into the reset, which always lasts at least
        three edges, and the accumulators are held in reset meanwhile.
 
+The register-file derivative runs the same locked bench on its own RTL
+(``make regfile_function``), where only the result bank wrapper differs.
+It gives the base's 256 and 134 cycles and 100% of lines and branches, and
+kills 29 of 30 mutants and 19 of 20 in control logic. The control survivor
+is the base's value slot 2. The other survivor inverts the wrapper's read
+enable in result bank 2, so that the bank reads in every cycle except its
+own reads and holds its data through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no run catches it
+   * - Result bank 2 reads whenever it is not read, and holds through its
+       reads (register-file derivative)
+     - Within a READ, the cycle before each read of bank 2 already points its
+       address at the same row, because a beat reads two consecutive rows
+       and the beat before lies in the same group of four. Only the first
+       beat of a READ whose first rows lie in bank 2 would return a row read
+       with the previous READ's counters, and no READ of the bench exposes
+       that.
+       This is found by reasoning, not by a run, and is a weakness of the
+       locked bench. The wrapper proof fails on the mutant
+       (``make wrapper_proof_fails_read_enable``).
+
 What is not checked
 -------------------
 

@@ -304,3 +304,15 @@ Runs
      - 24,693; 19,110 (compact)
      - as release 1.4
      - 022
+   * - the register-file derivative, two arrangements of the result banks
+     - a1a36f0, with the result bank wrapper of fb61c45
+     - global route for both, GDS and sign-off for one column
+     - +23.0 (sign-off); +14.0 and +10.3 at global route
+     - 0
+     - +6.9
+     - 4 edges after repair (10 before)
+     - 0
+     - 45,759 synthesized, 52,678 routed
+     - 24,693
+     - 7,534.0
+     - 024
