@@ -55,8 +55,13 @@ configurations and SIGNOFF OPEN on the base's, on the frozen check's tool row
 alone, with every project check passing; the make exited with status 2 at
 its last report (the slack into stepping B's changed compare points), whose
 rule named a wrong folder. Commit 83a42bd mends that rule, and the report
-then passed on the same build (run 022). A second release run on 83a42bd
-from a clean checkout was started and is not recorded.
+then passed on the same build (run 022).
+
+Release 1.5.1 is commit 57dc46e, release 1.5 with that rule mended and no
+other change to the flow, the layouts or the checks. ``make signoff`` in a
+clean checkout of it exited with status 0, with the same six verdicts, the
+same metal-only frozen reads and all ten DEFs byte for byte those of run 022
+(run 023).
 
 Release 1.4 is commit 24e32d6, recorded in the commit that adds run 020. It
 adds the low-power revision. ``make signoff`` in a clean checkout of that
@@ -129,6 +134,10 @@ recorded in commit d79b175 (release run 017).
      - 4e628f1
      - 022
      - all six, the four slot layouts with the grid's metal-only change
+   * - 1.5.1
+     - 57dc46e
+     - 023
+     - all six, as release 1.5
 
 The four layouts of release 1.2 are byte for byte the same in release 1.3,
 as are those of releases 1.1 and 1.0 that they hold.
@@ -1012,6 +1021,16 @@ The make targets below rebuild the layouts and run these scripts.
 Closed
 ------
 
+* Release 1.5.1 at commit 57dc46e: ``make signoff`` from a clean checkout
+  with exit status 0, the six verdicts and metal-only frozen reads of
+  release 1.5, and all ten DEFs byte for byte those of run 022 (run 023).
+* The register-file derivative: specification (section The register-file
+  derivative) and review (R26 and R27), the result bank wrapper proved
+  against the released one, the sources compared, the locked bench on its
+  RTL with the base's figures, two arrangements of the result banks judged
+  at global route and the layout to GDS (run 024), every target that
+  sign-off judges met, the project's own scripts and views passing, and the
+  floorplan and slot checks finding the result banks by instance path.
 * The grid's metal-only change: specification (section The grid's metal-only
   change in the base's slot) and review (R24 and R25), the stage on the four
   slot layouts, their checks with failing cases, the hand-off views with nine

@@ -304,6 +304,18 @@ Runs
      - 24,693; 19,110 (compact)
      - as release 1.4
      - 022
+   * - release 1.5.1, all six revisions, a clean record of release 1.5
+     - a1a36f0, stepping B cc0ed5c, low-power netlist of its own (release 57dc46e)
+     - GDS, ECOs, the grid's metal-only change, sign-off of all six; make exit status 0
+     - as release 1.5
+     - 0
+     - as release 1.5
+     - as release 1.5
+     - 0
+     - as release 1.5
+     - 24,693; 19,110 (compact)
+     - as release 1.5
+     - 023
    * - the register-file derivative, two arrangements of the result banks
      - a1a36f0, with the result bank wrapper of fb61c45
      - global route for both, GDS and sign-off for one column

@@ -44,10 +44,12 @@ SIGNOFF OPEN on the base's, on one frozen item that sign-off misjudges and
 signoff/pending holds as a `tool:` row (see [Closed and open](#closed-and-open)).
 Every project check passed, but the make exited with status 2 at its last
 report, the slack into stepping B's changed compare points, whose rule named
-a wrong folder; commit 83a42bd mends it, and that report then passed on the
-same build. A repeat of the release run from a clean checkout of 83a42bd is
-not recorded. The figures in the table come from the runs named; release run
-022 gave the same.
+a wrong folder; commit 83a42bd mends it. **Release 1.5.1 is commit 57dc46e**,
+release 1.5 with that rule mended and no other change to the flow, layouts
+or checks: `make signoff` in a clean checkout of it exited with status 0,
+with the same six verdicts and all ten DEFs byte for byte those of run 022
+(run 023). The figures in the table come from the runs named; release runs
+022 and 023 gave the same.
 
 ## Targets and results
 
