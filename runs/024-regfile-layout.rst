@@ -96,10 +96,14 @@ vias to the M5 straps (132 per rail and bank).
      - +23.0 / +284.1 ps
      - +27.5 / +297.8 ps
      - +20.0 / +161.5 ps
-   * - Hold at FF / SS, worst mode (sign-off)
-     - +6.9 / +28.8 ps
-     - +9.4 / +31.5 ps
-     - +8.8 / +35.4 ps
+   * - Hold at FF, func / shift (sign-off)
+     - +7.6 / +6.9 ps
+     - +9.4 ps, worst mode
+     - +8.8 ps, worst mode
+   * - Hold at SS, func / shift (sign-off)
+     - +28.8 / +28.8 ps
+     - +31.5 ps, worst mode
+     - +35.4 ps, worst mode
    * - Port registers from their mean at SS (sign-off)
      - 12.3 ps
      - pass
@@ -129,9 +133,13 @@ vias to the M5 straps (132 per rail and bank).
      - 2.18% / 1.83% (changed layout)
      - 2.16% / 1.83%
    * - IR, sign-off, VDD / VSS
-     - cannot run (tool row)
+     - cannot run (tool row); about 2.36% / 2.47% by the flow's offset on the base
      - 2.47% / 2.02%
      - 2.41% / 2.07%
+   * - Left to the top of the 3% per rail, VDD / VSS
+     - about 0.6 / 0.5 points (estimate)
+     - 0.53 / 0.98 points
+     - 0.59 / 0.93 points
    * - Power on the workload (estimate)
      - 32.26 mW (instance table, 19.2 mW assumed for macros)
      - 30.41 mW (17.6 mW assumed)
