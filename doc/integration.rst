@@ -28,41 +28,43 @@ and the layout in the specification.
      - build/flow/handoff/base/
      - release run 006 (commit d38388d), releases 1.0 to 1.4 (runs 009, 013,
        015, 017 and 020), byte for byte the same; release 1.5 (run 022) adds
-       the grid's metal-only change
+       the grid's metal-only change, kept byte for byte in releases 1.5.1
+       and 1.6 (runs 023 and 025)
    * - ECO
      - 1.1 GHz (0.909 ns)
      - build/flow/handoff/eco/
      - the timing ECO of the base layout (run 008), releases 1.0 to 1.4
        (runs 009, 013, 015, 017 and 020); release 1.5 adds the grid's
-       metal-only change
+       metal-only change, kept in releases 1.5.1 and 1.6
    * - 1.2 GHz
      - 1.2 GHz (0.833 ns)
      - build/flow/handoff/1200/
      - a layout of its own from the frozen RTL in the base's outline and
        pins (run 011), releases 1.1 to 1.4 (runs 013, 015, 017 and 020);
-       release 1.5 adds the grid's metal-only change
+       release 1.5 adds the grid's metal-only change, kept in releases 1.5.1
+       and 1.6
    * - 1.2 GHz, stepping B
      - 1.2 GHz (0.833 ns)
      - build/flow/handoff/1200b/
      - a functional ECO of the 1.2 GHz layout of release 1.1 (run 014),
        releases 1.2 to 1.4 (runs 015, 017 and 020); release 1.5 adds the
-       grid's metal-only change
+       grid's metal-only change, kept in releases 1.5.1 and 1.6
    * - Compact
      - 1.067 GHz (0.937 ns)
      - build/flow/handoff/compact/
      - a layout of its own from the frozen RTL at 65% starting utilization
-       (run 016), releases 1.3 to 1.5 (runs 017, 020 and 022), byte for
-       byte the same
+       (run 016), releases 1.3 to 1.6 (runs 017, 020, 022, 023 and 025),
+       byte for byte the same
    * - Low-power
      - 1.067 GHz (0.937 ns)
      - build/flow/handoff/lowpower/
-     - a layout of its own in the base's slot (run 019), releases 1.4 and 1.5
-       (runs 020 and 022), byte for byte the same
+     - a layout of its own in the base's slot (run 019), releases 1.4 to 1.6
+       (runs 020, 022, 023 and 025), byte for byte the same
    * - Register-file derivative
      - 1.067 GHz (0.937 ns)
      - build/flow/handoff/regfile/
      - a layout of its own in the base's slot, with register-file result
-       banks (run 024)
+       banks (run 024), release 1.6 (run 025), byte for byte the same
 
 Every revision runs ``pclk`` at 100 MHz. Each folder holds the same set of
 views. The 1.2 GHz revision has its own cells, clock tree and wiring, so its

@@ -45,6 +45,17 @@ the project's own scripts, and their make target is given.
 Releases
 --------
 
+Release 1.6 is commit e315f2f, recorded in the commit that adds run 025. It
+adds the register-file derivative (run 024) to the six revisions of release
+1.5.1, with no change to their RTL, flow, layouts or checks. ``make signoff``
+in a clean checkout of e315f2f exited with status 0 after 144 minutes. It
+gave the six verdicts of release 1.5.1 and the same metal-only frozen reads,
+and SIGNOFF OPEN on the derivative, on its power and IR checks alone: both stop
+on the locked limits' power for the single-port SRAM, which the derivative
+does not have, and stand as 'tool:' rows. All eleven DEFs are byte for byte
+those of runs 022 and 024, and runs/signoff.csv keeps its rows and gains the
+derivative's (run 025).
+
 Release 1.5 is commit 4e628f1, recorded in the commit that adds run 022. It
 adds
 the grid's metal-only change to the base, ECO, 1.2 GHz and stepping B layouts
@@ -102,6 +113,10 @@ recorded in commit d79b175 (release run 017).
      - 1.067 GHz (0.937 ns)
      - signoff/mxu_lowpower.toml
      - run 019
+   * - Register-file derivative
+     - 1.067 GHz (0.937 ns)
+     - signoff/mxu_regfile.toml
+     - run 024
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +153,10 @@ recorded in commit d79b175 (release run 017).
      - 57dc46e
      - 023
      - all six, as release 1.5
+   * - 1.6
+     - e315f2f
+     - 025
+     - all seven: the six of release 1.5.1 and the register-file derivative (OPEN on its two tool rows)
 
 The four layouts of release 1.2 are byte for byte the same in release 1.3,
 as are those of releases 1.1 and 1.0 that they hold.
@@ -980,9 +999,9 @@ The make targets below rebuild the layouts and run these scripts.
    * - Command
      - What it does
    * - ``make check``
-     - The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout; then the compact revision's floorplan and placement with its utilization, floorplan, constraint and IR checks, their failing cases, and its early checks (``make REVISION=compact compact_check``); the low-power revision's floorplan with its strap check and failing case (``make REVISION=lowpower lowpower_check``); and the register-file derivative's wrapper proof, source comparison, floorplan and placement with their checks and failing cases (``make REVISION=regfile regfile_check``). 15.4 minutes (926 s) on 8 threads for .ci/run with an empty HOME on a clean checkout of 13fcba6, with release run 023 sharing the machine (run 024). Before the derivative's steps: 11.6 minutes (693 s) on 8 threads for .ci/run with an empty HOME on a clean checkout of 6a45ee0, the machine otherwise idle (run 021). Timed step by step in make's order on a clean checkout of 71ea319, with one small sign-off run beside it: function 134 s, stepping_b_function 154 s, check_floorplan (synthesis, floorplan, placement) 69 s, check_floorplan_fails 31 s, check_constraints and its failing case 5 s, equivalence 18 s, xcheck 2 s, scan 3 s, early 84 s, the compact revision's checks 173 s, the low-power revision's floorplan and strap check 38 s; 711 s in all. The earlier figures (13 min 31 s and 12 min 2 s on 93d8130, each while a sign-off run shared that machine) came before the low-power step's 38 s was added. The 22 and 19 minutes of the last two CI runs of release 1.4 were not repeated here; no step of this breakdown explains them, and those runs may have shared the machine.
+     - The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout; then the compact revision's floorplan and placement with its utilization, floorplan, constraint and IR checks, their failing cases, and its early checks (``make REVISION=compact compact_check``); the low-power revision's floorplan with its strap check and failing case (``make REVISION=lowpower lowpower_check``); and the register-file derivative's wrapper proof, source comparison, floorplan and placement with their checks and failing cases (``make REVISION=regfile regfile_check``). 13.5 minutes (811 s) on 8 threads for .ci/run with an empty HOME on a clean checkout of e315f2f, with release run 025 sharing the machine; 15.4 minutes (926 s) on 13fcba6, with release run 023 sharing the machine (run 024). Before the derivative's steps: 11.6 minutes (693 s) on 8 threads for .ci/run with an empty HOME on a clean checkout of 6a45ee0, the machine otherwise idle (run 021). Timed step by step in make's order on a clean checkout of 71ea319, with one small sign-off run beside it: function 134 s, stepping_b_function 154 s, check_floorplan (synthesis, floorplan, placement) 69 s, check_floorplan_fails 31 s, check_constraints and its failing case 5 s, equivalence 18 s, xcheck 2 s, scan 3 s, early 84 s, the compact revision's checks 173 s, the low-power revision's floorplan and strap check 38 s; 711 s in all. The earlier figures (13 min 31 s and 12 min 2 s on 93d8130, each while a sign-off run shared that machine) came before the low-power step's 38 s was added. The 22 and 19 minutes of the last two CI runs of release 1.4 were not repeated here; no step of this breakdown explains them, and those runs may have shared the machine.
    * - ``make signoff``
-     - All five revisions from a clean checkout: the base to GDS, the ECO on its routed database, the 1.2 GHz revision in the base's slot, stepping B on the 1.2 GHz revision's routed database, the compact revision, the project's own scripts on each, the hand-off views, then the sign-off command on signoff/mxu.toml, signoff/mxu_eco.toml, signoff/mxu_1200.toml, signoff/mxu_1200b.toml and signoff/mxu_compact.toml with ``--record``, and the slack into stepping B's changed compare points. 83 minutes on 8 threads (run 017).
+     - All seven revisions from a clean checkout: the base to GDS, the ECO on its routed database, the 1.2 GHz revision in the base's slot, stepping B on the 1.2 GHz revision's routed database, the compact and low-power revisions, the grid's metal-only change on the four slot layouts built with the base's grid with its checks, the register-file derivative with its wrapper proof, source comparison and locked bench, the project's own scripts on each, the hand-off views, then the sign-off command with ``--record`` on the seven configurations in signoff/ (the four slot layouts changed), the three metal-only frozen checks, the parasitics, DRC-window and SRAM clock slew reports, the power breakdowns of the base, the low-power revision and the derivative, and the slack into stepping B's changed compare points. 144 minutes on 8 threads (run 025); 119 minutes for the six revisions of release 1.5 (run 022).
    * - ``make synth floorplan place cts grt route final``
      - The base flow stage by stage, at ``COLUMNS=4``. Each stage saves its database, and ``make clean_STAGE`` restarts from it. With ``REVISION=1200``, the same for the 1.2 GHz revision (build/flow/results/asap7/mxu/columns4_1200/), which needs the base's routed DEF.
    * - ``make stepping_b stepping_b_scripts``
@@ -1002,13 +1021,13 @@ The make targets below rebuild the layouts and run these scripts.
    * - ``make eco_scripts``
      - The ECO's own checks: changed-instance count, equivalence of each round, insertion against the base, utilization and Vt shares, floorplan and bump checks, scan shift and the four-state check, with their failing cases.
    * - ``make handoff``
-     - The hand-off views of all six revisions in build/flow/handoff/base/, eco/, 1200/, 1200b/, compact/ and lowpower/ (the first four from the layouts with the grid's metal-only change): database, GDS, abstract LEF with supply pins, a Liberty model for each corner and mode, netlist, SPEF and SDC, and a check of their ports and supply straps (integration notes).
+     - The hand-off views of all seven revisions in build/flow/handoff/base/, eco/, 1200/, 1200b/, compact/, lowpower/ and regfile/ (the first four from the layouts with the grid's metal-only change): database, GDS, abstract LEF with supply pins, a Liberty model for each corner and mode, netlist, SPEF and SDC, and a check of their ports and supply straps (integration notes).
    * - ``make grid``
      - The grid's metal-only change (eco/grid_straps.tcl) on the routed base, ECO, 1.2 GHz and stepping B databases, each into a results folder of its own beside its start (columns4_grid, columns4_eco_grid, columns4_1200_grid, columns4_1200b_grid), with the final report and GDS.
    * - ``make grid_checks``
      - The checks of the change on each of the four: straps and supply pins, supply points old and new, the DEF comparison with its start, the five slot layouts' M9 and V8 pattern, insertion and skew against the start, and the timing models against the start layouts' views (build/flow/handoff/start_*), each with its failing case.
    * - ``make grid_frozen grid_parasitics grid_drc_windows sram_clock_slew``
-     - After the sign-off runs: the metal-only frozen check of the ECO, 1.2 GHz and stepping B revisions (``--only frozen``), the nets whose parasitics changed in the flow's and sign-off's extraction, the DRC windows over the new straps, and the SRAM and register clock slew at TT and SS on sign-off's extraction of all six revisions.
+     - After the sign-off runs: the metal-only frozen check of the ECO, 1.2 GHz and stepping B revisions (``--only frozen``), the nets whose parasitics changed in the flow's and sign-off's extraction, the DRC windows over the new straps, and the SRAM and register clock slew at TT and SS on sign-off's extraction of all seven revisions.
    * - ``make revision_regfile revision_regfile_scripts``
      - The register-file derivative to GDS (build/flow/results/asap7/mxu/columns4_regfile/, ``REVISION=regfile`` for its stages), then its own checks (``make REVISION=regfile regfile_scripts``): scan shift, the four-state check and equivalence on its routed netlist, insertion, skew and clock slew at SS, TT and FF, utilization with the SLVT limit, the floorplan (with the starting utilization's listed miss), strap, layer, bump and slot checks, hold buffers, the result banks' paths and hold buffers, their supply vias, the IR checks and the slot's M9 pattern, each with its failing case.
    * - ``make wrapper_proof regfile_sources regfile_function``
@@ -1021,6 +1040,10 @@ The make targets below rebuild the layouts and run these scripts.
 Closed
 ------
 
+* Release 1.6 at commit e315f2f: ``make signoff`` from a clean checkout
+  with exit status 0, the six verdicts of release 1.5.1, the derivative's
+  sign-off OPEN on its two tool rows alone, and all eleven DEFs byte for byte
+  those of runs 022 and 024 (run 025).
 * Release 1.5.1 at commit 57dc46e: ``make signoff`` from a clean checkout
   with exit status 0, the six verdicts and metal-only frozen reads of
   release 1.5, and all ten DEFs byte for byte those of run 022 (run 023).

@@ -328,3 +328,15 @@ Runs
      - 24,693
      - 7,534.0
      - 024
+   * - release 1.6, all seven revisions, the register-file derivative added
+     - a1a36f0, stepping B cc0ed5c, low-power netlist of its own, derivative with the wrapper of fb61c45 (release e315f2f)
+     - GDS, ECOs, the grid's metal-only change, sign-off of all seven; make exit status 0
+     - as release 1.5; +23.0 (derivative)
+     - 0
+     - as release 1.5; +6.9 (derivative)
+     - as release 1.5; 4 edges after repair (derivative)
+     - 0
+     - as release 1.5; 45,759 synthesized (derivative)
+     - 24,693; 19,110 (compact)
+     - as release 1.5; 7,534.0 (derivative)
+     - 025

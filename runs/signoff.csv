@@ -90,3 +90,17 @@ mxu_lowpower,setup_slack_ns,0.019955
 mxu_lowpower,synth_cells,45576
 mxu_lowpower,timed_endpoints,32481
 mxu_lowpower,wire_length_um,347366
+mxu_regfile,bench_dense_cycles,256
+mxu_regfile,bench_sparse_cycles,134
+mxu_regfile,cell_area_um2,7533.95
+mxu_regfile,core_area_um2,23354
+mxu_regfile,die_area_um2,24693
+mxu_regfile,excepted_endpoints,954
+mxu_regfile,exceptions,19
+mxu_regfile,hold_slack_ns,0.006851
+mxu_regfile,max_delays_ns,0.937
+mxu_regfile,period_ns,0.937
+mxu_regfile,setup_slack_ns,0.023047
+mxu_regfile,synth_cells,45759
+mxu_regfile,timed_endpoints,32487
+mxu_regfile,wire_length_um,344178

@@ -48,8 +48,14 @@ a wrong folder; commit 83a42bd mends it. **Release 1.5.1 is commit 57dc46e**,
 release 1.5 with that rule mended and no other change to the flow, layouts
 or checks: `make signoff` in a clean checkout of it exited with status 0,
 with the same six verdicts and all ten DEFs byte for byte those of run 022
-(run 023). The figures in the table come from the runs named; release runs
-022 and 023 gave the same.
+(run 023). **Release 1.6 is commit e315f2f**: it adds the register-file
+derivative (run 024) to the six revisions of release 1.5.1. `make signoff` in
+a clean checkout of e315f2f exited with status 0 in 144 minutes, with the six
+verdicts of release 1.5.1, SIGNOFF OPEN on the derivative on its power and IR
+checks alone, which stop on the locked limits' SRAM power and stand as `tool:`
+rows, and all eleven DEFs byte for byte those of runs 022 and 024 (run 025).
+The figures in the table come from the runs named; release runs 022, 023 and
+025 gave the same.
 
 ## Targets and results
 
@@ -148,8 +154,8 @@ what it does not.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, as CI (`.ci/run`) runs it. It checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, runs the flow through placement with its checks and their failing cases, equivalence, scan and the four-state check and the sign-off command's early checks, then does the same through placement for the compact revision, builds the low-power revision's floorplan with its strap check and failing case, and proves the register-file derivative's result bank wrapper against the released one, compares its sources, and builds its floorplan and placement with their checks, each with its failing case. 15.4 minutes on 8 threads with an empty HOME on a clean checkout of 13fcba6, with the derivative's steps added and a release run sharing the machine (run 024); 11.6 minutes before those steps on 6a45ee0, the machine otherwise idle (run 021). The steps are timed in doc/results.rst. |
-| `make signoff` | All six revisions from a clean checkout, the project's own scripts on each, the grid's metal-only change on the four slot layouts built with the base's grid with its checks, the hand-off views, then `signoff` on the six configurations in signoff/ (the four slot layouts changed), the three metal-only frozen checks, the parasitics, DRC-window and SRAM clock slew reports, and the power breakdown of the base and the low-power revision. 119 minutes on 8 threads (run 022). |
+| `make check` | The test command, as CI (`.ci/run`) runs it. It checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, runs the flow through placement with its checks and their failing cases, equivalence, scan and the four-state check and the sign-off command's early checks, then does the same through placement for the compact revision, builds the low-power revision's floorplan with its strap check and failing case, and proves the register-file derivative's result bank wrapper against the released one, compares its sources, and builds its floorplan and placement with their checks, each with its failing case. 13.5 minutes (811 s) on 8 threads with an empty HOME on a clean checkout of e315f2f, with the derivative's steps and release run 025 sharing the machine; 15.4 minutes on 13fcba6, also beside a release run (run 024); 11.6 minutes before those steps on 6a45ee0, the machine otherwise idle (run 021). The steps are timed in doc/results.rst. |
+| `make signoff` | All seven revisions from a clean checkout, the project's own scripts on each, the grid's metal-only change on the four slot layouts built with the base's grid with its checks, the derivative's wrapper proof, source comparison and locked bench, the hand-off views, then `signoff` on the seven configurations in signoff/ (the four slot layouts changed), the three metal-only frozen checks, the parasitics, DRC-window and SRAM clock slew reports, and the power breakdowns of the base, the low-power revision and the derivative. 144 minutes on 8 threads (run 025). |
 | `make grid grid_checks` | The grid's metal-only change on the routed base, ECO, 1.2 GHz and stepping B databases, each into a results folder of its own beside its start, and its checks against the start layouts, each with its failing case. |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage. Each stage saves its database. Add `REVISION=1200`, `REVISION=compact`, `REVISION=lowpower` or `REVISION=regfile` for those revisions. Stepping B is built by `make stepping_b`. |
 | `make handoff` | The hand-off views of all seven revisions in build/flow/handoff/. |
