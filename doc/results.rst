@@ -999,7 +999,7 @@ The make targets below rebuild the layouts and run these scripts.
    * - Command
      - What it does
    * - ``make check``
-     - The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout; then the compact revision's floorplan and placement with its utilization, floorplan, constraint and IR checks, their failing cases, and its early checks (``make REVISION=compact compact_check``); the low-power revision's floorplan with its strap check and failing case (``make REVISION=lowpower lowpower_check``); and the register-file derivative's wrapper proof, source comparison, floorplan and placement with their checks and failing cases (``make REVISION=regfile regfile_check``). 13.5 minutes (811 s) on 8 threads for .ci/run with an empty HOME on a clean checkout of e315f2f, with release run 025 sharing the machine; 15.4 minutes (926 s) on 13fcba6, with release run 023 sharing the machine (run 024). Before the derivative's steps: 11.6 minutes (693 s) on 8 threads for .ci/run with an empty HOME on a clean checkout of 6a45ee0, the machine otherwise idle (run 021). Timed step by step in make's order on a clean checkout of 71ea319, with one small sign-off run beside it: function 134 s, stepping_b_function 154 s, check_floorplan (synthesis, floorplan, placement) 69 s, check_floorplan_fails 31 s, check_constraints and its failing case 5 s, equivalence 18 s, xcheck 2 s, scan 3 s, early 84 s, the compact revision's checks 173 s, the low-power revision's floorplan and strap check 38 s; 711 s in all. The earlier figures (13 min 31 s and 12 min 2 s on 93d8130, each while a sign-off run shared that machine) came before the low-power step's 38 s was added. The 22 and 19 minutes of the last two CI runs of release 1.4 were not repeated here; no step of this breakdown explains them, and those runs may have shared the machine.
+     - The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the flow through placement with its floorplan and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout; then the compact revision's floorplan and placement with its utilization, floorplan, constraint and IR checks, their failing cases, and its early checks (``make REVISION=compact compact_check``); the low-power revision's floorplan with its strap check and failing case (``make REVISION=lowpower lowpower_check``); and the register-file derivative's wrapper proof, source comparison, floorplan and placement with their checks and failing cases (``make REVISION=regfile regfile_check``). 15.8 minutes (946 s) on 8 threads for .ci/run with an empty HOME on a clean checkout of 6aaf61b, the machine otherwise idle, and 13.5 minutes (811 s) on e315f2f with release run 025 sharing the machine, so the time varies by about two minutes from run to run; 15.4 minutes (926 s) on 13fcba6, with release run 023 sharing the machine (run 024). Before the derivative's steps: 11.6 minutes (693 s) on 8 threads for .ci/run with an empty HOME on a clean checkout of 6a45ee0, the machine otherwise idle (run 021). Timed step by step in make's order on a clean checkout of 71ea319, with one small sign-off run beside it: function 134 s, stepping_b_function 154 s, check_floorplan (synthesis, floorplan, placement) 69 s, check_floorplan_fails 31 s, check_constraints and its failing case 5 s, equivalence 18 s, xcheck 2 s, scan 3 s, early 84 s, the compact revision's checks 173 s, the low-power revision's floorplan and strap check 38 s; 711 s in all. The earlier figures (13 min 31 s and 12 min 2 s on 93d8130, each while a sign-off run shared that machine) came before the low-power step's 38 s was added. The 22 and 19 minutes of the last two CI runs of release 1.4 were not repeated here; no step of this breakdown explains them, and those runs may have shared the machine.
    * - ``make signoff``
      - All seven revisions from a clean checkout: the base to GDS, the ECO on its routed database, the 1.2 GHz revision in the base's slot, stepping B on the 1.2 GHz revision's routed database, the compact and low-power revisions, the grid's metal-only change on the four slot layouts built with the base's grid with its checks, the register-file derivative with its wrapper proof, source comparison and locked bench, the project's own scripts on each, the hand-off views, then the sign-off command with ``--record`` on the seven configurations in signoff/ (the four slot layouts changed), the three metal-only frozen checks, the parasitics, DRC-window and SRAM clock slew reports, the power breakdowns of the base, the low-power revision and the derivative, and the slack into stepping B's changed compare points. 144 minutes on 8 threads (run 025); 119 minutes for the six revisions of release 1.5 (run 022).
    * - ``make synth floorplan place cts grt route final``

@@ -154,7 +154,7 @@ what it does not.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, as CI (`.ci/run`) runs it. It checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, runs the flow through placement with its checks and their failing cases, equivalence, scan and the four-state check and the sign-off command's early checks, then does the same through placement for the compact revision, builds the low-power revision's floorplan with its strap check and failing case, and proves the register-file derivative's result bank wrapper against the released one, compares its sources, and builds its floorplan and placement with their checks, each with its failing case. 13.5 minutes (811 s) on 8 threads with an empty HOME on a clean checkout of e315f2f, with the derivative's steps and release run 025 sharing the machine; 15.4 minutes on 13fcba6, also beside a release run (run 024); 11.6 minutes before those steps on 6a45ee0, the machine otherwise idle (run 021). The steps are timed in doc/results.rst. |
+| `make check` | The test command, as CI (`.ci/run`) runs it. It checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, runs the flow through placement with its checks and their failing cases, equivalence, scan and the four-state check and the sign-off command's early checks, then does the same through placement for the compact revision, builds the low-power revision's floorplan with its strap check and failing case, and proves the register-file derivative's result bank wrapper against the released one, compares its sources, and builds its floorplan and placement with their checks, each with its failing case. 15.8 minutes (946 s) on 8 threads with an empty HOME on a clean checkout of 6aaf61b, the machine otherwise idle, and 13.5 minutes (811 s) on e315f2f beside release run 025, so the time varies by about two minutes from run to run; 15.4 minutes on 13fcba6, also beside a release run (run 024); 11.6 minutes before those steps on 6a45ee0, the machine otherwise idle (run 021). The steps are timed in doc/results.rst. |
 | `make signoff` | All seven revisions from a clean checkout, the project's own scripts on each, the grid's metal-only change on the four slot layouts built with the base's grid with its checks, the derivative's wrapper proof, source comparison and locked bench, the hand-off views, then `signoff` on the seven configurations in signoff/ (the four slot layouts changed), the three metal-only frozen checks, the parasitics, DRC-window and SRAM clock slew reports, and the power breakdowns of the base, the low-power revision and the derivative. 144 minutes on 8 threads (run 025). |
 | `make grid grid_checks` | The grid's metal-only change on the routed base, ECO, 1.2 GHz and stepping B databases, each into a results folder of its own beside its start, and its checks against the start layouts, each with its failing case. |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage. Each stage saves its database. Add `REVISION=1200`, `REVISION=compact`, `REVISION=lowpower` or `REVISION=regfile` for those revisions. Stepping B is built by `make stepping_b`. |
