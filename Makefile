@@ -781,9 +781,8 @@ lowpower_scripts: final
 SIGNOFF_DIR ?= $(SIGNOFF_BUILD)/mxu
 POWER_BUILD := $(BUILD)/power/$(notdir $(SIGNOFF_DIR))
 .PHONY: power_breakdown power_breakdown_fails
-# Sign-off's power check cannot run on the register-file derivative (signoff/pending), so its breakdown sums sign-off's
-# instance table with the 16 register files' assumed 19.2 mW instead of comparing with sign-off's figures.
-POWER_OPTIONS := $(if $(filter mxu_regfile,$(notdir $(SIGNOFF_DIR))),--macro-mw 19.2 --without-figures)
+# The register-file derivative's 16 macros are assumed to take 19.2 mW, against the base's 17.6 mW
+POWER_OPTIONS := $(if $(filter mxu_regfile,$(notdir $(SIGNOFF_DIR))),--macro-mw 19.2)
 power_breakdown: $(SIGNOFF_DIR)/report.json
 	mkdir -p $(POWER_BUILD)
 	python3 scripts/report_power.py $(SIGNOFF_DIR) $(POWER_OPTIONS) --csv $(POWER_BUILD)/breakdown.csv \

@@ -1,4 +1,4 @@
-include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml", "signoff/mxu_slot_straps.toml"]
+include = ["signoff/mxu_regfile.limits.toml", "signoff/mxu_common.toml", "signoff/mxu_slot_straps.toml"]
 name = "mxu_regfile"
 design = "design_regfile.json"
 
