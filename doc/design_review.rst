@@ -474,3 +474,51 @@ so the specification records this revision's deviation and its reason. A
 read of a row in the cycle after its write, a READ during the drain's
 writes, a row past the end, scan shift, resets and APB behave as in the
 base, which the wrapper proof and the locked bench cover.
+
+Findings at the derivative's sign-off
+-------------------------------------
+
+Release 1.6 left two items of the derivative open, and the plan was
+corrected for both. Each is listed with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R28
+     - The derivative's configuration included the base's locked limits,
+       which list the single-port SRAM's assumed 0.8 mW. The derivative has
+       no such macro, so sign-off's power and IR checks stopped on
+       'power.macro_mw: fakeram7_128x64 must be a macro of the layout, with a
+       power above zero', and the derivative read SIGNOFF OPEN on two rows
+       whose figures sign-off never judged. An included key cannot be
+       dropped.
+     - serious
+     - The derivative has locked limits of its own
+       (``signoff/mxu_regfile.limits.toml``), the base's with the register
+       files' 1.2 mW alone (16 macros, 19.2 mW). Its configuration includes
+       them in place of the base's, and the two rows leave
+       signoff/pending.
+     - ``signoff run signoff/mxu_regfile.toml`` with power and IR judged at
+       the slot's supply points on the released layout (run 026), and in the
+       release run of ``make signoff`` (run 027)
+   * - R29
+     - The locked bench lets one wrapper mutant through. Result bank 2's
+       read enable inverted reads a stale row only on the first beat of a
+       READ whose first rows lie in bank 2, and no READ of the locked bench
+       starts there. The wrapper proof kills it, but no simulation of the
+       tile does.
+     - minor
+     - A further self-checking bench of the tile
+       (``tests/read/mxu_read_tb.sv``), with READs that start in each result
+       bank and READs queued right behind a tile's drain, is counted by
+       sign-off's mutants and coverage on the derivative. The locked bench
+       stays as it is.
+     - Sign-off's ``mutants`` on the derivative, with the survivor killed
+       by the further bench (run 026); ``make bench-read-simulator-fails``
+       in CI

@@ -21,6 +21,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Further bench: READs that start in each result bank, and right behind a tile's drain
+[[extra_bench]]
+top = "mxu_read_tb"
+files = ["tests/read/mxu_read_tb.sv"]
+plusargs = ["+test=banks", "+test=stall", "+test=after_drain"]
+
 # Frozen against the routed base
 [frozen]
 start = "build/flow/results/asap7/mxu/columns4/6_final.def"
