@@ -605,13 +605,13 @@ stepping_b_function: stepping_b_sources
 
 # Checks of a landing: function, the flow through placement, equivalence and early sign-off, then the compact
 # revision's floorplan and placement with their checks, the low-power revision's floorplan with its strap check, and
-# the register-file derivative's wrapper proof, sources, floorplan and placement with their checks
+# the register-file derivative's wrapper proof, sources, read testbench, floorplan and placement with their checks
 check: function stepping_b_function check_floorplan check_floorplan_fails check_constraints check_constraints_fails \
     equivalence xcheck scan early
 	$(MAKE) --no-print-directory REVISION=compact compact_check
 	$(MAKE) --no-print-directory REVISION=lowpower lowpower_check
 	$(MAKE) --no-print-directory wrapper_proof wrapper_proof_fails wrapper_proof_fails_read_enable regfile_sources \
-	    regfile_sources_fails
+	    regfile_sources_fails bench-read-simulator bench-read-simulator-fails
 	$(MAKE) --no-print-directory REVISION=regfile regfile_check
 
 # The compact revision through placement: starting utilization, floorplan, pin and scan checks, constraints, the IR
