@@ -850,15 +850,15 @@ base has them.
      - 1.2 mW each
 
 The macros' assumed power is 19.2 mW against the other slot revisions'
-17.6 mW, and the workload takes about 32.3 mW at SS against the base's
-30.4 mW (estimates), so plan the supply for the larger figure.
+17.6 mW, and sign-off's power on the workload at SS is 32.26 mW against the
+base's 30.41 mW (estimates, run 026), so plan the supply for the larger
+figure.
 
-**IR.** The flow's IR check reads 2.07% on VDD and 2.28% on VSS at the
-slot's supply points on the routed layout. Sign-off's IR check cannot run on
-this revision (results, section Open); the flow's check reads 0.29 and 0.19
-points under sign-off's on the base's layout with the same grid and points,
-so take about 2.4% and 2.5% and leave the top about 0.6 points on VDD and
-0.5 points on VSS. These are estimates.
+**IR.** Sign-off's static IR drop at SS with the supply points at the slot's
+pads is 2.57% on VDD and 1.97% on VSS (estimates, run 026), so the block
+leaves your grid 0.43 points on VDD and 1.03 points on VSS of the 3% per
+rail. The VDD figure is 0.10 points above the base's changed layout (2.47%),
+so budget the top's VDD drop for this revision if the slot may hold it.
 
 **Clocks and timing models.** The tree is the revision's own. Insertion at
 SS is at most 280.4 ps at the registers and 325.5 ps at the SRAM clock pins

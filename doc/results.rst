@@ -701,9 +701,10 @@ Register-file derivative, 1.067 GHz
 
 Figures from run 024 (the settings of commit c7fbb66, the released RTL with
 the register-file result bank wrapper, 8 threads), read with the full
-sign-off run on that layout and the project's own scripts. Sign-off's power
-and IR checks cannot run on it (signoff/pending), so the project's stand-ins
-are given. Figures that touch the macros are estimates.
+sign-off run on that layout and the project's own scripts. Power, IR drop
+and mutants come from run 026, sign-off of the same layout under the
+derivative's own limits with the read testbench counted. Figures that touch
+the macros are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -738,12 +739,12 @@ are given. Figures that touch the macros are estimates.
      - ``make REVISION=regfile utilization_route``
    * - Static IR drop per rail, SS
      - at most 3%
-     - sign-off's check cannot run (tool row); the flow 2.42% and 2.23% at placement, 2.07% and 2.28% routed, at the slot's supply points
-     - ``make REVISION=regfile ir_place ir_route``
+     - 2.57% VDD, 1.97% VSS at the slot's supply points, leaving the top 0.43 and 1.03 points (run 026); the flow 2.42% and 2.23% at placement, 2.07% and 2.28% routed
+     - sign-off, ``ir``; ``make REVISION=regfile ir_place ir_route``
    * - Power on the workload
      - none set
-     - 32.26 mW: the macros' assumed 19.2 mW and 13.06 mW of cells (clock 2.80, sequential 4.22, logic 6.00 mW), from sign-off's instance table
-     - ``make power_breakdown SIGNOFF_DIR=build/signoff/mxu_regfile``
+     - 32.26 mW at SS (base 30.41 mW): the macros' assumed 19.2 mW and 13.06 mW of cells (clock 2.80, sequential 4.22, logic 6.00 mW) (run 026)
+     - sign-off, ``power``; ``make power_breakdown SIGNOFF_DIR=build/signoff/mxu_regfile``
    * - M9 straps and pattern
      - the slot's, nine straps and pins per rail
      - 9 straps each under every bump column; 198 M9 and V8 shapes as the five slot layouts
@@ -782,7 +783,7 @@ are given. Figures that touch the macros are estimates.
      - sign-off, ``drc``, ``lvs``, ``routing``
    * - Coverage, mutants
      - 90% lines and branches; 85% and 70% of mutants
-     - 100%, 100%; 29 of 30, 19 of 20
+     - 100%, 100%; 30 of 30, 19 of 20 with the read testbench, 29 of 30 by the locked bench alone (run 026)
      - sign-off, ``coverage``, ``mutants``
    * - Wrapper against the released wrapper
      - proved
@@ -1040,6 +1041,15 @@ The make targets below rebuild the layouts and run these scripts.
 Closed
 ------
 
+* The register-file derivative's sign-off under its own locked limits
+  (``signoff/mxu_regfile.limits.toml``, R28): power and IR judged by
+  sign-off at the slot's supply points, 32.26 mW and 2.57% VDD and 1.97% VSS
+  (run 026), and the two 'tool:' rows gone from signoff/pending.
+* The read testbench (tests/read/mxu_read_tb.sv, R29), with READs that start
+  in each result bank and right behind a tile's drain, counted in the
+  derivative's coverage and mutants: 30 of 30 and 19 of 20, the wrapper
+  mutant that the locked bench lets through killed by its stall run
+  (run 026), and shown failing with the read enable inverted in CI.
 * Release 1.6 at commit e315f2f: ``make signoff`` from a clean checkout
   with exit status 0, the six verdicts of release 1.5.1, the derivative's
   sign-off OPEN on its two tool rows alone, and all eleven DEFs byte for byte
@@ -1126,22 +1136,15 @@ Each item below says what limits it.
 * The register-file derivative's starting utilization is 48.8%, 1.2 points
   under the requirements' 50%, a listed miss: the slot fixes its outline and
   its result banks are 321 um2 smaller than the SRAMs, and it is neither
-  padded nor cut (R27). The floorplan check keeps 50% and reports the miss.
-* Sign-off's power and IR checks cannot run on the register-file derivative:
-  they stop on the locked limits' assumed power for ``fakeram7_128x64``, a
-  macro that this layout lacks, and an included key cannot be dropped. Both
-  stand as 'tool:' rows of signoff/pending, so its sign-off is SIGNOFF OPEN
-  on them alone. The stand-ins are the breakdown of sign-off's own power
-  table with the register files' assumed 19.2 mW (32.26 mW) and the flow's
-  IR check at the slot's supply points (2.07% VDD and 2.28% VSS routed),
-  which reads 0.2 to 0.3 points under sign-off on the same grid, so the IR
-  left to the top is about 0.6 points on VDD and 0.5 on VSS, an estimate.
-* The locked bench lets one mutant of the derivative's wrapper through: the
-  read enable inverted in result bank 2, which by reasoning returns a stale
-  row only on the first beat of a READ whose first rows lie in bank 2. No
-  READ of the bench exposes it, and the bench is locked, so this is a listed
-  weakness of the bench; the wrapper proof fails on the mutant
-  (``make wrapper_proof_fails_read_enable``).
+  padded nor cut (R27). The floorplan check keeps 50% and reports the miss,
+  and the miss stands as a row of signoff/pending
+  (``mxu_regfile_start_utilization``).
+* The locked bench alone still lets one mutant of the derivative's wrapper
+  through (result bank 2's read enable inverted), because none of its READs
+  starts in bank 2. The read testbench kills it, and the locked bench stays
+  as it is. The read testbench counts only on the derivative, and a drain
+  that starts a READ one or two edges early is caught by its start edge
+  alone, since the data is still right.
 * The register-file derivative has 1,408 register-to-macro hold buffers
   against the base's 865. 1,200 of them stand in front of 258 inputs of the
   result banks, about 4.7 each for the macros' 50 ps of hold, and the

@@ -1806,7 +1806,10 @@ operand value banks, so that it uses two memory types instead of three. It
 runs at 1.067 GHz, drops into the base's slot, and is the base cycle for
 cycle: software, the sequencer and the bench see no difference, and the
 locked bench and cases are the base's. It is revision ``regfile``, laid out
-in ``columns4_regfile`` and signed off with ``signoff/mxu_regfile.toml``.
+in ``columns4_regfile`` and signed off with ``signoff/mxu_regfile.toml``,
+which includes the derivative's own locked limits
+(``signoff/mxu_regfile.limits.toml``): the base's, with the register files'
+1.2 mW alone in place of the single-port SRAM's 0.8 mW.
 
 Deviation from the requirements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1883,26 +1886,58 @@ the proof holds for every cycle. The project's equivalence tool compares
 macros at their pins and cannot pair two different macros, so the proof uses
 the open synthesis tool's own equivalence commands (tools/README.rst). It is
 seen to fail on a wrapper with its enables swapped, and on the inverted read
-enable that survives the mutant run (see below). ``make regfile_sources``
+enable that the locked bench lets through (see below). ``make regfile_sources``
 compares the derivative's design file and sources with the released ones
 and finds one file changed, and fails on a design file with a second file
 changed.
 
 The locked bench passes on the derivative's RTL with the base's figures:
 256 cycles for the dense K = 256 tile and 134 for the K = 256 tile at 50%
-density, 100% of lines and branches, 29 of 30 mutants and 19 of 20 in
-control logic killed. The control survivor is the base's own (value slot 2
-loads when nothing enters it). The new survivor inverts the wrapper's read
-enable in result bank 2, so that the bank reads in every cycle except its own
-reads and holds its data through them. Within a READ each read of bank 2 is
-of the row that its address already pointed to in the cycle before, because
-a beat reads two consecutive rows and the beat before holds a row of the
-same group of four. The first beat of a READ is different: the cycle before
-it still holds the previous READ's row counters, so a READ whose first beat
-includes bank 2 returns a stale row unless the old address points at the same
-row. No READ of the locked bench exposes it, so this is a listed weakness of
-the bench, found by reasoning and not by a run. The wrapper proof fails on that
-mutant.
+density, and 100% of lines and branches. On its own it kills 29 of 30
+mutants. The survivor inverts the wrapper's read enable in result bank 2, so
+that the bank reads in every cycle except its own reads and holds its data
+through them. Within a READ each read of bank 2 is of the row that its
+address already pointed to in the cycle before, because a beat reads two
+consecutive rows and the beat before holds a row of the same group of four.
+The first beat of a READ is different: the cycle before it still holds the
+previous READ's row counters, so a READ whose first beat includes bank 2
+returns a stale row unless the old address points at the same row. No READ
+of the locked bench starts there.
+
+A further testbench of the tile, ``tests/read/mxu_read_tb.sv``, answers
+that. It is written from the interface guide and checks every beat against
+its own product of the operands that it fills, with every result row of a
+bank distinct and nonzero so that a stale row cannot pass. Its three runs
+are counted by sign-off's coverage and mutants on the derivative alone
+(``[[extra_bench]]`` in ``signoff/mxu_regfile.toml``).
+
+.. list-table:: Runs of the read testbench
+   :header-rows: 1
+
+   * - Run
+     - READs
+   * - ``+test=banks``
+     - 16 READs back to back, with first rows in each of the four banks, 1 to
+       8 beats, repeats of the same rows and wraps past row 511
+   * - ``+test=stall``
+     - 10 READs with ``drain_ready`` low in about 3 of 8 cycles, each held
+       beat checked unchanged, and ``STATUS.row_range`` clear before the
+       wrapping READs and set after them
+   * - ``+test=after_drain``
+     - 6 READs each queued right behind a COMPUTE marked last into a block
+       that already holds an older tile. Each starts at the earliest edge
+       (T+C+6), on a row of column 0 or of column C-1, and returns the new
+       tile
+
+With it the derivative's mutants read 30 of 30 and 19 of 20 in control
+logic (run 026). The bank 2 mutant fails the stall run. The control
+survivor is the base's own (value slot 2 loads when nothing enters it). The
+testbench also fails with every bank's read enable inverted
+(``make bench-read-simulator-fails``), and the wrapper proof fails on the
+bank 2 mutant. The locked bench, its cases and its figures stay as they
+are. Note that a drain mutant that starts a READ one or two edges early
+still returns the new tile, because its first bank read still falls after the
+last result write, so the testbench catches it by the start edge alone.
 
 Floorplan
 ~~~~~~~~~
@@ -1986,16 +2021,15 @@ Power grid and IR
 
 The grid is the slot's at every layer, the low-power revision's. The east
 band draws 4.8 mW of assumed macro power instead of 3.2 mW. Sign-off's power
-and IR checks cannot run on this layout: the locked limits give the
-single-port SRAM's assumed power, and sign-off stops on a listed macro that
-the layout lacks (signoff/pending). The project's breakdown of sign-off's own
-instance table (``make power_breakdown``) and the flow's IR check at the
-slot's supply points stand in.
+and IR checks judge the layout with the derivative's own limits, 1.2 mW for
+each of the 16 register files, at the slot's supply points, as for the other
+slot revisions. The flow's IR check reads the layout at placement and when
+routed.
 
 Outcome
 ~~~~~~~
 
-.. list-table:: Register-file derivative against the plan (run 024)
+.. list-table:: Register-file derivative against the plan (run 024; IR, power and mutants run 026)
    :header-rows: 1
 
    * - Figure
@@ -2022,12 +2056,18 @@ Outcome
    * - Starting utilization
      - 50% (about 48.7% expected)
      - 48.8%, a listed miss; 51.4% routed
+   * - IR drop at SS, VDD / VSS, sign-off at the slot's supply points
+     - at most 3%, about 2.69% / 2.31% expected
+     - 2.57% / 1.97%, leaving the top 0.43 and 1.03 points (estimate)
    * - IR drop, VDD / VSS, the flow at the slot's supply points
-     - at most 3%, sign-off about 2.69% / 2.31% expected
-     - 2.42% / 2.23% placed, 2.07% / 2.28% routed; sign-off's check cannot run (tool row)
-   * - Power on the workload (sign-off's instance table, estimate)
+     - read at placement and routed
+     - 2.42% / 2.23% placed, 2.07% / 2.28% routed
+   * - Power on the workload at SS (sign-off, estimate)
      - about 32.0 mW
-     - 32.26 mW: 19.2 mW assumed for the macros, 13.06 mW of cells (base 12.81 mW)
+     - 32.26 mW: 19.2 mW assumed for the macros, 13.06 mW of cells (base 30.41 mW, 12.81 mW of cells)
+   * - Mutants, all / control logic (sign-off, both testbenches)
+     - at least 85% and 70%
+     - 30 of 30, 19 of 20 (the locked bench alone 29 of 30)
    * - Hold buffers, in all / in front of the result banks' inputs
      - read at placement
      - 3,385 / 1,200 (base 2,697, low-power 1,814)
@@ -2039,10 +2079,15 @@ Outcome
      - 45,759 / 52,678
 
 Every figure of the layout rests on the macros' typical-only views and is an
-estimate where it touches them. The flow's IR figure read 0.29 points (VDD)
-and 0.19 points (VSS) under sign-off's on the base's changed layout, which
-has the same grid and supply points, so sign-off would read about 2.36% and
-2.47% on this layout, leaving the top about 0.6 and 0.5 points. The VSS
-figure rose against the base's because the worst point moved to the top of
-the result column, at the clock buffer of bank 3, 1.6 um below the core's top
-edge.
+estimate where it touches them. Sign-off's IR drop is 2.57% on VDD and 1.97%
+on VSS (run 026), against the plan's 2.69% and 2.31% and against the 2.36%
+and 2.47% that the flow's routed figures gave with the offset to sign-off
+measured on the base's changed layout. Both worst points lie in the west
+band, VDD at (16.7, 53.2) um beside the flow's own worst point and VSS at
+(27.8, 19.4) um. The flow's VSS figure sits at the clock buffer of result
+bank 3, 1.6 um below the core's top edge, where sign-off reads less. The
+flow's check prices every net at one activity (0.12), while sign-off takes
+each pin's from the workload, so the offset between the two follows where
+the power is drawn and is not a fixed figure: here the flow reads 0.50 points
+under sign-off on VDD and 0.31 points over it on VSS. Sign-off's figures
+leave the top 0.43 points on VDD and 1.03 points on VSS.

@@ -250,6 +250,10 @@ Each prints its figures and a ``PASS`` or ``FAIL`` line.
    * - ``regfile_sources``
      - The derivative's design file and sources differ from the released
        ones in exactly one file, the result bank wrapper, and in no other key.
+   * - ``bench-read-simulator``
+     - The read testbench's three runs (Lavender-MXU verification, section
+       Read testbench) on the derivative's sources in the simulator, each
+       passing only with ``BENCH PASS`` as its last line.
    * - ``handoff``
      - The views of each revision match its routed layout (Lavender-MXU
        integration, section Building and checking the views), and each
@@ -397,6 +401,10 @@ others a few seconds.
      - The same wrapper with its read enable inverted, the mutant that the
        locked bench lets through
      - The 64 read data pairs unproven
+   * - ``bench-read-simulator-fails``
+     - The derivative's sources with the result bank wrapper's read enable
+       inverted, run in the read testbench's ``banks`` run
+     - The run fails, with a beat's row reported wrong
    * - ``regfile_sources_fails``
      - The derivative's design file with a processing element changed as well
      - Two of 19 files differ, where one is expected

@@ -3,6 +3,8 @@ Lavender-MXU verification
 
 The tile is verified by one self-checking testbench, ``mxu_tb`` in
 tb/mxu_tb.sv, against a reference model written from the specification. The
+register-file derivative also runs a read testbench of its own (see
+`Read testbench`_). The
 testbench sees only the ports of ``mxu``, which it instantiates as ``dut``
 with its default parameters. Every expected result, cycle count and
 completion edge comes from the model, through vector files that the model
@@ -309,29 +311,67 @@ no defined output, so no test at the ports can catch them.
 
 The register-file derivative runs the same locked bench on its own RTL
 (``make regfile_function``), where only the result bank wrapper differs.
-It gives the base's 256 and 134 cycles and 100% of lines and branches, and
-kills 29 of 30 mutants and 19 of 20 in control logic. The control survivor
-is the base's value slot 2. The other survivor inverts the wrapper's read
-enable in result bank 2, so that the bank reads in every cycle except its
-own reads and holds its data through them.
+It gives the base's 256 and 134 cycles and 100% of lines and branches. The
+locked bench alone kills 29 of 30 mutants. Its survivor inverts the
+wrapper's read enable in result bank 2, so that the bank reads in every
+cycle except its own reads and holds its data through them. Within a READ,
+the cycle before each read of bank 2 already points its address at the same
+row, because a beat reads two consecutive rows and the beat before lies in
+the same group of four. Only the first beat of a READ whose first rows lie
+in bank 2 returns a row read with the previous READ's counters, and no READ
+of the locked bench starts there. With the read testbench counted as well,
+the derivative's mutants read 30 of 30 and 19 of 20 in control logic
+(run 026), and the bank 2 mutant fails the read testbench's stall run. The
+control survivor is the base's value slot 2, as above.
+
+Read testbench
+--------------
+
+``mxu_read_tb`` in tests/read/mxu_read_tb.sv is a second self-checking
+testbench of the tile, written from the interface guide, for the READ path
+of the result banks. It fills four operand sets of K = 16 with zeros in both
+operands and computes the expected results itself, as the INT8 product of
+the dense matrices that the streams describe. Two tiles go to block 0
+(rows 0 to 15) and block 124 (rows 496 to 511), so that a READ from the top
+block wraps into block 0. The testbench fails at the start if a result row
+is zero or equal to another row of its bank, so a stale row can never pass.
+
+Every beat is checked in all 128 bits, with ``drain_last`` on the last beat
+alone, the beat count, no beat without a READ due, and the beat held
+unchanged while ``drain_ready`` is low. A READ queued behind another READ
+must show its first beat two edges after its start, and a READ queued right
+behind a COMPUTE marked last must show it C+8 edges after the COMPUTE
+completes, the completion edge taken from its credit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
 
-   * - Mutant
-     - Why no run catches it
-   * - Result bank 2 reads whenever it is not read, and holds through its
-       reads (register-file derivative)
-     - Within a READ, the cycle before each read of bank 2 already points its
-       address at the same row, because a beat reads two consecutive rows
-       and the beat before lies in the same group of four. Only the first
-       beat of a READ whose first rows lie in bank 2 would return a row read
-       with the previous READ's counters, and no READ of the bench exposes
-       that.
-       This is found by reasoning, not by a run, and is a weakness of the
-       locked bench. The wrapper proof fails on the mutant
-       (``make wrapper_proof_fails_read_enable``).
+   * - Run
+     - What it does
+   * - ``banks``
+     - 16 READs back to back, with first rows in each of the four banks, 1 to
+       8 beats, the same rows twice in a row, and wraps past row 511
+   * - ``stall``
+     - 10 READs with ``drain_ready`` low in about 3 of 8 cycles, and
+       ``STATUS.row_range`` clear before the wrapping READs and set after
+   * - ``after_drain``
+     - 6 pairs of a COMPUTE marked last and a READ right behind it, into
+       blocks that hold an older tile, starting on rows of column 0 and of
+       column C-1, each returning the new tile
+
+Sign-off counts the three runs in coverage and mutants on the derivative
+alone (``[[extra_bench]]`` in signoff/mxu_regfile.toml), and they pass on the
+base's RTL too. They take about 0.1 s together in Verilator once it has
+built the testbench. The simulator runs them on the derivative's sources,
+and shows them failing with every result bank's read enable inverted:
+
+.. code-block:: sh
+
+   make bench-read-simulator bench-read-simulator-fails
+
+A drain that starts a READ one or two edges early still returns the new
+tile, because its first bank read still falls after the last result write.
+The testbench catches such a fault by the start edge alone.
 
 What is not checked
 -------------------

@@ -340,3 +340,15 @@ Runs
      - 24,693; 19,110 (compact)
      - as release 1.5; 7,534.0 (derivative)
      - 025
+   * - the register-file derivative signed off under its own limits, with the read testbench
+     - a1a36f0, derivative with the wrapper of fb61c45 (configuration of b1d39fc)
+     - sign-off of the released layout, power and IR judged; SIGNOFF PASS
+     - +23.0
+     - 0
+     - +6.9
+     - 4 edges after repair (10 before)
+     - 0
+     - 45,759 synthesized, 52,678 routed
+     - 24,693
+     - 7,534.0
+     - 026

@@ -100,6 +100,7 @@ mxu_regfile,exceptions,19
 mxu_regfile,hold_slack_ns,0.006851
 mxu_regfile,max_delays_ns,0.937
 mxu_regfile,period_ns,0.937
+mxu_regfile,power_mw,32.2642
 mxu_regfile,setup_slack_ns,0.023047
 mxu_regfile,synth_cells,45759
 mxu_regfile,timed_endpoints,32487

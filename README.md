@@ -77,17 +77,17 @@ or from a project script. Every figure, with each mode and corner, is in
 | Clock slew at TT, worst register clock pin | at most 60 ps | 30.2 ps (run 015) | 30.2 ps (run 015) | 31.1 ps (run 015) | 31.1 ps (run 015) | 31.8 ps (run 016) | 47.0 ps (run 019) | 30.6 ps (run 024) | sign-off (`clocks`) |
 | Clock slew at TT, worst SRAM clock pin, read or write (sign-off's parasitics) | none set (60 ps for register clock pins) | 57.0 ps (run 022) | 57.0 ps (run 022) | 56.9 ps (run 022) | 56.9 ps (run 022) | 56.5 ps (run 022) | 57.7 ps (run 022) | 56.6 ps, held to 60 ps (run 024) | project script |
 | SLVT share of cells | at most 32% | 3.8% (run 009) | 4.7% (run 009) | 7.8% (run 013) | 7.8% (run 014) | 3.8% (run 016) | 2.2% (run 019) | 4.0% (run 024) | project script |
-| Static IR drop at SS, VDD / VSS, supply points at the pads (estimate) | at most 3% per rail | 2.47% / 2.02% (run 021) | 2.49% / 2.05% (run 021) | 2.57% / 2.05% (run 021) | 2.57% / 2.05% (run 021) | 2.69% / 2.38% (run 016) | 2.41% / 2.07% (run 019) | sign-off cannot run (tool row); the flow 2.07% / 2.28% routed (run 024) | sign-off (`ir`) |
+| Static IR drop at SS, VDD / VSS, supply points at the pads (estimate) | at most 3% per rail | 2.47% / 2.02% (run 021) | 2.49% / 2.05% (run 021) | 2.57% / 2.05% (run 021) | 2.57% / 2.05% (run 021) | 2.69% / 2.38% (run 016) | 2.41% / 2.07% (run 019) | 2.57% / 1.97% (run 026) | sign-off (`ir`) |
 | Utilization, floorplan / routed | 50% starting (compact 65%) | 50.1% / 52.4% (run 009) | the base's floorplan | 50.0% / 52.6% (run 013) | the 1.2 GHz floorplan / 52.6% (run 015) | 65.1% / 68.0% (run 016) | 50.0% / 50.6% (run 019) | 48.8%, a listed miss / 51.4% (run 024) | project script |
 | Die area | at most 24,700 um2 (compact 19,300 um2) | 24,693 um2 (run 009) | 24,693 um2 (run 009) | 24,693 um2 (run 013) | 24,693 um2 (run 014) | 19,110 um2 (run 016) | 24,693 um2 (run 019) | 24,693 um2 (run 024) | sign-off (`goals`) |
 | Cells, synthesized / routed | about 48,000 (ceiling 96,000) | 45,619 / 51,631 (run 009) | the base's netlist / 51,631 (run 009) | 45,373 / 52,093 (run 013) | 45,158 / 52,101 (run 014) | 45,619 / 51,317 (run 016) | 45,576 / 50,767 (run 019) | 45,759 / 52,678 (run 024) | sign-off (`size`, `placement`) |
-| Power on the workload (estimate) | none set | 30.4 mW (run 009) | 30.9 mW (run 009) | 32.4 mW (run 013) | 32.4 mW (run 014) | 30.4 mW (run 016) | 28.7 mW (run 019) | 32.3 mW, from sign-off's instance table (run 024) | sign-off (`power`) |
-| Cell power on the workload, beyond the macros' assumed 17.6 mW (estimate) | low-power at most 11.5 mW | 12.81 mW (run 017) | 13.29 mW (run 009) | 14.82 mW (run 013) | 14.82 mW (run 014) | 12.85 mW (run 016) | 11.07 mW (run 019) | 13.06 mW beyond 19.2 mW (run 024) | sign-off (`power`, `goals`) |
+| Power on the workload (estimate) | none set | 30.4 mW (run 009) | 30.9 mW (run 009) | 32.4 mW (run 013) | 32.4 mW (run 014) | 30.4 mW (run 016) | 28.7 mW (run 019) | 32.3 mW (run 026) | sign-off (`power`) |
+| Cell power on the workload, beyond the macros' assumed 17.6 mW (estimate) | low-power at most 11.5 mW | 12.81 mW (run 017) | 13.29 mW (run 009) | 14.82 mW (run 013) | 14.82 mW (run 014) | 12.85 mW (run 016) | 11.07 mW (run 019) | 13.06 mW beyond 19.2 mW (run 026) | sign-off (`power`, `goals`) |
 | Routing layers | signals up to M7, M8 and M9 for power alone | pass (run 009) | pass (run 009) | pass (run 013) | pass (run 015) | pass (run 016) | pass (run 019) | pass (run 024) | project script |
 | DRC, LVS, routing | clean | clean, 13 stock-block rules not judged (run 009) | clean, 13 not judged (run 009) | clean, 14 not judged (run 013) | clean, 14 not judged (run 014) | clean, 14 not judged (run 016) | clean, 13 not judged (run 019) | clean, 13 not judged (run 024) | sign-off (`drc`, `lvs`, `routing`) |
 | Bench cycles, dense K=256 / K=256 at 50% density | at most 256 / 160 | 256 / 134 (run 009) | 256 / 134 (run 009) | 256 / 134 (run 013) | 256 / 134 (run 014) | 256 / 134 (run 016) | 256 / 134 (run 019) | 256 / 134 (run 024) | sign-off (`goals`) |
 | Coverage, lines / branches | at least 90% | 100% / 100% (run 009) | 100% / 100% (run 009) | 100% / 100% (run 013) | 99.7% / 99.5% (run 014) | 100% / 100% (run 016) | 100% / 100% (run 019) | 100% / 100% (run 024) | sign-off (`coverage`) |
-| Mutants killed, two sets | 85% and 70% | 30 of 30, 19 of 20 (run 009) | 30 of 30, 19 of 20 (run 009) | 30 of 30, 19 of 20 (run 013) | 30 of 30, 19 of 20 (run 014) | 30 of 30, 19 of 20 (run 016) | 30 of 30, 19 of 20 (run 019) | 29 of 30, 19 of 20 (run 024) | sign-off (`mutants`) |
+| Mutants killed, two sets | 85% and 70% | 30 of 30, 19 of 20 (run 009) | 30 of 30, 19 of 20 (run 009) | 30 of 30, 19 of 20 (run 013) | 30 of 30, 19 of 20 (run 014) | 30 of 30, 19 of 20 (run 016) | 30 of 30, 19 of 20 (run 019) | 30 of 30, 19 of 20 with the read testbench (run 026) | sign-off (`mutants`) |
 | Equivalence with the RTL | proved | pass (run 009) | proved (run 009) | proved (run 013) | proved (run 014) | proved (run 016) | proved, own netlist (run 019) | proved, own RTL; wrapper proved against the released one (run 024) | sign-off (`equiv`, `rtl`) and project script |
 | Scan shift through all 11 chains, no X after reset | pass | pass (run 009) | pass (run 009) | pass (run 013) | pass (run 014) | pass (run 016) | pass (run 019) | pass (run 024) | project script |
 | Supply points on the bump map | every pad over a strap of its rail | pass, a strap under every column (run 021) | pass, the same (run 021) | pass, the same (run 021) | pass, the same (run 021) | pass, own map (run 016) | pass, a strap under every column (run 019) | pass, a strap under every column (run 024) | project script |
@@ -99,7 +99,12 @@ or from a project script. Every figure, with each mode and corner, is in
 
 ## Closed and open
 
-Every target in the table is met for every revision. From release 1.5 the
+Every target in the table is met for every revision except one: the
+register-file derivative's starting utilization is 48.8%, a listed miss
+against the 50% that the floorplan check keeps, because the slot fixes the
+outline and its register files are 321 um2 smaller than the SRAMs (run 024).
+It is neither padded nor cut, and the miss stands as the project's own row
+`mxu_regfile_start_utilization` in signoff/pending. From release 1.5 the
 base, ECO, 1.2 GHz and stepping B layouts carry the low-power grid's two M9
 strap pairs under the bump columns at x = 125 um (VDD) and 150 um (VSS), with
 their supply pins and V8 vias, added by a change of the M9 and V8 masks alone
@@ -108,19 +113,18 @@ its own rail and the top needs no wire above M9. The IR drop with the supply
 points at the pads leaves the top 0.43 to 0.53 points on VDD (run 021). The
 low-power revision meets its power goal with 0.43 mW to spare (run 019).
 
-The register-file derivative meets every target that sign-off can judge
-(run 024), with three items open. Its starting utilization is 48.8%, a
-listed miss against the 50% that the check keeps, because the slot fixes the
-outline and its register files are 321 um2 smaller than the SRAMs. Sign-off's
-power and IR checks stop on the locked limits' power for the single-port
-SRAM, which this layout does not have, so both are `tool:` rows in
-signoff/pending and its sign-off reads SIGNOFF OPEN on them alone; the
-breakdown of sign-off's own power table (32.3 mW with the register files'
-assumed 19.2 mW) and the flow's IR check (2.07% VDD, 2.28% VSS routed, about
-0.2 to 0.3 points under sign-off's figure) stand in. The locked bench lets
-one mutant of its wrapper through (bank 2's read enable inverted), which the
-wrapper proof catches. The result banks stand in one column in the east band,
-chosen over two columns of two for 3.7 ps more setup slack at global route.
+The register-file derivative is signed off under its own locked limits,
+signoff/mxu_regfile.limits.toml (the base's, with the register files' 1.2 mW
+alone), with SIGNOFF PASS on its released layout (run 026). Sign-off's power
+on the workload is 32.26 mW against the base's 30.41 mW, and its IR drop at
+the slot's supply points is 2.57% on VDD and 1.97% on VSS, leaving the top
+0.43 and 1.03 points (estimates, run 026). A read testbench of the tile
+(tests/read/mxu_read_tb.sv), with READs that start in each result bank and
+right behind a tile's drain, kills the wrapper mutant that the locked bench
+lets through (bank 2's read enable inverted), so the derivative's mutants
+read 30 of 30 (run 026). The locked bench stays as it is. The result banks
+stand in one column in the east band, chosen over two columns of two for
+3.7 ps more setup slack at global route.
 
 Open: sign-off's frozen check lists each new V8 via as a change of M8, the
 layer of its lower landing, though the landing lies inside the M8 strap that
@@ -154,12 +158,12 @@ what it does not.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, as CI (`.ci/run`) runs it. It checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, runs the flow through placement with its checks and their failing cases, equivalence, scan and the four-state check and the sign-off command's early checks, then does the same through placement for the compact revision, builds the low-power revision's floorplan with its strap check and failing case, and proves the register-file derivative's result bank wrapper against the released one, compares its sources, and builds its floorplan and placement with their checks, each with its failing case. 15.8 minutes (946 s) on 8 threads with an empty HOME on a clean checkout of 6aaf61b, the machine otherwise idle, and 13.5 minutes (811 s) on e315f2f beside release run 025, so the time varies by about two minutes from run to run; 15.4 minutes on 13fcba6, also beside a release run (run 024); 11.6 minutes before those steps on 6a45ee0, the machine otherwise idle (run 021). The steps are timed in doc/results.rst. |
+| `make check` | The test command, as CI (`.ci/run`) runs it. It checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, runs the flow through placement with its checks and their failing cases, equivalence, scan and the four-state check and the sign-off command's early checks, then does the same through placement for the compact revision, builds the low-power revision's floorplan with its strap check and failing case, and proves the register-file derivative's result bank wrapper against the released one, compares its sources, runs the read testbench on its RTL with its failing case, and builds its floorplan and placement with their checks, each with its failing case. 15.8 minutes (946 s) on 8 threads with an empty HOME on a clean checkout of 6aaf61b, the machine otherwise idle, and 13.5 minutes (811 s) on e315f2f beside release run 025, so the time varies by about two minutes from run to run; 15.4 minutes on 13fcba6, also beside a release run (run 024); 11.6 minutes before those steps on 6a45ee0, the machine otherwise idle (run 021). The steps are timed in doc/results.rst. |
 | `make signoff` | All seven revisions from a clean checkout, the project's own scripts on each, the grid's metal-only change on the four slot layouts built with the base's grid with its checks, the derivative's wrapper proof, source comparison and locked bench, the hand-off views, then `signoff` on the seven configurations in signoff/ (the four slot layouts changed), the three metal-only frozen checks, the parasitics, DRC-window and SRAM clock slew reports, and the power breakdowns of the base, the low-power revision and the derivative. 144 minutes on 8 threads (run 025). |
 | `make grid grid_checks` | The grid's metal-only change on the routed base, ECO, 1.2 GHz and stepping B databases, each into a results folder of its own beside its start, and its checks against the start layouts, each with its failing case. |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage. Each stage saves its database. Add `REVISION=1200`, `REVISION=compact`, `REVISION=lowpower` or `REVISION=regfile` for those revisions. Stepping B is built by `make stepping_b`. |
 | `make handoff` | The hand-off views of all seven revisions in build/flow/handoff/. |
-| `make wrapper_proof regfile_function` | The register-file derivative's result bank wrapper proved against the released one, and the locked bench, coverage and mutants on the derivative's RTL. |
+| `make wrapper_proof regfile_function` | The register-file derivative's result bank wrapper proved against the released one, and the locked bench, coverage and mutants on the derivative's RTL, with the read testbench counted in coverage and mutants. `make bench-read-simulator` runs the read testbench alone in the simulator. |
 | `make power_breakdown SIGNOFF_DIR=build/signoff/NAME` | Sign-off's power of a configuration split by class (clock tree above and behind the gates, gates, flip-flops by unit, hold and repair buffers, logic by unit) with the busiest nets. |
 
 Build output goes to `build/`. The results of every revision, the commands
