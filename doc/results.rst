@@ -45,6 +45,16 @@ the project's own scripts, and their make target is given.
 Releases
 --------
 
+Release 1.6.1 is commit b970cd0, recorded in the commit that adds run 027.
+It is release 1.6 with the register-file derivative signed off under its own
+locked limits (R28) and the read testbench counted in its coverage and
+mutants (R29), with no change to the RTL, flow or layouts. ``make signoff``
+in a clean checkout of b970cd0 exited with status 0 after 130 minutes, with
+SIGNOFF PASS on the derivative (power 32.26 mW, IR drop 2.57% VDD and 1.97%
+VSS, mutants 30 of 30), the other six verdicts and the metal-only frozen
+reads of release 1.6, and all eleven DEFs byte for byte those of run 025
+(run 027).
+
 Release 1.6 is commit e315f2f, recorded in the commit that adds run 025. It
 adds the register-file derivative (run 024) to the six revisions of release
 1.5.1, with no change to their RTL, flow, layouts or checks. ``make signoff``
@@ -116,7 +126,7 @@ recorded in commit d79b175 (release run 017).
    * - Register-file derivative
      - 1.067 GHz (0.937 ns)
      - signoff/mxu_regfile.toml
-     - run 024
+     - runs 024 and 026
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +167,10 @@ recorded in commit d79b175 (release run 017).
      - e315f2f
      - 025
      - all seven: the six of release 1.5.1 and the register-file derivative (OPEN on its two tool rows)
+   * - 1.6.1
+     - b970cd0
+     - 027
+     - all seven, the register-file derivative signed off under its own limits
 
 The four layouts of release 1.2 are byte for byte the same in release 1.3,
 as are those of releases 1.1 and 1.0 that they hold.
@@ -1050,6 +1064,10 @@ Closed
   derivative's coverage and mutants: 30 of 30 and 19 of 20, the wrapper
   mutant that the locked bench lets through killed by its stall run
   (run 026), and shown failing with the read enable inverted in CI.
+* Release 1.6.1 at commit b970cd0: ``make signoff`` from a clean checkout
+  with exit status 0, SIGNOFF PASS on the derivative, the other six verdicts
+  of release 1.6, and all eleven DEFs byte for byte those of run 025
+  (run 027).
 * Release 1.6 at commit e315f2f: ``make signoff`` from a clean checkout
   with exit status 0, the six verdicts of release 1.5.1, the derivative's
   sign-off OPEN on its two tool rows alone, and all eleven DEFs byte for byte

@@ -352,3 +352,15 @@ Runs
      - 24,693
      - 7,534.0
      - 026
+   * - release 1.6.1, all seven revisions, the derivative signed off under its own limits
+     - a1a36f0, stepping B cc0ed5c, low-power netlist of its own, derivative with the wrapper of fb61c45 (release b970cd0)
+     - GDS, ECOs, the grid's metal-only change, sign-off of all seven; make exit status 0
+     - as release 1.6
+     - 0
+     - as release 1.6
+     - as release 1.6
+     - 0
+     - as release 1.6
+     - 24,693; 19,110 (compact)
+     - as release 1.6
+     - 027

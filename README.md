@@ -54,8 +54,13 @@ a clean checkout of e315f2f exited with status 0 in 144 minutes, with the six
 verdicts of release 1.5.1, SIGNOFF OPEN on the derivative on its power and IR
 checks alone, which stop on the locked limits' SRAM power and stand as `tool:`
 rows, and all eleven DEFs byte for byte those of runs 022 and 024 (run 025).
-The figures in the table come from the runs named; release runs 022, 023 and
-025 gave the same.
+**Release 1.6.1 is commit b970cd0**: release 1.6 with the register-file
+derivative signed off under its own locked limits and a read testbench
+counted in its mutants. `make signoff` in a clean checkout of b970cd0 exited
+with status 0 in 130 minutes, with SIGNOFF PASS on the derivative, the other
+six verdicts of release 1.6, and all eleven DEFs byte for byte those of run
+025 (run 027). The figures in the table come from the runs named; release
+runs 022, 023, 025 and 027 gave the same.
 
 ## Targets and results
 
@@ -158,8 +163,8 @@ what it does not.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, as CI (`.ci/run`) runs it. It checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, runs the flow through placement with its checks and their failing cases, equivalence, scan and the four-state check and the sign-off command's early checks, then does the same through placement for the compact revision, builds the low-power revision's floorplan with its strap check and failing case, and proves the register-file derivative's result bank wrapper against the released one, compares its sources, runs the read testbench on its RTL with its failing case, and builds its floorplan and placement with their checks, each with its failing case. 15.8 minutes (946 s) on 8 threads with an empty HOME on a clean checkout of 6aaf61b, the machine otherwise idle, and 13.5 minutes (811 s) on e315f2f beside release run 025, so the time varies by about two minutes from run to run; 15.4 minutes on 13fcba6, also beside a release run (run 024); 11.6 minutes before those steps on 6a45ee0, the machine otherwise idle (run 021). The steps are timed in doc/results.rst. |
-| `make signoff` | All seven revisions from a clean checkout, the project's own scripts on each, the grid's metal-only change on the four slot layouts built with the base's grid with its checks, the derivative's wrapper proof, source comparison and locked bench, the hand-off views, then `signoff` on the seven configurations in signoff/ (the four slot layouts changed), the three metal-only frozen checks, the parasitics, DRC-window and SRAM clock slew reports, and the power breakdowns of the base, the low-power revision and the derivative. 144 minutes on 8 threads (run 025). |
+| `make check` | The test command, as CI (`.ci/run`) runs it. It checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, runs the flow through placement with its checks and their failing cases, equivalence, scan and the four-state check and the sign-off command's early checks, then does the same through placement for the compact revision, builds the low-power revision's floorplan with its strap check and failing case, and proves the register-file derivative's result bank wrapper against the released one, compares its sources, runs the read testbench on its RTL with its failing case, and builds its floorplan and placement with their checks, each with its failing case. 14.7 minutes (883 s) on 8 threads with an empty HOME on a clean checkout of b970cd0 beside release run 027, and 18.6 minutes (1117 s) on b1d39fc beside two sign-off runs of the derivative; 15.8 minutes (946 s) on 8 threads with an empty HOME on a clean checkout of 6aaf61b, the machine otherwise idle, and 13.5 minutes (811 s) on e315f2f beside release run 025, so the time varies by about two minutes from run to run; 15.4 minutes on 13fcba6, also beside a release run (run 024); 11.6 minutes before those steps on 6a45ee0, the machine otherwise idle (run 021). The steps are timed in doc/results.rst. |
+| `make signoff` | All seven revisions from a clean checkout, the project's own scripts on each, the grid's metal-only change on the four slot layouts built with the base's grid with its checks, the derivative's wrapper proof, source comparison and locked bench, the hand-off views, then `signoff` on the seven configurations in signoff/ (the four slot layouts changed), the three metal-only frozen checks, the parasitics, DRC-window and SRAM clock slew reports, and the power breakdowns of the base, the low-power revision and the derivative. 130 minutes on 8 threads (run 027). |
 | `make grid grid_checks` | The grid's metal-only change on the routed base, ECO, 1.2 GHz and stepping B databases, each into a results folder of its own beside its start, and its checks against the start layouts, each with its failing case. |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage. Each stage saves its database. Add `REVISION=1200`, `REVISION=compact`, `REVISION=lowpower` or `REVISION=regfile` for those revisions. Stepping B is built by `make stepping_b`. |
 | `make handoff` | The hand-off views of all seven revisions in build/flow/handoff/. |
