@@ -524,7 +524,8 @@ behaviour.
        your credit count to 0.
    * - ``rst_n`` released
      - ``fill_ready`` rises about four cycles later. Four credits follow on
-       four consecutive cycles, the first 20 to 22 cycles after the release.
+       four consecutive cycles, the first in the cycle after the 20th, 21st
+       or 22nd rising edge of ``clk`` after the release.
        Be counting credits 16 cycles after you release ``rst_n``.
    * - Commands
      - Send a command only with a credit in hand. Each completed command

@@ -286,9 +286,9 @@ overlaps a COMPUTE.
 high between edges T+1 and T+2, unless an earlier credit still occupies that
 cycle, in which case it follows in the next free cycle. After ``rst_n`` is
 released, the four initial credits are high on four consecutive cycles; the
-first is high between 20 and 22 cycles after ``rst_n`` rises (the exact cycle
-depends on the synchronizer). The sender must be counting credits 16 cycles
-after it releases ``rst_n``.
+first is high in the cycle after the 20th, 21st or 22nd rising edge of
+``clk`` after ``rst_n`` rises (the exact edge depends on the synchronizer).
+The sender must be counting credits 16 cycles after it releases ``rst_n``.
 
 **Queue.** The queue holds four commands that have not started. A command
 that arrives while four are waiting is dropped and sets
@@ -297,8 +297,8 @@ that arrives while four are waiting is dropped and sets
 **Operand rows.** The activation stream reads bitmap rows
 ``ACT_BASE.bitmap + field`` onwards and value rows ``ACT_BASE.value + field``
 onwards, in the group that the command names; the weight stream likewise. A row
-at or past the end of its store (value row 512, bitmap row 128) wraps to the
-row modulo the store size and sets ``STATUS.row_range``.
+that the stream reads at or past the end of its store (value row 512, bitmap
+row 128) wraps to the row modulo the store size and sets ``STATUS.row_range``.
 
 **Both streams in one group.** When the two operands of a COMPUTE name the
 same group, the streams may read the same kind of row in the same cycle. That
@@ -310,8 +310,9 @@ cycle count are not defined. Fills are not affected.
 Results
 -------
 
-A COMPUTE marked last writes its 8 x C INT32 results into four single-port
-128 x 64 result banks (512 rows; row r in bank r mod 4, bank row r div 4).
+A COMPUTE marked last writes its 8 x C INT32 results (sums wrap modulo 2^32
+and never saturate) into four single-port 128 x 64 result banks (512 rows;
+row r in bank r mod 4, bank row r div 4).
 Column c goes to rows 4b + 4c to 4b + 4c + 3. Row 4b + 4c + i holds lane 2i in
 bits 31:0 and lane 2i+1 in bits 63:32. Results are written only after the last
 product has been accumulated, and a READ behind the COMPUTE waits for them.
@@ -321,6 +322,7 @@ A READ of n beats from row r sends beats 0 to n-1. Beat j carries row r+2j in
 ``drain_data[63:0]`` and row r+2j+1 in ``drain_data[127:64]``. ``drain_last``
 is high on beat n-1. Rows past 511 wrap and set ``STATUS.row_range``.
 ``drain_valid`` stays high and the beat stays unchanged until it is accepted.
+While ``drain_ready`` is high, a READ sends one beat per cycle.
 
 Result writes and READ bank reads never meet on a bank port, because a READ
 waits for the writes of every earlier COMPUTE and the next COMPUTE starts only
@@ -330,8 +332,9 @@ Registers
 ---------
 
 Registers sit in the ``clk`` domain and are reached from APB through a
-handshake bridge. An access takes about 10 ``pclk`` cycles. The registers
-occupy offsets 0x00 to 0x14, and ``apb_paddr[1:0]`` is ignored.
+handshake bridge. An access takes six ``pclk`` cycles (four wait states) at
+the rated clocks, and up to two more just after ``presetn`` rises. The
+registers occupy offsets 0x00 to 0x14, and ``apb_paddr[1:0]`` is ignored.
 
 Offsets 0x18 to 0xFC are unmapped. In stepping 0 an unmapped read returns 0
 and an unmapped write is ignored, after the usual handshake. In stepping B an
@@ -340,7 +343,8 @@ completes with ``apb_pslverr`` after the same wait states, has no effect and
 is not passed to the core. ``apb_prdata`` is not defined on a refused access
 (APB3 allows this), so software must not read it. Mapped offsets behave alike
 in both steppings, writes to read-only registers included (they complete
-without an error and have no effect).
+without an error and have no effect). Bits outside the fields read 0, and
+writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -401,10 +405,11 @@ Resets
    * - ``rst_n`` low
      - The core (clk domain) is reset. ``fill_ready``, ``drain_valid`` and
        ``cmd_credit`` go low at once and stay low. Commands waiting or running
-       are dropped and give no credit. Accumulators clear. Bank contents are
-       kept. Registers return to their reset values and the cycle-count FIFO
-       empties. APB accesses complete with ``apb_pslverr`` after one wait
-       state and have no effect.
+       are dropped and give no credit. Accumulators clear. Operand and result
+       banks keep their contents, except result rows that a tile's drain was
+       writing, which are undefined. Registers return to their reset values
+       and the cycle-count FIFO empties. APB accesses complete with
+       ``apb_pslverr`` after one wait state and have no effect.
    * - ``rst_n`` released
      - About four cycles later ``fill_ready`` rises and the core accepts
        commands. The four initial credits follow as above. APB accesses

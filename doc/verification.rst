@@ -103,8 +103,8 @@ implies.
    * - ``cmd_credit``
      - High exactly in the cycles that the credit rule gives, one cycle for
        each completion, and never otherwise. The four initial credits fall
-       on consecutive cycles, the first 20 to 22 cycles after ``rst_n``
-       rises.
+       on consecutive cycles, the first in the cycle after the 20th, 21st or
+       22nd rising edge of ``clk`` after ``rst_n`` rises.
    * - ``fill_ready``
      - Low while ``rst_n`` is low and within the first two cycles after its
        release, high 8 cycles after the release at the latest, and never low
