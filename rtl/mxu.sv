@@ -118,6 +118,7 @@ module mxu #(
   logic [6:0]   request_high;
   logic         acknowledge_toggle;
   logic [23:0]  response_data;
+  logic         response_refused;
   logic         core_ready;
 
   // Synchronize the resets
@@ -309,6 +310,7 @@ module mxu #(
     .request_high(request_high),
     .acknowledge_toggle(acknowledge_toggle),
     .response_data(response_data),
+    .response_refused(response_refused),
     .core_ready(core_ready),
     .window_enable(window_enable),
     .act_value_base(act_value_base),
@@ -345,6 +347,7 @@ module mxu #(
     .request_high(request_high),
     .acknowledge_toggle(acknowledge_toggle),
     .response_data(response_data),
+    .response_refused(response_refused),
     .core_ready(core_ready)
   );
 

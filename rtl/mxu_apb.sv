@@ -24,6 +24,7 @@ module mxu_apb (
   output logic [6:0]  request_high,
   input  logic        acknowledge_toggle,
   input  logic [23:0] response_data,
+  input  logic        response_refused,
   input  logic        core_ready
 );
 
@@ -70,12 +71,13 @@ module mxu_apb (
     end else begin
       busy <= start | (busy & !settled);
       ready <= refuse | finish;
-      error <= refuse | (finish & !ready_seen);
+      error <= refuse | (finish & response_refused);
     end
   end
 
-  assign apb_pready = ready & output_enable;
-  assign apb_pslverr = error & output_enable;
+  // Low from the reset's assertion until the logic behind the synchronizer is out of reset
+  assign apb_pready = ready & output_enable & !reset;
+  assign apb_pslverr = error & output_enable & !reset;
 
   // Clear the request only while both sides are in reset, so that the core sees no false toggle
   assign clear_request = reset & !ready_seen;

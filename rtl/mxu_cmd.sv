@@ -167,6 +167,7 @@ module mxu_cmd (
     end
   end
 
-  assign cmd_credit = credit & output_enable;
+  // Low from the reset's assertion until the logic behind the synchronizer is out of reset
+  assign cmd_credit = credit & output_enable & !reset;
 
 endmodule

@@ -180,7 +180,8 @@ module mxu_drain #(
     skid_last <= landing_last;
   end
 
-  assign drain_valid = out_valid & output_enable;
+  // Low from the reset's assertion until the logic behind the synchronizer is out of reset
+  assign drain_valid = out_valid & output_enable & !reset;
   assign drain_last = out_valid & out_last;
 
   // Complete at the last accepted beat

@@ -15,6 +15,7 @@ module mxu_regs #(
   input  logic [6:0]  request_high,
   output logic        acknowledge_toggle,
   output logic [23:0] response_data,
+  output logic        response_refused,
   output logic        core_ready,
 
   // configuration
@@ -77,6 +78,12 @@ module mxu_regs #(
   // Follow the request in reset too, so that no access is replayed
   always_ff @(posedge clk) begin
     acknowledge_toggle <= request_seen;
+  end
+
+  // Return with the acknowledge whether the access was refused, held until the next request
+  always_ff @(posedge clk) begin
+    if (request_seen != acknowledge_toggle)
+      response_refused <= reset;
   end
 
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 diff -ru a/rtl/mxu_apb.sv b/rtl/mxu_apb.sv
---- a/rtl/mxu_apb.sv	2026-12-21 21:26:39.996819765 +0000
-+++ b/rtl/mxu_apb.sv	2026-12-21 21:26:40.231827846 +0000
-@@ -34,6 +34,7 @@
+--- a/rtl/mxu_apb.sv	2026-12-23 19:08:49.276162704 +0000
++++ b/rtl/mxu_apb.sv	2026-12-23 19:08:49.280904278 +0000
+@@ -35,6 +35,7 @@
    logic busy;
    logic ready;
    logic error;
@@ -9,7 +9,7 @@ diff -ru a/rtl/mxu_apb.sv b/rtl/mxu_apb.sv
    logic refuse;
    logic start;
    logic finish;
-@@ -55,11 +56,12 @@
+@@ -56,11 +57,12 @@
      .sync_out(ready_seen)
    );
  
@@ -25,7 +25,7 @@ diff -ru a/rtl/mxu_apb.sv b/rtl/mxu_apb.sv
    assign finish = busy & settled;
  
    always_ff @(posedge pclk) begin
-@@ -121,7 +123,8 @@
+@@ -123,7 +125,8 @@
      read_data <= response_data;
    end
  
@@ -37,8 +37,8 @@ diff -ru a/rtl/mxu_apb.sv b/rtl/mxu_apb.sv
  
  endmodule
 diff -ru a/rtl/mxu_cmd.sv b/rtl/mxu_cmd.sv
---- a/rtl/mxu_cmd.sv	2026-12-21 21:26:39.996979036 +0000
-+++ b/rtl/mxu_cmd.sv	2026-12-21 21:26:40.231593878 +0000
+--- a/rtl/mxu_cmd.sv	2026-12-23 19:08:49.276276076 +0000
++++ b/rtl/mxu_cmd.sv	2026-12-23 19:08:49.280184578 +0000
 @@ -41,6 +41,7 @@
    output logic        overflow
  );
