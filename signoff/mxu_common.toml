@@ -37,8 +37,14 @@ reason = "held stable from the request toggle's change until the acknowledge ret
 
 [[crossing]]
 scheme = "qualified"
-from = ["regs.response_data"]
+from = ["regs.response_data", "regs.response_refused"]
 reason = "held stable from the acknowledge toggle's change until the next request, and captured only when the synchronized acknowledge arrives"
+
+# Further bench: reset pulses with no clock edge in each domain, and APB reads cut by a core reset
+[[extra_bench]]
+top = "mxu_reset_tb"
+files = ["tests/reset/mxu_reset_tb.sv"]
+plusargs = ["+test=credit_pulse", "+test=drain_pulse", "+test=apb_pulse", "+test=apb_cut", "+test=cycles_cut"]
 
 # Scan
 [[inserted]]
