@@ -30,8 +30,6 @@ LOWPOWER_VARIANT := columns$(COLUMNS)_lowpower
 LOWPOWER_RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(LOWPOWER_VARIANT)
 REGFILE_VARIANT := columns$(COLUMNS)_regfile
 REGFILE_RESULTS := $(FLOW_BUILD)/results/asap7/mxu/$(REGFILE_VARIANT)
-# A layout with the grid's metal-only change stands beside its start in a flow variant of its own
-GRID_SUFFIX := _grid
 ifeq ($(REVISION),base)
 VARIANT := $(BASE_VARIANT)
 FLOW_CONFIG := flow/config.mk
@@ -70,7 +68,7 @@ FLOW_SETTINGS := flow/config_lowpower.mk flow/config.mk
 CHECKS_BUILD := $(BUILD)/checks/$(REVISION)
 SLOT_DEF := $(BASE_RESULTS)/3_place.def
 FLOW_OVERRIDES += SLOT_DEF=$(abspath $(SLOT_DEF))
-FLOORPLAN_FILES += flow/config_lowpower.mk flow/slot_pins.tcl flow/pdn_lowpower.tcl flow/clock_gate_test_enable.tcl \
+FLOORPLAN_FILES += flow/config_lowpower.mk flow/slot_pins.tcl flow/clock_gate_test_enable.tcl \
     $(SLOT_DEF)
 PLACE_FILES += flow/place_skip_io.tcl flow/power_test_hook.tcl tools/power_test.tcl $(BUILD)/power/workload_ports.vcd
 FLOW_OVERRIDES += POWER_TEST_VCD=$(abspath $(BUILD)/power/workload_ports.vcd) POWER_TEST_TCL=$(abspath tools/power_test.tcl)
@@ -82,7 +80,7 @@ CHECKS_BUILD := $(BUILD)/checks/$(REVISION)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_regfile.json"))["files"]))')
 SLOT_DEF := $(BASE_RESULTS)/3_place.def
 FLOW_OVERRIDES += SLOT_DEF=$(abspath $(SLOT_DEF))
-FLOORPLAN_FILES += flow/config_regfile.mk flow/slot_pins.tcl flow/pdn_lowpower.tcl $(SLOT_DEF)
+FLOORPLAN_FILES += flow/config_regfile.mk flow/slot_pins.tcl $(SLOT_DEF)
 PLACE_FILES += flow/place_skip_io.tcl
 else
 $(error REVISION is base, 1200, 1200b, compact, lowpower or regfile, not $(REVISION))
@@ -266,8 +264,8 @@ clock_report: $(RESULTS)/6_final.gds
 # Clock slew at the register and the SRAM clock pins of the seven signed-off layouts, at TT and SS, on sign-off's own
 # extraction of each (its typical and slow parasitics), held to 60 ps at TT; sign-off's clock check reads register
 # clock pins alone. It reads the parasitics of the sign-off runs, so it runs after make signoff.
-SRAM_SLEW_RUNS = mxu:$(BASE_RESULTS)$(GRID_SUFFIX):937 mxu_eco:$(BASE_RESULTS)_eco$(GRID_SUFFIX):909 \
-    mxu_1200:$(FAST_RESULTS)$(GRID_SUFFIX):$(FAST_PERIOD_PS) mxu_1200b:$(FAST_RESULTS)b$(GRID_SUFFIX):$(FAST_PERIOD_PS) \
+SRAM_SLEW_RUNS = mxu:$(BASE_RESULTS):937 mxu_eco:$(BASE_RESULTS)_eco:909 \
+    mxu_1200:$(FAST_RESULTS):$(FAST_PERIOD_PS) mxu_1200b:$(FAST_RESULTS)b:$(FAST_PERIOD_PS) \
     mxu_compact:$(COMPACT_RESULTS):937 mxu_lowpower:$(LOWPOWER_RESULTS):937 mxu_regfile:$(REGFILE_RESULTS):937
 .PHONY: sram_clock_slew sram_clock_slew_fails
 sram_clock_slew:
@@ -287,7 +285,7 @@ sram_clock_slew:
 # Show the report failing on the base's layout with a clock slew limit of 10 ps at TT
 sram_clock_slew_fails:
 	mkdir -p $(CHECKS)
-	libs="$(SLOW_LIBS)"; ! env LIB_FILES="$${libs//_SS_/_TT_}" LAYOUT_DB=$(BASE_RESULTS)$(GRID_SUFFIX)/6_final.odb \
+	libs="$(SLOW_LIBS)"; ! env LIB_FILES="$${libs//_SS_/_TT_}" LAYOUT_DB=$(BASE_RESULTS)/6_final.odb \
 	    MODE_SDC=constraints/func.sdc CORNER_NAME=TT INSERTION_LIMIT_PS=350 CLOCK_SLEW_LIMIT_PS=10 \
 	    SPEF_FILE=$(SIGNOFF_BUILD)/mxu/parasitics/TT.spef $(LAYOUT_SCRIPT) scripts/report_clock.tcl \
 	    > $(CHECKS)/bad_sram_slew.log 2>&1
@@ -331,8 +329,6 @@ ir_place_fails: $(RESULTS)/3_place.odb
 	grep -E '^IR FAIL VDD: [0-9.]+% .* at most 1.00%' $(CHECKS)/bad_ir.log
 
 # Sign-off's extraction of the routed base, which the worst-path record and the ECO rounds time with
-# The base's configuration signs off the layout with the grid's metal-only change; the extraction reads the start
-# layout, as released, in its place.
 BASE_EXTRACTION := $(SIGNOFF_BUILD)/base_extraction
 $(BASE_EXTRACTION)/parasitics/SS.spef: $(RESULTS)/6_final.gds | views
 	signoff run signoff/mxu.toml -j $(THREADS) -D results=$(RESULTS) --only parasitics --out $(BASE_EXTRACTION)
@@ -404,11 +400,10 @@ $(HANDOFF)/$(1)/check_views.txt: $(2)/6_final.gds $(HANDOFF_FILES)
 	    VIEW_SDCS="$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/mxu_$(mode).sdc)" \
 	    $(OPENROAD) -no_init -exit scripts/check_views.tcl | grep -E '^(PASS|FAIL|VIEWS)' | tee $$@
 endef
-# The four revisions built with the base's grid hand off their layouts with the grid's metal-only change.
-$(eval $(call handoff_views,base,$(RESULTS)$(GRID_SUFFIX),937))
-$(eval $(call handoff_views,eco,$(ECO_RESULTS)$(GRID_SUFFIX),909))
-$(eval $(call handoff_views,1200,$(FAST_RESULTS)$(GRID_SUFFIX),$(FAST_PERIOD_PS)))
-$(eval $(call handoff_views,1200b,$(STEPPING_B_RESULTS)$(GRID_SUFFIX),$(FAST_PERIOD_PS)))
+$(eval $(call handoff_views,base,$(RESULTS),937))
+$(eval $(call handoff_views,eco,$(ECO_RESULTS),909))
+$(eval $(call handoff_views,1200,$(FAST_RESULTS),$(FAST_PERIOD_PS)))
+$(eval $(call handoff_views,1200b,$(STEPPING_B_RESULTS),$(FAST_PERIOD_PS)))
 $(eval $(call handoff_views,compact,$(COMPACT_RESULTS),937))
 $(eval $(call handoff_views,lowpower,$(LOWPOWER_RESULTS),937))
 $(eval $(call handoff_views,regfile,$(REGFILE_RESULTS),937))
@@ -456,7 +451,7 @@ $(eval $(call handoff_fault,lowpower_supply,VSS,lef-supplies,lowpower))
 $(eval $(call handoff_fault,regfile_pin,drain_data[127],lef-ports,regfile))
 $(eval $(call handoff_fault,regfile_supply,VDD,lef-supplies,regfile))
 
-# Show the view check failing on the base's changed layout with the new VSS strap at 150 um left without its pin,
+# Show the view check failing on the base's layout with the VSS strap at 150 um left without its pin,
 # and its abstract written from that layout: the abstract then matches the terminal's shapes but not the straps
 .PHONY: handoff_check_fails_straps
 handoff_check_fails_straps: $(HANDOFF)/base/check_views.txt
@@ -476,14 +471,11 @@ handoff_check_fails: handoff_check_fails_pin handoff_check_fails_supply handoff_
     handoff_check_fails_straps
 
 # Supply sources of the IR drop setting against the bump map on the routed outline, and a shifted source failing it
-BUMP_SETTINGS := signoff/mxu_slot_bumps.toml
+BUMP_SETTINGS := signoff/mxu_slot_straps.toml
 BUMP_MOVED := 6.16
 ifeq ($(REVISION),compact)
 BUMP_SETTINGS := signoff/mxu_compact.toml
 BUMP_MOVED := 3.0
-endif
-ifneq ($(filter lowpower regfile,$(REVISION)),)
-BUMP_SETTINGS := signoff/mxu_slot_straps.toml
 endif
 .PHONY: check_bumps check_bumps_fails
 check_bumps: $(RESULTS)/6_final.gds
@@ -603,11 +595,12 @@ stepping_b_function: stepping_b_sources
 	signoff run signoff/mxu_1200b.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_BUILD)/stepping_b_function
 
-# Checks of a landing: function, the flow through placement, equivalence and early sign-off, then the compact
-# revision's floorplan and placement with their checks, the low-power revision's floorplan with its strap check, and
-# the register-file derivative's wrapper proof, sources, read testbench, floorplan and placement with their checks
-check: function stepping_b_function check_floorplan check_floorplan_fails check_constraints check_constraints_fails \
-    equivalence xcheck scan early
+# Checks of a landing: function, the reset testbench, the flow through placement with the strap check, equivalence
+# and early sign-off, then the compact revision's floorplan and placement with their checks, the low-power
+# revision's floorplan with its strap check, and the register-file derivative's wrapper proof, sources, read
+# testbench, floorplan and placement with their checks
+check: function stepping_b_function bench-reset-simulator bench-reset-simulator-fails check_floorplan check_floorplan_fails check_straps check_straps_fails \
+    check_constraints check_constraints_fails equivalence xcheck scan early
 	$(MAKE) --no-print-directory REVISION=compact compact_check
 	$(MAKE) --no-print-directory REVISION=lowpower lowpower_check
 	$(MAKE) --no-print-directory wrapper_proof wrapper_proof_fails wrapper_proof_fails_read_enable regfile_sources \
@@ -625,7 +618,7 @@ compact_check: check_floorplan check_floorplan_fails utilization_start_fails che
 signoff_scripts: final
 	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(NETLIST_BUILD)/6_final.v
 	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory clock_report utilization_route check_route check_bumps check_bumps_fails
+	$(MAKE) --no-print-directory clock_report utilization_route check_straps check_route check_bumps check_bumps_fails
 
 # The 1.2 GHz revision, built and checked by a make of its own from the base's routed DEF
 .PHONY: revision_1200 revision_1200_scripts revision_scripts check_slot check_slot_fails
@@ -669,8 +662,8 @@ revision_scripts: final
 	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(NETLIST_BUILD)/6_final.v
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(NETLIST_BUILD)/6_final.v
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(NETLIST_BUILD)/6_final.v
-	$(MAKE) --no-print-directory clock_report utilization_route utilization_slvt_fails check_route check_bumps \
-	    check_bumps_fails check_slot check_slot_fails
+	$(MAKE) --no-print-directory clock_report utilization_route utilization_slvt_fails check_straps check_route \
+	    check_bumps check_bumps_fails check_slot check_slot_fails
 
 # The compact revision, built and checked by a make of its own from the base's placed pins
 .PHONY: revision_compact revision_compact_scripts compact_scripts utilization_start_fails clock_report_fails
@@ -798,14 +791,11 @@ power_breakdown_fails: $(SIGNOFF_DIR)/report.json
 	    test $$status -eq 1
 	grep -E '^POWER FAIL: instances.tsv line 1000: expected 6 fields, found 5$$' $(POWER_BUILD)/bad.log
 
-# The base, the ECO, the 1.2 GHz revision and stepping B are given the grid's metal-only change after their last
-# stage, checked against their start layouts and signed off on the changed layouts; the metal-only frozen check of
-# the last three runs from configurations of their own.
 # A release run writes its figures to runs/signoff.csv, which is then committed; SIGNOFF_RECORD= leaves it as it is
 SIGNOFF_RECORD ?= --record
 signoff: final views signoff_scripts eco eco_scripts revision_1200 revision_1200_scripts stepping_b_sources stepping_b \
-    stepping_b_scripts revision_compact revision_compact_scripts revision_lowpower revision_lowpower_scripts grid \
-    grid_checks wrapper_proof wrapper_proof_fails wrapper_proof_fails_read_enable regfile_sources regfile_sources_fails \
+    stepping_b_scripts revision_compact revision_compact_scripts revision_lowpower revision_lowpower_scripts \
+    wrapper_proof wrapper_proof_fails wrapper_proof_fails_read_enable regfile_sources regfile_sources_fails \
     regfile_function \
     revision_regfile revision_regfile_scripts handoff handoff_check_fails
 	status=0; \
@@ -818,19 +808,13 @@ signoff: final views signoff_scripts eco eco_scripts revision_1200 revision_1200
 	        || status=1; \
 	    signoff run signoff/mxu_regfile.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_BUILD)/mxu_regfile \
 	        || status=1; \
-	    $(MAKE) --no-print-directory grid_frozen || status=1; \
-	    $(MAKE) --no-print-directory grid_parasitics grid_parasitics_fails || status=1; \
 	    $(MAKE) --no-print-directory sram_clock_slew sram_clock_slew_fails || status=1; \
-	    $(MAKE) --no-print-directory grid_drc_windows grid_drc_windows_fails || status=1; \
 	    $(MAKE) --no-print-directory power_breakdown power_breakdown_fails SIGNOFF_DIR=$(SIGNOFF_BUILD)/mxu || status=1; \
 	    $(MAKE) --no-print-directory power_breakdown SIGNOFF_DIR=$(SIGNOFF_BUILD)/mxu_lowpower || status=1; \
 	    $(MAKE) --no-print-directory power_breakdown power_breakdown_fails SIGNOFF_DIR=$(SIGNOFF_BUILD)/mxu_regfile \
 	        || status=1; \
 	    $(MAKE) --no-print-directory REVISION=1200b stepping_b_endpoints stepping_b_endpoints_fails || status=1; \
 	    exit $$status
-
-# The grid's metal-only change of the four layouts in the base's slot built with the base's grid
-include eco/grid.mk
 
 # The register-file derivative: the base's function with its result banks on the register file, in the base's slot
 include regfile/regfile.mk
@@ -844,7 +828,7 @@ $(REGFILE_RESULTS)/6_final.gds: $(RESULTS)/3_place.odb
 
 revision_regfile: $(REGFILE_RESULTS)/6_final.gds
 
-revision_regfile_scripts: revision_regfile grid $(LOWPOWER_RESULTS)/6_final.gds
+revision_regfile_scripts: revision_regfile eco stepping_b $(LOWPOWER_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory REVISION=regfile regfile_scripts
 endif
 
@@ -881,9 +865,8 @@ regfile_supply_vias_fails: $(RESULTS)/6_final.gds
 	grep -E '^VIAS FAIL: 1 supply bars of 4 macros have no via to M5' $(CHECKS)/bad_vias.log
 
 # The M9 and V8 supply shapes and supply pins against the five layouts in the slot
-REGFILE_PATTERN_LAYOUTS = base=$(BASE_RESULTS)$(GRID_SUFFIX)/6_final.def lowpower=$(LOWPOWER_RESULTS)/6_final.def \
-    eco=$(BASE_RESULTS)_eco$(GRID_SUFFIX)/6_final.def 1200=$(FAST_RESULTS)$(GRID_SUFFIX)/6_final.def \
-    1200b=$(FAST_RESULTS)b$(GRID_SUFFIX)/6_final.def
+REGFILE_PATTERN_LAYOUTS = base=$(BASE_RESULTS)/6_final.def lowpower=$(LOWPOWER_RESULTS)/6_final.def \
+    eco=$(BASE_RESULTS)_eco/6_final.def 1200=$(FAST_RESULTS)/6_final.def 1200b=$(FAST_RESULTS)b/6_final.def
 regfile_pattern: $(RESULTS)/6_final.gds
 	mkdir -p $(CHECKS)
 	python3 scripts/compare_grid.py pattern $(REGFILE_PATTERN_LAYOUTS) regfile=$(RESULTS)/6_final.def \

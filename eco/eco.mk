@@ -107,7 +107,7 @@ eco_utilization: $(ECO_RESULTS)/6_final.gds
 eco_check_route: $(ECO_RESULTS)/6_final.gds
 	$(LAYOUT_ENV) LAYOUT_DEF=$(ECO_RESULTS)/6_final.def SCAN_CHAINS=$(SCAN_CHAINS) \
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl | grep -E '^(PASS|FAIL|FLOORPLAN)'
-	python3 scripts/check_bumps.py $(ECO_RESULTS)/6_final.def signoff/mxu_slot_bumps.toml
+	python3 scripts/check_bumps.py $(ECO_RESULTS)/6_final.def signoff/mxu_slot_straps.toml
 
 # Scan shift and the four-state check on the ECO revision's netlist
 eco_scan_xcheck: $(NETLIST_BUILD)/eco/6_final.v

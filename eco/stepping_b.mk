@@ -45,7 +45,7 @@ STEPPING_B_LOG := $(REPORTS)/stepping_b
 .PHONY: stepping_b_start stepping_b_checks stepping_b_points stepping_b_points_fails stepping_b_changed_points
 .PHONY: stepping_b_changed_points_fails stepping_b_clock stepping_b_clock_fails stepping_b_utilization
 
-# Start from the released 1.2 GHz database, whose DEF must be the one that release 1.1 signed off
+# Start from the 1.2 GHz database, whose DEF must be the one that is signed off
 stepping_b_start: $(FAST_RESULTS)/6_final.gds
 	cd $(FAST_RESULTS) && sha256sum --check $(CURDIR)/eco/stepping_b/start.sha256
 
@@ -151,8 +151,7 @@ stepping_b_utilization: $(RESULTS)/6_final.gds
 	    scripts/report_utilization.tcl | grep -E '^(UTILIZATION|CELLS)' | tee $(STEPPING_B_LOG)/utilization.txt
 
 # Slack into the changed compare points, before and after, on sign-off's extraction of each layout
-# It reads the parasitics of the sign-off runs, so it runs after make signoff, on the signed-off layouts, which carry
-# the grid's metal-only change.
+# It reads the parasitics of the sign-off runs, so it runs after make signoff, on the signed-off layouts.
 STEPPING_B_ENDPOINTS := cmd.entries*/D cmd.read_pointer*/D cmd.write_pointer*/D cmd.waiting*/D cmd.running_last*/D \
     cmd.unknown_done*/D regs.flags?2?*/D regs.flags?3?*/D apb.busy*/D apb.ready?_SDFF*/D apb.error*/D \
     apb.request_toggle*/D apb.request_gate.gate/ENA
@@ -163,7 +162,7 @@ stepping_b_endpoints:
 	    libs="$(SLOW_LIBS)"; \
 	    endpoints="$(STEPPING_B_ENDPOINTS)"; [ $$revision = 1200b ] && endpoints="$$endpoints apb_prdata[24]"; \
 	    env LIB_FILES="$${libs//_SS_/_$${corner}_}" \
-	        LAYOUT_DB=$(FLOW_BUILD)/results/asap7/mxu/columns4_$${revision}$(GRID_SUFFIX)/6_final.odb \
+	        LAYOUT_DB=$(FLOW_BUILD)/results/asap7/mxu/columns4_$${revision}/6_final.odb \
 	        MODE_SDC=constraints/func.sdc SPEF_FILE=$(SIGNOFF_BUILD)/mxu_$$revision/parasitics/$$corner.spef \
 	        CHECK=$$check CORNER_NAME=$$corner ENDPOINTS="$$endpoints" $(LAYOUT_SCRIPT) scripts/report_endpoints.tcl \
 	        | grep -E '^ENDPOINT' | sed "s/^/$$revision /"; \
@@ -172,7 +171,7 @@ stepping_b_endpoints:
 # Show the report stopping at the released output that no path reaches
 stepping_b_endpoints_fails:
 	mkdir -p $(CHECKS)
-	! env LIB_FILES="$(SLOW_LIBS)" LAYOUT_DB=$(FAST_RESULTS)$(GRID_SUFFIX)/6_final.odb MODE_SDC=constraints/func.sdc \
+	! env LIB_FILES="$(SLOW_LIBS)" LAYOUT_DB=$(FAST_RESULTS)/6_final.odb MODE_SDC=constraints/func.sdc \
 	    SPEF_FILE=$(SIGNOFF_BUILD)/mxu_1200/parasitics/SS.spef CHECK=setup CORNER_NAME=SS ENDPOINTS='apb_prdata[24]' \
 	    $(LAYOUT_SCRIPT) scripts/report_endpoints.tcl > $(CHECKS)/bad_endpoints.log 2>&1
 	grep -E 'no timed path ends at apb_prdata\[24\]' $(CHECKS)/bad_endpoints.log

@@ -14,9 +14,6 @@ export CORE_AREA = 2.16 2.16 154.98 154.98
 export FOOTPRINT_TCL = $(DESIGN_DIR)/slot_pins.tcl
 export SLOT_DEF ?= $(PROJECT_DIR)/build/flow/results/asap7/mxu/columns4/3_place.def
 
-# Power grid, with a strap pair under each bump column
-export PDN_TCL = $(DESIGN_DIR)/pdn_lowpower.tcl
-
 # Clock gates
 # Repair grew the base's gates to ICGx8DC in SLVT, whose clock pins load the free-running tree and whose own
 # switching cost 0.62 mW on the workload. Gates stay at x3 or below, out of SLVT, and buffers behind them carry

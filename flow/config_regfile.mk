@@ -13,9 +13,6 @@ export CORE_AREA = 2.16 2.16 154.98 154.98
 export FOOTPRINT_TCL = $(DESIGN_DIR)/slot_pins.tcl
 export SLOT_DEF ?= $(PROJECT_DIR)/build/flow/results/asap7/mxu/columns4/3_place.def
 
-# Power grid of the slot, with a strap pair under each bump column
-export PDN_TCL = $(DESIGN_DIR)/pdn_lowpower.tcl
-
 # Result banks
 # The register file is half the SRAM's width and half again as tall, so the four banks stack in one column the
 # height of the core, 1.7 um from its top and bottom. The drain link's registers reach the east edge through the

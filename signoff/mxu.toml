@@ -1,12 +1,9 @@
-include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml", "signoff/mxu_slot_straps.toml", "signoff/mxu_metal_only.toml"]
+include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml", "signoff/mxu_slot_straps.toml"]
 design = "design.json"
 
-# Results of the base with the grid's metal-only change, and of its start layout as released
-# make reads the start layout with -D results=build/flow/results/asap7/mxu/columns4 for the extraction that times
-# the ECO and the worst-path record.
+# Results of the base; a trial layout is read with -D results=FOLDER
 [vars]
-results = "build/flow/results/asap7/mxu/columns4_grid"
-start = "build/flow/results/asap7/mxu/columns4"
+results = "build/flow/results/asap7/mxu/columns4"
 
 [files]
 synth = "build/flow/synth/columns4/mxu.v"

@@ -2,10 +2,9 @@ include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml", "signoff/mxu_sl
 name = "mxu_1200"
 design = "design.json"
 
-# Results of the 1.2 GHz revision with the grid's metal-only change; the change is judged against its start layout by
-# signoff/mxu_1200_metal.toml
+# Results of the 1.2 GHz revision
 [vars]
-results = "build/flow/results/asap7/mxu/columns4_1200_grid"
+results = "build/flow/results/asap7/mxu/columns4_1200"
 
 # The 1.2 GHz revision is synthesized and laid out anew from the frozen RTL
 [files]

@@ -2,10 +2,9 @@ include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml", "signoff/mxu_sl
 name = "mxu_1200b"
 design = "design_1200b.json"
 
-# Results of the stepping B revision with the grid's metal-only change; the change is judged against its start layout by
-# signoff/mxu_1200b_metal.toml
+# Results of the stepping B revision
 [vars]
-results = "build/flow/results/asap7/mxu/columns4_1200b_grid"
+results = "build/flow/results/asap7/mxu/columns4_1200b"
 
 # Stepping B changes the function, so the synthesized patched RTL is the reference for the routed netlist
 [files]
@@ -28,8 +27,8 @@ sdc = ["constraints/shift.sdc"]
 [frozen]
 start = "build/flow/results/asap7/mxu/columns4_1200/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_084061__2"]
-reason = "stepping B is a functional ECO on the released 1.2 GHz database: new cells go into free sites and only the touched nets are routed again, so the ports, pin shapes, pin order, outline, the placement of every start cell and the clock tree stay as released. The tie cell _084061__2 held apb_prdata[24] at 0 and is removed, because the stepping decode now drives that output and a tie cell left without a load serves no function"
+except = ["_083627__2"]
+reason = "stepping B is a functional ECO on the released 1.2 GHz database: new cells go into free sites and only the touched nets are routed again, so the ports, pin shapes, pin order, outline, the placement of every start cell and the clock tree stay as released. The tie cell _083627__2 held apb_prdata[24] at 0 and is removed, because the stepping decode now drives that output and a tie cell left without a load serves no function"
 
 # 1.2 GHz
 [[goal]]

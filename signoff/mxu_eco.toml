@@ -2,10 +2,9 @@ include = ["signoff/mxu.limits.toml", "signoff/mxu_common.toml", "signoff/mxu_sl
 name = "mxu_eco"
 design = "design.json"
 
-# Results of the ECO revision with the grid's metal-only change; the change is judged against its start layout by
-# signoff/mxu_eco_metal.toml
+# Results of the ECO revision
 [vars]
-results = "build/flow/results/asap7/mxu/columns4_eco_grid"
+results = "build/flow/results/asap7/mxu/columns4_eco"
 
 # The ECO keeps the base's function, so the base's synthesized netlist stays the reference
 [files]

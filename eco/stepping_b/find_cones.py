@@ -126,20 +126,25 @@ bad_command = dispatch & inverse(head_compute) & inverse(head_read)
 changes = []
 
 # Hold a NOP like a READ
-# The gate that gives the inverted dispatch ANDs the opcode's high bit, its inverted low bit and the pending results.
-# Moving the high bit's pin onto the pending results drops the high bit, so opcode 00 waits as 10 does.
+# The gate that gives the inverted dispatch ANDs the decoded READ with the pending results. A READ or a NOP is an
+# opcode whose low bit is 0, so the inverted low bit takes the decoded READ's pin and opcode 00 waits as 10 does.
 not_dispatch = [net for net in nets_of("inverted dispatch", inverse(dispatch))
                 if not cell_of(net)[1].startswith("INV")]
 if len(not_dispatch) != 1:
     fail(f"inverted dispatch: {len(not_dispatch)} gates drive it, 1 expected")
 not_dispatch = not_dispatch[0]
 gate = cell_of(not_dispatch)[0]
-high_net = nets_of("opcode bit 49", opcode_high)
+read_net = nets_of("READ at the head", head_read, 1)[0]
+low_net = nets_of("opcode bit 48", opcode_low, 1)[0]
 pending_net = nets_of("results pending", results_pending, 1)[0]
-high_pins = [pin for net in high_net for pin in pins_on(gate, net)]
-if len(high_pins) != 1 or not pins_on(gate, pending_net):
-    fail(f"inverted dispatch: {gate} does not AND opcode bit 49 with the pending results")
-changes.append(("connect", gate, high_pins[0], pending_net, "hold opcode 00 until the results are written, as a READ"))
+read_pins = pins_on(gate, read_net)
+if len(read_pins) != 1 or not pins_on(gate, pending_net):
+    fail(f"inverted dispatch: {gate} does not AND the READ at the head with the pending results")
+changes.append(("add", "eco_read_or_nop", "INVx1_ASAP7_75t_R", "READ or NOP at the head"))
+changes.append(("connect", "eco_read_or_nop", "A", low_net, ""))
+changes.append(("connect", "eco_read_or_nop", "Y", "eco_read_or_nop_net", ""))
+changes.append(("connect", gate, read_pins[0], "eco_read_or_nop_net",
+                "hold opcode 00 until the results are written, as a READ"))
 
 # Complete a NOP or an unknown command at the new dispatch
 bad_net = nets_of("unknown command started", bad_command, 1)[0]
@@ -156,9 +161,13 @@ flag_gate = cell_of(flag_d)[0]
 flag_pins = pins_on(flag_gate, bad_net)
 if not flag_pins:
     fail(f"bad_command flag: {flag_gate} does not take {bad_net}")
+not_high_net = nets_of("inverted opcode bit 49", inverse(opcode_high), 1)[0]
+changes.append(("add", "eco_opcode_high", "INVx1_ASAP7_75t_R", "opcode bit 49 at the head"))
+changes.append(("connect", "eco_opcode_high", "A", not_high_net, ""))
+changes.append(("connect", "eco_opcode_high", "Y", "eco_opcode_high_net", ""))
 changes.append(("add", "eco_bad_command", "AND2x2_ASAP7_75t_R", "flag opcode 11 only"))
 changes.append(("connect", "eco_bad_command", "A", bad_net, ""))
-changes.append(("connect", "eco_bad_command", "B", high_net[0], ""))
+changes.append(("connect", "eco_bad_command", "B", "eco_opcode_high_net", ""))
 changes.append(("connect", "eco_bad_command", "Y", "eco_bad_command_net", ""))
 for pin in flag_pins:
     changes.append(("connect", flag_gate, pin, "eco_bad_command_net", "set STATUS.bad_command from opcode 11 only"))

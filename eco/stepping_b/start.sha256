@@ -1,1 +1,1 @@
-0dd3f6d3d4f87f6f723495b77f1a71147c5da392fe79aa30bf5d5d399edd3fd2  6_final.def
+a0a9555876a12a4b70f2755a9fd00fdd12c804abc37d7175d4daf63b966c32ab  6_final.def
