@@ -35,9 +35,12 @@ export SCAN_ENABLE_FREE = 1
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* FAx1_*
 
 # Floorplan
+# The outline is the array slot's, solved from the netlist at 50% when the RTL was frozen and fixed since, so that
+# a netlist of slightly other size keeps the slot. The floorplan check holds the start to within a point of 50%.
 export TARGET_UTILIZATION = 50
 export CORE_MARGIN = 2.16
-export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export DIE_AREA = 0 0 157.14 157.14
+export CORE_AREA = 2.16 2.16 154.98 154.98
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 
 # Macros
@@ -83,6 +86,8 @@ export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_7
     -root_buf BUFx12_ASAP7_75t_L -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/clock_tree_post.tcl
+# Two SRAMs may share a clock feed, because the tree leaves fewer leaf-buffer parents than the 16 SRAMs.
+export SRAM_FEED_SHARE = 2
 # Hold is repaired with 10 ps to spare, for the difference between the flow's parasitics and sign-off's extraction.
 export HOLD_SLACK_MARGIN = 10
 

@@ -3,8 +3,9 @@
 include $(dir $(DESIGN_CONFIG))config.mk
 
 # Floorplan
-# The compact part takes the base's rule for its square core at 65% starting utilization.
+# The compact part solves its square core from the netlist at 65% starting utilization.
 export TARGET_UTILIZATION = 65
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 
 # Pins of the base revision, in their order on the shorter edges
 export FOOTPRINT_TCL = $(DESIGN_DIR)/compact_pins.tcl

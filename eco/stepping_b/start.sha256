@@ -1,1 +1,1 @@
-a0a9555876a12a4b70f2755a9fd00fdd12c804abc37d7175d4daf63b966c32ab  6_final.def
+bcc4767b4486a0f62f80e8d727e911de5f2a5dccf47c05d9ba01a9402e1411b3  6_final.def
