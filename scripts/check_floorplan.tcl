@@ -187,11 +187,12 @@ foreach inst [$block getInsts] {
         for {set level 0} {$level < 64 && $net ne "NULL" && [llength [$net getBTerms]] == 0} {incr level} {
             set driver [$net getFirstOutput]
             set kind [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
-            if {![regexp {^(BUF|INV)} $kind -> stage]} {
+            # Repair may drive the enable through the kit's clock inverters too
+            if {![regexp {^(BUF|INV|CKINV)} $kind -> stage]} {
                 set net NULL
                 break
             }
-            set inverted [expr {$inverted ^ ($stage eq "INV")}]
+            set inverted [expr {$inverted ^ ($stage ne "BUF")}]
             set net [[[$driver getInst] findITerm A] getNet]
         }
         if {$net eq "NULL" || $inverted || [lsearch -exact [lmap port [$net getBTerms] {$port getName}] scan_en] < 0} {
