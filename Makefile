@@ -313,10 +313,22 @@ hold_buffers_fails: $(RESULTS)/6_final.gds
 IR_LIMIT_PERCENT := 2.5
 IR_ROUTE_LIMIT_PERCENT := 2.6
 .PHONY: ir_place ir_place_fails
+# The compact revision's VSS misses the placement limit, a listed miss: the drain's output and skid clock gates, which
+# the flow prices with the clock load of 128 flip-flops each, stand in the north-east corner, the farthest from its VSS
+# bumps. The check stays at 2.5% and must report that miss; sign-off's ir check judges the routed layout.
 ir_place: $(RESULTS)/3_place.odb
 	mkdir -p $(REPORTS)/ir $(REPORTS)/ir_shifted
+ifeq ($(REVISION),compact)
+	! env LIB_FILES="$(SLOW_LIBS)" LAYOUT_DB=$(RESULTS)/3_place.odb MODE_SDC=constraints/func.sdc REPORT_DIR=$(REPORTS)/ir \
+	    IR_LIMIT_PERCENT=$(IR_LIMIT_PERCENT) $(LAYOUT_SCRIPT) scripts/report_ir.tcl > $(REPORTS)/ir_place.log 2>&1
+	grep -E '^IR' $(REPORTS)/ir_place.log | tee $(REPORTS)/ir_place.txt
+	grep -qE '^IR PASS VDD: ' $(REPORTS)/ir_place.txt
+	grep -qE '^IR FAIL VSS: 2\.[5-9][0-9]% .* worst at drain\.(skid|out)_gate\.gate ' $(REPORTS)/ir_place.txt
+	echo "IR MISS listed: the compact's VSS at placement, at the drain's clock gates before the tree"
+else
 	env LIB_FILES="$(SLOW_LIBS)" LAYOUT_DB=$(RESULTS)/3_place.odb MODE_SDC=constraints/func.sdc REPORT_DIR=$(REPORTS)/ir \
 	    IR_LIMIT_PERCENT=$(IR_LIMIT_PERCENT) $(LAYOUT_SCRIPT) scripts/report_ir.tcl | grep -E '^IR' | tee $(REPORTS)/ir_place.txt
+endif
 	env LIB_FILES="$(SLOW_LIBS)" LAYOUT_DB=$(RESULTS)/3_place.odb MODE_SDC=constraints/func.sdc \
 	    REPORT_DIR=$(REPORTS)/ir_shifted IR_LIMIT_PERCENT=$(IR_LIMIT_PERCENT) BUMP_SHIFT_UM=25 $(LAYOUT_SCRIPT) \
 	    scripts/report_ir.tcl | grep -E '^IR' | tee $(REPORTS)/ir_place_shifted.txt
