@@ -522,3 +522,45 @@ corrected for both. Each is listed with its fix and the run that covers it.
      - Sign-off's ``mutants`` on the derivative, with the survivor killed
        by the further bench (run 026); ``make bench-read-simulator-fails``
        in CI
+
+Findings after release 1.6.1
+----------------------------
+
+Two reset faults were found in every revision's RTL, stepping B's included,
+after release 1.6.1. Each is listed with its fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30
+     - A reset pulse that holds no clock edge reaches the retimed reset only
+       after it has ended. From the second edge after the pulse the
+       synchronizer's second stage enables the outputs again while the
+       logic still runs with its state from before the pulse, so for one
+       cycle ``cmd_credit`` gives the dropped command's credit,
+       ``drain_valid`` shows the dropped READ's beat, and ``apb_pready``
+       ends the next APB access on the cut access's data.
+     - serious
+     - ``cmd_credit``, ``drain_valid``, ``apb_pready`` and ``apb_pslverr``
+       are gated by the retimed reset as well, as ``fill_ready`` was.
+     - ``tests/reset/mxu_reset_tb.sv``, tests ``credit_pulse``,
+       ``drain_pulse`` and ``apb_pulse``, counted by sign-off's mutants and
+       coverage on every configuration; ``make bench-reset-simulator-fails``
+       in CI
+   * - R31
+     - An APB access that reaches the register slice while the core is in
+       reset is acknowledged without being performed, and ends with
+       ``apb_pslverr`` only if core-ready has crossed into ``pclk`` by then.
+       A cut read can therefore end normally with the previous read's data,
+       and a cut ``CYCLES`` read returns a count twice.
+     - serious
+     - The register slice returns with each acknowledge a flag, held like
+       the read data, that the access was refused, and the APB slave ends
+       exactly those accesses with ``apb_pslverr``, reads and writes alike.
+     - Tests ``apb_cut`` and ``cycles_cut`` of the same bench

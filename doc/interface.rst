@@ -427,7 +427,8 @@ Resets
        stepping B an unmapped access waits the same way and is then refused.
 
 Both resets may be asserted in any order and at any time. Assertion is
-asynchronous, and release is synchronized to each domain.
+asynchronous, and release is synchronized to each domain. A pulse of any
+width resets its domain, even one that holds no clock edge.
 
 Outcomes where requests meet
 ----------------------------
@@ -464,5 +465,5 @@ Outcomes where requests meet
    * - ``presetn`` during an access already passed to the core
      - The core performs it fully; the APB side forgets it.
    * - ``rst_n`` during an access passed to the core
-     - The access is either performed fully or not at all, and completes with
-       ``apb_pslverr`` if the core-ready signal has fallen.
+     - Either the access is performed and completes normally, or it is not
+       performed and completes with ``apb_pslverr``.

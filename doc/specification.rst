@@ -204,8 +204,14 @@ flip-flops, so that the logic behind it sees assertion and release as timed,
 synchronous signals. Flip-flops use synchronous reset, since the kit's scan
 flip-flops have no asynchronous pins. The outputs ``fill_ready``,
 ``drain_valid``, ``cmd_credit``, ``apb_pready`` and ``apb_pslverr`` are gated
-by the synchronizer's output, so that they fall as soon as the reset is
-asserted.
+by both outputs of the synchronizer: its second stage, so that they fall as
+soon as the reset is asserted, and the retimed reset, so that they stay low
+until the logic behind it has been reset. The retimed reset sees a pulse
+that holds no clock edge only through the second stage, after the pulse has
+ended, so for one cycle the logic behind it runs on with its state from
+before the pulse. The second gate keeps that state off the ports. The
+retiming flip-flops have no asynchronous clear, because the synchronous-reset
+logic behind them must see assertion and release as timed signals.
 
 The APB bridge carries a request toggle from ``pclk`` to ``clk`` through a
 two-stage synchronizer, with address, write data and direction held stable
@@ -221,6 +227,13 @@ two-stage synchronizer. A core-ready signal (the core out of reset) crosses to
   synchronized request toggle, so that no access is replayed when it is
   released. An access that the reset interrupts is performed fully or not at
   all.
+* With each acknowledge the register slice returns a flag, held with the
+  read data until the next request, that is set when the access was not
+  performed because the core was in reset. The APB side ends such an access
+  with ``apb_pslverr``, a read or a write alike, and ends every performed
+  access normally. The flag is judged by the acknowledge alone, so the
+  outcome does not depend on when the core-ready signal crosses into
+  ``pclk``.
 * ``presetn`` alone resets the APB slave's state machine and its outputs, but
   not the request toggle and the held address, data and direction. These are
   reset only while the core is also in reset (core-ready low). The core
@@ -265,11 +278,16 @@ and ``scan_en`` at 0.
 Outline
 -------
 
-The tile is square, and its size follows from its contents. The floorplan
-script adds up the synthesized cells, counting every flip-flop at the size of
-its scan twin, the macros at their LEF sizes and an estimate of the taps, and
-solves for a square core at a starting utilization of 50%
-(``TARGET_UTILIZATION``). Layout figures on this page are from the release
+The tile is square, and its size was solved from its contents when the RTL
+was frozen. The floorplan script (``flow/floorplan.tcl``) adds up the
+synthesized cells, counting every flip-flop at the size of its scan twin, the
+macros at their LEF sizes and an estimate of the taps, and solves for a
+square core at a starting utilization of 50% (``TARGET_UTILIZATION``). The
+outline it gave is the slot of the array and is fixed in the base's settings
+(``DIE_AREA``, ``CORE_AREA``), so that a later netlist of slightly another
+size keeps the slot. The floorplan check holds the start to within one point
+of 50%, and the compact revision still solves its own outline with the
+script. Layout figures on this page are from the release
 run (run 006, layout from a clean checkout of commit d38388d with the RTL
 frozen at a1a36f0) unless another run is named.
 
@@ -655,7 +673,8 @@ beside signals and M8 and M9 carry power alone.
      - vertical
      - 1.6
      - 21.6
-     - Mesh, 1.0 um apart, power only. Bumps land here.
+     - Mesh, 1.0 um apart, power only. Bumps land here. Two more pairs
+       under the bump columns at x = 125 and 150 um (below).
 
 The vias from M6 to M7 and from M8 to M9 are laid at a cut pitch of 0.078
 and 0.114 um, because the default via arrays break the V6 and V8 spacing
@@ -666,7 +685,24 @@ tiles of the array. VSS bumps sit on the 50 um grid from the tile's origin
 and are shared with the neighbours at the edges, and VDD bumps are offset by
 25 um in x and y. Each bump is a 16 um pad that feeds the nearest M9 strap of
 its rail at three points 8 um apart. In this tile 9 VDD pads feed 27 points,
-and the 16 VSS pads that touch it feed 36. Each 1R1W register file is assumed
+and the 16 VSS pads that touch it feed 36.
+
+The mesh's VSS and VDD M9 straps stand in pairs 2.6 um centre to centre,
+every 21.6 um, and two of the bump map's columns miss their strap: the VDD
+bumps at x = 125 um, whose nearest VDD strap of the mesh is at 116.76 um,
+8.24 um from the pad's centre and past its 8 um half-width, and the VSS
+bumps at x = 150 um, whose nearest VSS strap is at 135.76 um. Each of these
+columns gets a pair at the mesh's spacing, with its own rail under the bump:
+VSS at 122.4 um and VDD at 125.0 um, and VSS at 150.0 um and VDD at
+152.6 um, each joined to the M8 straps of its net and made a supply pin like
+every M9 strap. The grid builder refuses a strap of one net alone at an
+offset off the mesh's pitch, which is why each goes in as a pair. Every pad
+then lies over a strap of its own rail, each rail has nine M9 straps, and
+the sign-off supply points stand on the straps under the pads
+(``signoff/mxu_slot_straps.toml``). Every revision in the slot has this
+grid, so all present one M9 power pattern to the top. ``make check_straps``
+counts each net's M9 straps on the floorplan and fails unless every bump
+column of each rail has a strap of its rail under its pad. Each 1R1W register file is assumed
 to take 1.2 mW and each single-port result bank 0.8 mW (17.6 mW for the 16),
 because the kit's views carry only placeholder power. The static drop must
 stay at or below 3% of each rail at SS.
@@ -1022,8 +1058,8 @@ Stepping B
 ----------
 
 Stepping B is the 1.2 GHz revision with three changes that software sees,
-made after the RTL freeze as a functional ECO on the routed database of
-release 1.1. Opcode 00 becomes NOP, a fence, an APB access to an unmapped
+made after the RTL freeze as a functional ECO on the 1.2 GHz revision's
+routed database. Opcode 00 becomes NOP, a fence, an APB access to an unmapped
 offset is refused, and ``CONFIG`` bits 31:24 give the stepping (section
 Registers of the interface guide). Its part is the same drop-in as the 1.2 GHz
 revision: the outline, pins, pin order, placement of every released cell,
@@ -1032,11 +1068,11 @@ clock tree and clock period stay as released.
 RTL patch
 ~~~~~~~~~
 
-The frozen RTL stays in ``rtl/``, so that every released database still
-rebuilds. ``eco/stepping_b/rtl.patch`` is applied by make to a copy in
-``build/stepping_b/``, and ``design_1200b.json`` names that copy. The patch
-changes two units and adds no register. Stepping B's RTL is frozen at commit
-cc0ed5c, which adds the patch.
+The RTL in ``rtl/`` stays that of every other revision, so that the 1.2 GHz
+database rebuilds. ``eco/stepping_b/rtl.patch`` is applied by make to a copy
+in ``build/stepping_b/``, and ``design_1200b.json`` names that copy. The
+patch changes two units and adds no register, and the reset mend of the
+other revisions reaches stepping B through the sources that it patches.
 
 .. list-table::
    :header-rows: 1
@@ -1069,10 +1105,10 @@ synthesis. The cones are found by their function: a bit-parallel simulation
 of the released netlist from random register states gives every net a
 signature, which is matched against the RTL's dispatch, unknown-command,
 start and refusal terms written over the registers' states. The dispatch
-gate of the release already ANDs the inverted low opcode bit, the high bit
-and the pending results. Moving the high bit's pin onto the pending results
-makes opcode 00 wait as 10 does, with no new cell. The rest takes nine new
-cells and one removed tie cell:
+gate of the 1.2 GHz netlist ANDs the decoded READ at the head of the queue
+with the pending results. A READ or a NOP is an opcode whose low bit is 0,
+so an inverter of the low bit takes the decoded READ's pin and opcode 00
+waits as 10 does. The change takes 11 new cells and one removed tie cell:
 
 .. list-table::
    :header-rows: 1
@@ -1081,6 +1117,12 @@ cells and one removed tie cell:
    * - Cell
      - Kind
      - Function
+   * - ``eco_read_or_nop``
+     - INVx1
+     - A READ or a NOP at the head of the queue, for the dispatch gate
+   * - ``eco_opcode_high``
+     - INVx1
+     - Opcode bit 49 at the head, from its inverted net
    * - ``eco_bad_command``
      - AND2x2
      - Sets ``STATUS.bad_command`` for opcode 11 only
@@ -1107,8 +1149,9 @@ cells and one removed tie cell:
      - Drives ``apb_prdata[24]`` in place of its tie cell, as an output
        buffer drives every other output
 
-The layout stage rebuilds the released database, checks that its DEF is the
-one that release 1.1 signed off, and locks every cell. The new cells go into
+The layout stage rebuilds the 1.2 GHz database, checks that its DEF is the
+one that is signed off (``eco/stepping_b/start.sha256``), and locks every
+cell. The new cells go into
 free sites next to their neighbours, and only the fill and decap cells that
 they cover are taken out. Only the nets whose pins changed are routed again.
 Timing repair may use threshold swaps and new buffers in free sites, never a
@@ -1130,9 +1173,9 @@ Metal-only
 ~~~~~~~~~~
 
 A change of the metal layers alone would have needed spare cells placed in
-the base layers before tapeout: one AND5, three AND2, two AO21, one OR3, one
-INV and one BUF, nine cells of the kinds above, one near the command unit and
-eight near the APB slave. The ten reconnected pins and the removed tie cell
+the base layers before tapeout: one AND5, three AND2, two AO21, one OR3,
+three INV and one BUF, 11 cells of the kinds above, three near the command
+unit and eight near the APB slave. The 11 reconnected pins and the removed tie cell
 need no spare. No spare cells are placed in the released layout, because every
 cell in it must serve the function.
 
@@ -1620,23 +1663,9 @@ recovery with the base's 10 ps.
 Power grid
 ~~~~~~~~~~
 
-The grid is the base's, with one change. The base's mesh puts VSS and VDD
-M9 straps in pairs, 1.6 um wide and 1.0 um apart (2.6 um centre to centre),
-every 21.6 um. Two of the bump map's columns miss their strap: the VDD bumps
-at x = 125 um, whose nearest VDD strap is at 116.76 um, 8.24 um from the
-pad's centre and past its 8 um half-width, and the VSS bumps at x = 150 um,
-whose nearest VSS strap is at 135.76 um. Each column gets a pair at the
-mesh's spacing, with its own rail under the bump: VSS at 122.4 um and VDD at
-125.0 um, and VSS at 150.0 um and VDD at 152.6 um. The grid builder refuses
-a strap of one net alone at an offset off the mesh's pitch, which is why
-each goes in as a pair. Every bump then lands on its own rail, and the
-sign-off supply points stand at the bumps (``signoff/mxu_slot_straps.toml``,
-which the four revisions with the grid's metal-only change share).
-
-``make REVISION=lowpower check_straps`` counts each net's M9 straps on the
-floorplan before placement, 9 of each, and fails unless every bump column of
-each rail has a strap of its rail under its pad. It fails on the base's grid,
-on the two columns above. IR drop is read with the flow's check at placement
+The grid is the base's, with the strap pairs under the bump columns at
+x = 125 and 150 um (see Power grid). ``make REVISION=lowpower check_straps``
+counts 9 M9 straps of each net on the floorplan. IR drop is read with the flow's check at placement
 (limit 2.5%) and on the routed layout (limit 2.6%), and with sign-off's
 ``ir`` at 3% per rail.
 
@@ -1697,103 +1726,6 @@ The first three attempts and what each changed are in run 019. The skew at
 SS rose from 24.0 ps in the base to 38.1 ps, because the smaller gates need
 trees behind them of their own depth. The IR drop's worst VDD point is an
 SRAM clock buffer in the west band's channels, as in the base.
-
-The grid's metal-only change in the base's slot
------------------------------------------------
-
-The slot's bump map (VSS pads at 0, 50, 100 and 150 um in x and y, VDD pads
-at 25, 75 and 125 um, each 16 um) puts two columns of pads over no strap of
-their rail in the four revisions laid out with the base's grid: base, ECO,
-1.2 GHz and stepping B. The four VSS pads at x = 150 um lie 14.24 um from the
-VSS strap at 135.76 um, and the three VDD pads at x = 125 um 8.24 um from the
-VDD strap at 116.76 um. The grid ends at M9, the block's top supply layer, so
-up to release 1.4 only a wire that the top drew above M9 joined those pads to
-the grid, and the sign-off IR of those revisions fed the straps as if that
-wire were there. The low-power revision, laid out anew in the slot, carries a
-strap pair under each of those columns.
-
-The change gives the four released layouts the same two strap pairs by a
-change of the top two masks alone, M9 and V8:
-
-* M9 straps at the low-power grid's positions and width: VSS at 122.4 um and
-  VDD at 125.0 um, VSS at 150.0 um and VDD at 152.6 um, 1.6 um wide, over the
-  height of the mesh's own M9 straps (0 to 157.14 um).
-* Each new strap goes in twice: as a special wire of its net and as pin
-  shapes of the VDD or VSS terminal on M9 (the strap and a stub at each end),
-  as the grid builder makes every M9 strap of the mesh a pin. Each rail then
-  has nine M9 straps and nine M9 supply pins, as in the low-power revision.
-* A V8 via of the mesh's own M8 to M9 definition (14 by 14 cuts, 1.522 by
-  1.6 um on M8) where a new strap crosses an M8 strap of its own net: 7 for
-  each strap, 28 in all. Each via's M8 landing lies inside the M8 strap that
-  it joins, so the M8 mask does not change.
-
-Every cell, its place and orientation, taps and fill, every wire and via from
-M1 to M8, the netlist, the signal pins, ports, outline and clock tree stay
-as released, and no instance is touched: the ECO revision's count stays at
-422 swaps (0.82%), and software sees no difference (CONFIG is unchanged).
-All five revisions in the slot then present one M9 power pattern, pins
-included, to the top.
-
-How: ``eco/grid_straps.tcl`` is a scripted stage on each routed database,
-after its last stage (the base after routing, the ECO revision after round 1,
-the 1.2 GHz revision after routing, stepping B after its functional ECO). It
-finds the mesh's straps, pins and vias of each net by query and adds the new
-shapes from them. Each changed layout is a flow variant of its own beside its
-start (``columns4_grid``, ``columns4_eco_grid``, ``columns4_1200_grid``,
-``columns4_1200b_grid``), with the flow's final report, DEF, netlist,
-extraction and GDS. Each start database is the released one, its DEF byte
-for byte that of release 1.4, and everything that builds or checks a start
-layout keeps reading it: the base's extraction that times ECO round 1 and the
-worst-path record (``-D results=`` the start's folder), the ECO count,
-stepping B's functional ECO and its layout count, and the bump check with the
-slot's old supply points (``signoff/mxu_slot_bumps.toml``). The four
-configurations read their changed layout from the results folder in
-``[vars]``; the new supply points, at the pads on their own rail's straps,
-are in ``signoff/mxu_slot_straps.toml``, which the low-power configuration
-shares.
-
-Checks: sign-off's frozen check judges each changed layout against its start
-with the metal-only table (``signoff/mxu_metal_only.toml``): netlist,
-base_layers, clock_tree, ports, pins, pin_order and outline, and the layers
-M1 to M8 with V1 to V7. The base's configuration takes that table; the ECO,
-1.2 GHz and stepping B configurations keep their own [frozen] tables (against
-the base, the base and the 1.2 GHz revision) and read the metal-only table
-from ``signoff/mxu_eco_metal.toml``, ``mxu_1200_metal.toml`` and
-``mxu_1200b_metal.toml`` with ``--only frozen``. The project's own checks
-(``make grid_checks``), each seen to fail on a bad input: the strap check
-with supply pins on each changed layout, failing on the start and on a
-changed layout with one new strap's pin removed; the bump check on the start
-layouts with the old points and on the changed ones with the new, each
-failing with the other's 36 points; a comparison of each start and changed
-DEF in which only M9 and V8 shapes and the supply pins' M9 shapes may
-differ, with each new V8 via landing inside an M8 and an M9 strap of its net,
-failing on a removed M8 strap and on a moved via; a comparison of the M9 and
-V8 shapes and supply pins of the five revisions in the slot; insertion and
-skew at SS, TT and FF within 1 ps of the start's; and the timing models
-against the start's within 2 ps and 0.5 fF. Sign-off's DRC samples 52 of the
-die's 256 windows, so the run record lists which windows cover the new
-straps.
-
-Expected figures: M8 covers the new straps over only 3.2 um of every 21.6 um,
-and M7 runs vertically beneath them in the drain columns, so the extraction
-of the M7 wires beneath them changes slightly. IR moves because the supply
-points move to the real pads. Scaled by power from the low-power revision's
-points (2.41% VDD and 2.07% VSS at 28.7 mW), the 1.2 GHz revision may read
-about 2.66% VDD and 2.24% VSS, against 2.56% and 2.04% fed as if, leaving the
-top about 0.34 points on VDD.
-
-Outcome: the change added, on each of the four layouts, 2 M9 straps, 6 M9
-pin shapes and 14 V8 vias per rail and nothing else (runs 021 and 022).
-Sign-off reads 2.47% / 2.02% (base), 2.49% / 2.05% (ECO) and 2.57% / 2.05%
-(1.2 GHz and stepping B) on VDD / VSS with the supply points at the pads,
-0.01 to 0.03 points above release 1.4's figures fed as if, since the worst
-points of both rails lie in the west band, far from the columns whose points
-moved; the 1.2 GHz revision leaves the top 0.43 points on VDD. Setup and
-hold moved by at most 1.1 ps (the 1.2 GHz revision's setup at TT), and the
-timing models by at most 1.72 ps. Sign-off's frozen check passes 21 of the 22
-items of the metal-only table and lists the new V8 vias under M8, the layer
-of their lower landing; that item stays open as a 'tool:' row, with the
-project's DEF comparison standing in.
 
 The register-file derivative
 ----------------------------
@@ -1946,7 +1878,7 @@ The outline is the slot's, not solved from the content: a 157.14 um square
 die, the base's core (2.16 to 154.98 um), the 444 signal pins where and in
 the order the base has them (``flow/slot_pins.tcl`` reads the base's placed
 DEF), the slot's bump map, and the slot's M9 pattern with nine straps and
-nine supply pins per rail (``flow/pdn_lowpower.tcl``). The 12 operand banks
+nine supply pins per rail (``flow/pdn.tcl``). The 12 operand banks
 stand where the base has them.
 
 The four result banks stand in the east band in one column, unmirrored (R0)

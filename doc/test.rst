@@ -186,9 +186,13 @@ Each prints its figures and a ``PASS`` or ``FAIL`` line.
        straps, is at most 2.5% on each rail on the placed layout, with the map
        as planned and moved by 25 um in x and y, and at most 2.6% on the
        routed layout. The 0.5 and 0.4 points below the specification's 3%
-       cover the flow's gap to sign-off at those stages (run 018).
+       cover the flow's gap to sign-off at those stages (run 018). On the
+       compact revision the VSS figure at placement must report its listed
+       miss (2.75% at the drain's clock gates, run 028) and the VDD figure
+       must pass.
    * - ``check_straps``
-     - On the low-power floorplan, before placement, each supply net has as
+     - On the floorplan of the base, the 1.2 GHz revision, the low-power
+       revision and the derivative, before placement, each supply net has as
        many M9 straps as the other, and every bump column of each rail (VSS at
        0, 50, 100 and 150 um, VDD at 25, 75 and 125 um) has a strap of its
        rail within the pad's 8 um half-width. It prints each net's count and
@@ -254,35 +258,15 @@ Each prints its figures and a ``PASS`` or ``FAIL`` line.
      - The read testbench's three runs (Lavender-MXU verification, section
        Read testbench) on the derivative's sources in the simulator, each
        passing only with ``BENCH PASS`` as its last line.
+   * - ``bench-reset-simulator``
+     - The reset testbench's five runs (Lavender-MXU verification, section
+       Reset testbench) on the released sources in the simulator, each
+       passing only with ``BENCH PASS`` as its last line.
    * - ``handoff``
      - The views of each revision match its routed layout (Lavender-MXU
        integration, section Building and checking the views), and each
        abstract's supply pins cover every M9 strap of the layout's supply
        wiring (``lef-straps``).
-   * - ``grid_checks_NAME`` (base, eco, 1200, 1200b)
-     - On each layout with the grid's metal-only change: every bump column of
-       each rail has a strap of its rail under its pad, and each M9 strap a
-       supply pin on it (``check_straps`` with ``STRAP_PINS``); the supply
-       points of the start layout follow signoff/mxu_slot_bumps.toml and those
-       of the changed one signoff/mxu_slot_straps.toml; the changed DEF equals
-       its start but for M9 and V8 shapes and the supply pins' M9 shapes, and
-       each new V8 via lands within an M8 and an M9 strap of its net
-       (``scripts/compare_grid.py metal-only``).
-   * - ``grid_pattern``
-     - The M9 and V8 supply shapes and M9 supply pins of the five slot layouts
-       are the same (``scripts/compare_grid.py pattern``).
-   * - ``grid_clock_NAME``
-     - Insertion and skew of each changed layout at SS, TT and FF are within
-       1 ps of its start's.
-   * - ``grid_views``
-     - Each changed revision's timing models are within 2 ps and 0.5 fF of the
-       start layout's, each table taken at the start's breakpoints.
-   * - ``grid_parasitics``
-     - Both extractions of each start and changed layout read net by net, with
-       the same nets; it lists the nets whose parasitics changed.
-   * - ``grid_drc_windows``
-     - Every window GDS of sign-off's DRC reads; it lists those over a new
-       strap, with their V8 cuts.
    * - ``sram_clock_slew``
      - The clock report reads all seven signed-off layouts at TT and SS on
        sign-off's parasitics, with the slew of every SRAM clock input, held
@@ -357,33 +341,11 @@ others a few seconds.
      - Insertion above the limit at each corner, and skew and slew above
        theirs
    * - ``check_straps_fails``
-     - The low-power floorplan without the VDD strap at 125 um
+     - The floorplan without the VDD strap at 125 um
      - The VDD bumps at x = 125 um without a strap, and the rails' counts
        unequal
-   * - ``grid_checks_NAME``
-     - The start DEF; the changed DEF with the new VSS strap's pin at 150 um
-       removed; each DEF with the other's supply points; the changed DEF with
-       one M8 strap of VDD removed, and with a new V8 via moved by 1 um
-     - No strap under the bumps at 125 and 150 um; a strap without its pin;
-       36 points differ; an M8 change; a via landing outside the M8 straps
-   * - ``grid_pattern_fails``
-     - The low-power DEF without its VDD strap at 125 um
-     - One shape differs
-   * - ``grid_clock_fails``
-     - The base's start and changed clock reports at TT held within 0.001 ps
-     - A figure differs by more than the bound
-   * - ``grid_views_fails``
-     - The base's changed views with the fast functional model under the slow
-       one's name
-     - One model moves by more than 2 ps
-   * - ``grid_parasitics_fails``
-     - The base's changed extraction without its first net
-     - A net in one extraction alone
-   * - ``grid_drc_windows_fails``
-     - A folder with no window
-     - No window
    * - ``sram_clock_slew_fails``
-     - The base's changed layout held to a clock slew of 10 ps at TT
+     - The base's layout held to a clock slew of 10 ps at TT
      - Slew above the limit at an SRAM clock pin
    * - ``handoff_check_fails_straps``
      - The base's changed DEF with the new VSS strap's pin removed, and an
@@ -401,6 +363,16 @@ others a few seconds.
      - The same wrapper with its read enable inverted, the mutant that the
        locked bench lets through
      - The 64 read data pairs unproven
+   * - ``bench-reset-simulator-fails``
+     - Copies of the command unit, the drain and the APB slave with the
+       retimed reset taken off the gates of ``cmd_credit``, ``drain_valid``,
+       ``apb_pready`` and ``apb_pslverr``, and the refused flag taken off the
+       slave's error rule (``finish & !ready_seen`` in its place), run in the
+       tests ``credit_pulse``, ``drain_pulse``, ``apb_pulse`` and ``apb_cut``
+     - Each of the four tests fails with its own message: five credits in
+       hand, a drain beat with no READ beat due, the ACT_BASE read ending on
+       the cut read's data, and a cut read ending normally with another
+       register's value
    * - ``bench-read-simulator-fails``
      - The derivative's sources with the result bank wrapper's read enable
        inverted, run in the read testbench's ``banks`` run

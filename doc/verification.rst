@@ -4,8 +4,8 @@ Lavender-MXU verification
 The tile is verified by one self-checking testbench, ``mxu_tb`` in
 tb/mxu_tb.sv, against a reference model written from the specification. The
 register-file derivative also runs a read testbench of its own (see
-`Read testbench`_). The
-testbench sees only the ports of ``mxu``, which it instantiates as ``dut``
+`Read testbench`_), and every revision a reset testbench (see
+`Reset testbench`_). The locked testbench sees only the ports of ``mxu``, which it instantiates as ``dut``
 with its default parameters. Every expected result, cycle count and
 completion edge comes from the model, through vector files that the model
 writes.
@@ -403,3 +403,63 @@ makes late shows only where it moves a completion edge or a cycle count, and
 ``picks`` holds a tile for each rare decision where the model finds one.
 The vectors for three and five columns are generated but not run in
 sign-off, which builds the tile with its default four columns.
+
+Reset testbench
+---------------
+
+``mxu_reset_tb`` in tests/reset/mxu_reset_tb.sv is a third self-checking
+testbench of the tile, written from the interface guide, for reset pulses of
+any width. It applies pulses that hold no clock edge of their domain, and
+core resets that cut APB reads. In every run, ``cmd_credit``,
+``drain_valid`` and ``fill_ready`` must be low 1 ps after ``rst_n`` falls and
+after every change while it is low, ``apb_pready`` and ``apb_pslverr`` must be
+low while ``presetn`` is low, credits are counted 20 ps before each edge, and
+every drain beat is checked against the beats that the READs sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``credit_pulse``
+     - 21 pulses of ``rst_n`` inside one cycle, in the cycle after the edge
+       at which an unknown command is accepted or one or two cycles later,
+       at seven starts and widths. Afterwards exactly the four initial
+       credits must come, on consecutive cycles, and none for the dropped
+       command.
+   * - ``drain_pulse``
+     - 12 pulses of ``rst_n`` inside one cycle while a READ's beat waits
+       with ``drain_ready`` low. No beat may follow, and a new READ must
+       return the kept result rows.
+   * - ``apb_pulse``
+     - 24 pulses of ``presetn`` from 0.1 to 4 ns between two ``pclk`` edges
+       in a ``CTRL`` read after one, two or four wait states, each followed
+       at once by a read of ``ACT_BASE``, which must return its value with
+       ``apb_pslverr`` low.
+   * - ``apb_cut``
+     - 36 reads of ``CTRL``, ``STATUS`` and ``ACT_BASE`` cut by ``rst_n``
+       pulses of 0.2, 2.3, 22.5 and 30 ns that start 0.15, 0.6 or 1.7 ns
+       after the ``pclk`` edge that takes the access. Each read must end
+       with ``apb_pslverr`` or with its register's value from before or after
+       the reset, and the reset must then show in every register.
+   * - ``cycles_cut``
+     - 16 ``CYCLES`` reads cut the same way right after a read that popped
+       an entry, which must not return the popped count again.
+
+Sign-off counts the five runs in coverage and mutants on every configuration
+(``[[extra_bench]]`` in signoff/mxu_common.toml). With them the base's
+mutants read 30 of 30, against 29 of 30 by the locked bench alone, which
+lets the gate of ``apb_pready`` by the retimed reset stuck at 1 through. The
+simulator runs them on the released sources in ``make check``, and shows
+four of them failing on copies with the retimed reset taken off the output
+gates and the refused flag taken off the APB slave's error rule:
+
+.. code-block:: sh
+
+   make bench-reset-simulator bench-reset-simulator-fails
+
+The testbench cuts no write, so that a write is performed fully or not at
+all is not checked. Its master drops ``apb_psel`` during a ``presetn``
+pulse, so no access meets the slave in reset, and no access with an effect
+is cut by ``presetn``. No run asserts both resets together, and the wait
+after a ``presetn`` release is bounded (60 samples) rather than measured.
