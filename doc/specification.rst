@@ -475,7 +475,7 @@ also bars the south edge (``PLACE_PINS_ARGS = -exclude bottom:*``) for any
 port without a side. The pin placer puts each pin along its edge near its
 logic.
 
-.. list-table:: Pins (run 006)
+.. list-table:: Pins (run 028)
    :header-rows: 1
    :widths: 10 8 60 8 14
 
@@ -489,35 +489,35 @@ logic.
      - ``fill_valid``, ``fill_addr[11:0]``, ``fill_data[127:0]``,
        ``fill_ready``
      - 142
-     - y 39.0 to 107.2
+     - y 38.0 to 154.9
    * - East
      - M4
      - ``drain_valid``, ``drain_data[127:0]``, ``drain_last``,
        ``drain_ready``
      - 131
-     - y 61.6 to 118.2
+     - y 72.5 to 154.2
    * - North
      - M5
      - ``cmd_valid``, ``cmd_data[63:0]``, ``cmd_credit``
      - 66
-     - x 7.3 to 154.6
+     - x 0.8 to 70.6
    * - North
      - M5
      - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[7:0]``,
        ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
        ``apb_pslverr``
      - 77
-     - x 0.8 to 156.3
+     - x 2.1 to 156.3
    * - North
      - M5
      - ``clk``, ``pclk``, ``rst_n``, ``presetn``
      - 4
-     - x 4.0 to 55.8
+     - x 40.7 to 66.7
    * - North
      - M5
      - ``test_mode``, ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``
      - 24
-     - x 3.9 to 128.7
+     - x 39.8 to 126.4
    * - South
      - 
      - none
@@ -533,8 +533,11 @@ The signal pins are 0.084 x 0.024 um shapes on M4 on the west and east edges,
 whose tracks run horizontally, and 0.024 x 0.084 um on M5 on the north edge,
 whose tracks run vertically. Both lie below M7, the top signal layer. The
 supply pins are the M9 mesh straps themselves, with their ends on M8 at the
-west and east edges. ``clk`` enters at x 55.8 um, ``pclk`` at 6.3 um near the
-APB slave in the north-west corner, and ``scan_en`` at 84.4 um.
+west and east edges. ``clk`` enters at x 66.7 um, ``pclk`` at 40.7 um, and
+``scan_en`` at 87.8 um. The pin placer follows the placement, so every
+layout of the base puts the pins of its own, and the revisions in the slot
+take them from it. The positions of release 1.7 differ from those of
+earlier releases along every edge, so the top must take the new abstract.
 
 Clock tree
 ----------
@@ -842,16 +845,16 @@ cut into chains whose lengths differ by one at most.
      - Flip-flops each
      - Ports
      - Order
-   * - 0 to 3
+   * - 0 to 4
      - ``clk``
      - 727
-     - ``scan_in`` and ``scan_out`` 0 to 3
+     - ``scan_in`` and ``scan_out`` 0 to 4
      - 60 bands of 2.55 um, about six bands (15 um) to a chain at
        stitching, chain 0 in the south
-   * - 4 to 9
+   * - 5 to 9
      - ``clk``
      - 726
-     - ``scan_in`` and ``scan_out`` 4 to 9
+     - ``scan_in`` and ``scan_out`` 5 to 9
      - as above, chain 9 in the north
    * - 10
      - ``pclk``
@@ -859,11 +862,11 @@ cut into chains whose lengths differ by one at most.
      - ``scan_in[10]``, ``scan_out[10]``
      - 5 bands over the APB slave
 
-The 7,321 scan flip-flops are every flip-flop but the two synchronizing stages
+The 7,322 scan flip-flops are every flip-flop but the two synchronizing stages
 of each reset synchronizer (four in all). Chain 10 holds the APB slave's 55
 flip-flops and the two behind the APB reset synchronizer, in the north-west
 corner. Each flip-flop feeds its ``QN`` to the next scan input, so a chain of
-odd length (0 to 3 and 10) returns its data inverted at ``scan_out``. At
+odd length (0 to 4 and 10) returns its data inverted at ``scan_out``. At
 stitching the chains ran 1,109 to 1,431 um from flip-flop to flip-flop (chain
 10, 153 um). The stitching writes the chains into a chain file, which the
 floorplan check compares with the layout, and the scan shift run traces the
@@ -1223,7 +1226,11 @@ The die is 22.6% smaller than the base's 24,693 um2. The limit of 19,300 um2
 leaves two rows of margin (498 rows give 19,260 um2). The floorplan check
 reads the target from the revision's flow settings and holds the starting
 utilization to one point of 65%. It read 65.1% (cells 6,914.4, taps 131.6,
-macros 4,628.1 um2).
+macros 4,628.1 um2). The table holds the netlist of the RTL freeze. The
+mended netlist of release 1.7 is 50 um2 smaller at scan size, so the same
+rule gives a core of 133.38 um and a die of 137.70 um (18,961 um2, 23.2%
+below the base's), with the pins at 0.8763 of the base's positions and a
+start of 65.3% (run 028).
 
 The rows outside the macros and their 1 um keep-outs cover about 11,975 um2,
 so the cells and taps fill about 59% of them at the start (41% in the base)

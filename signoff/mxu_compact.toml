@@ -24,7 +24,7 @@ names = ["apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]",
 reason = "no register has a bit there, so they read as zero"
 
 # Power and IR drop
-# The bump map keeps its rule on the 138.24 um die: VSS at 0, 50 and 100 um in
+# The bump map keeps its rule on the compact die: VSS at 0, 50 and 100 um in
 # x and y, VDD at 25, 75 and 125 um, so VSS keeps 9 bumps and none lies east or
 # north of 100 um. Each 16 um pad feeds the M9 strap of its rail nearest to
 # its centre, at the centre and 8 um either side. The grid puts a VSS strap
