@@ -4,13 +4,13 @@ Lavender-MXU integration
 Lavender-MXU is a hard block of 157.14 x 157.14 um in the ASAP7 kit, with
 16 SRAM macros inside, two clocks (``clk`` and ``pclk``) and its supplies on
 an M9 mesh. It ships in five revisions with the same ports, pins, outline,
-macro placement, bump map and, from release 1.5, M9 power pattern, so each
+macro placement, bump map and M9 power pattern, so each
 drops into the same slot of the array. A sixth, the register-file derivative,
 drops into the same slot with the same pins, bumps and M9 pattern, and builds
 its result banks from the register file (see `Register-file derivative`_).
 A seventh, compact revision has the
 base's function and ports in a
-138.24 um square for a smaller die, with pins, bump map and grid of its own
+137.7 um square for a smaller die, with pins, bump map and grid of its own
 (see `Compact revision`_).
 This page tells you how to place it, power it, clock it and time it at the
 top. The ports, commands and registers are described in the interface guide,
@@ -26,45 +26,35 @@ and the layout in the specification.
    * - Base
      - 1.067 GHz (0.937 ns)
      - build/flow/handoff/base/
-     - release run 006 (commit d38388d), releases 1.0 to 1.4 (runs 009, 013,
-       015, 017 and 020), byte for byte the same; release 1.5 (run 022) adds
-       the grid's metal-only change, kept byte for byte in releases 1.5.1
-       and 1.6 (runs 023 and 025)
+     - laid out anew from the mended RTL in the slot's outline (run 028)
    * - ECO
      - 1.1 GHz (0.909 ns)
      - build/flow/handoff/eco/
-     - the timing ECO of the base layout (run 008), releases 1.0 to 1.4
-       (runs 009, 013, 015, 017 and 020); release 1.5 adds the grid's
-       metal-only change, kept in releases 1.5.1 and 1.6
+     - the timing ECO of that base layout (run 028)
    * - 1.2 GHz
      - 1.2 GHz (0.833 ns)
      - build/flow/handoff/1200/
-     - a layout of its own from the frozen RTL in the base's outline and
-       pins (run 011), releases 1.1 to 1.4 (runs 013, 015, 017 and 020);
-       release 1.5 adds the grid's metal-only change, kept in releases 1.5.1
-       and 1.6
+     - a layout of its own in the base's outline and pins (run 028)
    * - 1.2 GHz, stepping B
      - 1.2 GHz (0.833 ns)
      - build/flow/handoff/1200b/
-     - a functional ECO of the 1.2 GHz layout of release 1.1 (run 014),
-       releases 1.2 to 1.4 (runs 015, 017 and 020); release 1.5 adds the
-       grid's metal-only change, kept in releases 1.5.1 and 1.6
+     - a functional ECO of that 1.2 GHz layout (run 028)
    * - Compact
      - 1.067 GHz (0.937 ns)
      - build/flow/handoff/compact/
-     - a layout of its own from the frozen RTL at 65% starting utilization
-       (run 016), releases 1.3 to 1.6 (runs 017, 020, 022, 023 and 025),
-       byte for byte the same
+     - a layout of its own at 65% starting utilization (run 028)
    * - Low-power
      - 1.067 GHz (0.937 ns)
      - build/flow/handoff/lowpower/
-     - a layout of its own in the base's slot (run 019), releases 1.4 to 1.6
-       (runs 020, 022, 023 and 025), byte for byte the same
+     - a layout of its own in the base's slot (run 028)
    * - Register-file derivative
      - 1.067 GHz (0.937 ns)
      - build/flow/handoff/regfile/
      - a layout of its own in the base's slot, with register-file result
-       banks (run 024), release 1.6 (run 025), byte for byte the same
+       banks (run 028)
+
+Every revision of release 1.7 is laid out anew, so no layout of an earlier
+release is kept.
 
 Every revision runs ``pclk`` at 100 MHz. Each folder holds the same set of
 views. The 1.2 GHz revision has its own cells, clock tree and wiring, so its
@@ -102,17 +92,6 @@ against the base's routed DEF.
 Timing through the SRAM macros rests on their typical-only views, derated by
 10% each way at SS and FF, so it is an estimate in every model.
 
-Release 1.5 changes the base, ECO, 1.2 GHz and stepping B views only where
-the grid's metal-only change reaches them: the abstracts gain the two M9
-strap pairs as supply pins (nine per rail), and the timing models move by the
-coupling of the M7 wires beneath the new straps, at most 1.72 ps in any table
-(a ``scan_in[1]`` constraint in the shift models) and 0.29 fF in a pin's
-capacitance, against release 1.4's models taken at the same breakpoints
-(``make grid_views``, limit 2 ps and 0.5 fF, run 021). The SDCs' budgets are
-unchanged. Clock arrivals move by 0.1 ps at most, which in the base and ECO
-SDCs moves the ``clk`` reference pin to ``product[0]`` of the same PE, at the
-same 229.4 ps at SS (see `Port budgets`_).
-
 Placement and abutment
 ----------------------
 
@@ -129,9 +108,11 @@ Pins
 Signal pins sit on the die edge. They are 0.084 x 0.024 um on M4 on the
 west and east edges and 0.024 x 0.084 um on M5 on the north edge. The
 abstract gives each pin's exact position, and the specification (section
-Pins) gives the span that each group takes.
+Pins) gives the span that each group takes. The pins follow the base's placement,
+so their positions in release 1.7 differ from those of earlier releases
+along every edge: take the new abstracts.
 
-.. list-table:: Pins by edge and layer (base revision, as counted by the view check)
+.. list-table:: Pins by edge and layer (base revision, as counted by the view check of run 028)
    :header-rows: 1
    :widths: 12 10 62 16
 
@@ -161,22 +142,21 @@ Pins) gives the span that each group takes.
    * - Die
      - M9
      - ``VDD``, ``VSS``
-     - 9 straps each (7 in the base, ECO, 1.2 GHz and stepping B layouts up
-       to release 1.4)
+     - 9 straps each
 
 Power
 -----
 
-You connect VDD and VSS on M9, where the abstract has their only pins. From
-release 1.5 on, every revision in the slot (base, ECO, 1.2 GHz, stepping B and
-low-power) presents one M9 power pattern, pins included: each rail has nine
+You connect VDD and VSS on M9, where the abstract has their only pins. Every
+revision in the slot (base, ECO, 1.2 GHz, stepping B, low-power and the
+register-file derivative) presents one M9 power pattern, pins included: each rail has nine
 straps of 1.6 um across the full height and a supply pin over each. Seven
 pairs follow the mesh's pitch of 21.6 um, and one pair more stands under each
 of the two bump columns that the mesh misses. Below M9 the block's own grid
 takes the supplies down to the cell rails (specification, section Power
 grid).
 
-.. list-table:: M9 supply straps and pins (x of the strap edges, um), every slot revision from release 1.5
+.. list-table:: M9 supply straps and pins (x of the strap edges, um), every slot revision
    :header-rows: 1
 
    * - Rail
@@ -194,20 +174,12 @@ grid).
 
 .. image:: images/grid_base.png
    :width: 400
-   :alt: M8 and M9 supply straps of the slot revisions from release 1.5
+   :alt: M8 and M9 supply straps of the slot revisions
 
-The picture shows the M8 and M9 straps of the base from release 1.5, which
-the other slot revisions share (``make grid_image``).
-
-The base, ECO, 1.2 GHz and stepping B layouts of release 1.4 had the seven
-mesh pairs alone, and the two columns of bumps at x = 125 um (VDD) and
-x = 150 um (VSS) lay beyond their strap, so those layouts needed a connection
-above M9 from the top. Release 1.5 adds the two strap pairs, their supply
-pins and their V8 vias to those four layouts by a change of the M9 and V8
-masks alone (specification, section The grid's metal-only change in the
-base's slot). Every other mask, the cells, the wiring from M1 to M8, the
-signal pins and the timing stay as released. The top needs no wire above M9:
-each pad of the slot's map lies over a strap of its own rail. The top's own
+The picture shows the M8 and M9 straps that every slot revision shares
+(drawn by ``make grid_image`` at commit 6fcd3b4, whose base carried the same
+M8 and M9 shapes). The top needs no wire above M9: each pad of the slot's
+map lies over a strap of its own rail. The top's own
 M9, if any, must keep clear of all nine straps of each rail, which the
 abstract now shows as pins.
 
@@ -217,7 +189,7 @@ was signed off with bumps on a 50 um pitch for each rail. VSS bumps lie on the
 edges, and VDD bumps are offset by 25 um in x and y. Each bump is a 16 um pad
 that feeds the strap of its rail under it at three points 8 um apart.
 ``make check_bumps`` recomputes the supply points from the routed layout and
-the bump map (``make grid_checks`` for the four changed layouts). With these
+the bump map. With these
 bumps the block itself takes the share below, and whatever lies above the
 straps (bumps, package and the top's own grid) must fit in the rest. If your
 bumps differ, run the IR check again with their positions.
@@ -229,79 +201,68 @@ bumps differ, run the IR check again with their positions.
      - Rail
      - Taken by the block
      - Left to the top of the 3%
-     - Release 1.4, fed as if a wire above M9 reached the straps
      - Source
    * - Base, 0.937 ns
      - VDD
-     - 2.47% (15.5 mV)
-     - 0.53% (3.4 mV)
-     - 2.46%
-     - run 021
+     - 2.60% (16.4 mV)
+     - 0.40% (2.5 mV)
+     - run 028
    * - Base, 0.937 ns
      - VSS
-     - 2.02% (12.7 mV)
-     - 0.98% (6.2 mV)
-     - 2.00%
-     - run 021
+     - 1.93% (12.2 mV)
+     - 1.07% (6.7 mV)
+     - run 028
    * - ECO, 0.909 ns
      - VDD
-     - 2.49% (15.7 mV)
-     - 0.51% (3.2 mV)
-     - 2.48%
-     - run 021
+     - 2.64% (16.6 mV)
+     - 0.36% (2.3 mV)
+     - run 028
    * - ECO, 0.909 ns
      - VSS
-     - 2.05% (12.9 mV)
-     - 0.95% (6.0 mV)
-     - 2.02%
-     - run 021
+     - 1.96% (12.3 mV)
+     - 1.04% (6.6 mV)
+     - run 028
    * - 1.2 GHz, 0.833 ns
      - VDD
-     - 2.57% (16.2 mV)
-     - 0.43% (2.7 mV)
-     - 2.56%
-     - run 021
+     - 2.69% (17.0 mV)
+     - 0.31% (1.9 mV)
+     - run 028
    * - 1.2 GHz, 0.833 ns
      - VSS
-     - 2.05% (12.9 mV)
-     - 0.95% (6.0 mV)
-     - 2.04%
-     - run 021
+     - 2.04% (12.9 mV)
+     - 0.96% (6.0 mV)
+     - run 028
    * - Stepping B, 0.833 ns
      - VDD
-     - 2.57% (16.2 mV)
-     - 0.43% (2.7 mV)
-     - 2.56%
-     - run 021
+     - 2.69% (17.0 mV)
+     - 0.31% (1.9 mV)
+     - run 028
    * - Stepping B, 0.833 ns
+     - VSS
+     - 2.04% (12.9 mV)
+     - 0.96% (6.0 mV)
+     - run 028
+   * - Low-power, 0.937 ns
+     - VDD
+     - 2.42% (15.3 mV)
+     - 0.58% (3.6 mV)
+     - run 028
+   * - Low-power, 0.937 ns
      - VSS
      - 2.05% (12.9 mV)
      - 0.95% (6.0 mV)
-     - 2.04%
-     - run 021
-   * - Low-power, 0.937 ns
-     - VDD
-     - 2.41% (15.2 mV)
-     - 0.59% (3.7 mV)
-     - the same (its own grid had the pairs)
-     - run 019
-   * - Low-power, 0.937 ns
-     - VSS
-     - 2.07% (13.0 mV)
-     - 0.93% (5.9 mV)
-     - the same
-     - run 019
+     - run 028
 
-The figures are estimates, because the SRAM macros' views carry only
+Every figure is an estimate, because the SRAM macros' views carry only
 placeholder power and sign-off assumed 17.6 mW for the 16 macros.
 
-The workload takes 30.4 mW in the base, 30.9 mW in the ECO revision and
-32.4 mW in the 1.2 GHz revision, at SS. In the 1.2 GHz revision the cells
-take 14.8 mW (0.47 mW of it leakage, from its 7.8% SLVT and 20.9% LVT) and
-the macros the same assumed 17.6 mW. If the macros' own power rises with the
-clock, as their dynamic part would, they take about 19.8 mW at 1.2 GHz and
-the VDD drop rises to about 2.8%. That figure is an open estimate, because
-the kit has no power model for the SRAMs.
+The workload takes 30.3 mW at SS in the base, 30.9 mW in the ECO revision and
+32.6 mW in the 1.2 GHz revision (run 028). In the 1.2 GHz revision the cells
+take 15.0 mW (0.61 mW of it leakage, from its 10.8% SLVT and 21.4% LVT cells)
+and the macros the same assumed 17.6 mW. If the macros' own power rises with
+the clock, as their dynamic part would, they take about 19.8 mW at 1.2 GHz and
+the VDD drop rises to about 2.9%, scaled from run 028's 2.69%. That figure is
+an open estimate, because the kit has no power model for the SRAMs.
 
 Clocks
 ------
@@ -324,63 +285,63 @@ which is the arrival at the block's clock pin plus the mean below.
      - Source
    * - Base
      - SS
-     - 259.6 (247.9)
-     - 24.0
-     - 258.6 to 308.3
-     - 87.9
-     - run 006
+     - 267.8 (248.7)
+     - 29.1
+     - 261.3 to 308.7
+     - 85.0
+     - run 028
    * - Base
      - TT
-     - 193.4 (183.4)
-     - 21.2
-     - 188.1 to 229.2
-     - 64.0
-     - run 006 layout, at TT
+     - 197.2 (184.5)
+     - 20.2
+     - 190.0 to 226.5
+     - 62.5
+     - run 028
    * - Base
      - FF
-     - 158.0 (147.3)
-     - 21.5
-     - 148.3 to 184.4
-     - 51.1
-     - run 006 layout, at FF
+     - 157.5 (148.1)
+     - 17.3
+     - 149.7 to 180.3
+     - 50.2
+     - run 028
    * - ECO
      - SS, TT, FF
      - as the base at each corner
      - as the base
      - as the base
      - as the base
-     - run 008
+     - run 028
    * - 1.2 GHz
      - SS
-     - 278.4 (257.7)
-     - 33.8
-     - 264.8 to 322.8
-     - 86.5
-     - run 011
+     - 272.5 (251.2)
+     - 32.3
+     - 262.0 to 295.1
+     - 85.1
+     - run 028
    * - 1.2 GHz
      - TT
-     - 204.1 (190.9)
-     - 22.6
-     - 193.4 to 239.4
-     - 63.5
-     - run 011
+     - 197.4 (182.8)
+     - 21.8
+     - 188.6 to 214.8
+     - 62.6
+     - run 028
    * - 1.2 GHz
      - FF
-     - 165.8 (153.1)
-     - 20.8
-     - 152.9 to 192.2
-     - 50.9
-     - run 011
+     - 156.0 (144.5)
+     - 17.5
+     - 147.7 to 170.2
+     - 50.3
+     - run 028
 
-The TT and FF rows were measured on the routed layout of run 006 by
-``make handoff`` and by ``scripts/report_clock.tcl`` with the typical and
-fast libraries, which give the same figures. The ECO changes no clock cell,
-clock wire or sink, and ``make handoff`` and ``make eco_clock_report`` read
-the same figures on its layout to the tenth of a picosecond at every corner
-(run 008). The 1.2 GHz rows come from ``scripts/report_clock.tcl`` on that
-revision's routed layout at each corner. Its tree is its own, 10 to 19 ps
-longer than the base's at SS, so balance your tree to the revision that you
-place.
+Every row was measured by ``make clock_report`` (``scripts/report_clock.tcl``
+with the slow, typical and fast libraries) on the routed layouts of run 028.
+The ECO changes no clock cell, clock wire or sink, and ``make
+eco_clock_report`` reads the base's figures on its layout to the tenth of a
+picosecond at SS and FF. At TT, where that target does not report, the arrivals
+that ``make handoff`` measures on the ECO's layout are the base's.
+The 1.2 GHz revision's tree is its own. At SS its latest register is 4.7 ps
+later than the base's and its latest SRAM clock pin 13.6 ps earlier, so
+balance your tree to the revision that you place.
 Every figure assumes the constraints' ``BUFx4_ASAP7_75t_R`` on the clock
 pin, and the SRAM figures use the macros' typical pin loads, so those are
 estimates. The timing models count their arcs from the clock pin with no
@@ -431,7 +392,7 @@ reference's arrival at the corner.
 Every input has a minimum delay of 0. The SDC keeps the block's assumed
 environment, a ``BUFx4_ASAP7_75t_R`` on every input and 5 fF on every output.
 
-.. list-table:: Reference arrival of the base revision (ps, midway between early and late)
+.. list-table:: Reference arrival (ps, midway between early and late, run 028)
    :header-rows: 1
 
    * - Clock
@@ -439,32 +400,34 @@ environment, a ``BUFx4_ASAP7_75t_R`` on every input and 5 fF on every output.
      - SS
      - TT
      - FF
-   * - ``clk``
-     - ``compute.u_array.g_lane[1].g_column[3].u_pe.product[0]$_DFF_P_/CLK``
-       (``product[12]`` of the same PE up to release 1.4)
-     - 229.4
-     - 170.1
-     - 136.9
-   * - ``pclk``
-     - ``apb.read_data[5]$_DFF_P_/CLK``
-     - 79.5
-     - 57.5
-     - 45.5
+   * - Base, ``clk``
+     - ``compute.u_wt_stream.g_mask_bank[0].bank_end[0]$_DFF_P_/CLK``
+     - 230.4
+     - 171.1
+     - 137.3
+   * - Base, ``pclk``
+     - ``apb.read_data[18]$_DFF_P_/CLK``
+     - 77.4
+     - 56.9
+     - 45.6
    * - ECO, both
      - the same pins
      - as the base
      - as the base
      - as the base
    * - 1.2 GHz, ``clk``
-     - ``compute.u_array.g_lane[7].g_column[3].u_pe.product[6]$_DFF_P_/CLK``
-     - 238.8
-     - 177.3
-     - 142.2
+     - ``compute.u_steer.g_lane[7].g_column[2].act_held[4]$_DFF_P_/CLK``
+     - 233.2
+     - 170.1
+     - 134.8
    * - 1.2 GHz, ``pclk``
-     - ``apb.read_data[15]$_DFF_P_/CLK``
-     - 77.8
-     - 56.9
+     - ``apb.read_data[21]$_DFF_P_/CLK``
+     - 77.1
+     - 56.7
      - 45.5
+
+Both modes' SDCs of a revision name the same reference pins. Stepping B's
+SDCs keep the 1.2 GHz revision's pins and arrivals to within 0.1 ps.
 
 The SDC header also gives the reference's early and late arrival. Tools
 differ in which of them they take for an output budget: OpenSTA takes the
@@ -544,18 +507,18 @@ The block has eleven chains, stitched by location (specification, section
 Scan chains). Each flip-flop passes its inverted output on, so a chain of odd
 length returns its data inverted.
 
-.. list-table::
+.. list-table:: Scan chains of every revision, as stitched in run 028
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flip-flops each
      - Inverted at ``scan_out``
-   * - 0 to 3
+   * - 0 to 4
      - ``clk``
      - 727
      - yes
-   * - 4 to 9
+   * - 5 to 9
      - ``clk``
      - 726
      - no
@@ -574,9 +537,10 @@ Stepping B
 ----------
 
 Stepping B is the 1.2 GHz revision with a functional change that software
-sees, made on its routed database. Every released cell keeps its place, the
-clock tree and its arrivals are those of the 1.2 GHz revision, and nine cells
-are added in free sites (specification, section Stepping B). For the top,
+sees, made on its routed database. In run 028 the change adds 11 cells in free
+sites and removes the tie cell that held ``apb_prdata[24]`` low
+(specification, section Stepping B). Every other cell keeps its place, and the
+clock tree and its arrivals are those of the 1.2 GHz revision. For the top,
 three things differ:
 
 * Opcode 00 is NOP, a fence that waits for earlier results and returns a
@@ -588,10 +552,10 @@ three things differ:
   and has a clock-to-output arc from ``pclk``, where the released models have
   none.
 
-The ``clk`` side of the timing models is unchanged within 1 ps. On the
+The ``clk`` side of the timing models is unchanged within 0.1 ps. On the
 ``pclk`` side the new decode lengthens the APB inputs' setup, and bit 24 gains
 its arc. The figures below are the largest entries of each table, from the
-views of run 014:
+views of run 028:
 
 .. list-table:: Timing model arcs that differ (ps)
    :header-rows: 1
@@ -602,52 +566,51 @@ views of run 014:
      - 1.2 GHz, FF
      - Stepping B, FF
    * - ``apb_paddr[7:3]`` setup to ``pclk``
-     - 117 to 120
-     - 272 to 321
-     - 63 to 65
-     - 142 to 165
+     - 110 to 113
+     - 286 to 339
+     - 61 to 62
+     - 149 to 173
    * - ``apb_psel``, ``apb_penable`` setup to ``pclk``
-     - 249 to 251
      - 276 to 278
-     - 116 to 117
-     - 130 to 131
+     - 300 to 302
+     - 129 to 130
+     - 141 to 142
    * - ``apb_paddr``, ``apb_psel``, ``apb_penable`` hold to ``pclk``
-     - 38 to 63
-     - 34 to 61
-     - 28 to 44
-     - 26 to 43
+     - 39 to 67
+     - 36 to 67
+     - 30 to 46
+     - 28 to 46
    * - ``pclk`` to ``apb_prdata[24]``
      - none (tied low)
-     - 780
+     - 690
      - none
-     - 395
+     - 327
 
 Each of these is far inside the APB budgets of 5 ns for inputs and outputs.
-The workload takes 32.4 mW at SS, the same as the 1.2 GHz revision to within
-0.1 mW (run 014, and release run 015 on the same layout), and the static
-drop is 2.56% on VDD and 2.04% on VSS. Both
-are estimates, for the same reason as in the other revisions.
+The workload takes 32.6 mW at SS, 0.00 mW from the 1.2 GHz revision, and the
+static drop is 2.69% on VDD and 2.04% on VSS (run 028). Both are estimates,
+for the same reason as in the other revisions.
 
 Compact revision
 ----------------
 
-The compact revision is the base's netlist laid out again in a 138.24 um
-square (19,110 um2, 22.6% less than the base's 24,693 um2) for the next
+The compact revision is the base's netlist laid out again in a 137.7 um
+square (18,961 um2, 23.2% less than the base's 24,693 um2) for the next
 part's smaller die. Its ports, functions, clocks, modes and port budgets are
 the base's, and software sees the base exactly. It does not fit the base's
 slot: the outline, the pin positions, the bump map and the grid differ, so
 the top places it in a slot of its own.
 
-**Outline.** The die is 138.24 x 138.24 um with the core 2.16 um inside each
+**Outline.** The die is 137.7 x 137.7 um with the core 2.16 um inside each
 edge. The operand banks stand in the same four columns at the same offsets
 from the south-west corner of the core, and the result banks along the east
 edge.
 
 **Pins.** Each edge keeps the base's ports in the base's order, on the same
-layers and with the same shapes, at the base's positions scaled by 0.8797 and
-at least 0.096 um apart. The south edge has no pin.
+layers and with the same shapes, at the base's positions scaled by 0.8763
+(within 0.4 um) and at least 0.096 um apart. The south edge has no pin.
 
-.. list-table:: Pin spans (um from the die's corner)
+.. list-table:: Pin spans (um from the die's corner, abstracts of run 028)
    :header-rows: 1
 
    * - Edge
@@ -658,18 +621,18 @@ at least 0.096 um apart. The south edge has no pin.
    * - West
      - M4
      - 142
-     - 39.0 to 107.2
-     - 34.3 to 94.3
+     - 38.0 to 154.9
+     - 33.3 to 135.7
    * - East
      - M4
      - 131
-     - 61.6 to 118.2
-     - 54.2 to 104.0
+     - 72.5 to 154.2
+     - 63.5 to 135.1
    * - North
      - M5
      - 171
      - 0.8 to 156.3
-     - 0.7 to 137.8
+     - 0.7 to 137.1
 
 **Bumps and grid.** The bump map keeps its rule: each rail on a 50 um pitch
 from the tile's origin, VSS at 0, 50 and 100 um in x and y, VDD at 25, 75 and
@@ -677,16 +640,19 @@ from the tile's origin, VSS at 0, 50 and 100 um in x and y, VDD at 25, 75 and
 Under every 25 um bump column lies a pair of 1.6 um M9 straps, VSS 3.0 um and
 VDD 5.6 um east of the column, so each 16 um pad lies over a strap of its
 rail, also when abutted tiles see the map at another offset. The abstract
-gives VDD and VSS six M9 straps each. Sign-off reads a static drop of
-2.69% on VDD and 2.38% on VSS at SS (run 016), and the flow read
-2.31% and 2.12% with the map moved by 25 um in x and y. Both are estimates.
+gives VDD and VSS six M9 straps each. Sign-off reads a static drop of 2.71% on
+VDD and 2.36% on VSS at SS (run 028). The flow's check of run 028's placed
+layout reads 2.34% on VDD and 2.50% on VSS with the map moved by 25 um in x
+and y. Both are estimates.
 
 **Clocks and timing models.** The tree is the compact layout's own.
-Insertion at SS is at most 293.7 ps at the registers and 327.3 ps at the SRAM
-clock pins (350 allowed), and the reference register
-of the SDC arrives at 253.8 ps at SS against 229.4 ps in the base, so the
-models' clock-to-output arcs are longer and the input hold arcs larger. The
-largest entries of each table of the functional models:
+Insertion at SS is at most 255.3 ps at the registers and 299.2 ps at the SRAM
+clock pins (350 allowed), and the ``clk`` reference register of the SDC
+(``compute.u_act_stream.g_mask_bank[0].bank_mask[6]$_DFF_P_/CLK``) arrives
+at 220.3 ps at SS against 230.4 ps in the base, so the models'
+clock-to-output arcs are shorter and the input hold arcs smaller, while the
+``drain_ready`` setup grows. The largest entries of each table of the
+functional models (run 028):
 
 .. list-table:: Timing model arcs (ps, largest table entry)
    :header-rows: 1
@@ -697,43 +663,44 @@ largest entries of each table of the functional models:
      - Base, FF
      - Compact, FF
    * - ``clk`` to ``drain_data``
-     - 711
-     - 791
-     - 347
-     - 386
+     - 732
+     - 691
+     - 360
+     - 340
    * - ``clk`` to ``drain_valid``
-     - 809
-     - 879
-     - 431
-     - 440
+     - 864
+     - 825
+     - 536
+     - 448
    * - ``clk`` to ``fill_ready``
-     - 767
-     - 811
-     - 429
-     - 436
+     - 773
+     - 754
+     - 439
+     - 418
    * - ``fill_data`` hold to ``clk``
-     - 176
-     - 208
-     - 117
-     - 128
+     - 201
+     - 182
+     - 134
+     - 118
    * - ``cmd_data`` hold to ``clk``
-     - 183
-     - 193
-     - 117
-     - 120
-   * - ``drain_ready`` setup to ``clk``
-     - 140
-     - 241
-     - 99
+     - 201
+     - 182
      - 132
+     - 114
+   * - ``drain_ready`` setup to ``clk``
+     - 211
+     - 282
+     - 134
+     - 152
 
 Every output arc stays inside the port budgets, which sign-off checks on the
-block (worst output setup slack +115 ps at SS). The ``pclk`` side changes by
-less than 20 ps.
+block (worst output setup slack +136.9 ps at SS, run 028). On the ``pclk``
+side the APB arcs move by at most 23 ps, and ``scan_out[10]`` leaves up to 46
+ps later at SS.
 
-**Power.** The workload takes 30.4 mW at SS (base 30.4 mW), of which
-17.6 mW is the assumed macro power. This is an estimate for the same reason as
-in the other revisions.
+**Power.** The workload takes 30.6 mW at SS (run 028), of which 17.6 mW is the
+assumed macro power, against the base's 30.3 mW. This is an estimate for the
+same reason as in the other revisions.
 
 Low-power revision
 ------------------
@@ -745,23 +712,25 @@ sees the base exactly. Its netlist is its own: 25 more clock gates, on
 register enables that synthesis found, and a clock tree, placement and
 sizing made for power. What differs for you is below.
 
-**Grid.** The abstract gives VDD and VSS nine M9 straps each, the base's
-seven and one pair more under each of two bump columns: VSS at 121.6 to
-123.2 um with VDD at 124.2 to 125.8 um, and VSS at 149.2 to 150.8 um with
-VDD at 151.8 to 153.4 um. Every bump of the slot's map lies over a strap of
-its own rail. From release 1.5 the base, ECO, 1.2 GHz and stepping B layouts
-carry the same pairs and pins (see `Power`_), so all five slot revisions
-present one M9 power pattern. Sign-off reads a static drop of 2.41% on VDD
-and 2.07% on VSS at SS (run 019), against the base's 2.47% and 2.02% with the
-same supply points (run 021). Both are estimates.
+**Grid.** The abstract gives VDD and VSS nine M9 straps each, seven on the
+mesh's pitch and one pair more under each of two bump columns: VSS at 121.6 to
+123.2 um with VDD at 124.2 to 125.8 um, and VSS at 149.2 to 150.8 um with VDD
+at 151.8 to 153.4 um. Every bump of the slot's map lies over a strap of its
+own rail. The other slot revisions carry the same pairs and pins (see
+`Power`_). Sign-off reads a static drop of 2.42% on VDD and 2.05% on VSS at SS
+(run 028), against the base's 2.60% and 1.93% with the same supply points.
+Both are estimates.
 
 **Clocks and timing models.** The tree is the revision's own. Insertion at
-SS is at most 285.0 ps at the registers and 289.7 ps at the SRAM clock pins
-(350 allowed), and the reference register of the SDC
-(``compute.u_array.g_lane[3].g_column[3].u_pe.product[4]$_DFF_P_/CLK``)
-arrives at 246.1 ps at SS, 173.1 ps at TT and 132.9 ps at FF, against 229.4,
-170.1 and 136.9 ps in the base. The largest entries of each table of the
-functional models, rise and fall together:
+SS is at most 281.5 ps at the registers and 313.3 ps at the SRAM clock pins
+(350 allowed), and the ``clk`` reference register of the SDC
+(``compute.u_array.g_lane[4].g_column[1].u_pe.active[20]$_SDFF_PP0_/CLK``)
+arrives at 241.3 ps at SS, 171.8 ps at TT and 133.6 ps at FF, against 230.4,
+171.1 and 137.3 ps in the base. The ``pclk`` tree is longer than the base's.
+Its reference (``apb.request_address[1]$_DFF_P_/CLK``) arrives at 109.9,
+79.1 and 61.9 ps against the base's 77.4, 56.9 and 45.6 ps, and its latest
+register at 121.4 ps at SS against 85.0 ps. The largest entries of each
+table of the functional models, rise and fall together (run 028):
 
 .. list-table:: Timing model arcs (ps, largest table entry)
    :header-rows: 1
@@ -772,47 +741,49 @@ functional models, rise and fall together:
      - Base, FF
      - Low-power, FF
    * - ``clk`` to ``drain_data``
-     - 711
-     - 633
-     - 347
-     - 304
+     - 732
+     - 629
+     - 360
+     - 302
    * - ``clk`` to ``drain_valid``
-     - 809
-     - 765
-     - 431
-     - 367
+     - 864
+     - 811
+     - 536
+     - 427
    * - ``clk`` to ``fill_ready``
-     - 767
-     - 875
-     - 429
-     - 435
+     - 773
+     - 706
+     - 439
+     - 370
    * - ``fill_data`` hold to ``clk``
-     - 176
-     - 182
-     - 123
-     - 105
+     - 201
+     - 150
+     - 134
+     - 97
    * - ``cmd_data`` hold to ``clk``
-     - 192
-     - 189
-     - 126
-     - 103
+     - 201
+     - 164
+     - 132
+     - 101
    * - ``drain_ready`` setup to ``clk``
-     - 149
-     - 251
-     - 121
+     - 211
+     - 253
+     - 134
      - 157
 
 Every output arc stays inside the port budgets, which sign-off checks on the
-block (worst output setup slack +114.6 ps at SS). If your top was timed with
-the base's models, time it again with these: ``fill_ready`` leaves up to
-108 ps later at SS, and ``drain_ready`` needs up to 102 ps more setup.
+block (worst output setup slack +112.9 ps at SS, run 028). If your top was
+timed with the base's models, time it again with these. Every output leaves
+earlier than in the base, but ``drain_ready`` needs up to 42 ps more setup at
+SS and 23 ps more at FF.
 
-**Power.** The workload takes 28.7 mW at SS against the base's 30.4 mW. The
-cells take 11.07 mW against 12.81 mW: the clock tree and gates 1.95 mW
-(base 2.65), the flip-flops 3.79 mW (4.21) and the logic with hold and
-repair buffers 5.29 mW (5.91), of which leakage is 0.20 mW (0.31). The
-macros take the same assumed 17.6 mW, so a supply planned for the base
-serves. These are estimates, for the same reason as in the other revisions.
+**Power.** The workload takes 28.8 mW at SS (run 028). The cells take 11.19
+mW: the clock tree and gates 2.11 mW, the flip-flops 3.81 mW and the logic
+with hold and repair buffers 5.22 mW, of which leakage is 0.21 mW. The base
+takes 30.3 mW, of which the cells 12.74 mW: the clock tree and gates 2.58 mW,
+the flip-flops 4.24 mW and the logic 5.87 mW, with 0.31 mW of leakage. The
+macros take the same assumed 17.6 mW. These are estimates, for the same reason
+as in the other revisions.
 
 **Scan.** The chains keep their ports and lengths (11 chains, ten of 727 or
 726 flops and one of 57), but their order follows the clock tree's leaves,
@@ -850,22 +821,25 @@ base has them.
      - ``groups[0..1].opbuf.bitmap_banks[0..1].sram.macro``
      - 1.2 mW each
 
-The macros' assumed power is 19.2 mW against the other slot revisions'
-17.6 mW, and sign-off's power on the workload at SS is 32.26 mW against the
-base's 30.41 mW (estimates, run 026), so plan the supply for the larger
-figure.
+The macros' assumed power is 19.2 mW against the other slot revisions' 17.6
+mW, and sign-off's power on the workload at SS is 31.98 mW (estimate, run
+028), against the base's 30.3 mW, so plan the supply for the larger figure.
 
 **IR.** Sign-off's static IR drop at SS with the supply points at the slot's
-pads is 2.57% on VDD and 1.97% on VSS (estimates, run 026), so the block
-leaves your grid 0.43 points on VDD and 1.03 points on VSS of the 3% per
-rail. The VDD figure is 0.10 points above the base's changed layout (2.47%),
-so budget the top's VDD drop for this revision if the slot may hold it.
+pads is 2.58% on VDD and 1.92% on VSS (estimates, run 028), so the block
+leaves your grid 0.42 points on VDD and 1.08 points on VSS of the 3% per rail.
+The base's VDD figure is 2.60%. Budget the top's VDD drop for the larger of
+the two if the slot may hold this revision.
 
 **Clocks and timing models.** The tree is the revision's own. Insertion at
-SS is at most 280.4 ps at the registers and 325.5 ps at the SRAM clock pins
+SS is at most 269.9 ps at the registers and 300.0 ps at the SRAM clock pins
 (350 allowed), and every SRAM clock pin, read and write, stays at or under
-56.6 ps of slew at TT. The largest entries of the functional models that
-moved the most against the base's:
+56.6 ps of slew at TT. The ``clk`` reference register of the SDC
+(``compute.u_array.g_lane[0].g_column[2].u_pe.shadow[15]$_SDFF_PP0_/CLK``)
+arrives at 228.6, 170.2 and 137.0 ps at SS, TT and FF, and the ``pclk``
+reference (``apb.read_data[11]$_DFF_P_/CLK``) at 78.5, 57.8 and 46.4 ps. The
+largest entries of the functional models that moved the most against the
+base's (run 028):
 
 .. list-table:: Timing model arcs (ps, largest table entry)
    :header-rows: 1
@@ -875,31 +849,37 @@ moved the most against the base's:
      - Derivative, SS
      - Base, FF
      - Derivative, FF
-   * - ``clk`` to ``drain_valid``
-     - 809
-     - 871
-     - 431
-     - 440
-   * - ``clk`` to ``drain_last``
-     - 679
-     - 755
-     - 368
-     - 374
+   * - ``clk`` to ``fill_ready``
+     - 773
+     - 880
+     - 439
+     - 466
+   * - ``clk`` to ``cmd_credit``
+     - 781
+     - 872
+     - 421
+     - 449
    * - ``drain_ready`` setup to ``clk``
-     - 149
-     - 279
-     - 121
-     - 150
-   * - ``clk`` to ``drain_data``
-     - 711
-     - 716
-     - 347
-     - 355
+     - 211
+     - 292
+     - 134
+     - 162
+   * - ``cmd_valid`` setup to ``clk``
+     - 122
+     - 174
+     - 69
+     - 88
+   * - ``clk`` to ``drain_valid``
+     - 864
+     - 905
+     - 536
+     - 459
 
 Every output arc stays inside the port budgets, which sign-off checks on the
-block. ``drain_ready`` has its worst path into the result banks' read
-enables and needs up to 130 ps more setup at SS than in the base, so time
-your top again with these models.
+block (worst output setup slack +89.5 ps at SS, run 028). ``fill_ready`` and
+``cmd_credit`` leave up to 107 and 91 ps later at SS than in the base, and
+``drain_ready`` needs up to 81 ps more setup, so time your top again with
+these models.
 
 **Scan.** The chains keep their ports and lengths, but their order is this
 layout's own, so the patterns of the base do not apply.
@@ -916,9 +896,9 @@ views the compact layout, which ``make revision_compact`` writes. ``make handoff
 builds the base alone. Each model is written in a session of its own, because with
 several corners loaded the fast model gets the slow clock-to-output. The SDC
 is generated from the mode's constraints and the clock arrivals that these
-sessions measure, and its first line names the script. The base and ECO
-revisions and the check's failing cases took 3.4 minutes on one thread, and
-the 1.2 GHz revision's views 1.2 minutes.
+sessions measure, and its first line names the script. In run 028, on eight
+threads, the views of the seven revisions took 7.4 minutes (54 to 86 s each)
+and the check's failing cases 1.6 minutes.
 
 The check compares the views with the routed DEF and fails on any fault.
 
@@ -958,7 +938,7 @@ the low-power abstract with ``drain_valid`` removed and with ``VSS``
 removed, and on the derivative's abstract with ``drain_data[127]`` removed
 and with ``VDD`` removed, and passes only when ``lef-ports`` and
 ``lef-supplies`` fail. It
-also runs the check on a copy of the base's changed layout whose new VSS
-strap at 150 um has lost its pin, with an abstract written from that copy,
+also runs the check on a copy of the base's layout whose VSS strap at
+150 um has lost its pin, with an abstract written from that copy,
 and passes only when ``lef-supplies`` passes and ``lef-straps`` fails, since
 an abstract that follows the terminal alone would leave that strap out.

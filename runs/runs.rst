@@ -364,3 +364,15 @@ Runs
      - 24,693; 19,110 (compact)
      - as release 1.6
      - 027
+   * - release 1.7, all seven revisions laid out anew from the mended RTL, the slot's strap pairs in the grid
+     - 75424dd (the reset mend), stepping B's patch regenerated against it, release 40c35bd
+     - GDS, ECOs, sign-off of all seven; make stopped once on the compact's listed IR miss and its sign-off step ran by hand
+     - +17.7 (base), +12.2 (ECO), +21.8 (1.2 GHz)
+     - 0
+     - +9.3 (base), +8.6 (1.2 GHz)
+     - see the record
+     - 0
+     - 50,736 (base), 51,935 (1.2 GHz)
+     - 24,693; 18,961 (compact)
+     - 7,451.0 (base)
+     - 028
