@@ -946,7 +946,7 @@ The make targets below rebuild the layouts and run these scripts.
    * - Command
      - What it does
    * - ``make check``
-     - The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the reset testbench in the simulator and its failing case (``make bench-reset-simulator bench-reset-simulator-fails``); the flow through placement with its floorplan, strap and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout; then the compact revision's floorplan and placement with its utilization, floorplan, constraint and IR checks, their failing cases, and its early checks (``make REVISION=compact compact_check``); the low-power revision's floorplan with its strap check and failing case (``make REVISION=lowpower lowpower_check``); and the register-file derivative's wrapper proof, source comparison and read testbench, and its floorplan and placement with their checks and failing cases (``make REVISION=regfile regfile_check``). Before the reset testbench and the base's strap check were added, .ci/run took 15.8 minutes (946 s) on 8 threads with an empty HOME on a clean checkout of 6aaf61b, the machine otherwise idle, and 13.5 minutes (811 s) on e315f2f with release run 025 sharing the machine, so the time varies by about two minutes from run to run (run 024). The time with them was not measured in run 028.
+     - The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the reset testbench in the simulator and its failing case (``make bench-reset-simulator bench-reset-simulator-fails``); the flow through placement with its floorplan, strap and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout; then the compact revision's floorplan and placement with its utilization, floorplan, constraint and IR checks, their failing cases, and its early checks (``make REVISION=compact compact_check``); the low-power revision's floorplan with its strap check and failing case (``make REVISION=lowpower lowpower_check``); and the register-file derivative's wrapper proof, source comparison and read testbench, and its floorplan and placement with their checks and failing cases (``make REVISION=regfile regfile_check``). Before the reset testbench and the base's strap check were added, .ci/run took 15.8 minutes (946 s) on 8 threads with an empty HOME on a clean checkout of 6aaf61b, the machine otherwise idle, and 13.5 minutes (811 s) on e315f2f with release run 025 sharing the machine, so the time varies by about two minutes from run to run (run 024). With them, .ci/run took 28.4 minutes (1704 s) on 8 threads with an empty HOME on a clean checkout of b9a231c, the machine otherwise idle, above the 20 minutes that CI aims at: the two function runs took 4 and 5 minutes with the reset testbench in their mutants, and each early sign-off run 4.5 minutes, its constraint checks 222 s against 84 s before.
    * - ``make signoff``
      - All seven revisions from a clean checkout: the base to GDS with the slot's strap pairs in its grid, the ECO on its routed database, the 1.2 GHz revision in the base's slot, stepping B on the 1.2 GHz revision's routed database, the compact and low-power revisions, the register-file derivative with its wrapper proof, source comparison and locked bench, the project's own scripts on each, the hand-off views, then the sign-off command with ``--record`` on the seven configurations in signoff/, the SRAM clock slew report, the power breakdowns of the base, the low-power revision and the derivative, and the slack into stepping B's changed compare points. In run 028 it did not run to its end in one go (section Releases), so no time for the whole recipe was measured.
    * - ``make synth floorplan place cts grt route final``

@@ -112,7 +112,7 @@ with an access, and asserts the two resets one at a time. Sign-off's rtl
 check rests part of the compare points on random simulation rather than a
 proof, DRC samples windows and does not judge the rules that stock blocks
 break too, SRAM and power figures are estimates, and the timing models hold
-no path exception. Pin positions along each edge follow the base's new
+no path exception. CI takes 28.4 minutes, above its 20-minute aim. Pin positions along each edge follow the base's new
 placement and differ from those of release 1.6.1, so the top must take the
 new abstracts. The full lists are in [doc/results.rst](doc/results.rst).
 
@@ -129,7 +129,7 @@ what it does not.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, as CI (`.ci/run`) runs it. It checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, runs the reset testbench with its failing case, runs the flow through placement with its checks (the strap check included) and their failing cases, equivalence, scan and the four-state check and the sign-off command's early checks, then does the same through placement for the compact revision, builds the low-power revision's floorplan with its strap check and failing case, and proves the register-file derivative's result bank wrapper against the released one, compares its sources, runs the read testbench on its RTL with its failing case, and builds its floorplan and placement with their checks, each with its failing case. 30.1 minutes (1807 s) on 8 threads with an empty HOME on a clean checkout of 40c35bd, beside two of run 028's sign-off runs and the release's own make; 14.7 minutes (883 s) on b970cd0 beside release run 027 before the reset testbench and the base's strap check were added. The steps are timed in doc/results.rst. |
+| `make check` | The test command, as CI (`.ci/run`) runs it. It checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, runs the reset testbench with its failing case, runs the flow through placement with its checks (the strap check included) and their failing cases, equivalence, scan and the four-state check and the sign-off command's early checks, then does the same through placement for the compact revision, builds the low-power revision's floorplan with its strap check and failing case, and proves the register-file derivative's result bank wrapper against the released one, compares its sources, runs the read testbench on its RTL with its failing case, and builds its floorplan and placement with their checks, each with its failing case. 28.4 minutes (1704 s) on 8 threads with an empty HOME on a clean checkout of b9a231c, the machine otherwise idle, above the 20 minutes that CI aims at (the function runs with the reset testbench in their mutants, and the early sign-off's constraint checks at 222 s each); 30.1 minutes (1807 s) on 40c35bd beside two of run 028's sign-off runs; 14.7 minutes (883 s) on b970cd0 beside release run 027 before the reset testbench and the base's strap check were added. The steps are timed in doc/results.rst. |
 | `make signoff` | All seven revisions from a clean checkout, the project's own scripts on each, the derivative's wrapper proof, source comparison and locked bench, the hand-off views, then `signoff` with `--record` on the seven configurations in signoff/, the SRAM clock slew report, the power breakdowns of the base, the low-power revision and the derivative, and the slack into stepping B's changed compare points. In release 1.7 it was not timed as one run: the steps before the sign-off runs took 35 and 88 minutes over two starts, and the seven sign-off runs, by hand in parallel, 50 to 80 minutes each (run 028). 130 minutes on 8 threads for release 1.6.1 (run 027). |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage. Each stage saves its database. Add `REVISION=1200`, `REVISION=compact`, `REVISION=lowpower` or `REVISION=regfile` for those revisions. Stepping B is built by `make stepping_b`. |
 | `make handoff` | The hand-off views of all seven revisions in build/flow/handoff/. |
