@@ -26,11 +26,11 @@ and the layout in the specification.
    * - Base
      - 1.067 GHz (0.937 ns)
      - build/flow/handoff/base/
-     - laid out anew from the mended RTL in the slot's outline (run 028)
+     - a layout of its own from the RTL in the slot's outline (run 028)
    * - ECO
      - 1.1 GHz (0.909 ns)
      - build/flow/handoff/eco/
-     - the timing ECO of that base layout (run 028)
+     - the timing ECO of the base's layout (run 028)
    * - 1.2 GHz
      - 1.2 GHz (0.833 ns)
      - build/flow/handoff/1200/
@@ -53,8 +53,9 @@ and the layout in the specification.
      - a layout of its own in the base's slot, with register-file result
        banks (run 028)
 
-Every revision of release 1.7 is laid out anew, so no layout of an earlier
-release is kept.
+``make handoff`` builds the views. Those of release 1.7 (commit 40c35bd)
+come from run 028, which lays out each revision from its RTL and signs off
+all seven with SIGNOFF PASS.
 
 Every revision runs ``pclk`` at 100 MHz. Each folder holds the same set of
 views. The 1.2 GHz revision has its own cells, clock tree and wiring, so its

@@ -42,42 +42,24 @@ project's own scripts, and their make target is given.
 Releases
 --------
 
-Release 1.7 is commit 40c35bd, recorded in the commit that adds run 028. It
-mends two reset faults in the RTL of every revision, stepping B's patched
-sources included (R30 and R31 of the design review). ``cmd_credit``,
-``drain_valid``, ``apb_pready`` and ``apb_pslverr`` are now gated by the
-reset synchronizer's retimed reset as well as by its second stage, and the
-register slice returns with each APB acknowledge a flag that the access was
-refused because the core was in reset, which the APB slave answers with
-``apb_pslverr``. The reset testbench (tests/reset/mxu_reset_tb.sv) counts in
-the mutants and coverage of every configuration. Every revision is laid out
-anew from the mended RTL, and no layout of release 1.6.1 is kept. The base's
-grid now builds the slot's two M9 strap pairs itself, so the grid's
-metal-only change and its frozen checks have left the build, and the base's
-outline is fixed at the slot's 157.14 um instead of being solved from the
-netlist. ``make signoff THREADS=8``, started at 20:51 in a clean checkout of
-7625633, stopped with status 2 after 35 minutes (2,075 s), at the flow's IR
-check on the placed compact layout, which read 2.75% on VSS against its
-placement limit of 2.5%, before the sign-off runs of the seven
-configurations. Commit 40c35bd lists that drop as a miss of the flow's
-margin (signoff/pending, ``mxu_compact_place_ir``). The checkout was then
-moved to 40c35bd, and ``make signoff`` was started again at 21:44 in the
-same build folder. It rebuilt nothing that was up to date and ran every step
-up to the sign-off runs. Its sign-off step, which runs the seven
-configurations one after another, was stopped at 23:12, because seven runs
-in a row would not have ended in time. The seven configurations were then
-run by hand in that checkout, in parallel, with the recipe's own command and
-``--record`` (``signoff run signoff/<config>.toml -j N --record --out
-build/signoff/<config>``, with two to four threads each). The runs of
-mxu_lowpower and mxu_eco were killed when the machine ran out of memory, and
-were started again. After the sign-off runs, the recipe's remaining reports
-(the SRAM clock slew, the power breakdowns and stepping B's endpoint slack)
-were run by hand as well, so ``make signoff`` did not run to its end in one
-go. All seven sign-off runs exited with status 0 and SIGNOFF PASS, the last
-at 01:08. Side by side, they took from 39 minutes (the low-power revision's
-restarted run, on four threads) to 80 minutes (stepping B) each. The remaining reports passed, their failing cases
-included, and runs/signoff.csv holds the figures of all seven runs
-(run 028).
+Release 1.7 is commit 40c35bd, recorded in the commit that adds run 028.
+Every revision in it is laid out from its RTL: the base, 1.2 GHz, compact
+and low-power revisions from the RTL in ``rtl/``, stepping B from that RTL
+with eco/stepping_b/rtl.patch, and the derivative from it with the
+register-file result bank wrapper; the ECO revision and stepping B are ECOs
+on the routed base and 1.2 GHz databases of the same run. Its RTL holds
+``cmd_credit``, ``drain_valid``, ``apb_pready`` and ``apb_pslverr`` low
+until the logic behind the reset synchronizer is reset, and ends an APB
+access that a core reset cut short either normally, if it was performed, or
+with ``apb_pslverr`` (design review R30 and R31; interface guide, Resets).
+The reset testbench (tests/reset/mxu_reset_tb.sv) counts in every
+configuration's coverage and mutants. The base's outline is fixed at the
+slot's 157.14 um in flow/config.mk, and the slot revisions' grid builds the
+two M9 strap pairs under the bump columns. All seven sign-off runs of run
+028 gave SIGNOFF PASS, and runs/signoff.csv holds their figures. Run 028
+did not run as one ``make signoff``: its record (runs/028-release-1.7.rst)
+gives the steps, and a ``make signoff`` of 40c35bd in one go has not been
+run.
 
 Release 1.6.1 is commit b970cd0, recorded in the commit that adds run 027.
 It is release 1.6 with the register-file derivative signed off under its own
@@ -206,7 +188,7 @@ recorded in commit d79b175 (release run 017).
    * - 1.7
      - 40c35bd
      - 028
-     - all seven, laid out anew from the mended RTL
+     - all seven, each laid out from its RTL
 
 The four layouts of release 1.2 were byte for byte the same in release 1.3,
 as were those of releases 1.1 and 1.0 that they held.
@@ -220,8 +202,8 @@ doc/images/layout_eco.png.
 Base revision, 1.067 GHz
 ------------------------
 
-Figures from release run 028 (release 1.7). The layout is built anew from
-the RTL with the reset mend of commit 75424dd. The slot's outline is fixed
+Figures from release run 028 (release 1.7), a layout built from the RTL in
+``rtl/``. The slot's outline is fixed
 in flow/config.mk (``DIE_AREA``, ``CORE_AREA``), and the slot's two M9
 strap pairs are in the base's own grid (flow/pdn.tcl). Two SRAMs can share
 a clock feed (``SRAM_FEED_SHARE = 2``), because the tree leaves 15
@@ -380,8 +362,8 @@ round of threshold swaps, on that run's routed base.
 1.2 GHz revision
 ----------------
 
-Figures from release run 028, a layout built anew from the mended RTL in
-the base's outline, pins and grid.
+Figures from release run 028, a layout of its own from the RTL in ``rtl/``
+in the base's outline, pins and grid.
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +445,7 @@ the base's outline, pins and grid.
 ----------------------------
 
 Figures from release run 028, the functional ECO on that run's routed
-1.2 GHz database. Stepping B's RTL is the mended RTL with
+1.2 GHz database. Stepping B's RTL is the RTL in ``rtl/`` with
 eco/stepping_b/rtl.patch applied, and its dispatch fix takes the pin of the
 decoded READ at the head of the queue. Its routed utilization is 52.5% of
 the core.
@@ -555,8 +537,8 @@ the core.
 Compact revision, 1.067 GHz
 ---------------------------
 
-Figures from release run 028, a layout built anew from the base's
-synthesized netlist of the mended RTL, with the outline solved from that
+Figures from release run 028, a layout of its own from the base's
+synthesized netlist, with the outline solved from that
 netlist at 65%. Against the base, the die is 18,961 um2 against 24,693 um2
 (23.2% smaller) and the workload takes 30.64 mW against 30.34 mW
 (estimates).
@@ -646,9 +628,9 @@ The block is flat, so there is no flat timing across a hierarchy to check.
 Low-power revision, 1.067 GHz
 -----------------------------
 
-Figures from release run 028, a layout built anew with the settings of
-run 019's fourth attempt from the revision's own netlist of the mended RTL,
-with clock gates on register enables. Against the base, the cells take
+Figures from release run 028, a layout of its own with the settings of
+run 019's fourth attempt from the revision's own netlist of the RTL in
+``rtl/``, with clock gates on register enables. Against the base, the cells take
 11.19 mW on the workload against 12.74 mW (12.1% less) and the whole
 block 28.79 mW against 30.34 mW (estimates).
 
@@ -743,8 +725,8 @@ block 28.79 mW against 30.34 mW (estimates).
 Register-file derivative, 1.067 GHz
 -----------------------------------
 
-Figures from release run 028, a layout built anew with the settings of
-run 024 from the mended RTL with the register-file result bank wrapper,
+Figures from release run 028, a layout of its own with the settings of
+run 024 from the RTL in ``rtl/`` with the register-file result bank wrapper,
 signed off under the derivative's own limits with the read and reset
 testbenches counted. Figures that touch the macros are estimates.
 
@@ -956,7 +938,7 @@ The make targets below rebuild the layouts and run these scripts.
    * - ``make stepping_b_function``
      - Stepping B's sources from their patches (``make stepping_b_sources``), then the sign-off command's lock, design, bench, coverage and mutants on signoff/mxu_1200b.toml. Part of ``make check``.
    * - ``make bench-reset-simulator bench-reset-simulator-fails``
-     - The reset testbench (tests/reset/mxu_reset_tb.sv) in the simulator, tests ``credit_pulse``, ``drain_pulse``, ``apb_pulse``, ``apb_cut`` and ``cycles_cut`` on the RTL, then the first four failing with the mend undone (the retimed-reset gates taken off ``cmd_credit``, ``drain_valid``, ``apb_pready`` and ``apb_pslverr``, and a cut access ended by core-ready instead of the refusal flag). Part of ``make check``. Sign-off counts the same testbench in every configuration's coverage and mutants (signoff/mxu_common.toml).
+     - The reset testbench (tests/reset/mxu_reset_tb.sv) in the simulator, tests ``credit_pulse``, ``drain_pulse``, ``apb_pulse``, ``apb_cut`` and ``cycles_cut`` on the RTL, then the first four failing on copies without the reset behaviour (the retimed-reset gates taken off ``cmd_credit``, ``drain_valid``, ``apb_pready`` and ``apb_pslverr``, and a cut access ended by core-ready instead of the refusal flag). Part of ``make check``. Sign-off counts the same testbench in every configuration's coverage and mutants (signoff/mxu_common.toml).
    * - ``make revision_compact revision_compact_scripts``
      - The compact revision to GDS (build/flow/results/asap7/mxu/columns4_compact/, ``REVISION=compact`` for its stages), then its own checks (``make REVISION=compact compact_scripts``): scan shift, the four-state check and equivalence on its routed netlist, insertion and skew at SS, TT and FF, starting and routed utilization with the SLVT limit, the floorplan, pin, layer and bump checks, the hold-buffer report and the IR check at placement, each with its failing case. About 4 minutes on 8 threads.
    * - ``make hold_buffers``, ``make ir_place``
@@ -985,17 +967,15 @@ The make targets below rebuild the layouts and run these scripts.
 Closed
 ------
 
-* The reset faults of the design review's R30 and R31 (specification,
-  section Resets and clock domains): the mend in every revision's RTL and
-  in stepping B's patched sources, the reset testbench
-  (tests/reset/mxu_reset_tb.sv) counted in every configuration's coverage
-  and mutants and shown failing in CI with the mend undone, and every
-  revision laid out anew from the mended RTL (run 028) and signed off
-  (SIGNOFF PASS on all seven configurations, run 028).
-* Release 1.7 at commit 40c35bd: ``make signoff`` from a clean checkout up
-  to its sign-off step, then the seven sign-off runs with ``--record`` and
-  the remaining reports by hand in the same checkout, with status 0 and
-  SIGNOFF PASS on every configuration (run 028).
+* The design review's R30 and R31 (specification, section Resets and clock
+  domains): the reset behaviour in every revision's RTL and in stepping B's
+  patched sources, the reset testbench (tests/reset/mxu_reset_tb.sv)
+  counted in every configuration's coverage and mutants and shown failing
+  in CI on sources without the retimed-reset gates, and every revision laid
+  out from that RTL and signed off (run 028).
+* Release 1.7 at commit 40c35bd: SIGNOFF PASS on every configuration, the
+  sign-off runs with ``--record`` (run 028), though not by one ``make
+  signoff`` (see Open).
 * The frozen check's four 'tool:' rows on the grid's metal-only change
   (layer/M8) are gone from signoff/pending, because the base's grid builds
   the strap pairs itself and no configuration of the build judges the
@@ -1237,6 +1217,12 @@ Each item below says what limits it.
   with an effect that ``presetn`` cuts. No test asserts both resets
   together, and the wait after a ``presetn`` release is bounded by the
   testbench, not measured.
+* Release 1.7 (commit 40c35bd) was signed off in the steps of run 028, not
+  by one ``make signoff``, so no single exit status or time of the whole
+  recipe covers it. A ``make signoff`` of 40c35bd in one go has not been
+  run.
+* CI takes 28.4 minutes on b9a231c with the machine otherwise idle, above
+  the 20 minutes that it aims at (section How the figures are measured).
 
 signoff/pending holds two project rows, ``mxu_regfile_start_utilization``
 and ``mxu_compact_place_ir`` (the derivative's starting utilization and the

@@ -278,18 +278,18 @@ and ``scan_en`` at 0.
 Outline
 -------
 
-The tile is square, and its size was solved from its contents when the RTL
-was frozen. The floorplan script (``flow/floorplan.tcl``) adds up the
-synthesized cells, counting every flip-flop at the size of its scan twin, the
-macros at their LEF sizes and an estimate of the taps, and solves for a
+The tile is square, and its size was solved from its contents. The
+floorplan script (``flow/floorplan.tcl``) adds up the synthesized cells,
+counting every flip-flop at the size of its scan twin, the macros at their
+LEF sizes and an estimate of the taps, and solves for a
 square core at a starting utilization of 50% (``TARGET_UTILIZATION``). The
 outline it gave is the slot of the array and is fixed in the base's settings
 (``DIE_AREA``, ``CORE_AREA``), so that a later netlist of slightly another
 size keeps the slot. The floorplan check holds the start to within one point
 of 50%, and the compact revision still solves its own outline with the
 script. Layout figures on this page are from the release
-run (run 006, layout from a clean checkout of commit d38388d with the RTL
-frozen at a1a36f0) unless another run is named.
+run (run 006, layout from a clean checkout of commit d38388d, RTL of commit
+a1a36f0) unless another run is named.
 
 .. list-table:: Area at the start of the floorplan (run 006)
    :header-rows: 1
@@ -884,8 +884,8 @@ The 1.2 GHz revision
 --------------------
 
 The third revision runs the core clock at 1.2 GHz (0.833 ns) for the next
-speed grade, which pairs with 9,600 MT/s memory parts. It has the frozen RTL
-and the function of the base, and it drops into the same slot of the array:
+speed grade, which pairs with 9,600 MT/s memory parts. It has the base's RTL
+and function, and it drops into the same slot of the array:
 the outline, pins, pin order, macro placement and bump map are the base's.
 Synthesis, placement, clock tree and routing are its own, because the ECO's
 rules (3% of the instances, clock tree frozen) cannot give the 76 ps that
@@ -1074,8 +1074,8 @@ RTL patch
 The RTL in ``rtl/`` stays that of every other revision, so that the 1.2 GHz
 database rebuilds. ``eco/stepping_b/rtl.patch`` is applied by make to a copy
 in ``build/stepping_b/``, and ``design_1200b.json`` names that copy. The
-patch changes two units and adds no register, and the reset mend of the
-other revisions reaches stepping B through the sources that it patches.
+patch changes two units and adds no register. Every other line of stepping
+B's sources, the reset logic included, is the base's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1187,8 +1187,8 @@ The compact revision
 
 The compact revision lays out the base's function in a smaller die for the
 accelerator's next part, which carries the same 512 tiles at 1.067 GHz
-beside 8,533 MT/s memory parts. Its RTL is the one frozen at a1a36f0 with four
-columns (stepping 0), and software sees the base exactly. The clocks, modes,
+beside 8,533 MT/s memory parts. Its RTL is the base's, with four columns
+(stepping 0), and software sees the base exactly. The clocks, modes,
 port budgets and every target of the base hold for it, with one exception:
 its starting utilization is 65%, not 50%, and its die area must stay at or
 below 19,300 um2. It is not a drop-in for the base's slot, since its outline,
@@ -1226,8 +1226,8 @@ The die is 22.6% smaller than the base's 24,693 um2. The limit of 19,300 um2
 leaves two rows of margin (498 rows give 19,260 um2). The floorplan check
 reads the target from the revision's flow settings and holds the starting
 utilization to one point of 65%. It read 65.1% (cells 6,914.4, taps 131.6,
-macros 4,628.1 um2). The table holds the netlist of the RTL freeze. The
-mended netlist of release 1.7 is 50 um2 smaller at scan size, so the same
+macros 4,628.1 um2). The table holds run 016's netlist. The netlist of
+release 1.7 is 50 um2 smaller at scan size, so the same
 rule gives a core of 133.38 um and a die of 137.70 um (18,961 um2, 23.2%
 below the base's), with the pins at 0.8763 of the base's positions and a
 start of 65.3% (run 028).
@@ -1444,9 +1444,9 @@ slot of the array, for a part whose power budget needs less from each of its
 the 16 macros, the 444 signal pins and the bump map are the base's. On the
 workload of the locked testbench at SS and 0.937 ns, the power beyond the
 macros' assumed 17.6 mW (12 x 1.2 mW + 4 x 0.8 mW) must be at most 11.5 mW,
-against the base's 12.8 mW. Every other target of the base holds. The RTL
-is the one frozen at a1a36f0 with four columns (stepping 0) and does not
-change. The revision's netlist is its own, synthesized from that RTL with
+against the base's 12.8 mW. Every other target of the base holds. Its RTL
+is the base's, with four columns (stepping 0). The revision's netlist is its
+own, synthesized from that RTL with
 clock gates on register enables and proved equal to it. Figures in this
 section come from sign-off's power check on the base's release layout
 (run 017) and on the attempts of run 019, unless another run is named. Power

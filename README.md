@@ -30,20 +30,21 @@ The picture shows the low-power revision's routed layout
 revision's is in doc/images/layout_compact.png.
 
 **Status.** Release 1.7 is commit 40c35bd, recorded in the commit that adds
-run 028. It mends two reset faults in every revision's RTL and in stepping
-B's patched sources: `cmd_credit`, `drain_valid`, `apb_pready` and
-`apb_pslverr` stay low until the logic behind the reset synchronizer is
-reset, even after a pulse that holds no clock edge, and an APB access that a
-core reset cuts short is either performed and ends normally or refused with
-`apb_pslverr`. A reset testbench (tests/reset/mxu_reset_tb.sv) fails on the
-sources before the mend and counts in every configuration's mutants and
-coverage. Every revision is laid out anew from the mended RTL, and the
-slot revisions take the M9 strap pairs under the bump columns at x = 125 and
-150 um from their own grid, so no layout needs the grid's metal-only change
-of release 1.5 any more. That stage and its checks (eco/grid.mk,
+run 028. Every revision in it is laid out from its RTL: the base, 1.2 GHz,
+compact and low-power revisions from the RTL in rtl/, stepping B from that
+RTL with its patch, and the derivative from it with its register-file result
+bank wrapper; the ECO revision and stepping B are ECOs on the routed base
+and 1.2 GHz databases of the same run. The slot revisions' grid lays the M9
+strap pairs under the bump columns at x = 125 and 150 um. Run 028 signed
+off all seven configurations with SIGNOFF PASS, and signoff/pending holds no
+'tool:' row. Open: two listed misses (the derivative's starting utilization
+and the compact revision's VSS drop at placement), CI's time above its aim,
+a release run that went in steps rather than as one `make signoff` (its
+record, runs/028-release-1.7.rst, gives them), and the items under Closed
+and open below. The grid's metal-only change of release 1.5 (eco/grid.mk,
 eco/grid_straps.tcl, signoff/mxu_metal_only.toml and the three `*_metal`
-configurations) stay in the tree outside the build and CI, and run at commit
-6fcd3b4. Run 028 signed off all seven configurations with SIGNOFF PASS and no 'tool:' row left. It ran `make signoff` from a clean checkout, stopped once on the compact revision's listed IR miss and restarted at 40c35bd in the same build, and its last step, the seven sign-off runs, was run by hand in parallel with the recipe's own commands, so no single make exit status covers the release (see runs/028-release-1.7.rst). The figures in the table come from run 028.
+configurations) is in the tree outside the build and CI and runs at commit
+6fcd3b4.
 
 ## Targets and results
 
@@ -97,22 +98,23 @@ corner, the farthest point from its VSS bumps, while sign-off reads 2.36% on
 the routed layout (run 028). Neither check is loosened, and each must report
 its miss.
 
-Closed in release 1.7: the reset mend (review findings R30 and R31) in every
-revision and in stepping B's patch, the reset testbench counted in every
-configuration's mutants and coverage, every layout built anew and signed
-off (run 028), and the slot's M9 strap pairs built by the grid itself, so
-the four 'tool:' rows on the metal-only change are gone from
-signoff/pending. The interface guide also gives the READ beat rate, the
-value of bits outside register fields, INT32 wrap, the bank rows that a
-core reset leaves undefined, the edge of the first initial credit, the APB
-access time and when `row_range` is set.
+Closed in release 1.7: the reset behaviour of review findings R30 and R31
+in every revision and in stepping B's patch, the reset testbench counted in
+every configuration's mutants and coverage, every layout signed off (run
+028), and the slot's M9 strap pairs built by the grid itself, with no
+'tool:' row in signoff/pending. The interface guide also gives the READ
+beat rate, the value of bits outside register fields, INT32 wrap, the bank
+rows that a core reset leaves undefined, the edge of the first initial
+credit, the APB access time and when `row_range` is set.
 
 Open: the reset testbench cuts no write, never meets the APB slave in reset
 with an access, and asserts the two resets one at a time. Sign-off's rtl
 check rests part of the compare points on random simulation rather than a
 proof, DRC samples windows and does not judge the rules that stock blocks
 break too, SRAM and power figures are estimates, and the timing models hold
-no path exception. CI takes 28.4 minutes, above its 20-minute aim. Pin positions along each edge follow the base's new
+no path exception. CI takes 28.4 minutes, above its 20-minute aim. Release
+1.7 was signed off in the steps of run 028, and a `make signoff` of 40c35bd
+in one go has not been run. Pin positions along each edge follow the base's
 placement and differ from those of release 1.6.1, so the top must take the
 new abstracts. The full lists are in [doc/results.rst](doc/results.rst).
 
@@ -134,7 +136,7 @@ what it does not.
 | `make synth floorplan place cts grt route final` | The base flow stage by stage. Each stage saves its database. Add `REVISION=1200`, `REVISION=compact`, `REVISION=lowpower` or `REVISION=regfile` for those revisions. Stepping B is built by `make stepping_b`. |
 | `make handoff` | The hand-off views of all seven revisions in build/flow/handoff/. |
 | `make wrapper_proof regfile_function` | The register-file derivative's result bank wrapper proved against the released one, and the locked bench, coverage and mutants on the derivative's RTL, with the read testbench counted in coverage and mutants. `make bench-read-simulator` runs the read testbench alone in the simulator. |
-| `make bench-reset-simulator` | The reset testbench (tests/reset/mxu_reset_tb.sv) in the simulator on the released RTL: reset pulses that hold no clock edge against a due credit, a stalled drain beat and an APB access, and APB reads cut by core resets. `make bench-reset-simulator-fails` shows it failing with the reset mend undone. |
+| `make bench-reset-simulator` | The reset testbench (tests/reset/mxu_reset_tb.sv) in the simulator on the released RTL: reset pulses that hold no clock edge against a due credit, a stalled drain beat and an APB access, and APB reads cut by core resets. `make bench-reset-simulator-fails` shows it failing on copies without the retimed-reset gates and the refusal flag. |
 | `make power_breakdown SIGNOFF_DIR=build/signoff/NAME` | Sign-off's power of a configuration split by class (clock tree above and behind the gates, gates, flip-flops by unit, hold and repair buffers, logic by unit) with the busiest nets. |
 
 Build output goes to `build/`. The results of every revision, the commands
