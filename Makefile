@@ -607,14 +607,45 @@ stepping_b_function: stepping_b_sources
 	signoff run signoff/mxu_1200b.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_BUILD)/stepping_b_function
 
-# Checks of a landing: function, the reset testbench, the flow through placement with the strap check, equivalence
-# and early sign-off, then the compact revision's floorplan and placement with their checks, the low-power
-# revision's floorplan with its strap check, and the register-file derivative's wrapper proof, sources, read
-# testbench, floorplan and placement with their checks
-check: function stepping_b_function bench-reset-simulator bench-reset-simulator-fails check_floorplan check_floorplan_fails check_straps check_straps_fails \
-    check_constraints check_constraints_fails equivalence xcheck scan early
+# Checks of a landing, in two groups that run side by side, each a serial make whose lines carry its name: the
+# function group (RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, the
+# reset testbench and its failing case) and the layout group (the base through placement with its checks,
+# equivalence, scan, the four-state check and early sign-off, then three groups side by side on the base's placed
+# DEF: the compact revision's floorplan and placement with their checks, the low-power revision's floorplan with its
+# strap check, and the register-file derivative's wrapper proof, sources, read testbench, floorplan and placement
+# with their checks). check fails if either group fails, after both have ended.
+.PHONY: check_function check_layouts check_base check_compact check_lowpower check_regfile
+check_group = { $(MAKE) --no-print-directory -j1 $(2) 2>&1 | sed -u 's/^/[$(1)] /'; }
+
+check:
+	status=0; \
+	$(call check_group,function,check_function) & function=$$!; \
+	$(call check_group,layouts,check_layouts) || status=$$?; \
+	wait $$function || status=$$?; \
+	echo "check: function and layout groups ended, status $$status"; \
+	exit $$status
+
+check_function: function stepping_b_function bench-reset-simulator bench-reset-simulator-fails
+
+check_layouts: check_base
+	status=0; \
+	$(call check_group,compact,check_compact) & compact=$$!; \
+	$(call check_group,lowpower,check_lowpower) & lowpower=$$!; \
+	$(call check_group,regfile,check_regfile) || status=$$?; \
+	wait $$compact || status=$$?; \
+	wait $$lowpower || status=$$?; \
+	exit $$status
+
+check_base: check_floorplan check_floorplan_fails check_straps check_straps_fails check_constraints \
+    check_constraints_fails equivalence xcheck scan early
+
+check_compact:
 	$(MAKE) --no-print-directory REVISION=compact compact_check
+
+check_lowpower:
 	$(MAKE) --no-print-directory REVISION=lowpower lowpower_check
+
+check_regfile:
 	$(MAKE) --no-print-directory wrapper_proof wrapper_proof_fails wrapper_proof_fails_read_enable regfile_sources \
 	    regfile_sources_fails bench-read-simulator bench-read-simulator-fails
 	$(MAKE) --no-print-directory REVISION=regfile regfile_check
