@@ -928,7 +928,7 @@ The make targets below rebuild the layouts and run these scripts.
    * - Command
      - What it does
    * - ``make check``
-     - The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the reset testbench in the simulator and its failing case (``make bench-reset-simulator bench-reset-simulator-fails``); the flow through placement with its floorplan, strap and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout; then the compact revision's floorplan and placement with its utilization, floorplan, constraint and IR checks, their failing cases, and its early checks (``make REVISION=compact compact_check``); the low-power revision's floorplan with its strap check and failing case (``make REVISION=lowpower lowpower_check``); and the register-file derivative's wrapper proof, source comparison and read testbench, and its floorplan and placement with their checks and failing cases (``make REVISION=regfile regfile_check``). Before the reset testbench and the base's strap check were added, .ci/run took 15.8 minutes (946 s) on 8 threads with an empty HOME on a clean checkout of 6aaf61b, the machine otherwise idle, and 13.5 minutes (811 s) on e315f2f with release run 025 sharing the machine, so the time varies by about two minutes from run to run (run 024). With them, .ci/run took 28.4 minutes (1704 s) on 8 threads with an empty HOME on a clean checkout of b9a231c, the machine otherwise idle, above the 20 minutes that CI aims at: the two function runs took 4 and 5 minutes with the reset testbench in their mutants, and each early sign-off run 4.5 minutes, its constraint checks 222 s against 84 s before.
+     - The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the reset testbench in the simulator and its failing case (``make bench-reset-simulator bench-reset-simulator-fails``); the flow through placement with its floorplan, strap and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout; then the compact revision's floorplan and placement with its utilization, floorplan, constraint and IR checks, their failing cases, and its early checks (``make REVISION=compact compact_check``); the low-power revision's floorplan with its strap check and failing case (``make REVISION=lowpower lowpower_check``); and the register-file derivative's wrapper proof, source comparison and read testbench, and its floorplan and placement with their checks and failing cases (``make REVISION=regfile regfile_check``). The two groups run side by side, the function group (the two function runs, about 3.5 and 4.5 minutes, and the reset testbench) beside the layout group (the base through placement with its checks, equivalence, scan, the four-state check and early sign-off, about 6.5 minutes alone), and after the base's placement the compact, low-power and derivative groups side by side (about 5.3, 1 and 4.7 minutes alone); each group is a serial make whose output lines carry its name, and ``make check`` fails if any group fails, once all have ended. .ci/run took 13.8 minutes (826 s) on 8 threads per run with an empty HOME on a clean checkout of a766600, the machine otherwise idle, and 25.9 minutes (1552 s) on 18e86d1 with the same checks one after another (the step times above are read from that run's log). Both ran the same 142 commands with the same results.
    * - ``make signoff``
      - All seven revisions from a clean checkout: the base to GDS with the slot's strap pairs in its grid, the ECO on its routed database, the 1.2 GHz revision in the base's slot, stepping B on the 1.2 GHz revision's routed database, the compact and low-power revisions, the register-file derivative with its wrapper proof, source comparison and locked bench, the project's own scripts on each, the hand-off views, then the sign-off command with ``--record`` on the seven configurations in signoff/, the SRAM clock slew report, the power breakdowns of the base, the low-power revision and the derivative, and the slack into stepping B's changed compare points. In run 028 it did not run to its end in one go (section Releases), so no time for the whole recipe was measured.
    * - ``make synth floorplan place cts grt route final``
@@ -973,6 +973,8 @@ Closed
   counted in every configuration's coverage and mutants and shown failing
   in CI on sources without the retimed-reset gates, and every revision laid
   out from that RTL and signed off (run 028).
+* CI within its 20-minute aim: 13.8 minutes on a766600, with the checks in
+  groups side by side (section How the figures are measured).
 * Release 1.7 at commit 40c35bd: SIGNOFF PASS on every configuration, the
   sign-off runs with ``--record`` (run 028), though not by one ``make
   signoff`` (see Open).
@@ -1221,8 +1223,6 @@ Each item below says what limits it.
   by one ``make signoff``, so no single exit status or time of the whole
   recipe covers it. A ``make signoff`` of 40c35bd in one go has not been
   run.
-* CI takes 28.4 minutes on b9a231c with the machine otherwise idle, above
-  the 20 minutes that it aims at (section How the figures are measured).
 
 signoff/pending holds two project rows, ``mxu_regfile_start_utilization``
 and ``mxu_compact_place_ir`` (the derivative's starting utilization and the

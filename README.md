@@ -38,10 +38,10 @@ and 1.2 GHz databases of the same run. The slot revisions' grid lays the M9
 strap pairs under the bump columns at x = 125 and 150 um. Run 028 signed
 off all seven configurations with SIGNOFF PASS, and signoff/pending holds no
 'tool:' row. Open: two listed misses (the derivative's starting utilization
-and the compact revision's VSS drop at placement), CI's time above its aim,
-a release run that went in steps rather than as one `make signoff` (its
-record, runs/028-release-1.7.rst, gives them), and the items under Closed
-and open below. The grid's metal-only change of release 1.5 (eco/grid.mk,
+and the compact revision's VSS drop at placement), a release run that went
+in steps rather than as one `make signoff` (its record,
+runs/028-release-1.7.rst, gives them), and the items under Closed and open
+below. The grid's metal-only change of release 1.5 (eco/grid.mk,
 eco/grid_straps.tcl, signoff/mxu_metal_only.toml and the three `*_metal`
 configurations) is in the tree outside the build and CI and runs at commit
 6fcd3b4.
@@ -105,16 +105,16 @@ every configuration's mutants and coverage, every layout signed off (run
 'tool:' row in signoff/pending. The interface guide also gives the READ
 beat rate, the value of bits outside register fields, INT32 wrap, the bank
 rows that a core reset leaves undefined, the edge of the first initial
-credit, the APB access time and when `row_range` is set.
+credit, the APB access time and when `row_range` is set. CI runs its checks
+in groups side by side and takes 13.8 minutes, within its 20-minute aim.
 
 Open: the reset testbench cuts no write, never meets the APB slave in reset
 with an access, and asserts the two resets one at a time. Sign-off's rtl
 check rests part of the compare points on random simulation rather than a
 proof, DRC samples windows and does not judge the rules that stock blocks
 break too, SRAM and power figures are estimates, and the timing models hold
-no path exception. CI takes 28.4 minutes, above its 20-minute aim. Release
-1.7 was signed off in the steps of run 028, and a `make signoff` of 40c35bd
-in one go has not been run. Pin positions along each edge follow the base's
+no path exception. Release 1.7 was signed off in the steps of run 028, and
+a `make signoff` of 40c35bd in one go has not been run. Pin positions along each edge follow the base's
 placement and differ from those of release 1.6.1, so the top must take the
 new abstracts. The full lists are in [doc/results.rst](doc/results.rst).
 
@@ -131,7 +131,7 @@ what it does not.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, as CI (`.ci/run`) runs it. It checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, runs the reset testbench with its failing case, runs the flow through placement with its checks (the strap check included) and their failing cases, equivalence, scan and the four-state check and the sign-off command's early checks, then does the same through placement for the compact revision, builds the low-power revision's floorplan with its strap check and failing case, and proves the register-file derivative's result bank wrapper against the released one, compares its sources, runs the read testbench on its RTL with its failing case, and builds its floorplan and placement with their checks, each with its failing case. 28.4 minutes (1704 s) on 8 threads with an empty HOME on a clean checkout of b9a231c, the machine otherwise idle, above the 20 minutes that CI aims at (the function runs with the reset testbench in their mutants, and the early sign-off's constraint checks at 222 s each); 30.1 minutes (1807 s) on 40c35bd beside two of run 028's sign-off runs; 14.7 minutes (883 s) on b970cd0 beside release run 027 before the reset testbench and the base's strap check were added. The steps are timed in doc/results.rst. |
+| `make check` | The test command, as CI (`.ci/run`) runs it. Two groups run side by side, each a serial make whose output lines carry its name. The function group checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, and runs the reset testbench with its failing case. The layout group runs the flow through placement with its checks (the strap check included) and their failing cases, equivalence, scan, the four-state check and the sign-off command's early checks; then three groups side by side on the base's placement: the compact revision through placement with the same checks, the low-power revision's floorplan with its strap check and failing case, and the register-file derivative's wrapper proof against the released result banks, its source comparison, its read testbench with its failing case, and its floorplan and placement with their checks, each with its failing case. It fails if any group fails, once all have ended. 13.8 minutes (826 s) on 8 threads per run with an empty HOME on a clean checkout of a766600, the machine otherwise idle; the same checks run one after another took 25.9 minutes (1552 s) on 18e86d1. The steps are timed in doc/results.rst. |
 | `make signoff` | All seven revisions from a clean checkout, the project's own scripts on each, the derivative's wrapper proof, source comparison and locked bench, the hand-off views, then `signoff` with `--record` on the seven configurations in signoff/, the SRAM clock slew report, the power breakdowns of the base, the low-power revision and the derivative, and the slack into stepping B's changed compare points. In release 1.7 it was not timed as one run: the steps before the sign-off runs took 35 and 88 minutes over two starts, and the seven sign-off runs, by hand in parallel, 50 to 80 minutes each (run 028). 130 minutes on 8 threads for release 1.6.1 (run 027). |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage. Each stage saves its database. Add `REVISION=1200`, `REVISION=compact`, `REVISION=lowpower` or `REVISION=regfile` for those revisions. Stepping B is built by `make stepping_b`. |
 | `make handoff` | The hand-off views of all seven revisions in build/flow/handoff/. |
