@@ -53,9 +53,9 @@ and the layout in the specification.
      - a layout of its own in the base's slot, with register-file result
        banks (run 028)
 
-``make handoff`` builds the views. Those of release 1.7 (commit 40c35bd)
-come from run 028, which lays out each revision from its RTL and signs off
-all seven with SIGNOFF PASS.
+``make handoff`` builds the views. Those of release 1.7.1 (commit 17b6b1a)
+come from run 029, which lays out each revision from its RTL, byte for byte
+as run 028 did for release 1.7, and signs off all seven with SIGNOFF PASS.
 
 Every revision runs ``pclk`` at 100 MHz. Each folder holds the same set of
 views. The 1.2 GHz revision has its own cells, clock tree and wiring, so its
@@ -110,7 +110,7 @@ Signal pins sit on the die edge. They are 0.084 x 0.024 um on M4 on the
 west and east edges and 0.024 x 0.084 um on M5 on the north edge. The
 abstract gives each pin's exact position, and the specification (section
 Pins) gives the span that each group takes. The pins follow the base's placement,
-so their positions in release 1.7 differ from those of earlier releases
+so their positions since release 1.7 differ from those of earlier releases
 along every edge: take the new abstracts.
 
 .. list-table:: Pins by edge and layer (base revision, as counted by the view check of run 028)

@@ -42,6 +42,16 @@ project's own scripts, and their make target is given.
 Releases
 --------
 
+Release 1.7.1 is commit 17b6b1a, recorded in the commit that adds run 029.
+It is release 1.7 with the landing checks in groups side by side (a766600)
+and its documents; nothing that a layout or a sign-off run reads differs.
+``make signoff THREADS=8`` in a clean checkout of 17b6b1a exited with status
+0 after 254 minutes, with SIGNOFF PASS on all seven configurations, every
+DEF byte for byte that of run 028 and runs/signoff.csv unchanged by
+``--record`` (run 029). The figures below name run 028, which first made
+them; the project's own figures were not read again in run 029 beyond their
+checks passing.
+
 Release 1.7 is commit 40c35bd, recorded in the commit that adds run 028.
 Every revision in it is laid out from its RTL: the base, 1.2 GHz, compact
 and low-power revisions from the RTL in ``rtl/``, stepping B from that RTL
@@ -58,8 +68,7 @@ slot's 157.14 um in flow/config.mk, and the slot revisions' grid builds the
 two M9 strap pairs under the bump columns. All seven sign-off runs of run
 028 gave SIGNOFF PASS, and runs/signoff.csv holds their figures. Run 028
 did not run as one ``make signoff``: its record (runs/028-release-1.7.rst)
-gives the steps, and a ``make signoff`` of 40c35bd in one go has not been
-run.
+gives the steps. Release 1.7.1 is that one run.
 
 Release 1.6.1 is commit b970cd0, recorded in the commit that adds run 027.
 It is release 1.6 with the register-file derivative signed off under its own
@@ -189,6 +198,10 @@ recorded in commit d79b175 (release run 017).
      - 40c35bd
      - 028
      - all seven, each laid out from its RTL
+   * - 1.7.1
+     - 17b6b1a
+     - 029
+     - all seven, the layouts of 1.7 byte for byte, in one ``make signoff``
 
 The four layouts of release 1.2 were byte for byte the same in release 1.3,
 as were those of releases 1.1 and 1.0 that they held.
@@ -930,7 +943,7 @@ The make targets below rebuild the layouts and run these scripts.
    * - ``make check``
      - The test command, as CI runs it: locked limits, RTL, testbench, coverage and mutants, for the released RTL and for stepping B's patched copies; the reset testbench in the simulator and its failing case (``make bench-reset-simulator bench-reset-simulator-fails``); the flow through placement with its floorplan, strap and constraint checks, each also run on a bad input; equivalence of the placed netlist with the RTL; the four-state and scan shift runs; and the sign-off command's early checks on the placed layout; then the compact revision's floorplan and placement with its utilization, floorplan, constraint and IR checks, their failing cases, and its early checks (``make REVISION=compact compact_check``); the low-power revision's floorplan with its strap check and failing case (``make REVISION=lowpower lowpower_check``); and the register-file derivative's wrapper proof, source comparison and read testbench, and its floorplan and placement with their checks and failing cases (``make REVISION=regfile regfile_check``). The two groups run side by side, the function group (the two function runs, about 3.5 and 4.5 minutes, and the reset testbench) beside the layout group (the base through placement with its checks, equivalence, scan, the four-state check and early sign-off, about 6.5 minutes alone), and after the base's placement the compact, low-power and derivative groups side by side (about 5.3, 1 and 4.7 minutes alone); each group is a serial make whose output lines carry its name, and ``make check`` fails if any group fails, once all have ended. .ci/run took 13.8 minutes (826 s) on 8 threads per run with an empty HOME on a clean checkout of a766600, the machine otherwise idle, and 25.9 minutes (1552 s) on 18e86d1 with the same checks one after another (the step times above are read from that run's log). Both ran the same 142 commands with the same results.
    * - ``make signoff``
-     - All seven revisions from a clean checkout: the base to GDS with the slot's strap pairs in its grid, the ECO on its routed database, the 1.2 GHz revision in the base's slot, stepping B on the 1.2 GHz revision's routed database, the compact and low-power revisions, the register-file derivative with its wrapper proof, source comparison and locked bench, the project's own scripts on each, the hand-off views, then the sign-off command with ``--record`` on the seven configurations in signoff/, the SRAM clock slew report, the power breakdowns of the base, the low-power revision and the derivative, and the slack into stepping B's changed compare points. In run 028 it did not run to its end in one go (section Releases), so no time for the whole recipe was measured.
+     - All seven revisions from a clean checkout: the base to GDS with the slot's strap pairs in its grid, the ECO on its routed database, the 1.2 GHz revision in the base's slot, stepping B on the 1.2 GHz revision's routed database, the compact and low-power revisions, the register-file derivative with its wrapper proof, source comparison and locked bench, the project's own scripts on each, the hand-off views, then the sign-off command with ``--record`` on the seven configurations in signoff/, the SRAM clock slew report, the power breakdowns of the base, the low-power revision and the derivative, and the slack into stepping B's changed compare points. In run 028 it did not run to its end in one go (section Releases), so no time for the whole recipe was measured; in run 029 it took 254 minutes on 8 threads in a clean checkout of 17b6b1a, with CI beside its second and third sign-off runs.
    * - ``make synth floorplan place cts grt route final``
      - The base flow stage by stage, at ``COLUMNS=4``. Each stage saves its database, and ``make clean_STAGE`` restarts from it. With ``REVISION=1200``, the same for the 1.2 GHz revision (build/flow/results/asap7/mxu/columns4_1200/), which needs the base's routed DEF.
    * - ``make stepping_b stepping_b_scripts``
@@ -976,8 +989,11 @@ Closed
 * CI within its 20-minute aim: 13.8 minutes on a766600, with the checks in
   groups side by side (section How the figures are measured).
 * Release 1.7 at commit 40c35bd: SIGNOFF PASS on every configuration, the
-  sign-off runs with ``--record`` (run 028), though not by one ``make
-  signoff`` (see Open).
+  sign-off runs with ``--record`` (run 028), in steps rather than one
+  ``make signoff``.
+* Release 1.7.1 at commit 17b6b1a: one ``make signoff`` from a clean
+  checkout with exit status 0, SIGNOFF PASS on every configuration and every
+  DEF byte for byte run 028's (run 029).
 * The frozen check's four 'tool:' rows on the grid's metal-only change
   (layer/M8) are gone from signoff/pending, because the base's grid builds
   the strap pairs itself and no configuration of the build judges the
@@ -1219,10 +1235,6 @@ Each item below says what limits it.
   with an effect that ``presetn`` cuts. No test asserts both resets
   together, and the wait after a ``presetn`` release is bounded by the
   testbench, not measured.
-* Release 1.7 (commit 40c35bd) was signed off in the steps of run 028, not
-  by one ``make signoff``, so no single exit status or time of the whole
-  recipe covers it. A ``make signoff`` of 40c35bd in one go has not been
-  run.
 
 signoff/pending holds two project rows, ``mxu_regfile_start_utilization``
 and ``mxu_compact_place_ir`` (the derivative's starting utilization and the

@@ -376,3 +376,15 @@ Runs
      - 24,693; 18,961 (compact)
      - 7,451.0 (base)
      - 028
+   * - release 1.7.1, release 1.7 signed off by one make signoff
+     - 75424dd, stepping B's patch of 40c35bd, release 17b6b1a
+     - GDS, ECOs, sign-off of all seven; make exit status 0
+     - as release 1.7
+     - 0
+     - as release 1.7
+     - as release 1.7
+     - 0
+     - as release 1.7
+     - 24,693; 18,961 (compact)
+     - as release 1.7
+     - 029

@@ -29,26 +29,30 @@ The picture shows the low-power revision's routed layout
 (`make REVISION=lowpower image_route LAYOUT_IMAGE_WIDTH=600`). The compact
 revision's is in doc/images/layout_compact.png.
 
-**Status.** Release 1.7 is commit 40c35bd, recorded in the commit that adds
-run 028. Every revision in it is laid out from its RTL: the base, 1.2 GHz,
-compact and low-power revisions from the RTL in rtl/, stepping B from that
-RTL with its patch, and the derivative from it with its register-file result
-bank wrapper; the ECO revision and stepping B are ECOs on the routed base
-and 1.2 GHz databases of the same run. The slot revisions' grid lays the M9
-strap pairs under the bump columns at x = 125 and 150 um. Run 028 signed
-off all seven configurations with SIGNOFF PASS, and signoff/pending holds no
-'tool:' row. Open: two listed misses (the derivative's starting utilization
-and the compact revision's VSS drop at placement), a release run that went
-in steps rather than as one `make signoff` (its record,
-runs/028-release-1.7.rst, gives them), and the items under Closed and open
-below. The grid's metal-only change of release 1.5 (eco/grid.mk,
+**Status.** Release 1.7.1 is commit 17b6b1a, recorded in the commit that
+adds run 029. It is release 1.7 (commit 40c35bd, run 028) with the landing
+checks in groups side by side and its documents; nothing that a layout or a
+sign-off run reads differs. Every revision in it is laid out from its RTL:
+the base, 1.2 GHz, compact and low-power revisions from the RTL in rtl/,
+stepping B from that RTL with its patch, and the derivative from it with its
+register-file result bank wrapper; the ECO revision and stepping B are ECOs
+on the routed base and 1.2 GHz databases of the same run. The slot
+revisions' grid lays the M9 strap pairs under the bump columns at x = 125
+and 150 um. Run 029, one `make signoff` from a clean checkout of 17b6b1a,
+exited with status 0 with SIGNOFF PASS on all seven configurations and every
+DEF byte for byte run 028's, and signoff/pending holds no 'tool:' row. Open:
+two listed misses (the derivative's starting utilization and the compact
+revision's VSS drop at placement) and the items under Closed and open below.
+The grid's metal-only change of release 1.5 (eco/grid.mk,
 eco/grid_straps.tcl, signoff/mxu_metal_only.toml and the three `*_metal`
 configurations) is in the tree outside the build and CI and runs at commit
 6fcd3b4.
 
 ## Targets and results
 
-Every figure comes from run 028, the release run of 1.7. Figures that rest
+Every figure comes from run 028, the release run of 1.7, whose layouts
+run 029 (release 1.7.1) rebuilt byte for byte with the same sign-off
+figures. Figures that rest
 on the kit's typical-only SRAM views (SRAM timing, power and IR drop) are
 estimates. The last column says whether a figure comes from the sign-off
 command (its check in parentheses) or from a project script. Every figure,
@@ -98,7 +102,9 @@ corner, the farthest point from its VSS bumps, while sign-off reads 2.36% on
 the routed layout (run 028). Neither check is loosened, and each must report
 its miss.
 
-Closed in release 1.7: the reset behaviour of review findings R30 and R31
+Closed in release 1.7.1: one `make signoff` of the release from a clean
+checkout, with SIGNOFF PASS on all seven (run 029). Closed in release 1.7:
+the reset behaviour of review findings R30 and R31
 in every revision and in stepping B's patch, the reset testbench counted in
 every configuration's mutants and coverage, every layout signed off (run
 028), and the slot's M9 strap pairs built by the grid itself, with no
@@ -106,15 +112,16 @@ every configuration's mutants and coverage, every layout signed off (run
 beat rate, the value of bits outside register fields, INT32 wrap, the bank
 rows that a core reset leaves undefined, the edge of the first initial
 credit, the APB access time and when `row_range` is set. CI runs its checks
-in groups side by side and takes 13.8 minutes, within its 20-minute aim.
+in groups side by side and takes 13.8 minutes (a766600, the machine
+otherwise idle), within its 20-minute aim; 19.8 minutes on 17b6b1a beside
+run 029.
 
 Open: the reset testbench cuts no write, never meets the APB slave in reset
 with an access, and asserts the two resets one at a time. Sign-off's rtl
 check rests part of the compare points on random simulation rather than a
 proof, DRC samples windows and does not judge the rules that stock blocks
 break too, SRAM and power figures are estimates, and the timing models hold
-no path exception. Release 1.7 was signed off in the steps of run 028, and
-a `make signoff` of 40c35bd in one go has not been run. Pin positions along each edge follow the base's
+no path exception. Pin positions along each edge follow the base's
 placement and differ from those of release 1.6.1, so the top must take the
 new abstracts. The full lists are in [doc/results.rst](doc/results.rst).
 
@@ -131,8 +138,8 @@ what it does not.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, as CI (`.ci/run`) runs it. Two groups run side by side, each a serial make whose output lines carry its name. The function group checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, and runs the reset testbench with its failing case. The layout group runs the flow through placement with its checks (the strap check included) and their failing cases, equivalence, scan, the four-state check and the sign-off command's early checks; then three groups side by side on the base's placement: the compact revision through placement with the same checks, the low-power revision's floorplan with its strap check and failing case, and the register-file derivative's wrapper proof against the released result banks, its source comparison, its read testbench with its failing case, and its floorplan and placement with their checks, each with its failing case. It fails if any group fails, once all have ended. 13.8 minutes (826 s) on 8 threads per run with an empty HOME on a clean checkout of a766600, the machine otherwise idle; the same checks run one after another took 25.9 minutes (1552 s) on 18e86d1. The steps are timed in doc/results.rst. |
-| `make signoff` | All seven revisions from a clean checkout, the project's own scripts on each, the derivative's wrapper proof, source comparison and locked bench, the hand-off views, then `signoff` with `--record` on the seven configurations in signoff/, the SRAM clock slew report, the power breakdowns of the base, the low-power revision and the derivative, and the slack into stepping B's changed compare points. In release 1.7 it was not timed as one run: the steps before the sign-off runs took 35 and 88 minutes over two starts, and the seven sign-off runs, by hand in parallel, 50 to 80 minutes each (run 028). 130 minutes on 8 threads for release 1.6.1 (run 027). |
+| `make check` | The test command, as CI (`.ci/run`) runs it. Two groups run side by side, each a serial make whose output lines carry its name. The function group checks the RTL, testbench, coverage and mutants of the released RTL and of stepping B's patched copies, and runs the reset testbench with its failing case. The layout group runs the flow through placement with its checks (the strap check included) and their failing cases, equivalence, scan, the four-state check and the sign-off command's early checks; then three groups side by side on the base's placement: the compact revision through placement with the same checks, the low-power revision's floorplan with its strap check and failing case, and the register-file derivative's wrapper proof against the released result banks, its source comparison, its read testbench with its failing case, and its floorplan and placement with their checks, each with its failing case. It fails if any group fails, once all have ended. 13.8 minutes (826 s) on 8 threads per run with an empty HOME on a clean checkout of a766600, the machine otherwise idle, and 19.8 minutes (1187 s) on 17b6b1a beside run 029's sign-off runs; the same checks run one after another took 25.9 minutes (1552 s) on 18e86d1. The steps are timed in doc/results.rst. |
+| `make signoff` | All seven revisions from a clean checkout, the project's own scripts on each, the derivative's wrapper proof, source comparison and locked bench, the hand-off views, then `signoff` with `--record` on the seven configurations in signoff/, the SRAM clock slew report, the power breakdowns of the base, the low-power revision and the derivative, and the slack into stepping B's changed compare points. 254 minutes on 8 threads from a clean checkout of 17b6b1a, with CI beside its second and third sign-off runs (run 029). |
 | `make synth floorplan place cts grt route final` | The base flow stage by stage. Each stage saves its database. Add `REVISION=1200`, `REVISION=compact`, `REVISION=lowpower` or `REVISION=regfile` for those revisions. Stepping B is built by `make stepping_b`. |
 | `make handoff` | The hand-off views of all seven revisions in build/flow/handoff/. |
 | `make wrapper_proof regfile_function` | The register-file derivative's result bank wrapper proved against the released one, and the locked bench, coverage and mutants on the derivative's RTL, with the read testbench counted in coverage and mutants. `make bench-read-simulator` runs the read testbench alone in the simulator. |
